@@ -16,7 +16,7 @@ help:
 # continuous integration, called by .ci/run
 SIGNOFF_CORES ?= 8
 CI_CORES ?= 4
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci_top := build/ci/chromite_gw
 ci_top_netlist := $(ci_top)/results/asap7/chromite_gw/base/1_2_yosys.v
 ci_libs := $(foreach name,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib) \

@@ -433,8 +433,8 @@ up, the running flag of delay compensation (group 3, bus 1) by the error flag th
 forced data-phase bit, the receive end of the LIN commander (group 0, commander 1) by a stop bit
 of 0 in the checksum, the classifier's scan phase (group 0) by a frame that no window passes, and
 the LIN slot count (group 1, commander 0) by the slot check, which ``all_buses`` also trips. The
-top testbench still misses the bar over all modules, and that item stands in ``signoff/pending``. Its
-survivors:
+extended runs below catch three more. The top testbench still misses the bar over all modules by
+one mutant, and that item stands in ``signoff/pending``. Its survivors:
 
 .. list-table::
    :header-rows: 1
@@ -442,17 +442,9 @@ survivors:
 
    * - mutant
      - reason
-   * - ``tunnel_encap`` body register cleared by a last word that waits during a stall
-     - ``long_frames`` stalls the encapsulator for about 10,000 cycles, but a debug build
-       showed none with the last word of a fragment at its input. The egress buffer refuses
-       words only after it completes a row, and the last word always completes one.
    * - ``pcs_rx`` type 0xCC compare with bit 0 of the type stuck at 0
      - it changes only the control mask of a block of type 0xCD, which ``long_frames`` drives.
        The MAC closes the frame with an error either way and counts it in RX_FCS_ERRORS.
-   * - ``can_tdc`` elapsed-time counter saturating at 383 (group 3, bus 0)
-     - it differs only with a secondary sample point of 384 cycles or more, so a loop delay of
-       over 128 cycles at an SSP offset of 255. A run with a loop delay of 130 cycles was tried,
-       and the CAN node lost the data phase, so the run was not kept.
    * - reassembler header word, CRC registers and page-table fragment entries held in reset
        (groups 2 and 3); ``ack_pending`` of an error-passive transmitter (group 3, bus 0)
      - each register is loaded before it is used (at a header, at a start of frame, at an
@@ -461,9 +453,6 @@ survivors:
    * - ``reassembler_payload`` read lookup (group 1) and row hold (group 0)
      - the page of a frame that is being read stays allocated until ``tx_done``, and the
        down-link carries the words of a fragment without gaps, so neither change shows
-   * - ``down_link_port`` ready held at 1 (group 0)
-     - the reassembler refuses a word only in the cycle after a one-word fragment, and the top
-       sends at most one fragment per tunnel frame of 21 cycles, so the skid entry never fills
    * - ``lin_commander`` state decode of the send state in the logic of ``rx_frame_ok``
        (group 2, commander 1) and the frame-error value at a stop bit (group 1, commander 1)
      - no effect seen in any run, including stop bits of 0 in the first data byte and in the
@@ -478,8 +467,61 @@ Not covered
 * Bus faults other than a forced dominant bit, a wrong CRC or PCRC, a dominant AH2, a missing
   acknowledge, a held dominant level and a LIN stop bit of 0 are not driven, and the node keeps
   exact bit timing, so resynchronization over a drifting clock, overload frames and the protocol
-  exception are not exercised. The loop delay is run at 2 cycles only.
-* Error-passive and bus-off recovery sequences are not run to their end, since recovery takes
-  128 x 11 bits.
-* The ingress checks for a wrong address, EtherType, version or length are not driven on the
-  line.
+  exception are not exercised. The loop delay is run at 2 cycles and, on one bus, at 250 cycles.
+* An error-passive transmitter is not run to its end. Bus-off recovery is run once in the top
+  (``retransmit``).
+
+Coverage and the extended top runs
+----------------------------------
+
+Line and branch coverage over all runs of each testbench, from ``signoff run
+signoff/chromite_gw.toml --only coverage -j 4`` and ``signoff run signoff/bus_group.toml --only
+coverage -j 4``, with the instances of a module counted as one (bar 90% each):
+
+=====================  ======  ========
+testbench              lines   branches
+=====================  ======  ========
+top                    96.1%   95.8%
+partition              92.1%   90.1%
+=====================  ======  ========
+
+Before the extensions below, the top runs reached 92.7% of lines and 90.7% of branches. Six top
+runs also drive the following:
+
+=================  ==========================================================================
+run                added
+=================  ==========================================================================
+``registers``      addresses outside both maps and offsets that no register holds read 0
+                   after a write; byte strobes of the top registers and whole-word group
+                   writes; IRQ_ENABLE, IRQ_STATUS, GROUP_IRQ_ENABLE, GROUP_IRQ_STATUS and
+                   ``irq``. On the line, a wrong destination address, EtherType and version,
+                   a header longer than its frame, a length above 256 and a bad FCS are each
+                   counted once while good frames pass; a frame that starts while RX_ENABLE
+                   is 0 is ignored; 40 words of zeros in the lane raise BLOCK_LOCK_LOST and
+                   the lock is taken again
+``can_xl``         a 512-byte frame whose last fragment holds no payload, with three frames
+                   of group 0 right behind it, so that the skid entry of the down-link port
+                   fills; CAN XL frames of 33 to 40 bytes both ways, whose tunnel frames end
+                   in every lane; CAN FD frames of 12 to 48 bytes both ways
+``retransmit``     bus 9 held dominant into bus-off: its frame and two more are counted in
+                   DROP_BUS_OFF and GROUP_IRQ_STATUS reads 0x2422; after a restart and
+                   128 x 11 recessive bits CAN_STATUS reads 0 and the next frame is sent
+``bus_faults``     bus 12 with a loop delay of 250 cycles, data bits of 160 cycles and an
+                   SSP offset of 140, so the secondary sample point is about 390 cycles after
+                   the bit start; a dominant bit forced into the data phase of a CAN FD frame
+                   is answered by an error flag
+``long_frames``    a one-byte CAN XL frame on each of four buses waits behind the full egress
+                   buffer, so the drain stalls the encapsulator with the last word of a
+                   fragment at its input
+``resets``         TX_DISCARD_RESET reads at most 40 after the 40 TX resets
+=================  ==========================================================================
+
+All ten runs take 25.7 s together in ``signoff run signoff/chromite_gw.toml --only bench -j 4``,
+with a mutant check running beside it. With them, ``signoff run signoff/chromite_gw.toml --only
+mutants -j 4`` (1,306 s) catches 25 of 30 mutants over all modules and 16 of 20 in control logic.
+The TDC elapsed counter (``bus_faults``), the ready of the down-link port (``can_xl``) and the body
+register of ``tunnel_encap`` (``long_frames``) are caught by these runs. The five in the survivor
+table stay, since no legal stimulus shows them. The LIN commander's decode of the send state
+changes ``rx_frame_ok`` only when a recessive level is read back while the commander drives its
+own start bit, and a wired-AND bus cannot give that. The top therefore still misses the bar of
+26 of 30 over all modules.
