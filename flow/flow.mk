@@ -2,6 +2,8 @@ FLOW_BUILD := build/flow
 FLOW_CORES := 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 FLOW_BLOCKS := bus_group chromite_gw
+include flow/common/route_margins.mk
+include $(wildcard flow/*/gds.mk)
 
 # ORFS keeps the platform's dont-use list unless it is given on the command line,
 # and runs the goals of one call in order only outside a parallel make
@@ -36,14 +38,19 @@ floorplan_files = $(call early_config,$(1)) $(filter-out flow/$(1)/abstract.tcl 
 place_files = $(call early_config,$(1)) \
   $(addprefix flow/common/,scan.tcl scan_stitch.tcl place_report.tcl timing_report.tcl cell_report.tcl setup.tcl)
 late_config = flow/common/route.mk flow/common/setup.tcl flow/common/timing_report.tcl flow/common/clock_report.tcl
-cts_files = $(late_config) $(addprefix flow/common/,pre_cts.tcl cts.tcl)
-route_files = $(late_config) flow/common/global_route_report.tcl flow/common/cell_report.tcl
-gds_files = $(late_config) flow/common/final_report.tcl flow/common/cell_report.tcl
+cts_files = $(late_config) $(addprefix flow/common/,pre_cts.tcl cts.tcl) \
+  $(wildcard flow/$(1)/clock_trunks.tcl flow/$(1)/clock_balance.tcl flow/$(1)/hold.tcl flow/$(1)/legalize.tcl)
+route_files = $(late_config) flow/common/route_margins.mk flow/common/global_route_report.tcl flow/common/cell_report.tcl \
+  $(wildcard flow/$(1)/legalize.tcl)
+gds_files = $(late_config) flow/common/final_report.tcl flow/common/cell_report.tcl $(wildcard flow/$(1)/pre_final_report.tcl flow/$(1)/gds.mk)
 rtl_bus_group := $(wildcard rtl/common/*.sv) $(wildcard rtl/bus_group/*.sv)
 rtl_chromite_gw := $(rtl_bus_group) $(wildcard rtl/top/*.sv)
 sdc_bus_group := constraints/bus_group_flow.sdc
 sdc_chromite_gw := constraints/chromite_gw_flow.sdc
-views_chromite_gw := $(wildcard views/uplink_pma*) $(FLOW_BUILD)/bus_group/stamps/abstract
+# synthesis and the floorplan read the partition's outline, placement and
+# later stages its timing views too
+views_chromite_gw := $(wildcard views/uplink_pma*) $(call results,bus_group)/bus_group.lef
+timing_views_chromite_gw := $(addprefix $(FLOW_BUILD)/bus_group/views/bus_group_,ss.lib tt.lib ff.lib)
 
 .PHONY: $(foreach block,$(FLOW_BLOCKS),synth-$(block) floorplan-$(block) place-$(block) cts-$(block) route-$(block) gds-$(block)) abstract-bus_group ci-flow
 
@@ -57,13 +64,13 @@ synth-$(1): $$(deps_$(1))
 	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/outline.tcl RUN_LOG_NAME_STEM=1_3_outline)
 
 floorplan-$(1): synth-$(1)
-	$$(call stage,$(1),floorplan,$(FLOW_BUILD)/$(1)/stamps/synth $$(call floorplan_files,$(1)),\
+	$$(call stage,$(1),floorplan,$(FLOW_BUILD)/$(1)/stamps/synth $$(views_$(1)) $$(call floorplan_files,$(1)),\
 	  $$(call orfs,$(1)) do-2_1_floorplan && \
 	  cp $$(call results,$(1))/2_1_floorplan.odb $$(call results,$(1))/2_2_floorplan_macro.odb && \
 	  $$(call orfs,$(1)) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 
 place-$(1): floorplan-$(1)
-	$$(call stage,$(1),place,$(FLOW_BUILD)/$(1)/stamps/floorplan $$(call place_files,$(1)),\
+	$$(call stage,$(1),place,$(FLOW_BUILD)/$(1)/stamps/floorplan $$(timing_views_$(1)) $$(call place_files,$(1)),\
 	  $$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 # The constraints pick the register nearest the mean clock arrival as the
@@ -74,15 +81,16 @@ place-$(1): floorplan-$(1)
 cts-$(1): place-$(1)
 	$$(call stage,$(1),cts,$(FLOW_BUILD)/$(1)/stamps/place $$(call cts_files,$(1)),\
 	  sed -i 's/ -reference_pin \[get_pins {[^}]*}\]//' $$(call results,$(1))/3_place.sdc && \
-	  $$(call orfs,$(1)) do-cts)
+	  $$(call orfs,$(1)) do-cts $$(if $$(wildcard flow/$(1)/hold.tcl),&& \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/hold.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast))
 
 route-$(1): cts-$(1)
 	$$(call stage,$(1),route,$(FLOW_BUILD)/$(1)/stamps/cts $$(call route_files,$(1)),\
-	  $$(call orfs,$(1)) do-route)
+	  $$(call orfs,$(1)) do-route $(route_margins))
 
 gds-$(1): route-$(1)
-	$$(call stage,$(1),gds,$(FLOW_BUILD)/$(1)/stamps/route $$(call gds_files,$(1)),\
-	  $$(call orfs,$(1)) do-finish do-gds)
+	$$(call stage,$(1),gds,$(FLOW_BUILD)/$(1)/stamps/route $$(call gds_files,$(1)) $$(gds_inputs_$(1)),\
+	  $$(call orfs,$(1)) do-finish do-gds $$(gds_args_$(1)))
 endef
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_rules,$(block))))
 

@@ -39,3 +39,8 @@ export PLACE_DENSITY = 0.60
 export TAPCELL_TCL = $(PROJECT)/flow/chromite_gw/tapcell.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/chromite_gw/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/chromite_gw/post_global_place.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/chromite_gw/pre_final_report.tcl
+
+# buffers that repair puts over a partition reach the spine's rows
+export DETAIL_PLACEMENT_ARGS = -max_displacement {150 150}
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/chromite_gw/legalize.tcl

@@ -51,6 +51,9 @@ foreach item $::sram_clock_pins {
     [$best getName] [expr {$best_distance / double([[ord::get_db_block] getDefUnits])}]]
 }
 
+# the timer misses some of the tree builder's edits until told
+sta::network_changed
+
 # Port budgets count from the clock's mean arrival at the registers, so
 # timing is repaired once the tree exists and the constraints see it.
 set ::clock_tree_built 1
@@ -58,6 +61,12 @@ read_sdc $::env(FLOW_SDC_FILE)
 source $::env(FLOW_LIB)/common/setup.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# a level's own joins to the tree
+set balance $::env(FLOW_LIB)/$::env(DESIGN_NICKNAME)/clock_balance.tcl
+if { [file exists $balance] } {
+  source $balance
+}
 
 source $::env(FLOW_LIB)/common/timing_report.tcl
 source $::env(FLOW_LIB)/common/clock_report.tcl

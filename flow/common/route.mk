@@ -5,9 +5,10 @@ export POST_CTS_TCL = $(FLOW_LIB)/common/cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
-# A few picoseconds of hold margin cover the difference between the flow's
-# session with both corners and sign-off's one corner at a time.
-export HOLD_SLACK_MARGIN = 8
+# Hold margin covers the flow's session with both corners against sign-off's
+# one corner at a time (5 ps on the first routed partition), and hold inside
+# a partition reading a few picoseconds worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 16
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/common/global_route_report.tcl

@@ -1,0 +1,156 @@
+# Clock wires between the west edge and the east end run up the west
+# channel and along the spine. The tree builder's repair of long clock
+# wires puts its buffers on the straight line, over the partitions, where
+# no row is, so these two nets are buffered here first, along that path.
+proc trunk_point { points distance } {
+  set travelled 0.0
+  foreach {x1 y1} [lrange $points 0 end-2] {x2 y2} [lrange $points 2 end] {
+    if { $x2 == "" } {
+      break
+    }
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if { $travelled + $length >= $distance && $length > 0 } {
+      set part [expr {($distance - $travelled) / $length}]
+      return [list [expr {$x1 + $part * ($x2 - $x1)}] [expr {$y1 + $part * ($y2 - $y1)}]]
+    }
+    set travelled [expr {$travelled + $length}]
+  }
+  return [lrange $points end-1 end]
+}
+
+proc trunk_length { points } {
+  set length 0.0
+  foreach {x1 y1} [lrange $points 0 end-2] {x2 y2} [lrange $points 2 end] {
+    if { $x2 != "" } {
+      set length [expr {$length + abs($x2 - $x1) + abs($y2 - $y1)}]
+    }
+  }
+  return $length
+}
+
+# the loads are moved behind a chain of buffers placed along the points (um)
+proc clock_trunk { name net loads points spacing {cell BUFx4_ASAP7_75t_L} } {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set master [[ord::get_db] findMaster $cell]
+  set length [trunk_length $points]
+  set count [expr {int(ceil($length / $spacing)) - 1}]
+  if { $count < 1 } {
+    return
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set driven $net
+  for {set index 1} {$index <= $count} {incr index} {
+    lassign [trunk_point $points [expr {$length * $index / ($count + 1)}]] x y
+    set inst [odb::dbInst_create $block $master ${name}_$index]
+    [$inst findITerm A] connect $driven
+    set driven [odb::dbNet_create $block ${name}_$index]
+    $driven setSigType CLOCK
+    [$inst findITerm Y] connect $driven
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+  foreach iterm $loads {
+    $iterm connect $driven
+  }
+  utl::info FLW 960 [format "%s: %d buffers over %.0f um" $name $count $length]
+}
+
+proc center { box } {
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# the middle of the west channel and of the spine
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set west_group [$block findInst u_group0]
+set channel_x [expr {([[ord::get_db_core] xMin] + [[$west_group getBBox] xMin]) / 2.0 / $dbu}]
+set spine_y [expr {[[$west_group getBBox] yMax] / double($dbu) + $::env(SPINE_HEIGHT) / 2.0}]
+
+# scan clock from its pin to the test clock muxes
+set scan_net [$block findNet scan_clk]
+set loads {}
+foreach iterm [$scan_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend loads $iterm
+  }
+}
+lassign [center [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]] pin_x pin_y
+lassign [center [[lindex $loads 0] getBBox]] load_x load_y
+clock_trunk scan_clk_trunk $scan_net $loads \
+  [list $pin_x $pin_y $channel_x $pin_y $channel_x $spine_y $load_x $spine_y $load_x $load_y] 60.0
+
+# forwarded axi clock from its gate to the port's buffer
+set port_net [[$block findBTerm axi_clk_o] getNet]
+set port_buffer [[$port_net getFirstOutput] getInst]
+set input [$port_buffer findITerm A]
+set gate_net [$input getNet]
+lassign [center [[$gate_net getFirstOutput] getBBox]] gate_x gate_y
+lassign [center [$input getBBox]] load_x load_y
+clock_trunk axi_clk_trunk $gate_net [list $input] \
+  [list $gate_x $gate_y $gate_x $spine_y $channel_x $spine_y $channel_x $load_y $load_x $load_y] 60.0
+
+# The partitions' clock pins hang on a tree of their own along the spine,
+# one buffer above each pin and the branches of each node equally long, so
+# that the four pins are clocked alike. Strong repeaters 120 um apart keep
+# its insertion, which the top's registers must match, short. Its feed is
+# joined to the core tree once that is built.
+proc place_buffer { name cell x y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# loads are {iterm x} sorted by x; the result is the root buffer and its x
+proc spine_tree { name loads spine_y } {
+  if { [llength $loads] == 1 } {
+    lassign [lindex $loads 0] iterm x
+    set inst [place_buffer $name BUFx16f_ASAP7_75t_L $x $spine_y]
+    $iterm connect [[$inst findITerm Y] getNet]
+    return [list $inst $x]
+  }
+  set half [expr {[llength $loads] / 2}]
+  lassign [spine_tree ${name}_0 [lrange $loads 0 [expr {$half - 1}]] $spine_y] left left_x
+  lassign [spine_tree ${name}_1 [lrange $loads $half end] $spine_y] right right_x
+  set x [expr {($left_x + $right_x) / 2.0}]
+  set inst [place_buffer $name BUFx16f_ASAP7_75t_L $x $spine_y]
+  set net [[$inst findITerm Y] getNet]
+  foreach {child child_x} [list $left $left_x $right $right_x] {
+    set input [$child findITerm A]
+    $input connect $net
+    clock_trunk [$child getName]_wire $net [list $input] [list $x $spine_y $child_x $spine_y] 120.0 BUFx16f_ASAP7_75t_L
+  }
+  return [list $inst $x]
+}
+
+set loads {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "bus_group" } {
+    set iterm [$inst findITerm clk]
+    lappend loads [list $iterm [lindex [center [$iterm getBBox]] 0]]
+    $iterm disconnect
+  }
+}
+lassign [spine_tree partition_clock [lsort -real -index 1 $loads] $spine_y] root root_x
+
+lassign [center [[$block findInst u_clk_rst/u_core_clock_mux/u_cell] getBBox]] mux_x mux_y
+
+# fed from beside the core clock mux, up the east end and along the spine
+set feed [place_buffer partition_clock_feed BUFx16f_ASAP7_75t_L $mux_x $mux_y]
+set input [$root findITerm A]
+$input connect [[$feed findITerm Y] getNet]
+clock_trunk partition_clock_feed_wire [[$feed findITerm Y] getNet] [list $input] \
+  [list $mux_x $mux_y $mux_x $spine_y $root_x $spine_y] 120.0 BUFx16f_ASAP7_75t_L
+set ::partition_clock_root [$feed findITerm A]
+utl::info FLW 961 [format "partition clock tree of %d pins, root at x %.1f um" [llength $loads] $root_x]
+
+source $::env(PROJECT)/flow/chromite_gw/legalize.tcl

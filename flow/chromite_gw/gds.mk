@@ -1,0 +1,4 @@
+# The partition's layout goes into the top's GDS. The SRAMs and the PMA have
+# no layout of their own, only their abstracts.
+gds_inputs_chromite_gw = $(call results,bus_group)/6_final.gds
+gds_args_chromite_gw = ADDITIONAL_GDS=$(CURDIR)/$(call results,bus_group)/6_final.gds GDS_ALLOW_EMPTY='fakeram.*|uplink_pma'

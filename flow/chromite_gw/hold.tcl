@@ -1,0 +1,20 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+source $::env(FLOW_LIB)/common/setup.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# With both corners in one session a generated clock's latency carries the
+# slow corner's delays, so hold into the divided clock's registers read
+# 415 ps short at the fast corner and the tree stage's repair gave up. The
+# hold misses are repaired again here with the fast corner alone.
+if { $::env(CORNERS) != "fast" } {
+  utl::error FLW 990 "hold repair wants the fast corner alone, not $::env(CORNERS)"
+}
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
