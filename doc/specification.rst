@@ -735,26 +735,27 @@ Floorplan
 ---------
 
 The die is a rectangle with the four partitions in a row from the west edge,
-unmirrored, under a spine along the north edge. East of G3 stand the four
-frame-buffer SRAMs in two full-height stacks of two, with their pins facing a
-shared channel that holds their control logic and hold buffers. The spine stops
-at the stacks, and its wires cross them on M5 to M7, which the SRAMs leave
-free. The PMA sits flush in the south-east corner, with its 10 um halo on its
-north and west sides. The TX launch and RX capture registers stand in a row
-just north of the halo, and the clock root, the test clock muxes, the
-gearboxes, the PCS and the MAC are above them.
+unmirrored, under a spine along the north edge. East of G3, the four
+frame-buffer SRAMs stand in one row along the north edge, in two pairs back to
+back. Each pair faces a shared channel that holds its control logic and hold
+buffers (egress MY with its pins east, ingress R0 with its pins west). The PMA
+sits flush in the south-east corner, with its 10 um halo on its north and west
+sides. The TX launch and RX capture registers stand in the strip between the
+halo and the SRAM row, and the clock root, the test clock muxes, the
+gearboxes, the PCS and the MAC fill the area west of the PMA and under the
+SRAM row.
 
 .. code-block:: text
 
-    +--------------------------------------------------+--------+----------------+
-    | spine: AXI and registers (west), configuration,  | E1  I1 | MAC, PCS,      |
-    | reset pipeline, link slices, clock trunk         |        | gearboxes, RX  |
-    +------+-+------+-+------+-+------+----------------+        | FIFO, encap,   |
-    |  G0  | |  G1  | |  G2  | |  G3  |                |        | decap, buffer  |
-    |      | |      | |      | |      |                | E0  I0 | control        |
-    |      | |      | |      | |      |                |        +------+---------+
-    |      | |      | |      | |      |                |        | halo | PMA     |
-    +------+-+------+-+------+-+------+----------------+--------+------+---------+
+    +--------------------------------------------------+-------------------------+
+    | spine: AXI and registers (west), configuration,  | E0 | I0 E1 | I1 |       |
+    | reset pipeline, link slices, clock trunks        |    |       |    |       |
+    +------+-+------+-+------+-+------+----------------+-------------------------+
+    |  G0  | |  G1  | |  G2  | |  G3  | MAC, PCS, gearboxes, RX FIFO, encap,     |
+    |      | |      | |      | |      | decap, buffer control, launch registers  |
+    |      | |      | |      | |      |        +--------------------------------+
+    |      | |      | |      | |      |        | halo | PMA                     |
+    +------+-+------+-+------+-+------+--------+------+-------------------------+
 
 The 48 CAN and LIN pins sit on the north edge, 12 above each group. AXI4-Lite,
 ``s_axi_aresetn``, ``irq``, ``axi_clk_o``, ``rst_n`` and the test pins sit on
@@ -784,12 +785,12 @@ count as macro area.
      - see below
 
 A partition's width is set from its synthesized area at 56%, with each flop
-counted at its scan flop's area, and its core height is 162.0 um, so that a
-partition and the spine fill the height that the SRAM stacks need. Two payload
-SRAMs of 84 um do not fit above each other in 162 um, so the partition's
-macros form two columns (84 + 42 + 21.6 um and 84 um), spaced 0.576 um apart
-in a column so that the lowest pin of each SRAM clears the obstruction of the
-one below.
+counted at its scan flop's area. Its core height is 187.9 um, which is what
+brings the top nearest 56% at about 2.5:1 with the frame buffers in a row
+above the PMA. The two payload SRAMs of 84 um stand above each other in the
+east column, and the segment and context SRAMs (42 and 21.6 um) in a second
+column west of them. Macros in a column stand 0.576 um apart, so that the
+lowest pin of each SRAM clears the obstruction of the one below.
 
 .. list-table:: Outline of the top, west to east
    :header-rows: 1
@@ -799,33 +800,28 @@ one below.
      - width (um)
      - height (um)
    * - west channel for the fabric and test wires
-     - 5.2
+     - 5.0
      -
    * - four partitions, 2.4 um apart
-     - 518.1
-     - 164.2
-   * - egress stack, shared channel, ingress stack
-     - 45.6
-     - 2 x 84.0
-   * - PMA halo and PMA
-     - 70.0
-     - 90.0 + 10.0
+     - 457.3
+     - 190.1
+   * - SRAM row (two pairs, each around a 12.1 um channel), over the
+       logic, the register strip, the PMA's halo and the PMA
+     - 92.9
+     - 84.0 over 5.4, 10.0 and 90.0
    * - spine above the partitions
      -
      - 10.8
    * - die
-     - 643.0
-     - 177.1
+     - 558.4
+     - 203.0
 
-The partitions came out 2.3 times the area of the first estimate, so their
-row sets the die's width, and the outline is 3.6 times as wide as tall rather
-than about 2.5. The top's own area is the core (112,127 um2) less four
-partitions (83,824 um2), 28,303 um2, which the top's 3,512 um2 of cells and
-11,018 um2 of SRAMs and PMA fill to 51.3%, short of the 56% target. Three
-floorplans were measured (44.4%, 51.3%, and 43.8% with the four frame-buffer
-SRAMs in a row above the PMA). Both targets need taller, narrower partitions:
-at a partition core height of about 190 um the top projects to 537.7 x 208.2
-um, 2.6:1 and 54.6%, which has been computed and not yet run.
+The die is 2.75 times as wide as tall. The top's own area is the core
+(111,729 um2) less four partitions (85,563 um2), 26,166 um2, which the top's
+cells and its 11,017 um2 of SRAMs and PMA fill to 55.4% after placement
+(55.2% at the floorplan). Four floorplans were measured: 44.4%, 51.3% and
+43.8% with partitions 164.2 um tall, which left the utilization short and
+the aspect at 3.2 to 3.7:1, and this one with partitions 190.1 um tall.
 
 Channels and keep-outs:
 
@@ -844,9 +840,9 @@ Channels and keep-outs:
      - 10.8 um
      - 424 link, configuration and reset wires at its busiest cut, 61% of its
        M2, M4 and M6 tracks
-   * - shared channel between the stacks
+   * - shared channel of each SRAM pair
      - 12.1 um
-     - buffer control logic and the hold buffers of the 4 x 267 signal pins
+     - buffer control logic and the hold buffers of the 2 x 267 signal pins
        that face it
    * - PMA halo, north and west
      - 10 um
@@ -863,14 +859,28 @@ it straight down to their group.
 Clock tree
 ~~~~~~~~~~
 
-The core clock tree starts at ``u_pma/tx_clk`` in the south-east corner and
-runs as a balanced trunk along the spine to the clock pin of each partition, to
-the stacks' channel and to the registers of the top. The partitions are
-placed as abstracts with their own trees, so the top balances to each
-partition's clock pin with that partition's insertion delay added. axi_clk is
-taken from the gate output near the root and balanced with core_clk, since
-paths between them are timed as synchronous. The RX capture registers have
-their own short tree from ``u_pma/rx_clk``.
+The core clock starts at ``u_pma/tx_clk`` in the south-east corner and passes
+the test clock mux beside the PMA. Two trees hang on the mux output:
+
+* The partitions' tree. A feed runs from beside the mux up the east end and
+  west along the spine to the middle of the partition row, and splits there
+  into branches of equal length (130 um, then 65 um) down to one buffer above
+  each partition's clock pin. BUFx16f repeaters stand 120 um apart, so the
+  four pins are clocked alike.
+* The register tree of the top, built by the tree builder over the top's
+  registers and SRAM clock pins.
+
+The partitions carry their own trees, whose insertion their timing views give
+as clock tree path arcs (225.8 to 249.2 ps at SS). The side that comes out
+earlier gets a delay chain beside the mux, so that the partitions' registers
+and the top's registers see the clock at the same mean time at SS. The
+divided clock's gate is joined to the register tree where the AXI registers
+come out level with the core registers. The clock muxes and the gate keep
+the places that placement gives them, near their inputs. The scan clock runs
+from its west pin up the west channel and along the spine to the muxes, and
+the forwarded ``axi_clk_o`` back the same way, both with a repeater every
+60 um. The RX capture registers have their own short tree from
+``u_pma/rx_clk``.
 
 TX timing. core_clk is defined on the PMA's own ``tx_clk`` pin, and the PMA
 samples ``tx_data`` on the edge at that pin, while the launch register fires a
@@ -891,14 +901,17 @@ comes straight out of the setup budget:
      - -37
    * - left for clock insertion, clock-to-output and wire
      - 1,094
-   * - clock insertion at the launch register (estimate)
-     - 300
+   * - clock insertion at the top's registers (SS mean after the tree, which
+       lines them up with the partitions' registers)
+     - 631
    * - slack before clock-to-output and wire
-     - about 790
+     - about 460
 
 The hold check (25 ps at the PMA and 8 ps of uncertainty) is met by the
 insertion delay itself. The launch register stands next to the pins, so its
-wire is short and the slack stays near 700 ps.
+wire is short and the slack stays near 400 ps. Because the top's registers
+are lined up with the partitions' registers, whose pins lie up to 500 um
+from the root, the insertion is about twice what the top alone would need.
 
 RX capture. ``rx_data`` changes 60 ps after the edge at ``u_pma/rx_clk`` at the
 earliest and is valid 190 ps after it at the latest. Capture is therefore a

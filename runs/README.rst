@@ -28,6 +28,8 @@ record                            level       stage     WNS (ps)      TNS (ps)  
 `bus_group_route_first`_          bus_group   routed    +37.5         0            +4.7      0, 2          7,811
 `bus_group_route`_                bus_group   routed    +22.5         0            +2.7      0, 0          7,826
 `bus_group_signoff_first`_        bus_group   sign-off  +22.5         0            +2.7      0, 0          7,826
+`bus_group_tall`_                 bus_group   sign-off  +27.1         0            +9.4      0, 0          8,096
+`chromite_gw_clock_tree`_         chromite_gw CTS       -6.8          n/a          +15.6     n/a           n/a
 ================================= =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst
@@ -46,6 +48,8 @@ record                            level       stage     WNS (ps)      TNS (ps)  
 .. _bus_group_route_first: bus_group_route_first.rst
 .. _bus_group_signoff_first: bus_group_signoff_first.rst
 .. _bus_group_route: bus_group_route.rst
+.. _bus_group_tall: bus_group_tall.rst
+.. _chromite_gw_clock_tree: chromite_gw_clock_tree.rst
 
 The two top runs with a failure used a provisional view of bus_group while
 the partition's RTL was incomplete. Their figures show the flow fault and

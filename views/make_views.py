@@ -24,8 +24,9 @@ STRAP_FIRST = 30
 STRAP_INSET = 0.2
 STRAP_NETS = ["VDDA", "VSS", "VDDA", "VSS", "VDD", "VSS"] * 3
 
-LANE_WIDTH = 0.12
-LANE_LENGTH = 0.48
+PIN_FACE = 0.5
+LANE_WIDTH = M5_WIDTH
+LANE_LENGTH = SIGNAL_PIN_LENGTH
 LANES = {"txp": ("OUTPUT", 24.0), "txn": ("OUTPUT", 26.0), "rxp": ("INPUT", 34.0), "rxn": ("INPUT", 36.0)}
 
 CORNERS = {
@@ -105,9 +106,12 @@ def lef():
     for net in ("VDD", "VDDA", "VSS"):
         pin(net, "INOUT", "GROUND" if net == "VSS" else "POWER", "M8", straps[net])
 
+    # M5, the pin layer, leaves a strip at the north and south faces open so
+    # that the router reaches the pins from outside
     lines.append("  OBS")
     for layer in range(1, 8):
-        lines.extend([f"    LAYER M{layer} ;", f"      {rect(0.0, 0.0, WIDTH, HEIGHT)}"])
+        low, high = (PIN_FACE, HEIGHT - PIN_FACE) if layer == 5 else (0.0, HEIGHT)
+        lines.extend([f"    LAYER M{layer} ;", f"      {rect(0.0, low, WIDTH, high)}"])
     lines.extend(["  END", "END uplink_pma", "", "END LIBRARY", ""])
     return "\n".join(lines)
 
