@@ -88,3 +88,14 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to
 # the two clocks have no fixed phase, so hold between them has no meaning
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+
+# scan capture
+# With scan_en free, scan_clk also times the functional paths between the rx and core registers, and it reaches the two
+# groups through trees whose insertion differs by up to 500 ps, since the rx tree is kept short for the pma's rx window.
+# No mode that sign-off times captures those paths on scan_clk, and their hold is bounded by the rx crossing above, so
+# the hold repair leaves their functional inputs alone and repairs only the scan inputs of the same registers.
+set rx_registers [all_registers -clock rx_clk]
+set core_registers [all_registers -clock core_clk]
+set_false_path -hold -from $rx_registers -to [get_pins -of_objects $core_registers -filter "lib_pin_name == D"]
+set_false_path -hold -from $core_registers -to [get_pins -of_objects $rx_registers -filter "lib_pin_name == D"]
+

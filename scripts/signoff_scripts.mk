@@ -61,3 +61,8 @@ own-checks-cases:
 	expect_fail "no_such_pin' not found" python3 scripts/flat_timing.py --stage 3_place --corners FF --modes func \
 	  --flow $(OWN_CASE_FLOW) --constraints tests/cases/flat_timing --out $(OWN_BUILD)/cases/flat_unmatched; \
 	exit $$status
+
+# the top's bump sites in its sign-off configuration, from the routed grid
+bump-sources:
+	python3 scripts/bump_sources.py $(call own_results,chromite_gw)/6_final.odb --config signoff/chromite_gw.toml
+.PHONY: bump-sources

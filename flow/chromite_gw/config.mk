@@ -23,7 +23,7 @@ export SYNTH_BLACKBOXES = bus_group uplink_pma
 export CORE_MARGIN = 1.08
 export WEST_CHANNEL = 5.184
 export PARTITION_CHANNEL = 2.16
-export SPINE_HEIGHT = 10.8
+export SPINE_HEIGHT = 13.5
 export MACRO_GAP = 1.08
 export SHARED_CHANNEL = 12.096
 export PMA_HALO = 10.0
@@ -35,7 +35,7 @@ export FLOORPLAN_AREA_MK = $(WORK_HOME)/outline.mk
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
 export TAPCELL_TCL = $(PROJECT)/flow/chromite_gw/tapcell.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/chromite_gw/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/chromite_gw/post_global_place.tcl

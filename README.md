@@ -16,25 +16,24 @@ and the unit chapters are in `doc/`, starting at `doc/index.rst`.
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels, the reference model, both
-testbenches, the Murphi models, the constraints of both modes and the flow exist at full size.
-The partition is routed to GDS, with its abstract and timing views for the top; the top is
-placed. The sign-off command has run whole on the routed partition once (run First sign-off
-run of bus_group): every check that reported passed, drc, lvs, equivalence, crossings, IR
-drop, coverage and mutants among them, except one gate-level run, whose cause in the LIN
-commander is fixed in the RTL since; rtl, levels, goals, faults and record were not reached.
-At the top, the command has run its lock, design, bench and mutant checks and its early checks.
-Every miss stands in `signoff/pending`.
+The partition `bus_group` is **signed off**: the sign-off command gave `SIGNOFF PASS bus_group`
+with all 28 of its checks passing (run Taller bus_group and its sign-off, commit 9a62c72). The
+chip level `chromite_gw` is **not signed off**. Its floorplan now reaches 55.4% utilization at
+2.75:1 with the taller partition, and its clock tree is built; its routing, GDS and sign-off run
+are the open work, with flat timing across both levels, scan shift and IR drop of the routed
+top. Every miss stands in `signoff/pending`.
 
 Closed: the specification and review table; the RTL and benches at full size, with the reset
-tests and the tests of every review finding; the partition's clock tree, routing and GDS; the
-partition's port budgets from the placed top; the CI flow of the partition through global
-placement.
+tests and the tests of every review finding; coverage of both benches in CI (top 96.1% of lines,
+95.8% of branches; partition 92.1% and 90.1%); the partition to GDS with its abstract, timing
+views (with clock tree path arcs) and port budgets, signed off; the top's floorplan, placement
+and clock tree.
 
-Open: the partition's rebuild from the fixed RTL and a complete sign-off run of it; the top's
-clock tree, routing and GDS and its sign-off run; flat timing
-and IR drop with routed levels; the top's utilization and aspect ratio, missed after three
-floorplans; eight top-level mutants without a test.
+Open: the top's routing, GDS and sign-off run; flat timing, scan shift and IR drop on the routed
+top; five top-level mutants that no legal stimulus shows (25 of 30 caught against a bar of 26).
+
+The RTL is frozen at commit 32aa574 (see *RTL freeze* in the specification): no RTL has changed
+since, and later changes are ECOs.
 
 ## Targets and measured results
 
@@ -43,29 +42,30 @@ a record in `runs/` by its title).
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.241 ns | partition +22.5 ps routed and extracted; top +66.9 ps placed, estimated wires | bebcb4d, Routed bus_group; 78478d5, Scan, reset and port budgets on the placed top |
-| hold at FF | positive | partition +2.7 ps routed; top -10.9 ps placed, before the tree's hold repair | same runs |
-| fragments taken off the down-links (`bench_uplink_rx_pct`) | at least 100% | 100% | 6a566a0, top bench run `workload` |
-| EOF to PMA latency (`bench_eof_to_pma_cycles`) | at most 20 cycles | 16, and 15 to 18 over every gearbox phase | 6a566a0, top bench runs `workload` and `gearbox_pause` |
-| fragment rate (`bench_fragment_cycles`) | at most 2 cycles | 2 | 6a566a0, partition bench run `burst` |
-| utilization, partition | 56% | 57% routed | bebcb4d, Routed bus_group |
-| utilization, top's own | 56% | **51.3%, missed** after three floorplans | 78478d5, Second floorplan of chromite_gw |
-| outline | about 2.5:1 | **3.6:1, missed** (643.0 x 177.1 um) | same run |
-| channels between partitions | at most 10 um | 2.4 um | same run |
-| SLVT share | at most 35% of cells | partition 17.5% routed; top 21.4% placed | bebcb4d, Routed bus_group; 78478d5, `make vt-share-chromite_gw` |
-| static IR drop, partition | 1% of VDD | 0.55% VDD, 0.64% VSS | bebcb4d, Routed bus_group |
+| core clock, setup at SS with 5% OCV | 1.241 ns | partition +27.1 ps signed off; top -6.8 ps after the clock tree on the earlier 10.8 um spine | 9a62c72, Taller bus_group and its sign-off; c749e76, Clock tree of chromite_gw |
+| hold at FF | positive | partition +9.4 ps signed off; top +15.6 ps after the clock tree's fast-corner repair | same runs |
+| fragments taken off the down-links (`bench_uplink_rx_pct`) | at least 100% | 100% | 6835348, top bench run `workload` |
+| EOF to PMA latency (`bench_eof_to_pma_cycles`) | at most 20 cycles | 16, and 15 to 18 over every gearbox phase | 6835348, top bench runs `workload` and `gearbox_pause` |
+| fragment rate (`bench_fragment_cycles`) | at most 2 cycles | 2 | 9a62c72, Taller bus_group and its sign-off |
+| utilization, partition | 56% | 56.0% at the floorplan | 9a62c72, Taller bus_group and its sign-off |
+| utilization, top's own | 56% | 55.4% placed (10.8 um spine) | c749e76, `make check-floorplan-chromite_gw` |
+| outline | about 2.5:1 | 2.75:1 (558.4 x 203.0 um) | c749e76, same check |
+| channels between partitions | at most 10 um | 2.4 um | same check |
+| SLVT share | at most 35% of cells | partition 18.6% routed | 9a62c72, `make vt-share-bus_group` |
+| static IR drop, partition | 1% of VDD | 0.60% VDD, 0.55% VSS | 9a62c72, Taller bus_group and its sign-off |
 | static IR drop, top | 2% of VDD, 2% of VDDA | not measured yet | |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | partition signals M2 to M6, supply pins M6 | bebcb4d, Routed bus_group |
-| router markers and overflow, partition | none | 0 markers, 0 overflow | bebcb4d, Routed bus_group |
-| cells, partition | 24,000 first estimate | 55,985 synthesized at `WINDOWS` = 8, 56,854 routed | Setting WINDOWS; bebcb4d, Routed bus_group |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | partition signals M2 to M6, supply pins M6 | 9a62c72, same run |
+| router markers and overflow, partition | none | 0 markers, 0 overflow | 9a62c72, same run |
+| cells, partition | 24,000 first estimate | 57,346 synthesized at `WINDOWS` = 8, 60,219 routed | 9a62c72, same run |
 | cells, top's own | 12,000 first estimate | 23,027 synthesized | First synthesis of chromite_gw |
-| mutants (26 of 30, 14 of 20) | bars of the sign-off command | partition both met; top 22 of 30 (open) and 16 of 20 | 6a566a0, `make ci` |
+| coverage (lines, branches) | 90% each | top 96.1%, 95.8%; partition 92.1%, 90.1% | 6835348, `signoff run ... --only coverage` |
+| mutants (26 of 30, 14 of 20) | bars of the sign-off command | partition both met; top 25 of 30 (open) and 16 of 20 | 6835348, `signoff run ... --only mutants` |
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off lock, design, bench and mutant checks of both levels, the partition's flow through global placement with its checks, and the early sign-off checks of both levels |
+| `make ci` | the test command: the sign-off lock, design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its checks, and the early sign-off checks of both levels |
 | `make sim`, `make sim-group` | the benches of the top and of the partition, run by the sign-off command |
 | `make sim-debug CONFIG=... RUN=...` | one bench run built with Verilator, for debugging |
 | `make vectors` | the reference model's vector files for the benches |
