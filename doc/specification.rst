@@ -805,23 +805,30 @@ lowest pin of each SRAM clears the obstruction of the one below.
    * - four partitions, 2.4 um apart
      - 457.3
      - 190.1
+   * - channel east of G3
+     - 8.6
+     -
    * - SRAM row (two pairs, each around a 12.1 um channel), over the
        logic, the register strip, the PMA's halo and the PMA
      - 92.9
      - 84.0 over 5.4, 10.0 and 90.0
    * - spine above the partitions
      -
-     - 10.8
+     - 16.2
    * - die
-     - 558.4
-     - 203.0
+     - 566.1
+     - 208.4
 
-The die is 2.75 times as wide as tall. The top's own area is the core
-(111,729 um2) less four partitions (85,563 um2), 26,166 um2, which the top's
-cells and its 11,017 um2 of SRAMs and PMA fill to 55.4% after placement
-(55.2% at the floorplan). Four floorplans were measured: 44.4%, 51.3% and
-43.8% with partitions 164.2 um tall, which left the utilization short and
-the aspect at 3.2 to 3.7:1, and this one with partitions 190.1 um tall.
+The die is 2.72 times as wide as tall. The top's own area is the core less
+four partitions (85,563 um2), which the top's cells and its 11,017 um2 of SRAMs
+and PMA fill to 47.3% after placement. The spine and the channel east of G3
+are as wide as routing needs. With a 10.8 um spine and the SRAM row 1.1 um
+from G3 the top placed at 55.4%, but global routing overflowed by 32,677,
+first in the spine above G1 and then at the north-east corner of G3, where
+every wire between the logic under the SRAM row and the spine turns north.
+Five floorplans were measured: 44.4%, 51.3% and 43.8% with partitions
+164.2 um tall, which left the aspect at 3.2 to 3.7:1, 55.4% unroutable, and
+this one.
 
 Channels and keep-outs:
 
@@ -837,9 +844,12 @@ Channels and keep-outs:
      - every partition pin is on the north edge, so no top wire runs between
        partitions; the target allows at most 10 um
    * - spine
-     - 10.8 um
-     - 424 link, configuration and reset wires at its busiest cut, 61% of its
-       M2, M4 and M6 tracks
+     - 16.2 um
+     - the link, configuration, AXI and reset wires at its busiest cut, above
+       G1 and the AXI registers; 10.8 and 13.5 um overflowed global routing
+   * - channel east of G3
+     - 8.6 um
+     - the wires between the logic under the SRAM row and the spine
    * - shared channel of each SRAM pair
      - 12.1 um
      - buffer control logic and the hold buffers of the 2 x 267 signal pins
@@ -930,7 +940,10 @@ VDD and VSS are fed from a bump grid on M9 over the whole die, through M8 and
 M9 straps, M7 straps with via stacks down to the partitions' M6 straps, and M5
 and M6 straps over M1 and M2 rails. The SRAMs' M4 supply bars join the M5
 straps. VDDA is its own net, with M9 straps only over the PMA, fed from its own
-bumps, and never joined to VDD. VSS is shared.
+bumps, and never joined to VDD. VSS is shared. The sign-off feeds VDD and VSS
+at bump sites on a 43.2 um grid of each rail over its M9 straps, and VDDA at
+its two bumps over the PMA. ``make bump-sources`` writes the sites from the
+routed grid into the top's sign-off configuration.
 
 The static IR drop of VDD adds across the levels, so the specification's 3%
 is shared out as 2% in the top and 1% inside a partition. VDDA is held to 2%
@@ -970,6 +983,34 @@ constraints leave ``scan_en`` and ``scan_mode`` free, so that placement and
 repair see the shift paths behind the clock gates, and the sign-off modes set
 them by case analysis. In the RTL the partition's ``scan_in`` is unread and its
 ``scan_out`` is 0.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 32aa574. Later changes to the function are ECOs
+on the frozen design. The areas below are measured on the freeze, and the
+outline is what the areas would give at exactly 56% and 2.5:1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - measured
+     - at 56% and 2.5:1
+   * - bus_group
+     - 57,346 cells synthesized, 60,219 routed; 8,096 um2 of cells and
+       3,872 um2 of SRAM routed, in a 110.4 x 187.9 um core (56.0% at the
+       floorplan)
+     - 21,371 um2 of core, 231.1 x 92.5 um, a shape that does not fit
+       the row of four under the top's spine, so the partition keeps the
+       height that the top needs
+   * - chromite_gw
+     - 23,052 cells synthesized; about 3,480 um2 of cells after placement,
+       5,617 um2 of SRAM and 5,400 um2 of PMA, with four partitions of
+       112.5 x 190.1 um (85,563 um2)
+     - 111,451 um2 of core, 527.9 x 211.1 um, against the routable
+       floorplan's 564.0 x 206.3 um core at 47.3%
 
 Sign-off targets
 ----------------

@@ -3,7 +3,7 @@ FLOW_CORES := 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 FLOW_BLOCKS := bus_group chromite_gw
 include flow/common/route_margins.mk
-include $(wildcard flow/*/gds.mk)
+include $(wildcard flow/*/stages.mk)
 
 # ORFS keeps the platform's dont-use list unless it is given on the command line,
 # and runs the goals of one call in order only outside a parallel make
@@ -39,10 +39,10 @@ place_files = $(call early_config,$(1)) \
   $(addprefix flow/common/,scan.tcl scan_stitch.tcl place_report.tcl timing_report.tcl cell_report.tcl setup.tcl)
 late_config = flow/common/route.mk flow/common/setup.tcl flow/common/timing_report.tcl flow/common/clock_report.tcl
 cts_files = $(late_config) $(addprefix flow/common/,pre_cts.tcl cts.tcl) \
-  $(wildcard flow/$(1)/clock_trunks.tcl flow/$(1)/clock_balance.tcl flow/$(1)/hold.tcl flow/$(1)/legalize.tcl)
+  $(wildcard flow/$(1)/clock_trunks.tcl flow/$(1)/clock_balance.tcl flow/$(1)/clock_procs.tcl flow/$(1)/hold.tcl flow/$(1)/legalize.tcl)
 route_files = $(late_config) flow/common/route_margins.mk flow/common/global_route_report.tcl flow/common/cell_report.tcl \
-  $(wildcard flow/$(1)/legalize.tcl)
-gds_files = $(late_config) flow/common/final_report.tcl flow/common/cell_report.tcl $(wildcard flow/$(1)/pre_final_report.tcl flow/$(1)/gds.mk)
+  $(wildcard flow/$(1)/legalize.tcl flow/$(1)/stages.mk)
+gds_files = $(late_config) flow/common/final_report.tcl flow/common/cell_report.tcl $(wildcard flow/$(1)/pre_final_report.tcl flow/$(1)/stages.mk)
 rtl_bus_group := $(wildcard rtl/common/*.sv) $(wildcard rtl/bus_group/*.sv)
 rtl_chromite_gw := $(rtl_bus_group) $(wildcard rtl/top/*.sv)
 sdc_bus_group := constraints/bus_group_flow.sdc
@@ -86,7 +86,7 @@ cts-$(1): place-$(1)
 
 route-$(1): cts-$(1)
 	$$(call stage,$(1),route,$(FLOW_BUILD)/$(1)/stamps/cts $$(call route_files,$(1)),\
-	  $$(call orfs,$(1)) do-route $(route_margins))
+	  $$(call orfs,$(1)) do-route $(route_margins) $$(route_args_$(1)))
 
 gds-$(1): route-$(1)
 	$$(call stage,$(1),gds,$(FLOW_BUILD)/$(1)/stamps/route $$(call gds_files,$(1)) $$(gds_inputs_$(1)),\

@@ -1,26 +1,29 @@
-# The partitions' tree and the divided clock's gate are joined to the core
-# tree here, each at the point where its registers come out level with the
-# top's own at the slow corner. The partitions' own tree comes from the
-# clock tree path arcs of their timing view.
+source $::env(PROJECT)/flow/chromite_gw/clock_procs.tcl
+# The partitions' tree is joined to the core tree here, at the point where
+# their registers come out level with the top's own at the slow corner. The
+# partitions' own tree comes from the clock tree path arcs of their timing
+# view.
 set block [ord::get_db_block]
 set tolerance 10.0
+
+set ::balance_scene slow
 
 proc slow_arrival { name clock } {
   sta::worst_slack_cmd max
   set pin [lindex [get_pins $name] 0]
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if { ![dict exists $found $clock slow] } {
+  if { ![dict exists $found $clock $::balance_scene] } {
     utl::error FLW 970 "no $clock arrival at $name"
   }
-  return [expr {[dict get $found $clock slow] * 1e12}]
+  return [expr {[dict get $found $clock $::balance_scene] * 1e12}]
 }
 
 proc register_mean { clock } {
   lassign [::clock_arrival::measure $clock] name pins means
-  if { ![dict exists $means slow] } {
+  if { ![dict exists $means $::balance_scene] } {
     utl::error FLW 971 "no register arrivals of $clock"
   }
-  return [expr {[dict get $means slow] * 1e12}]
+  return [expr {[dict get $means $::balance_scene] * 1e12}]
 }
 
 proc driver_pin { net } {
@@ -73,6 +76,42 @@ proc tree_tap { iterm net } {
   estimate_parasitics -placement
 }
 
+proc partition_mean { internal } {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] == "bus_group" } {
+      set total [expr {$total + [slow_arrival [$inst getName]/clk core_clk]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count + $internal}]
+}
+
+# The divided clock's gate is joined where its registers meet the core's.
+# With both corners in one session the divided clock's latency mixes them,
+# so this is done in the fast corner's session of the hold repair.
+proc balance_gate { tolerance } {
+  set block [ord::get_db_block]
+  set mux_net [[[$block findInst u_clk_rst/u_core_clock_mux/u_cell] findITerm Y] getNet]
+  set gate [[$block findInst u_clk_rst/u_axi_clock_gate/u_cell] findITerm CLK]
+  set registers [register_mean core_clk]
+  set divided [register_mean axi_clk]
+  if { abs($divided - $registers) > $tolerance } {
+    set target [expr {[slow_arrival [[$gate getInst] getName]/CLK core_clk] - ($divided - $registers)}]
+    set best [nearest_arrival $mux_net $target $gate 100.0]
+    if { $best != {} } {
+      tree_tap $gate [lindex $best 0]
+      set divided [register_mean axi_clk]
+    }
+  }
+  utl::info FLW 975 [format "%s: axi registers %.1f ps, top registers %.1f ps" $::balance_scene $divided $registers]
+}
+
+if { [info exists ::balance_procs_only] } {
+  return
+}
+
 # the partitions' own insertion, midway between its two arcs
 set internal {}
 foreach library $::env(ADDITIONAL_LIBS) {
@@ -91,18 +130,6 @@ if { [llength $internal] != 2 } {
   utl::error FLW 972 "no clock tree path arcs in the partition's slow view"
 }
 set internal [expr {([lindex $internal 0] + [lindex $internal 1]) / 2.0}]
-
-proc partition_mean { internal } {
-  set total 0.0
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] getName] == "bus_group" } {
-      set total [expr {$total + [slow_arrival [$inst getName]/clk core_clk]}]
-      incr count
-    }
-  }
-  return [expr {$total / $count + $internal}]
-}
 
 # the tree and the partitions' feed both hang on the mux
 set mux [$block findInst u_clk_rst/u_core_clock_mux/u_cell]
@@ -153,19 +180,6 @@ while { abs($partitions - $registers) > $tolerance && $chain < 40 } {
 }
 utl::info FLW 974 [format "%d delay buffers, partitions' registers %.1f ps, top registers %.1f ps" \
   $chain $partitions $registers]
-
-# the divided clock's gate where its registers meet the core's
-set gate [[$block findInst u_clk_rst/u_axi_clock_gate/u_cell] findITerm CLK]
-set divided [register_mean axi_clk]
-if { abs($divided - $registers) > $tolerance } {
-  set target [expr {[slow_arrival [[$gate getInst] getName]/CLK core_clk] - ($divided - $registers)}]
-  set best [nearest_arrival $mux_net $target $gate 40.0]
-  if { $best != {} } {
-    tree_tap $gate [lindex $best 0]
-    set divided [register_mean axi_clk]
-  }
-}
-utl::info FLW 975 [format "axi registers %.1f ps, top registers %.1f ps" $divided $registers]
 
 # clock paths of a partition's pin and of a top register, for the record
 report_checks -path_delay max -to [get_pins u_group0/up_ready] -format full_clock_expanded -scenes slow \

@@ -1,3 +1,5 @@
+source $::env(PROJECT)/flow/chromite_gw/clock_procs.tcl
+
 # Clock wires between the west edge and the east end run up the west
 # channel and along the spine. The tree builder's repair of long clock
 # wires puts its buffers on the straight line, over the partitions, where
@@ -58,10 +60,6 @@ proc clock_trunk { name net loads points spacing {cell BUFx4_ASAP7_75t_L} } {
   utl::info FLW 960 [format "%s: %d buffers over %.0f um" $name $count $length]
 }
 
-proc center { box } {
-  set dbu [[ord::get_db_block] getDefUnits]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
 
 # the middle of the west channel and of the spine
 set block [ord::get_db_block]
@@ -98,17 +96,6 @@ clock_trunk axi_clk_trunk $gate_net [list $input] \
 # that the four pins are clocked alike. Strong repeaters 120 um apart keep
 # its insertion, which the top's registers must match, short. Its feed is
 # joined to the core tree once that is built.
-proc place_buffer { name cell x y } {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
 
 # loads are {iterm x} sorted by x; the result is the root buffer and its x
 proc spine_tree { name loads spine_y } {

@@ -23,8 +23,11 @@ export SYNTH_BLACKBOXES = bus_group uplink_pma
 export CORE_MARGIN = 1.08
 export WEST_CHANNEL = 5.184
 export PARTITION_CHANNEL = 2.16
-export SPINE_HEIGHT = 13.5
+export SPINE_HEIGHT = 16.2
 export MACRO_GAP = 1.08
+# Every wire between the logic under the SRAM row and the spine turns north
+# between G3 and the row, so the row stands a channel away from G3.
+export EAST_CHANNEL = 8.64
 export SHARED_CHANNEL = 12.096
 export PMA_HALO = 10.0
 export REGISTER_STRIP = 5.4

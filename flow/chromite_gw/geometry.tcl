@@ -37,7 +37,7 @@ proc frame_buffer_geometry { arrangement groups_end partition_height } {
     set floor [expr {$pma_height + $halo + $::env(REGISTER_STRIP)}]
     set height [expr {max($height, [snap_up [expr {$floor + $sram_height}] $row_height])}]
     set row_width [expr {4 * $sram_width + 2 * $shared + $gap}]
-    set x [snap_up [expr {$groups_end + $gap}] $grid]
+    set x [snap_up [expr {$groups_end + $::env(EAST_CHANNEL)}] $grid]
     set east [expr {max($x + $row_width, $x + $halo + $pma_width)}]
     set srams {}
     foreach {pattern orient offset} [list *egress_ram0* MY 0 *ingress_ram0* R0 [expr {$sram_width + $shared}] \

@@ -1,16 +1,24 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(FLOW_LIB)/common/setup.tcl
+source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # With both corners in one session a generated clock's latency carries the
 # slow corner's delays, so hold into the divided clock's registers read
 # 415 ps short at the fast corner and the tree stage's repair gave up. The
-# hold misses are repaired again here with the fast corner alone.
+# divided clock's gate is balanced and the hold misses are repaired again
+# here with the fast corner alone.
 if { $::env(CORNERS) != "fast" } {
   utl::error FLW 990 "hold repair wants the fast corner alone, not $::env(CORNERS)"
 }
+# the divided clock's gate, balanced here at the fast corner alone
+set ::balance_procs_only 1
+source $::env(FLOW_LIB)/chromite_gw/clock_balance.tcl
+set ::balance_scene fast
+balance_gate 5.0
+
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement

@@ -10,18 +10,19 @@ Each partition holds four more SRAMs.
 
 ![placement of the top](runs/chromite_gw_place.png)
 
-The picture shows the placed top (second floorplan): the four partitions from the west, the two
-frame-buffer SRAM stacks and the PMA with its halo in the south-east corner. The specification, the interface
+The picture shows the placed top (run Routing chromite_gw): the four partitions from the west
+under the spine, the row of four frame-buffer SRAMs in the north-east, and the PMA with its halo
+in the south-east corner. The specification, the interface
 and the unit chapters are in `doc/`, starting at `doc/index.rst`.
 
 ## Status
 
 The partition `bus_group` is **signed off**: the sign-off command gave `SIGNOFF PASS bus_group`
 with all 28 of its checks passing (run Taller bus_group and its sign-off, commit 9a62c72). The
-chip level `chromite_gw` is **not signed off**. Its floorplan now reaches 55.4% utilization at
-2.75:1 with the taller partition, and its clock tree is built; its routing, GDS and sign-off run
-are the open work, with flat timing across both levels, scan shift and IR drop of the routed
-top. Every miss stands in `signoff/pending`.
+chip level `chromite_gw` is **not signed off**. It is placed with the taller partition and its
+clock tree is built; global routing needed a wider spine and a channel east of G3, which left
+its utilization at 47.3% (a listed miss). Its detailed routing, GDS and sign-off run are the
+open work, with flat timing across both levels, scan shift and IR drop of the routed top. Every miss stands in `signoff/pending`.
 
 Closed: the specification and review table; the RTL and benches at full size, with the reset
 tests and the tests of every review finding; coverage of both benches in CI (top 96.1% of lines,
@@ -42,14 +43,14 @@ a record in `runs/` by its title).
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.241 ns | partition +27.1 ps signed off; top -6.8 ps after the clock tree on the earlier 10.8 um spine | 9a62c72, Taller bus_group and its sign-off; c749e76, Clock tree of chromite_gw |
-| hold at FF | positive | partition +9.4 ps signed off; top +15.6 ps after the clock tree's fast-corner repair | same runs |
+| core clock, setup at SS with 5% OCV | 1.241 ns | partition +27.1 ps signed off; top -0.4 ps after the clock tree (estimated wires) | 9a62c72, Taller bus_group and its sign-off; this commit, Routing chromite_gw |
+| hold at FF | positive | partition +9.4 ps signed off; top +15.7 ps after the clock tree's fast-corner repair | same runs |
 | fragments taken off the down-links (`bench_uplink_rx_pct`) | at least 100% | 100% | 6835348, top bench run `workload` |
 | EOF to PMA latency (`bench_eof_to_pma_cycles`) | at most 20 cycles | 16, and 15 to 18 over every gearbox phase | 6835348, top bench runs `workload` and `gearbox_pause` |
 | fragment rate (`bench_fragment_cycles`) | at most 2 cycles | 2 | 9a62c72, Taller bus_group and its sign-off |
 | utilization, partition | 56% | 56.0% at the floorplan | 9a62c72, Taller bus_group and its sign-off |
-| utilization, top's own | 56% | 55.4% placed (10.8 um spine) | c749e76, `make check-floorplan-chromite_gw` |
-| outline | about 2.5:1 | 2.75:1 (558.4 x 203.0 um) | c749e76, same check |
+| utilization, top's own | 56% | **47.3%, missed** (55.4% placed with a 10.8 um spine did not route) | this commit, Routing chromite_gw |
+| outline | about 2.5:1 | 2.72:1 (566.1 x 208.4 um) | this commit, same run |
 | channels between partitions | at most 10 um | 2.4 um | same check |
 | SLVT share | at most 35% of cells | partition 18.6% routed | 9a62c72, `make vt-share-bus_group` |
 | static IR drop, partition | 1% of VDD | 0.60% VDD, 0.55% VSS | 9a62c72, Taller bus_group and its sign-off |
