@@ -43,14 +43,14 @@ a record in `runs/` by its title).
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.241 ns | partition +27.1 ps signed off; top -0.4 ps after the clock tree (estimated wires) | 9a62c72, Taller bus_group and its sign-off; this commit, Routing chromite_gw |
+| core clock, setup at SS with 5% OCV | 1.241 ns | partition +27.1 ps signed off; top -0.4 ps after the clock tree (estimated wires) | 9a62c72, Taller bus_group and its sign-off; 8065d45, Routing chromite_gw |
 | hold at FF | positive | partition +9.4 ps signed off; top +15.7 ps after the clock tree's fast-corner repair | same runs |
 | fragments taken off the down-links (`bench_uplink_rx_pct`) | at least 100% | 100% | 6835348, top bench run `workload` |
 | EOF to PMA latency (`bench_eof_to_pma_cycles`) | at most 20 cycles | 16, and 15 to 18 over every gearbox phase | 6835348, top bench runs `workload` and `gearbox_pause` |
 | fragment rate (`bench_fragment_cycles`) | at most 2 cycles | 2 | 9a62c72, Taller bus_group and its sign-off |
 | utilization, partition | 56% | 56.0% at the floorplan | 9a62c72, Taller bus_group and its sign-off |
-| utilization, top's own | 56% | **47.3%, missed** (55.4% placed with a 10.8 um spine did not route) | this commit, Routing chromite_gw |
-| outline | about 2.5:1 | 2.72:1 (566.1 x 208.4 um) | this commit, same run |
+| utilization, top's own | 56% | **47.3%, missed** (55.4% placed with a 10.8 um spine did not route) | 8065d45, Routing chromite_gw |
+| outline | about 2.5:1 | 2.72:1 (566.1 x 208.4 um) | 8065d45, same run |
 | channels between partitions | at most 10 um | 2.4 um | same check |
 | SLVT share | at most 35% of cells | partition 18.6% routed | 9a62c72, `make vt-share-bus_group` |
 | static IR drop, partition | 1% of VDD | 0.60% VDD, 0.55% VSS | 9a62c72, Taller bus_group and its sign-off |
