@@ -33,7 +33,7 @@ endef
 # each stage hashes only the files that it reads
 early_config = flow/common/config.mk flow/$(1)/config.mk
 synth_files = $(call early_config,$(1)) flow/common/setup.tcl flow/common/cell_report.tcl flow/$(1)/outline.tcl
-floorplan_files = $(call early_config,$(1)) $(filter-out flow/$(1)/abstract.tcl flow/$(1)/outline.tcl,$(wildcard flow/$(1)/*.tcl)) \
+floorplan_files = $(call early_config,$(1)) $(filter-out flow/$(1)/abstract.tcl flow/$(1)/outline.tcl flow/$(1)/global_route.tcl,$(wildcard flow/$(1)/*.tcl)) \
   $(addprefix flow/common/,macros.tcl pins.tcl scan.tcl grid_check.tcl setup.tcl)
 place_files = $(call early_config,$(1)) \
   $(addprefix flow/common/,scan.tcl scan_stitch.tcl place_report.tcl timing_report.tcl cell_report.tcl setup.tcl)
@@ -41,7 +41,7 @@ late_config = flow/common/route.mk flow/common/setup.tcl flow/common/timing_repo
 cts_files = $(late_config) $(addprefix flow/common/,pre_cts.tcl cts.tcl) \
   $(wildcard flow/$(1)/clock_trunks.tcl flow/$(1)/clock_balance.tcl flow/$(1)/clock_procs.tcl flow/$(1)/hold.tcl flow/$(1)/legalize.tcl)
 route_files = $(late_config) flow/common/route_margins.mk flow/common/global_route_report.tcl flow/common/cell_report.tcl \
-  $(wildcard flow/$(1)/legalize.tcl flow/$(1)/stages.mk)
+  $(wildcard flow/$(1)/legalize.tcl flow/$(1)/stages.mk flow/$(1)/global_route.tcl)
 gds_files = $(late_config) flow/common/final_report.tcl flow/common/cell_report.tcl $(wildcard flow/$(1)/pre_final_report.tcl flow/$(1)/stages.mk)
 rtl_bus_group := $(wildcard rtl/common/*.sv) $(wildcard rtl/bus_group/*.sv)
 rtl_chromite_gw := $(rtl_bus_group) $(wildcard rtl/top/*.sv)
@@ -86,7 +86,7 @@ cts-$(1): place-$(1)
 
 route-$(1): cts-$(1)
 	$$(call stage,$(1),route,$(FLOW_BUILD)/$(1)/stamps/cts $$(call route_files,$(1)),\
-	  $$(call orfs,$(1)) do-route $(route_margins) $$(route_args_$(1)))
+	  $$(call orfs,$(1)) $$(or $$(route_steps_$(1)),do-route) $(route_margins))
 
 gds-$(1): route-$(1)
 	$$(call stage,$(1),gds,$(FLOW_BUILD)/$(1)/stamps/route $$(call gds_files,$(1)) $$(gds_inputs_$(1)),\

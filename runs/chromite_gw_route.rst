@@ -88,6 +88,21 @@ last run left 194 overflows, none over a partition, all in the spine at x
 after the tree. Global routing is allowed to finish with them, and the
 detailed router takes them on.
 
+The next run then stopped in the repair after global routing. It found 54
+slew misses and added 101 buffers, and the incremental reroute of their
+nets gave up after 30 minutes::
+
+   [ERROR GRT-0232] Routing congestion too high.
+
+Leaving that repair out (``SKIP_INCREMENTAL_REPAIR``) was not enough, since
+the stock stage reroutes incrementally once more around its power recovery,
+without leave to finish congested (``GRT-0116``). The top's global routing
+is now its own short script (``flow/chromite_gw/global_route.tcl``): pin
+access, global routing allowed to finish with its overflows, guides, and
+the stock detailed routing after it. The slews of the routed top are what
+the clock tree stage's repair left, and the sign-off's electrical check
+judges them.
+
 Both changes cost utilization: the die is 566.1 x 208.4 um (2.72:1), and
 ``make check-floorplan-chromite_gw`` reads::
 

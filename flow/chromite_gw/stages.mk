@@ -3,6 +3,6 @@
 gds_inputs_chromite_gw = $(call results,bus_group)/6_final.gds
 gds_args_chromite_gw = ADDITIONAL_GDS=$(CURDIR)/$(call results,bus_group)/6_final.gds GDS_ALLOW_EMPTY='fakeram.*|uplink_pma'
 
-# Global routing leaves a few hundred overflows in the spine above the AXI
-# registers, none over a partition, and the detailed router takes them on.
-route_args_chromite_gw = GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
+# the top's global routing is its own script, ahead of the stock detailed routing
+route_steps_chromite_gw = run RUN_SCRIPT=$(CURDIR)/flow/chromite_gw/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && \
+  $(call orfs,chromite_gw) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
