@@ -113,12 +113,12 @@ abstract-bus_group: gds-bus_group
 	  test -s $(FLOW_BUILD)/bus_group/views/bus_group_tt.lib && \
 	  test -s $(FLOW_BUILD)/bus_group/views/bus_group_ff.lib)
 
-# picture of the routed partition for the run records
-route-image-bus_group: gds-bus_group
-	LAYOUT_DB=$(call results,bus_group)/6_final.odb LAYOUT_PNG=runs/bus_group_route.png QT_QPA_PLATFORM=offscreen \
+# pictures of the routed levels for the run records
+$(foreach block,$(FLOW_BLOCKS),route-image-$(block)): route-image-%: gds-%
+	LAYOUT_DB=$(call results,$*)/6_final.odb LAYOUT_PNG=runs/$*_route.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/common/layout_image.tcl
-	test -s runs/bus_group_route.png
-.PHONY: route-image-bus_group
+	test -s runs/$*_route.png
+.PHONY: $(foreach block,$(FLOW_BLOCKS),route-image-$(block))
 
 # CI: bus_group through global placement, then the floorplan and scan check
 ci_log = $(call logs,bus_group)/3_9_ci_checks.log
