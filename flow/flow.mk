@@ -82,7 +82,8 @@ cts-$(1): place-$(1)
 	$$(call stage,$(1),cts,$(FLOW_BUILD)/$(1)/stamps/place $$(call cts_files,$(1)),\
 	  sed -i 's/ -reference_pin \[get_pins {[^}]*}\]//' $$(call results,$(1))/3_place.sdc && \
 	  $$(call orfs,$(1)) do-cts $$(if $$(wildcard flow/$(1)/hold.tcl),&& \
-	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/hold.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast))
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/hold.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast && \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/hold.tcl RUN_LOG_NAME_STEM=4_3_hold CORNERS=slow))
 
 route-$(1): cts-$(1)
 	$$(call stage,$(1),route,$(FLOW_BUILD)/$(1)/stamps/cts $$(call route_files,$(1)),\

@@ -48,7 +48,7 @@ proc clock_trunk { name net loads points spacing {cell BUFx4_ASAP7_75t_L} } {
     lassign [trunk_point $points [expr {$length * $index / ($count + 1)}]] x y
     set inst [odb::dbInst_create $block $master ${name}_$index]
     [$inst findITerm A] connect $driven
-    set driven [odb::dbNet_create $block ${name}_$index]
+    set driven [odb::dbNet_create $block ${name}_${index}_clock]
     $driven setSigType CLOCK
     [$inst findITerm Y] connect $driven
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]

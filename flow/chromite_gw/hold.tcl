@@ -10,14 +10,20 @@ estimate_parasitics -placement
 # 415 ps short at the fast corner and the tree stage's repair gave up. The
 # divided clock's gate is balanced and the hold misses are repaired again
 # here with the fast corner alone.
-if { $::env(CORNERS) != "fast" } {
-  utl::error FLW 990 "hold repair wants the fast corner alone, not $::env(CORNERS)"
+# The slow corner gets a pass of its own after the fast one, for the RX
+# capture registers, whose short tree makes the PMA's 60 ps window tightest
+# at SS.
+if { [llength $::env(CORNERS)] != 1 } {
+  utl::error FLW 990 "hold repair wants one corner a session, not $::env(CORNERS)"
 }
-# the divided clock's gate, balanced here at the fast corner alone
-set ::balance_procs_only 1
-source $::env(FLOW_LIB)/chromite_gw/clock_balance.tcl
-set ::balance_scene fast
-balance_gate 5.0
+
+# the divided clock's gate, balanced at the fast corner alone
+if { $::env(CORNERS) == "fast" } {
+  set ::balance_procs_only 1
+  source $::env(FLOW_LIB)/chromite_gw/clock_balance.tcl
+  set ::balance_scene fast
+  balance_gate 5.0
+}
 
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
