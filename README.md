@@ -19,19 +19,25 @@ and the unit chapters are in `doc/`, starting at `doc/index.rst`.
 
 The partition `bus_group` is **signed off**: the sign-off command gave `SIGNOFF PASS bus_group`
 with all 28 of its checks passing (run Taller bus_group and its sign-off, commit 9a62c72). The
-chip level `chromite_gw` is **not signed off**. It is placed with the taller partition and its
-clock tree is built; global routing needed a wider spine and a channel east of G3, which left
-its utilization at 47.3% (a listed miss). Its detailed routing, GDS and sign-off run are the
-open work, with flat timing across both levels, scan shift and IR drop of the routed top. Every miss stands in `signoff/pending`.
+chip level `chromite_gw` is **not signed off**. It is routed to GDS with the partition merged in,
+with no router marker, and its whole sign-off run (run Second sign-off run of chromite_gw) passed
+lock, design, bench, coverage, size, structure, equivalence, crossings, placement, macros, grid,
+routing, corners, parasitics, constraints, exceptions, gate-level simulation and LVS, and failed
+slack, electrical, clocks and power; each miss stands in `signoff/pending` with its figure and
+cause. Flat timing across both levels with extracted parasitics meets the PMA's TX and RX timing
+at SS and FF, and misses setup and hold inside the top. The scan shift simulation passes through
+all 20 chains (36,733 flops).
 
 Closed: the specification and review table; the RTL and benches at full size, with the reset
 tests and the tests of every review finding; coverage of both benches in CI (top 96.1% of lines,
 95.8% of branches; partition 92.1% and 90.1%); the partition to GDS with its abstract, timing
-views (with clock tree path arcs) and port budgets, signed off; the top's floorplan, placement
-and clock tree.
+views (with clock tree path arcs) and port budgets, signed off; the top's floorplan, clock tree,
+routing, GDS and sign-off run; flat timing and scan shift on the routed levels; RTL freeze.
 
-Open: the top's routing, GDS and sign-off run; flat timing, scan shift and IR drop on the routed
-top; five top-level mutants that no legal stimulus shows (25 of 30 caught against a bar of 26).
+Open: the top's timing and slew misses, which need an ECO on the routed top; its utilization
+(47.3%, since the 55.4% floorplan did not route) and aspect (2.72:1); the power check's period
+item, which cannot see the clocks that the PMA drives (a tool row); five top-level mutants that
+no legal stimulus shows (25 of 30 caught against a bar of 26).
 
 The RTL is frozen at commit 32aa574 (see *RTL freeze* in the specification): no RTL has changed
 since, and later changes are ECOs.
@@ -43,8 +49,8 @@ a record in `runs/` by its title).
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.241 ns | partition +27.1 ps signed off; top -0.4 ps after the clock tree (estimated wires) | 9a62c72, Taller bus_group and its sign-off; 8065d45, Routing chromite_gw |
-| hold at FF | positive | partition +9.4 ps signed off; top +15.7 ps after the clock tree's fast-corner repair | same runs |
+| core clock, setup at SS with 5% OCV | 1.241 ns | partition +27.1 ps signed off; top -32.8 ps (3 endpoints), flat -77.0 ps | 9a62c72, Taller bus_group and its sign-off; 28b4274, Second sign-off run of chromite_gw |
+| hold at FF | positive | partition +9.4 ps signed off; top -55.5 ps (124 scan inputs), flat -55.5 ps; shift -328 ps on RX/core inputs | same runs |
 | fragments taken off the down-links (`bench_uplink_rx_pct`) | at least 100% | 100% | 6835348, top bench run `workload` |
 | EOF to PMA latency (`bench_eof_to_pma_cycles`) | at most 20 cycles | 16, and 15 to 18 over every gearbox phase | 6835348, top bench runs `workload` and `gearbox_pause` |
 | fragment rate (`bench_fragment_cycles`) | at most 2 cycles | 2 | 9a62c72, Taller bus_group and its sign-off |
@@ -52,14 +58,16 @@ a record in `runs/` by its title).
 | utilization, top's own | 56% | **47.3%, missed** (55.4% placed with a 10.8 um spine did not route) | 8065d45, Routing chromite_gw |
 | outline | about 2.5:1 | 2.72:1 (566.1 x 208.4 um) | 8065d45, same run |
 | channels between partitions | at most 10 um | 2.4 um | same check |
-| SLVT share | at most 35% of cells | partition 18.6% routed | 9a62c72, `make vt-share-bus_group` |
+| SLVT share | at most 35% of cells | partition 18.6%, top 16.3% routed | 9a62c72, `make vt-share-bus_group`; 28b4274, `make vt-share-chromite_gw` |
 | static IR drop, partition | 1% of VDD | 0.60% VDD, 0.55% VSS | 9a62c72, Taller bus_group and its sign-off |
-| static IR drop, top | 2% of VDD, 2% of VDDA | not measured yet | |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | partition signals M2 to M6, supply pins M6 | 9a62c72, same run |
-| router markers and overflow, partition | none | 0 markers, 0 overflow | 9a62c72, same run |
+| static IR drop, top | 2% of VDD, 2% of VDDA | see run Second sign-off run of chromite_gw | 28b4274 |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | partition signals M2 to M6, supply pins M6; top signals M2 to M7, supply straps to M9 | 9a62c72; 28b4274 (signoff routing check passes at both levels) |
+| router markers and overflow | none | partition 0 markers, 0 overflow; top 0 markers, 194 global-route overflows left to the detailed router | 9a62c72; 28b4274, Second sign-off run of chromite_gw |
 | cells, partition | 24,000 first estimate | 57,346 synthesized at `WINDOWS` = 8, 60,219 routed | 9a62c72, same run |
-| cells, top's own | 12,000 first estimate | 23,027 synthesized | First synthesis of chromite_gw |
+| cells, top's own | 12,000 first estimate | 23,052 synthesized, 30,258 routed | 28b4274, Second sign-off run of chromite_gw |
 | coverage (lines, branches) | 90% each | top 96.1%, 95.8%; partition 92.1%, 90.1% | 6835348, `signoff run ... --only coverage` |
+| PMA TX setup and hold, RX capture, flat | met at both corners | SS +243.3, +650.8, +835.1, +75.8 ps; FF +555.6, +397.7, +936.4, +46.6 ps | 28b4274, Second sign-off run of chromite_gw |
+| scan shift through every chain | passes | 20 chains, 36,733 flops | 28b4274, same run |
 | mutants (26 of 30, 14 of 20) | bars of the sign-off command | partition both met; top 25 of 30 (open) and 16 of 20 | 6835348, `signoff run ... --only mutants` |
 
 ## Using it
@@ -71,7 +79,7 @@ a record in `runs/` by its title).
 | `make sim-debug CONFIG=... RUN=...` | one bench run built with Verilator, for debugging |
 | `make vectors` | the reference model's vector files for the benches |
 | `make model` | the Murphi models of the reassembly protocol and the context pipeline (outside CI) |
-| `make place-bus_group`, `make gds-bus_group`, `make place-chromite_gw` | synthesis, floorplan, placement, and for the partition clock tree, routing and GDS |
+| `make gds-bus_group`, `make abstract-bus_group`, `make gds-chromite_gw` | each level through synthesis, floorplan, placement, clock tree, routing and GDS, and the partition's views |
 | `make own-checks` | the project's own checks: scan shift, flat timing, Vt share, floorplan |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make signoff` | every level from a clean checkout, then the sign-off command and the project's own checks |
