@@ -35,8 +35,11 @@ pass         lock, design, bench, coverage, size, structure (after the entries),
              equiv, crossings (after the entries), placement, macros, grid,
              routing, corners, parasitics, constrained, sdc, exceptions,
              gatesim, lvs, rtl, drc
-fail         slack, electrical, clocks, power (period)
-n/a          frozen, rebuilt, antenna
+fail         slack, electrical, clocks, power (period), ir (stopped by the power
+             item: "the workload's power is not known")
+open         mutants (25 of 30 caught, bar 26, listed)
+n/a          frozen, rebuilt, antenna, faults, record (its 14 figures were
+             written to ``runs/signoff.csv``)
 ============ =====================================================================
 
 ::
@@ -62,8 +65,18 @@ the functional inputs between the RX and core registers, which sign-off
 times in shift through the flop's unconditional hold arc. They are the work
 of an ECO on the routed top, which has not run. The power item's period
 check compares no period at the PMA's clock pins, where the PMA's model
-drives core_clk and rx_clk; it is listed as a fault of the check. LVS
-passes, with VDDA its own net.
+drives core_clk and rx_clk; it is listed as a fault of the check, and the
+IR check, which needs that power, stopped with it. The flow's own analysis
+of the routed top (OpenROAD, vectorless power, fed over every M9 strap, SS
+0.63 V) reads 39.2 mV worst case on VDD (6.2%) and 1.3 mV on average, so the
+top's grid also misses its 2% where the worst point lies; that point has
+not been read yet. LVS passes, with VDDA its own net. The whole run ended::
+
+   SIGNOFF FAIL chromite_gw (not signed off): 21 passed; failed: structure,
+   crossings, power, ir, slack, clocks, electrical; open: mutants
+
+The structure and crossings failures of that line are the entries written
+after it, which pass alone.
 
 Flat timing
 -----------

@@ -22,9 +22,9 @@ with all 28 of its checks passing (run Taller bus_group and its sign-off, commit
 chip level `chromite_gw` is **not signed off**. It is routed to GDS with the partition merged in,
 with no router marker, and its whole sign-off run (run Second sign-off run of chromite_gw) passed
 lock, design, bench, coverage, size, structure, equivalence, crossings, placement, macros, grid,
-routing, corners, parasitics, constraints, exceptions, gate-level simulation and LVS, and failed
-slack, electrical, clocks and power; each miss stands in `signoff/pending` with its figure and
-cause. Flat timing across both levels with extracted parasitics meets the PMA's TX and RX timing
+routing, corners, parasitics, constraints, exceptions, gate-level simulation, RTL checks, DRC
+and LVS, and failed slack, electrical, clocks, power and IR drop (the last two on a fault of the
+power check); each miss stands in `signoff/pending` with its figure and cause. Flat timing across both levels with extracted parasitics meets the PMA's TX and RX timing
 at SS and FF, and misses setup and hold inside the top. The scan shift simulation passes through
 all 20 chains (36,733 flops).
 
@@ -34,7 +34,8 @@ tests and the tests of every review finding; coverage of both benches in CI (top
 views (with clock tree path arcs) and port budgets, signed off; the top's floorplan, clock tree,
 routing, GDS and sign-off run; flat timing and scan shift on the routed levels; RTL freeze.
 
-Open: the top's timing and slew misses, which need an ECO on the routed top; its utilization
+Open: the top's timing and slew misses, which need an ECO on the routed top; its IR drop, which
+the sign-off could not measure and the flow's own analysis reads at 6.2% worst case; its utilization
 (47.3%, since the 55.4% floorplan did not route) and aspect (2.72:1); the power check's period
 item, which cannot see the clocks that the PMA drives (a tool row); five top-level mutants that
 no legal stimulus shows (25 of 30 caught against a bar of 26).
@@ -60,7 +61,7 @@ a record in `runs/` by its title).
 | channels between partitions | at most 10 um | 2.4 um | same check |
 | SLVT share | at most 35% of cells | partition 18.6%, top 16.3% routed | 9a62c72, `make vt-share-bus_group`; 28b4274, `make vt-share-chromite_gw` |
 | static IR drop, partition | 1% of VDD | 0.60% VDD, 0.55% VSS | 9a62c72, Taller bus_group and its sign-off |
-| static IR drop, top | 2% of VDD, 2% of VDDA | see run Second sign-off run of chromite_gw | 28b4274 |
+| static IR drop, top | 2% of VDD, 2% of VDDA | **not measured by the sign-off** (its power check sees no clock at the PMA model, a tool row); the flow's own vectorless analysis reads 6.2% worst case on VDD | 28b4274, Second sign-off run of chromite_gw |
 | routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | partition signals M2 to M6, supply pins M6; top signals M2 to M7, supply straps to M9 | 9a62c72; 28b4274 (signoff routing check passes at both levels) |
 | router markers and overflow | none | partition 0 markers, 0 overflow; top 0 markers, 194 global-route overflows left to the detailed router | 9a62c72; 28b4274, Second sign-off run of chromite_gw |
 | cells, partition | 24,000 first estimate | 57,346 synthesized at `WINDOWS` = 8, 60,219 routed | 9a62c72, same run |
