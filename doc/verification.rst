@@ -79,7 +79,10 @@ model                   function
 
 A CAN bus is the wired AND of ``can_tx`` and the node's output. The node sees the bus at once,
 and the controller's ``can_rx`` can be delayed by a loop delay of up to 255 cycles, as through a
-transceiver (0 unless a run sets it). The bit timing is shortened for
+transceiver (0 unless a run sets it). A LIN bus is the wired AND of ``lin_tx`` and the
+responder's output. A run can hold one LIN bus recessive, as a bus shorted to the battery line
+would be, so that the commander reads back recessive during its dominant bits and the responder
+sees no header. The bit timing is shortened for
 simulation: a nominal bit of 10 core cycles (time quantum 1 cycle, TSEG1 6, TSEG2 3, SJW 2) and a
 data bit of 5 cycles (TSEG1 1, TSEG2 3, SSP offset 3). A LIN bit is 16 core cycles. The testbench
 clock has the edges of the PMA transmit clock, and the testbench drives and samples the ports on
@@ -158,14 +161,22 @@ run                checks                                                     co
 ``bus_faults``     with a loop delay of 2 cycles at every controller:         classifier,
                    windows 0 (identifier 0x100) and 6 (0x200 to 0x2FF) of     CAN and LIN
                    every group pass frames at 0x100, 0x250 and 0x2FF, and a   errors, delay
-                   frame at 0x180 is never tunnelled; a dominant bit forced   compensation
+                   frame at 0x180 is never tunnelled; a dominant bit forced   compensation,
                    into the data phase of a CAN XL frame that each of the
                    16 controllers sends is answered by an error flag and
                    the frame is sent again; a CAN XL frame with a wrong
                    PCRC and one with a dominant AH2 from every bus are
                    never tunnelled; on every LIN bus a good response goes
-                   up, and responses with a stop bit of 0 in the first
-                   data byte and in the checksum never do
+                   up, and responses with a stop bit of 0 in the first        LIN bit
+                   data byte and in the checksum never do. LIN bus 5          monitoring
+                   (group 2, commander 1) is then held recessive while a
+                   tunnelled frame waits. The commander starts the frame
+                   in three slots and ends each attempt by the start bit
+                   of the sync byte. FRAMES_DOWN and LIN_FRAMES_DOWN stay
+                   unchanged, and a second fragment for the bus is
+                   counted in DROP_LIN_BUSY. Once the short is removed,
+                   the frame is sent whole in the next slot and counted
+                   once, nothing goes up and LIN_ERROR stays clear
 ``long_frames``    with CTRL.TX_ENABLE at 0, frames of 700 bytes from 12      egress stall,
                    buses and of 300 and 64 bytes from the other four fill     ordered
                    the egress buffer and stall the encapsulation; nothing     frames,
@@ -298,9 +309,11 @@ run                    result  time (s)   figures
 ``all_buses``          pass    0.5        per group 10 frames up, 11 fragments down, 10
                                           stored, 8 CAN and 2 LIN frames sent, 1 LIN
                                           fragment refused as busy
-``bus_faults``         pass    1.9        20 fragments on the line, 16 frames on the
+``bus_faults``         pass    4.0        20 fragments on the line, 18 frames on the
                                           buses, 16 forced bits each answered by an
-                                          error flag
+                                          error flag. LIN bus 5 held recessive over 3
+                                          frame starts, the held frame sent 3,186
+                                          cycles after the bus was released
 ``long_frames``        pass    3.1        48 fragments on the line, 49 frames on the
                                           buses, RX_FCS_ERRORS 1
 ``burst``              pass    0.04       ``fragment_cycles`` 2. 48 stored, 192 dropped
@@ -354,6 +367,21 @@ no.  fault                                                 found by             
 6    The partition has 8 acceptance windows, as the        ``buses``                   open
      specification sets ``WINDOWS``, while the chapter
      Bus group partition still gives a default of 16.
+7    The LIN commander compares its read-back with its     ``bus_faults``, LIN bus 5   open
+     own bits from the start bit of the sync byte on, but  held recessive
+     not during the break. With the bus held recessive it
+     sends all 13 break bits and the delimiter and ends
+     the frame at the start bit of the sync byte, while
+     the chapter Bus group partition, section LIN
+     commander, has every bit that reads back wrong end
+     the frame at once. The run accepts an end up to that
+     start bit.
+8    Clearing LIN_CTRL.ENABLE in the cycle in which the    reading of the RTL while    open
+     commander samples the first start bit of a response   the mutant above was
+     gives ``rx_start`` and no ``rx_frame_error``, so the  studied; no run
+     frame is not counted in DROP_FRAME_ERROR, while the
+     specification has a response under way end with a
+     frame error.
 ===  ====================================================  ==========================  =======
 
 Mutants
@@ -456,7 +484,8 @@ one mutant, and that item stands in ``signoff/pending``. Its survivors:
    * - ``lin_commander`` state decode of the send state in the logic of ``rx_frame_ok``
        (group 2, commander 1) and the frame-error value at a stop bit (group 1, commander 1)
      - no effect seen in any run, including stop bits of 0 in the first data byte and in the
-       checksum of every commander
+       checksum of every commander, and a recessive read-back of the break and start bits of
+       commander 1 of group 2
 
 Not covered
 -----------
@@ -465,9 +494,10 @@ Not covered
 * The PMA is a behavioural model, so the lanes and the RX capture window are covered only by
   timing analysis. The RX clock runs 100 ppm slow; 200 ppm fast is not run.
 * Bus faults other than a forced dominant bit, a wrong CRC or PCRC, a dominant AH2, a missing
-  acknowledge, a held dominant level and a LIN stop bit of 0 are not driven, and the node keeps
-  exact bit timing, so resynchronization over a drifting clock, overload frames and the protocol
-  exception are not exercised. The loop delay is run at 2 cycles and, on one bus, at 250 cycles.
+  acknowledge, a held dominant level, a LIN stop bit of 0 and a LIN bus held recessive are not
+  driven, and the node keeps exact bit timing, so resynchronization over a drifting clock,
+  overload frames and the protocol exception are not exercised. The loop delay is run at 2
+  cycles and, on one bus, at 250 cycles.
 * An error-passive transmitter is not run to its end. Bus-off recovery is run once in the top
   (``retransmit``).
 
@@ -520,8 +550,16 @@ All ten runs take 25.7 s together in ``signoff run signoff/chromite_gw.toml --on
 with a mutant check running beside it. With them, ``signoff run signoff/chromite_gw.toml --only
 mutants -j 4`` (1,306 s) catches 25 of 30 mutants over all modules and 16 of 20 in control logic.
 The TDC elapsed counter (``bus_faults``), the ready of the down-link port (``can_xl``) and the body
-register of ``tunnel_encap`` (``long_frames``) are caught by these runs. The five in the survivor
-table stay, since no legal stimulus shows them. The LIN commander's decode of the send state
-changes ``rx_frame_ok`` only when a recessive level is read back while the commander drives its
-own start bit, and a wired-AND bus cannot give that. The top therefore still misses the bar of
-26 of 30 over all modules.
+register of ``tunnel_encap`` (``long_frames``) are caught by these runs.
+
+``bus_faults`` then gained the LIN bus held recessive, which is how a bus shorted to the battery
+line or a receiver stuck recessive reads back while the commander drives its break and start
+bits. With it, ``signoff run signoff/chromite_gw.toml --only mutants -j 4`` (1,360 s) again
+catches 25 of 30 mutants over all modules and 16 of 20 in control logic, and the five in the
+survivor table stay. The stuck decode of the send state lets the receive branch of the commander
+drive ``rx_frame_ok`` in the send state. A pulse needs a start bit left pending by an earlier
+response as well as the recessive read-back, and the segmenter acts on ``rx_frame_ok`` only while
+it holds a started response. Every started response ends with ``rx_frame_ok`` or
+``rx_frame_error`` before the commander sends again, except when LIN_CTRL.ENABLE is cleared in the
+very cycle that samples the first start bit of a response, so no run shows the change. The top
+therefore still misses the bar of 26 of 30 over all modules.
