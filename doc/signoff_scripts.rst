@@ -117,9 +117,9 @@ IR drop
 ``ir_drop.py`` runs ``scripts/ir_drop.tcl`` in OpenROAD on the routed top (``.odb``, ``.sdc``
 and ``.spef`` of the stage, which must be routed) and solves VDD, VSS and VDDA with its power grid analysis. It uses 4
 threads and only reads the flow's results. Each net is fed at its bump sites, the list
-``[power] sources`` of ``signoff/chromite_gw.toml`` that ``make bump-sources`` writes. A site feeds
-a square of the width of the M9 strap under it. A site that lies on no wire of the net's highest
-layer stops the check. Layer resistances are the flow's: the kit's figures for M1 to M7 and
+``[power] sources`` of ``signoff/chromite_gw.toml`` that ``make bump-sources`` writes, six points
+along 9.6 um of the strap for each bump. A point feeds a square of the width of the M9 strap under
+it. A point that lies on no wire of the net's highest layer stops the check. Layer resistances are the flow's: the kit's figures for M1 to M7 and
 the extraction rules' sheet figures for M8 and M9, which the flow sets before its final report.
 
 Power is taken at the typical corner and its 0.70 V supply, as the sign-off takes it. The
@@ -130,8 +130,7 @@ the PMA and the partition. Each instance draws:
 ==========================  =====================================================================
 instance                    power
 ==========================  =====================================================================
-top's own cells             Liberty power at OpenSTA's default activity (vectorless), which is
-                            pessimistic against the workload
+top's own cells             Liberty power at the activity of the workload run (see below)
 ``bus_group``, each copy    ``power_mw`` of the partition's sign-off run in ``runs/signoff.csv``
 ``fakeram_256x128``, each   ``power.macro_mw`` of the top's limits file (3 mW)
 ``u_pma``                   8 mW on VDD, 40 mW on VDDA and their sum on VSS
@@ -139,6 +138,18 @@ top's own cells             Liberty power at OpenSTA's default activity (vectorl
 
 The power that Liberty already gives these instances is subtracted, so each draws exactly its
 figure. The PMA's split is checked against its 48 mW in the limits file.
+
+The activity comes from the top bench's ``workload`` run on the RTL. ``workload_activity.py``
+builds it with Verilator through ``tb/bench_debug.py``, traces the top's own signals and the
+partitions' ports over core cycles 5,000 to 9,000, when the payload pools are full and the line
+carries minimum frames back to back, and writes a SAIF. It fails if the bench reports an error,
+if the run stops before the window ends, or if the window holds fewer than 95% of the frames that
+line rate gives. ``read_saif`` annotates the ports and the macros' pins. The netlist renames the
+registers' outputs, so each flop takes the activity of the register bit that its instance is named
+after, with the duty inverted on ``QN``. The check fails if fewer than 90% of the top's flops match. The
+timer propagates the rest, and where it adds up every input's changes at a gate (over 100 a cycle
+in the CRC trees), a pin is held to one change a cycle of its clock, as in a run without cell
+delays. The log gives the top's own power vectorless, with the trace, and after that cap.
 
 The drop is read at every supply pin of a cell or macro (filler and tap cells have none that
 count) and taken as a share of 0.70 V on each net. The bound is ``ir_drop_pct`` of the top's
@@ -155,7 +166,7 @@ Bad inputs
 ``make own-checks-cases`` runs each script on a bad input from ``tests/cases/`` and fails if any
 of them passes or fails for another reason. The last case needs placed databases of both levels.
 ``make ir-case-chromite_gw`` runs ``ir_drop.py`` on a copy of the top's configuration without
-its bump sites.
+its bump sites, and on a SAIF whose scope is not the bench's.
 
 ==================================================  ==============================================
 input                                               result

@@ -16,10 +16,12 @@ def main():
     parser.add_argument("database")
     parser.add_argument("--config", default="signoff/chromite_gw.toml")
     parser.add_argument("--pitch", type=float, default=43.2)
+    parser.add_argument("--pad", type=float, default=9.6)
     args = parser.parse_args()
     if not Path(args.database).is_file():
         sys.exit(f"bump_sources: FAIL missing {args.database}")
-    environment = dict(os.environ, BUMP_DB=str(Path(args.database).resolve()), BUMP_PITCH=str(args.pitch))
+    environment = dict(os.environ, BUMP_DB=str(Path(args.database).resolve()), BUMP_PITCH=str(args.pitch),
+                       BUMP_PAD=str(args.pad))
     result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "scripts/bump_sources.tcl"],
                             capture_output=True, text=True, env=environment, timeout=600)
     sites = {}
@@ -42,7 +44,8 @@ def main():
     if not pattern.search(text):
         sys.exit(f"bump_sources: FAIL no bump section in {args.config}")
     Path(args.config).write_text(pattern.sub(lambda _: "\n".join(block), text))
-    print("bump_sources: " + ", ".join(f"{net} {len(sites[net])}" for net in ("VDD", "VSS", "VDDA")) + f" sites at a {args.pitch} um pitch")
+    print("bump_sources: " + ", ".join(f"{net} {len(sites[net])}" for net in ("VDD", "VSS", "VDDA"))
+          + f" points, bumps at a {args.pitch} um pitch with {args.pad} um pads")
 
 
 if __name__ == "__main__":

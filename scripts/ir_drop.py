@@ -19,6 +19,7 @@ PMA = "uplink_pma"
 
 # The PMA draws 8 mW on VDD and 40 mW on VDDA, and both return on VSS.
 PMA_MW = {"VDD": 8.0, "VDDA": 40.0, "VSS": 48.0}
+UNITS = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}
 
 
 class CannotRun(Exception):
@@ -75,6 +76,65 @@ def partition_power(table):
             if row.get("name") == PARTITION and row.get("figure") == "power_mw":
                 return float(row["value"])
     raise CannotRun(f"no {PARTITION} power_mw in {table}")
+
+
+def saif_tree(path):
+    if not Path(path).is_file() or Path(path).stat().st_size == 0:
+        raise CannotRun(f"missing or empty activity trace {path}; make ir-activity-chromite_gw writes it")
+    text = Path(path).read_text()
+    stack = [[]]
+    for token in re.findall(r'\(|\)|"[^"]*"|(?:\\.|[^\s()])+', text):
+        if token == "(":
+            stack.append([])
+        elif token == ")":
+            if len(stack) < 2:
+                raise CannotRun(f"{path} closes more lists than it opens")
+            done = stack.pop()
+            stack[-1].append(done)
+        else:
+            stack[-1].append(re.sub(r"\\(.)", r"\1", token))
+    if len(stack) != 1 or len(stack[0]) != 1 or not stack[0][0] or stack[0][0][0] != "SAIFILE":
+        raise CannotRun(f"{path} is not a SAIF file")
+    return stack[0][0]
+
+
+# every net below the scope, as its path from there, transitions a second and duty
+def workload_activity(path, scope):
+    root = saif_tree(path)
+    fields = {entry[0]: entry[1:] for entry in root[1:] if isinstance(entry, list) and entry and entry[0] != "INSTANCE"}
+    try:
+        duration = float(fields["DURATION"][0])
+        number, unit = re.match(r"(\d+)\s*(\w+)$", " ".join(fields["TIMESCALE"])).groups()
+        seconds = duration * int(number) * UNITS[unit]
+    except (KeyError, IndexError, ValueError, AttributeError):
+        raise CannotRun(f"{path} lacks a DURATION or TIMESCALE that can be read")
+    if seconds <= 0:
+        raise CannotRun(f"{path} covers no time")
+    node = root
+    for part in scope.split("/"):
+        found = [entry for entry in node[1:] if isinstance(entry, list) and entry[:2] == ["INSTANCE", part]]
+        if not found:
+            raise CannotRun(f"{path} has no scope {scope}")
+        node = found[0]
+    activity = {}
+
+    def walk(node, prefix):
+        for entry in node[1:]:
+            if not isinstance(entry, list):
+                continue
+            if entry[:1] == ["INSTANCE"]:
+                walk(entry, f"{prefix}{entry[1]}/")
+            elif entry[:1] == ["NET"]:
+                for net in entry[1:]:
+                    states = {state[0]: float(state[1]) for state in net[1:] if len(state) == 2}
+                    if "TC" not in states or "T1" not in states:
+                        raise CannotRun(f"{path}: net {prefix}{net[0]} lacks TC or T1")
+                    activity[prefix + net[0]] = (states["TC"] / seconds, states["T1"] / duration)
+
+    walk(node, "")
+    if not activity:
+        raise CannotRun(f"{path} holds no net below {scope}")
+    return activity, seconds
 
 
 def liberty_files(project):
@@ -137,6 +197,10 @@ def main():
     parser.add_argument("--out", default="build/own_checks/ir")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=5400)
+    parser.add_argument("--activity", default="build/own_checks/ir/activity/workload.saif")
+    parser.add_argument("--scope", default="bench_trace/bench/dut", help="the top's instance in the activity trace")
+    parser.add_argument("--min-registers", type=float, default=0.9,
+                        help="least share of the top's register outputs that the trace must annotate")
     args = parser.parse_args()
     project = Path.cwd()
     out = Path(args.out).resolve()
@@ -144,6 +208,7 @@ def main():
 
     config = read_toml(args.config)
     sites = bump_sites(config)
+    activity, window = workload_activity(args.activity, args.scope)
     percent, sram_mw = limits(args.config, config)
     group_mw = partition_power(args.runs)
     if "FLOW_HOME" not in os.environ:
@@ -158,6 +223,8 @@ def main():
     macro_mw = {PARTITION: {"VDD": group_mw, "VSS": group_mw, "VDDA": 0.0},
                 SRAM: {"VDD": sram_mw, "VSS": sram_mw, "VDDA": 0.0},
                 PMA: PMA_MW}
+    (out / "nets.txt").write_text("".join(f"{{{name}}} {density:.6g} {duty:.6g}\n"
+                                          for name, (density, duty) in sorted(activity.items())))
     (out / "sites.txt").write_text("".join(f"{net} {layer} {x} {y}\n" for net in NETS for layer, x, y in sites[net]))
     environment = dict(os.environ,
                        PLATFORM_DIR=str(Path(os.environ["FLOW_HOME"]) / "platforms/asap7"),
@@ -165,7 +232,8 @@ def main():
                        IR_ODB=str(inputs[0].resolve()), IR_SDC=str(inputs[1].resolve()),
                        IR_SPEF=str(inputs[2].resolve()), IR_PROJECT=str(project),
                        IR_THREADS=str(min(args.threads, 4)), IR_OUT=str(out), IR_VOLTS=str(SUPPLY_V),
-                       IR_SITES=str(out / "sites.txt"),
+                       IR_SITES=str(out / "sites.txt"), IR_SAIF=str(Path(args.activity).resolve()),
+                       IR_SCOPE=args.scope, IR_NETS=str(out / "nets.txt"),
                        IR_MACRO_MW=" ".join(f"{ref} {{{' '.join(f'{net} {mw}' for net, mw in nets.items())}}}"
                                             for ref, nets in macro_mw.items()))
     for name in ["loads.txt"] + [f"{net}.{kind}" for net in NETS for kind in ("vsrc", "voltage.csv")]:
@@ -187,9 +255,28 @@ def main():
         raise CannotRun(f"{args.results}/{args.stage}.* changed during the run; run again")
 
     reports = psm_reports(log)
-    cells = re.search(r"^power cells (\S+)$", log, re.M)
-    if set(reports) != set(NETS) or not cells:
+    vectorless = re.search(r"^power cells vectorless (\S+)$", log, re.M)
+    cells = re.search(r"^power cells workload (\S+)$", log, re.M)
+    capped_cells = re.search(r"^power cells capped (\S+)$", log, re.M)
+    if set(reports) != set(NETS) or not cells or not capped_cells or not vectorless:
         raise CannotRun(f"the log holds psm reports of {sorted(reports)} only; see {log_path}")
+
+    # the trace must reach the netlist
+    pins = re.findall(r"^Annotated (\d+) pin activities", log, re.M)
+    registers = re.search(r"^activity registers (\d+) (\d+)$", log, re.M)
+    if len(pins) != 1 or not registers:
+        raise CannotRun(f"the log gives no count of annotated pins and registers; see {log_path}")
+    pins = int(pins[0])
+    matched, total = int(registers.group(1)), int(registers.group(2))
+    if total == 0:
+        raise CannotRun("the netlist holds no register of the top")
+    if pins == 0 or matched < args.min_registers * total:
+        raise CannotRun(f"the trace annotates {pins} pins and {matched} of {total} register outputs "
+                        f"({matched / total:.1%}), under {args.min_registers:.0%}; is {args.scope} the top in "
+                        f"{args.activity}? see {log_path}")
+    capped = re.search(r"^activity capped (\d+) (\d+)$", log, re.M)
+    if not capped:
+        raise CannotRun(f"the log gives no count of capped pins; see {log_path}")
     macros = re.findall(r"^power macro (\S+) (\S+) (\S+) (\S+) (\S+)$", log, re.M)
     counts = {ref: len({name for net, name, kind, *_ in macros if kind == ref}) for ref in macro_mw}
     if counts != {PARTITION: 4, SRAM: 4, PMA: 1}:
@@ -200,7 +287,12 @@ def main():
     loads = set((out / "loads.txt").read_text().split())
 
     lines = [f"static IR drop of chromite_gw at {args.stage}, TT Liberty, supply {SUPPLY_V:.2f} V",
-             f"power: own cells {float(cells.group(1)):.2f} mW (vectorless), bus_group {group_mw:.2f} mW each, "
+             f"activity: {args.activity} below {args.scope}, {window * 1e9:.0f} ns of the workload, "
+             f"{pins} port and macro pins, {matched} of {total} register outputs ({matched / total:.1%}), "
+             f"{capped.group(1)} of {capped.group(2)} pins capped at one change a clock cycle",
+             f"power: own cells {float(capped_cells.group(1)):.2f} mW with the workload "
+             f"({float(cells.group(1)):.2f} mW before the cap, {float(vectorless.group(1)):.2f} mW vectorless), "
+             f"bus_group {group_mw:.2f} mW each, "
              f"{SRAM} {sram_mw:.1f} mW each, PMA {PMA_MW['VDD']:.0f} mW on VDD and {PMA_MW['VDDA']:.0f} mW on VDDA",
              "sources: " + ", ".join(f"{net} {len(sites[net])} bumps" for net in NETS),
              f"limit: {percent:g}% of {SUPPLY_V:.2f} V on every net, {percent / 100 * SUPPLY_V * 1e3:.1f} mV", ""]
