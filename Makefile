@@ -70,10 +70,13 @@ handoff: gds-bus_group abstract-bus_group gds-chromite_gw
 	cp views/uplink_pma.lef views/uplink_pma_ss.lib views/uplink_pma_tt.lib views/uplink_pma_ff.lib $(HANDOFF)/
 	cp constraints/*.sdc $(HANDOFF)/
 
-# every level from a clean checkout, then the sign-off command and the project's own checks
+# every level from a clean checkout, then the sign-off command and the project's own checks; a level that fails
+# does not stop the others, and the target fails at the end
 signoff: handoff
-	signoff run signoff/bus_group.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/chromite_gw.toml -j $(SIGNOFF_CORES)
-	$(MAKE) own-checks
+	status=0; \
+	signoff run signoff/bus_group.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/chromite_gw.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 .PHONY: handoff signoff

@@ -944,45 +944,56 @@ against 60 ps and setup against 190 ps at every corner.
 ECO on the routed top
 ~~~~~~~~~~~~~~~~~~~~~
 
-A scripted ECO of the routed top (``make eco-chromite_gw``) is written and
-has run in trials, but is not yet in the GDS path: its last trial met setup
-and the clock limits and left three M6 shorts at the north edge of
-``u_group1``. Each step is a session of one corner on parasitics extracted
+The routed top is changed by a scripted ECO (``make eco-chromite_gw``)
+ahead of its GDS. Each step is a session of one corner on parasitics extracted
 from the database.
 
 1. At SS, each port register more than 45 ps from the port registers' mean
    clock arrival, and each register whose clock pin has more than 60 ps of
    slew, gets a clock buffer of its own beside it, fed from the core tree's
-   net within 40 um that brings it to the mean. Slew and capacitance are then
-   repaired with a 30% margin, and setup with a 30 ps margin.
-2. Hold is repaired at FF, then at SS, with a 26 ps margin (the flow's 16 ps
-   and 10 ps for the second routing), first in the flow's constraints and
-   then in the shift mode's, where the functional inputs count from
-   scan_clk's mean arrival. The shift pass may use the kit's hold buffers
-   (HB1xp67 to HB4xp67, LVT), which the flow otherwise leaves out.
+   net within 40 um that brings it to the mean. Each input buffer that sees
+   a slew miss at its input moves beside its pin as a BUFx4, since the
+   placer puts the buffers of the west pins by their loads in the spine.
+   Slew and capacitance are then repaired with a 30% margin, and setup with
+   a 30 ps margin, on wires estimated from the placement, because the
+   repairer reads no extracted wire.
+2. Hold is repaired at FF, then at SS, with the flow's 16 ps margin, first in
+   the flow's constraints and then in the shift mode's, where the functional
+   inputs count from scan_clk's mean arrival. Both may use the kit's hold
+   buffers (HB1xp67 to HB4xp67, LVT), which the flow otherwise leaves out.
+   The shift sessions read the sequential Liberty without the clock gates'
+   ``when`` condition on the clock arc, since the timer passes no edge
+   through a gate whose enable is held by case analysis, and the divided
+   clock's registers would go untimed.
 3. Every signal wire is taken off and the top is routed again on the new
-   placement, with two more passes of the router when markers are left. The
-   detailed router stopped with a segmentation fault when it was to route
-   only the changed nets around the old wiring.
+   placement. The detailed router stopped with a segmentation fault when it
+   was to route only the changed nets around the old wiring.
 4. Cells on setup paths under 5 ps of slack, and drivers of pins over the
    slew limit, take their faster Vt twin. The twin has the same footprint
    and pins, so no wire moves. The routed database is written before
    extraction, which drops the router's patches, and the swaps are made on a
    fresh copy of it.
 
-Only new and resized cells move when the placement is legalized.
+Only new, moved and resized cells are legalized.
 
 Power
 -----
 
-VDD and VSS are fed from a bump grid on M9 over the whole die, through M8 and
-M9 straps, M7 straps with via stacks down to the partitions' M6 straps, and M5
-and M6 straps over M1 and M2 rails. The SRAMs' M4 supply bars join the M5
-straps. VDDA is its own net, with M9 straps only over the PMA, fed from its own
-bumps, and never joined to VDD. VSS is shared. The sign-off feeds VDD and VSS
-at bump sites on a 43.2 um grid of each rail over its M9 straps, and VDDA at
-its two bumps over the PMA. ``make bump-sources`` writes the sites from the
-routed grid into the top's sign-off configuration.
+VDD and VSS are fed from a bump grid on M9 over the whole die, through M9
+straps at a 21.6 um pitch of each net, M8 straps at 10.8 um, M7 straps with
+via stacks down to the partitions' M6 straps, and M5 and M6 straps over M1
+and M2 rails. The SRAMs' M4 supply bars join the M5 straps. VDDA is its own
+net, with M9 straps only over the PMA, fed from its own bumps, and never
+joined to VDD. VSS is shared.
+
+Each rail has a bump every 43.2 um in both directions over its M9 straps.
+The VSS bumps sit half a pitch off the VDD bumps in both directions, so the
+two rails alternate and no two bumps of the die are closer than 19.5 um.
+VDDA has its two bumps on the middle strap over the PMA. A bump lands on its
+strap through a 9.6 um pad, so the sign-off feeds each bump as a row of
+points at the strap's width apart along 9.6 um of the strap.
+``make bump-sources`` writes the points from the routed grid into the top's
+sign-off configuration.
 
 The static IR drop of VDD adds across the levels, so the specification's 3%
 is shared out as 2% in the top and 1% inside a partition. VDDA is held to 2%

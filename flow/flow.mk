@@ -55,6 +55,8 @@ timing_views_chromite_gw := $(addprefix $(FLOW_BUILD)/bus_group/views/bus_group_
 .PHONY: $(foreach block,$(FLOW_BLOCKS),synth-$(block) floorplan-$(block) place-$(block) cts-$(block) route-$(block) gds-$(block)) abstract-bus_group ci-flow
 
 deps_chromite_gw := abstract-bus_group
+# the top is routed, then changed by ECO (below) ahead of its GDS
+last_route_chromite_gw := eco
 
 define block_rules
 synth-$(1): $$(deps_$(1))
@@ -96,12 +98,10 @@ endef
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_rules,$(block))))
 
 # ECO on the routed top, a session a step (flow/chromite_gw/eco.tcl). It
-# reads the routed and filled database and writes 5_4_eco_routed.odb. It is
-# not yet in the GDS path, which sets last_route_chromite_gw to eco: its
-# routing left three M6 shorts at the north edge of u_group1. Its constraints
-# are the flow's without the reference pins, which it reads again with the
-# tree built.
-eco_steps := clock:slow hold:fast hold:slow shift_hold:fast shift_hold:slow route:slow
+# reads the routed and filled database and writes 5_route.odb again, so that
+# it always starts from the router's result. Its constraints are the flow's
+# without the reference pins, which it reads again with the tree built.
+eco_steps := clock:slow hold:fast hold:slow shift_hold:fast shift_hold:slow route:slow swap:slow
 eco_files = $(late_config) $(sdc_chromite_gw) constraints/chromite_gw_shift.sdc $(addprefix flow/chromite_gw/,eco.tcl eco_clock.tcl clock_balance.tcl clock_procs.tcl legalize.tcl)
 .PHONY: eco-chromite_gw
 eco-chromite_gw: route-chromite_gw
@@ -111,7 +111,7 @@ eco-chromite_gw: route-chromite_gw
 	  $(foreach item,$(eco_steps),ECO_STEP=$(word 1,$(subst :, ,$(item))) \
 	    $(call orfs,chromite_gw) run RUN_SCRIPT=$(CURDIR)/flow/chromite_gw/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_$(subst :,_,$(item)) CORNERS=$(word 2,$(subst :, ,$(item))) && ) \
-	  test -s $(call results,chromite_gw)/5_4_eco_routed.odb)
+	  cp $(call results,chromite_gw)/5_4_eco_routed.odb $(call results,chromite_gw)/5_route.odb)
 
 # Views of bus_group for the top from the routed block, written in one
 # session a corner. The top's flow still reads them from abstract/.

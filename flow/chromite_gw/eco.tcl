@@ -1,26 +1,45 @@
-# ECO on the routed top, one step a session (ECO_STEP):
-#   clock       slow corner: own clock buffers for port registers and clock
-#               pins that miss their limits, then slew, capacitance and setup
-#               repaired
-#   hold        one corner a session (fast, then slow): hold repaired
-#   shift_hold  the same in the shift mode's constraints, for the inputs that
-#               count from scan_clk's mean arrival
-#   route       every signal wire taken off and the top routed again on the
-#               changed placement, since the detailed router stopped with a
-#               segmentation fault when it was to route the changed nets
-#               around the old wiring; then setup and slew repaired by
-#               threshold voltage alone, which keeps every footprint and wire
-# Each step reads routed parasitics, extracted afresh from the database; the
-# nets that an earlier step of this ECO changed have no wires yet and count
-# with their pin loads alone until the route step.
+# One step a session (ECO_STEP) at one corner, since with several corners
+# loaded the timer mixes their clock latencies. Each step reads parasitics
+# extracted afresh from the database; nets that an earlier step changed have
+# no wires until the route step and count with their pin loads alone.
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_STEP)
 if { [llength $::env(CORNERS)] != 1 } {
   utl::error FLW 960 "the ECO wants one corner a session, not $::env(CORNERS)"
 }
-set input [expr {$step == "clock" ? "5_3_fillcell.odb" : "5_4_eco.odb"}]
+set input [dict get {clock 5_3_fillcell.odb hold 5_4_eco.odb shift_hold 5_4_eco.odb route 5_4_eco.odb swap 5_4_eco_routed.odb} $step]
 set ::clock_tree_built 1
+
+# The kit's clock gates pass the clock only "when (ENA) + (!ENA * SE)", and
+# the timer takes no edge through a gate whose enable is held by case
+# analysis, which leaves the divided clock's registers untimed in shift. The
+# shift sessions read copies of the sequential libraries without that term.
+proc gate_passing_libraries { key } {
+  set folder $::env(OBJECTS_DIR)/eco_libraries
+  file mkdir $folder
+  set files {}
+  foreach file $::env($key) {
+    if { ![string match *_SEQ_* [file tail $file]] } {
+      lappend files $file
+      continue
+    }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if { [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text] == 0 } {
+      utl::error FLW 955 "no clock gate condition in $file"
+    }
+    set copy $folder/[file tail $file]
+    set handle [open $copy w]
+    puts -nonewline $handle $text
+    close $handle
+    lappend files $copy
+  }
+  set ::env($key) $files
+}
+
 if { $step == "shift_hold" } {
+  gate_passing_libraries [string toupper $::env(CORNERS)]_LIB_FILES
   load_design $input 5_4_eco_shift.sdc
   source $::env(FLOW_LIB)/common/setup.tcl
 } else {
@@ -92,16 +111,26 @@ proc record_changes { before } {
     }
   }
   utl::info FLW 962 "$::step: $count instances new, moved or resized, [dict size $nets] nets changed"
+
+  # a changed net keeps its old wire, which would count in the next step's
+  # extraction, so it goes until the route step
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
 
-# Only new and resized cells move; the rest stay where routing left them.
+# Only new, moved and resized cells are legalized; the rest stay where
+# routing left them.
 proc legalize { before } {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [dict exists $before inst $name] && [lindex [dict get $before inst $name] 0] == [[$inst getMaster] getName]
-         && [$inst getPlacementStatus] == "PLACED" } {
+         && [lindex [dict get $before inst $name] 1] == [$inst getLocation] && [$inst getPlacementStatus] == "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -143,7 +172,9 @@ proc vt_swaps { margin } {
       }
     }
     foreach pin [slew_violators] {
-      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [expr {$iterm == "NULL" ? [[[ord::get_db_block] findBTerm [get_full_name $pin]] getNet] : [$iterm getNet]}]
+      set driver [$net getFirstOutput]
       if { $driver != "NULL" } {
         lappend swaps {*}[faster_twin [$driver getInst]]
       }
@@ -175,6 +206,36 @@ proc slew_violators {} {
   return $found
 }
 
+# The placer put the input buffers of the west pins by their loads in the
+# spine, up to 150 um from the pin, so the pin's own wire misses the slew
+# limit. Each input buffer with a slew miss at its input moves beside its pin
+# as a BUFx4, which drives the wire to the spine.
+proc pin_buffers_to_pins {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach pin [slew_violators] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [$iterm getIoType] != "INPUT" } {
+      continue
+    }
+    set bterms [[$iterm getNet] getBTerms]
+    set inst [$iterm getInst]
+    if { [llength $bterms] != 1 || [[lindex $bterms 0] getIoType] != "INPUT"
+         || [llength [[$iterm getNet] getITerms]] != 1 || ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set box [[lindex $bterms 0] getBBox]
+    set master [$inst getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    incr moved
+  }
+  utl::info FLW 954 "$moved input buffers moved beside their pins"
+}
+
 proc router_markers {} {
   set handle [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
   set count [regexp -all {violation type:} [read $handle]]
@@ -183,6 +244,11 @@ proc router_markers {} {
   return $count
 }
 
+# route: every signal wire taken off and the top routed again on the changed
+# placement, since the detailed router stopped with a segmentation fault when
+# it was to route the changed nets around the old wiring
+# swap: setup and slew repaired by threshold voltage alone, which keeps every
+# footprint and wire
 if { $step == "route" } {
   set count 0
   foreach net [$block getNets] {
@@ -210,10 +276,7 @@ if { $step == "route" } {
     -verbose 1] $arguments]
   set_propagated_clock [all_clocks]
   detailed_route {*}$arguments
-  # markers left at the end get further passes of the router in this session
-  for { set pass 0 } { $pass < 2 && [router_markers] } { incr pass } {
-    detailed_route {*}$arguments
-  }
+  router_markers
   if { [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
     set rounds 0
     while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
@@ -230,11 +293,12 @@ if { $step == "route" } {
   global_connect
   check_placement
 
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+} elseif { $step == "swap" } {
   # Extraction drops the router's patches from the database in memory, so
-  # the routed database is written first, and the swaps that the extracted
-  # timing asks for are made on a fresh copy of it.
+  # the swaps that the extracted timing asks for are made on a fresh copy of
+  # the routed database.
   set routed $::env(RESULTS_DIR)/5_4_eco_routed.odb
-  orfs_write_db $routed
   extract
   figures "after routing"
   set swaps [vt_swaps 5.0]
@@ -256,22 +320,29 @@ if { $step == "route" } {
 
   if { $step == "clock" } {
     source $::env(FLOW_LIB)/chromite_gw/eco_clock.tcl
-    repair_design -slew_margin 30 -cap_margin 30
-    figures "after the clock edits and repair_design"
     repair_timing -setup -setup_margin 30 -verbose
-    figures "after the setup repair"
+    figures "after the clock edits and the setup repair"
+
+    # Slew repair sees no extracted wire, only its own estimates, which it
+    # takes from the placement here. Setup read on those estimates came out
+    # 140 ps better than on the extracted wires, so setup is repaired first.
+    # Six long nets in the spine that met the margin on the platform's wire
+    # figures routed 2 to 12% over the limit, so the estimate takes M2's.
+    pin_buffers_to_pins
+    set_wire_rc -signal -layer M2
+    estimate_parasitics -placement
+    repair_design -slew_margin 30 -cap_margin 30
+    figures "after the slew repair, on estimated wires"
   } elseif { $step == "hold" || $step == "shift_hold" } {
-    if { $step == "shift_hold" } {
-      # The functional inputs count from scan_clk's mean arrival in shift,
-      # while the divided clock's registers take it 300 ps later through the
-      # gate, so their pins want some 200 ps at SS: the kit's hold buffers,
-      # which the flow otherwise leaves out, give it in two cells, not ten.
-      unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-    }
+    # The kit's hold buffers, which the flow otherwise leaves out, give a fix
+    # in a cell or two: the divided clock's registers take scan_clk 300 ps
+    # after the mean arrival that the inputs count from in shift.
+    unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
     report_checks -path_delay min -format full_clock_expanded -group_path_count 5 -endpoint_path_count 1 \
       > $::env(REPORTS_DIR)/5_4_eco_${step}_$::env(CORNERS).rpt
-    # the margin covers the second routing, which moved hold by up to 25 ps
-    repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 10}] -verbose
+    # Most scan inputs stand 16 to 26 ps above the flow's margin, and a margin
+    # of 26 ps here took 4,200 buffers at the fast corner.
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     figures "after the hold repair"
   } else {
     utl::error FLW 959 "unknown ECO step $step"
