@@ -193,34 +193,36 @@ inverters
 Results
 -------
 
-On the routed levels (the partition of commit 9a62c72, the top of commit 28b4274, constraints of
-commit f0795c4):
+On the routed levels (the partition and the top of commit 4e70236, the top after its ECO):
 
 ============================  ======================================================================
 script and level              result at ``6_final``
 ============================  ======================================================================
-``vt_share`` bus_group        PASS, SLVT 18.6% of 60,219 cells
-``vt_share`` chromite_gw      PASS, SLVT 16.3% of 30,258 cells
+``vt_share`` bus_group        PASS, SLVT 18.6% of 60,220 cells
+``vt_share`` chromite_gw      PASS, SLVT 15.5% of 32,054 cells
+``scan_shift`` bus_group      PASS, 4 chains, 8,252 flops
 ``scan_shift`` chromite_gw    PASS, 20 chains, 36,733 flops
-``shift_capture``             PASS, ``SE`` of 3,725 scan flops in the top and 8,252 in the partition
-                              takes ``scan_en`` through buffers alone
-``flat_timing``               FAIL, func SS setup -77.0 ps and hold -32.0 ps, FF hold -55.5 ps,
-                              shift hold -34.7 ps at SS and -55.5 ps at FF; the PMA's TX and RX
-                              timing met at both corners
-``ir_drop``                   FAIL, see below
+``check_floorplan``           PASS for the partition; FAIL for the top, utilization 47.0% at the
+                              floorplan against 54 to 58%
+``shift_capture``             PASS
+``flat_timing``               FAIL, func SS setup -58.1 ps on the CAN pins' paths to the
+                              partitions' synchronizers, hold met in both modes at SS and FF (+0.6
+                              ps at FF); the PMA's TX and RX timing met at both corners
+``ir_drop``                   FAIL, VSS at the PMA, see below
 ============================  ======================================================================
 
-``ir_drop`` on the routed top. Every net is over the bound:
+``ir_drop`` on the routed top, with the top's own cells at 19.36 mW on the traced activity and
+11.33 mW after the cap on 1,154 of 104,400 pins (27.44 mW vectorless). 3,709 of the 3,731 flops
+took their register's activity:
 
 ======  ===================  ============================================================
 net     worst drop           place
 ======  ===================  ============================================================
-VDD     43.8 mV (6.25%)      (456.6, 206.0), a cell of the CRC in ``u_mac_rx``
-VSS     44.4 mV (6.35%)      (453.5, 206.3), a cell of the CRC in ``u_mac_rx``
-VDDA    49.1 mV (7.01%)      ``u_pma``, fed at its two bump sites
+VDD     12.95 mV (1.85%)     (535.1, 54.0), ``u_pma``
+VSS     24.99 mV (3.57%)     (535.1, 49.0), ``u_pma``
+VDDA    8.44 mV (1.21%)      ``u_pma``, fed at its two bumps
 ======  ===================  ============================================================
 
-The partitions' pins read at most 14.8 mV on VDD and 15.1 mV on VSS, the SRAMs' 14.4 mV, and the
-PMA's 27.8 mV on VDD and 33.4 mV on VSS. The worst cells lie where vectorless activity is highest.
-On VDDA almost the whole drop lies between the two small feed squares and the PMA, so it follows
-the size given to a bump.
+The partitions' pins read at most 11.9 mV on VDD and VSS, and the SRAMs' 7.0 mV. The PMA returns
+its 48 mW through VSS, over three M9 straps of which the middle one has no bump of its own: a
+bump there would stand within 10 um of a VDD or VDDA bump of the grid.

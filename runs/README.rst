@@ -34,6 +34,7 @@ record                            level       stage     WNS (ps)      TNS (ps)  
 `chromite_gw_signoff_first`_      chromite_gw sign-off  stopped       n/a          n/a       194, 0        n/a
 `chromite_gw_signoff`_            chromite_gw sign-off  -32.8         -67.9        -55.5     194, 0        n/a
 `chromite_gw_eco`_                chromite_gw ECO trial +22.7         0            -61.1     n/a, 29       n/a
+`chromite_gw_eco_route`_          chromite_gw sign-off  -15.7         -22.2        -32.3     68, 0         4,045
 ================================= =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst
@@ -58,6 +59,7 @@ record                            level       stage     WNS (ps)      TNS (ps)  
 .. _chromite_gw_signoff_first: chromite_gw_signoff_first.rst
 .. _chromite_gw_signoff: chromite_gw_signoff.rst
 .. _chromite_gw_eco: chromite_gw_eco.rst
+.. _chromite_gw_eco_route: chromite_gw_eco_route.rst
 
 The two top runs with a failure used a provisional view of bus_group while
 the partition's RTL was incomplete. Their figures show the flow fault and

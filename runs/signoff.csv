@@ -14,15 +14,15 @@ bus_group,timed_endpoints,33942
 bus_group,wire_length_um,382778
 chromite_gw,bench_eof_to_pma_cycles,16
 chromite_gw,bench_uplink_rx_pct,100
-chromite_gw,cell_area_um2,3860.13
+chromite_gw,cell_area_um2,4044.64
 chromite_gw,core_area_um2,116337
 chromite_gw,die_area_um2,118005
-chromite_gw,excepted_endpoints,495
-chromite_gw,exceptions,16
-chromite_gw,hold_slack_ns,-0.453327
+chromite_gw,excepted_endpoints,640
+chromite_gw,exceptions,20
+chromite_gw,hold_slack_ns,-0.032274
 chromite_gw,max_delays_ns,1.241
 chromite_gw,period_ns,1.241
-chromite_gw,setup_slack_ns,-0.032755
+chromite_gw,setup_slack_ns,-0.015747
 chromite_gw,synth_cells,23052
 chromite_gw,timed_endpoints,16672
-chromite_gw,wire_length_um,354903
+chromite_gw,wire_length_um,356696
