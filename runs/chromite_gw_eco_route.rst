@@ -149,3 +149,28 @@ annotated, and its slew repair works on estimated wires, which these two
 nets, routed around the SRAMs, exceeded twofold. A later reading of the
 shift constraints after the parasitics gave -32.3 ps for scan_in[0] in the
 ECO's own SS session, equal to the sign-off's.
+
+Trial: constraints read after the parasitics
+--------------------------------------------
+
+A copy of the ECO read each session's constraints after the extracted
+parasitics, and the parasitics once more after them. The reading then
+matched the sign-off's: on the routed layout of this run its shift session
+gave -32.3 ps at SS for ``scan_in[0]``, and its functional session -15.8 ps
+of setup. The whole ECO on that reading did not land:
+
+=================================== ============ =========== =====
+step (SS unless named)              setup (ps)   hold (ps)   slew
+=================================== ============ =========== =====
+shift hold at FF, 523 buffers       +860.5       +16.0       0
+shift hold at SS, 13 buffers        +679.8       +16.1       1
+routed, 0 markers                   -189.1       +19.0       36
+225 Vt swaps                        -71.1        +19.0       25
+second round routed, Vt swaps       -121.4       +7.1        2
+=================================== ============ =========== =====
+
+The worst endpoints were the partitions' ``can_rx`` and ``scan_in`` pins
+(-121.4 ps at ``u_group1/scan_in[0]``). The shift session gave these pins the
+hold delay that their budget asks for at FF, and the functional mode's setup
+at SS, which that session does not see, then missed. Both modes must be
+judged together before the reading can land.
