@@ -174,3 +174,31 @@ The worst endpoints were the partitions' ``can_rx`` and ``scan_in`` pins
 hold delay that their budget asks for at FF, and the functional mode's setup
 at SS, which that session does not see, then missed. Both modes must be
 judged together before the reading can land.
+
+Trial: a second round after the route
+-------------------------------------
+
+A copy of the ECO, with the constraints read as in this run, added a second
+round after the Vt swaps. Each net over the slew limit on its routed wire had
+its loads split in two halves by position, each behind a BUFx4 (a BUFx8
+beyond 16 loads) at its centre; hold was repaired again at FF and SS in both
+modes on the routed wires, and the top was routed and swapped again. Its
+first round gave exactly this run's database, through ``make`` in another
+folder. ``signoff run ... --only slack,clocks,electrical,routing`` on the
+result:
+
+====================== ======================== ========================
+item                   this run                 second round
+====================== ======================== ========================
+setup, SS              -15.7 ps, 2 endpoints    -19.9 ps, 3 endpoints
+hold in func           met                      -8.6 ps at SS (4), -0.5
+                                                ps at TT (1)
+hold in shift          -32.3 / -14.7 / -30.3 ps -21.4 / -11.5 / -19.3 ps
+slew, SS / TT / FF     27 / 39 / 53 pins        1 / 0 / 0 pins (338 ps)
+routing, clocks        pass                     pass
+====================== ======================== ========================
+
+The split took 4 buffers on 2 nets and the second hold pass 112. The second
+full reroute moved hold by some 30 ps elsewhere, so the round traded the
+slew misses for new hold misses, and it did not land. Keeping the unchanged
+nets' wires through an incremental route would avoid that trade.
