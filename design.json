@@ -29,6 +29,7 @@
   "rtl/bus_group/segmenter.sv",
   "rtl/bus_group/up_link_port.sv",
   "rtl/top/axi_regs.sv",
+  "rtl/top/bus_input_register.sv",
   "rtl/top/cfg_master.sv",
   "rtl/top/chromite_gw.sv",
   "rtl/top/clk_rst.sv",

@@ -303,7 +303,10 @@ def loads_through_buffers(net):
 
 
 def first_stage(inst):
-    return re.search(r"(^|/|\.)stage1(\$|$)", inst.getName()) is not None
+    name = inst.getName()
+    if re.search(r"(^|/|\.)stage1(\$|$)", name):
+        return True
+    return re.search(r"(^|/)\\?u_(can|lin)_rx_register/", name) is not None
 
 
 def check_scan(block, target):

@@ -45,7 +45,8 @@ Ports
    * - ``can_rx``
      - in
      - 1
-     - bus pin, asynchronous
+     - bus input, asynchronous to the unit; in chromite_gw it comes from the
+       top's input register, one core cycle after the pin
    * - ``can_tx``
      - out
      - 1
@@ -150,6 +151,12 @@ inputs must therefore be set at least two cycles before ``cfg_ctrl[0]``
 rises. Because they are static while the unit is enabled, the extra
 latency has no effect in operation.
 
+A transmitter reads its own bit back at the sample point, so the sample
+point, BRP x (1 + TSEG1) - 1 cycles into the bit, must lie at least 3 cycles
+plus the transceiver's loop delay after the bit starts, in nominal timing
+and in a data phase without delay compensation. The 3 cycles are the two
+synchronizer stages and, in chromite_gw, the input register at the pin.
+
 .. list-table:: ``cfg_ctrl``
    :header-rows: 1
    :widths: 10 20 70
@@ -227,8 +234,8 @@ Bit timing
 ----------
 
 ``can_tx`` changes in the first cycle of a bit. The sample point takes the
-synchronizer output, so a level at the ``can_rx`` pin is seen two cycles
-later. Only recessive-to-dominant edges synchronize, and the edge is
+synchronizer output, so a level at the unit's ``can_rx`` port is seen two
+cycles later (three after chromite_gw's pin). Only recessive-to-dominant edges synchronize, and the edge is
 detected on the synchronizer output.
 
 Hard synchronization is done on an edge while the unit is integrating,
@@ -267,7 +274,9 @@ Transmitter delay compensation. With a nonzero SSP offset, a transmitter
 does not compare its bits at the data-phase sample point. It measures its
 loop delay d, in clock cycles from the cycle ``can_tx`` goes dominant at the
 start of the bit after FDF (CAN FD) or after XLF (CAN XL) to the first
-cycle in which the synchronizer output is dominant, saturating at 255. Each
+cycle in which the synchronizer output is dominant, saturating at 255. In
+chromite_gw, d is the transceiver's loop delay plus 3 cycles, so loops up to
+252 cycles (312.7 ns) are measured exactly. Each
 data-phase bit that it sends, from the first full data bit (ESI or DH1)
 on, is compared with the bus at d + offset cycles after the bit started.
 Bits whose secondary sample point falls after the switch back to nominal

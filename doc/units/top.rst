@@ -31,6 +31,11 @@ Units and instances
      - ``cfg_master``
      - core_clk
      - configuration beats to the partitions
+   * - ``u_can_rx_register``, ``u_lin_rx_register``
+     - ``bus_input_register``
+     - core_clk
+     - registers beside the CAN and LIN input pins, 1 in reset, ahead of the partitions'
+       synchronizers
    * - ``u_up_slice0`` to ``u_up_slice3``
      - ``link_slice``
      - core_clk
@@ -72,6 +77,14 @@ Scan chain ports are wired as ``scan_in[4g+4+k]`` to ``u_group<g>.scan_in[k]`` a
 ``u_group<g>.scan_out[k]`` to ``scan_out[4g+4+k]``. ``scan_out[3:0]`` is tied to 0 in the RTL,
 because the top's own chains 0 to 3 are stitched in layout. ``scan_en`` goes to every partition and
 to the RX FIFO.
+
+The CAN and LIN inputs are asynchronous. Each is taken into a register of the top, in the spine
+above its group and on the top's own clock tree, and then passes the two-stage synchronizer in its
+partition. Wired straight to a
+partition, the pin's path had to meet both its 620 ps budget at the slow corner and the
+partition's input hold at the fast corner, and the hold buffers took the whole window. From the
+register on, the path has a full core cycle. The extra stage adds one cycle to the latency budget
+and to the loop delay that the CAN controllers measure for transmitter delay compensation.
 
 Clocks
 ------

@@ -53,4 +53,15 @@ foreach partition [lsort [lmap inst [$block getInsts] { expr { [[$inst getMaster
   }
 }
 
-source $::env(FLOW_LIB)/common/scan_stitch.tcl
+source $::env(FLOW_LIB)/common/scan.tcl
+
+# The top's CAN and LIN input registers are the first flop on an
+# asynchronous pin, so no chain may end on them either.
+rename first_stage_sync first_synchronizer_stage
+proc first_stage_sync { inst } {
+  set name [$inst getName]
+  return [expr {[first_synchronizer_stage $inst] || [string match {*u_can_rx_register*} $name]
+                || [string match {*u_lin_rx_register*} $name]}]
+}
+
+scan_stitch scan_in scan_out 4

@@ -87,6 +87,10 @@ module chromite_gw (
   logic [3:0]  cfg_rsp_valid;
   logic [15:0] cfg_rsp_data [4];
   logic [3:0]  group_irq;
+
+  // bus inputs
+  logic [15:0] can_rx_sampled;
+  logic [7:0]  lin_rx_sampled;
   logic        request_toggle;
   logic        request_write;
   logic [1:0]  request_group;
@@ -201,6 +205,27 @@ module chromite_gw (
     .rxn     (pma_rxn)
   );
 
+  // The bus inputs are taken into a register on the top's own tree, ahead of the partitions' synchronizers. A pin
+  // wired straight to a partition had only the window between the pin's budget and the partition's input hold,
+  // which the hold buffers closed at the slow corner.
+  bus_input_register #(
+    .WIDTH (16)
+  ) u_can_rx_register (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .pins    (can_rx),
+    .sampled (can_rx_sampled)
+  );
+
+  bus_input_register #(
+    .WIDTH (8)
+  ) u_lin_rx_register (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .pins    (lin_rx),
+    .sampled (lin_rx_sampled)
+  );
+
   // partitions
   bus_group u_group0 (
     .clk           (core_clk),
@@ -221,9 +246,9 @@ module chromite_gw (
     .cfg_rsp_data  (cfg_rsp_data[0]),
     .irq           (group_irq[0]),
     .can_tx        (can_tx[3:0]),
-    .can_rx        (can_rx[3:0]),
+    .can_rx        (can_rx_sampled[3:0]),
     .lin_tx        (lin_tx[1:0]),
-    .lin_rx        (lin_rx[1:0]),
+    .lin_rx        (lin_rx_sampled[1:0]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7:4]),
     .scan_out      (scan_out[7:4])
@@ -248,9 +273,9 @@ module chromite_gw (
     .cfg_rsp_data  (cfg_rsp_data[1]),
     .irq           (group_irq[1]),
     .can_tx        (can_tx[7:4]),
-    .can_rx        (can_rx[7:4]),
+    .can_rx        (can_rx_sampled[7:4]),
     .lin_tx        (lin_tx[3:2]),
-    .lin_rx        (lin_rx[3:2]),
+    .lin_rx        (lin_rx_sampled[3:2]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[11:8]),
     .scan_out      (scan_out[11:8])
@@ -275,9 +300,9 @@ module chromite_gw (
     .cfg_rsp_data  (cfg_rsp_data[2]),
     .irq           (group_irq[2]),
     .can_tx        (can_tx[11:8]),
-    .can_rx        (can_rx[11:8]),
+    .can_rx        (can_rx_sampled[11:8]),
     .lin_tx        (lin_tx[5:4]),
-    .lin_rx        (lin_rx[5:4]),
+    .lin_rx        (lin_rx_sampled[5:4]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:12]),
     .scan_out      (scan_out[15:12])
@@ -302,9 +327,9 @@ module chromite_gw (
     .cfg_rsp_data  (cfg_rsp_data[3]),
     .irq           (group_irq[3]),
     .can_tx        (can_tx[15:12]),
-    .can_rx        (can_rx[15:12]),
+    .can_rx        (can_rx_sampled[15:12]),
     .lin_tx        (lin_tx[7:6]),
-    .lin_rx        (lin_rx[7:6]),
+    .lin_rx        (lin_rx_sampled[7:6]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[19:16]),
     .scan_out      (scan_out[19:16])
