@@ -8,7 +8,7 @@ include $(wildcard flow/*/stages.mk)
 # ORFS keeps the platform's dont-use list unless it is given on the command line,
 # and runs the goals of one call in order only outside a parallel make
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk PROJECT=$(CURDIR) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk PROJECT=$(CURDIR) WORK_HOME=$(abspath $(FLOW_BUILD))/$(1) \
   NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 logs = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
@@ -99,15 +99,16 @@ $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_rules,$(block))))
 
 # ECO on the routed top, a session a step (flow/chromite_gw/eco.tcl). It
 # reads the routed and filled database and writes 5_route.odb again, so that
-# it always starts from the router's result. Its constraints are the flow's
-# without the reference pins, which it reads again with the tree built.
+# it always starts from the router's result. Each session loads the database
+# without constraints and reads the sign-off's constraints of its mode once
+# the wires are extracted.
 eco_steps := clock:slow hold:fast hold:slow shift_hold:fast shift_hold:slow route:slow swap:slow
-eco_files = $(late_config) $(sdc_chromite_gw) constraints/chromite_gw_shift.sdc $(addprefix flow/chromite_gw/,eco.tcl eco_clock.tcl clock_balance.tcl clock_procs.tcl legalize.tcl)
+eco_files = $(late_config) constraints/chromite_gw_func.sdc constraints/chromite_gw_shift.sdc \
+  $(addprefix flow/chromite_gw/,eco.tcl eco_clock.tcl clock_balance.tcl clock_procs.tcl legalize.tcl)
 .PHONY: eco-chromite_gw
 eco-chromite_gw: route-chromite_gw
 	$(call stage,chromite_gw,eco,$(FLOW_BUILD)/chromite_gw/stamps/route $(eco_files),\
-	  sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(call results,chromite_gw)/5_route.sdc > $(call results,chromite_gw)/5_4_eco.sdc && \
-	  cp constraints/chromite_gw_shift.sdc $(call results,chromite_gw)/5_4_eco_shift.sdc && \
+	  : > $(call results,chromite_gw)/5_4_eco_empty.sdc && \
 	  $(foreach item,$(eco_steps),ECO_STEP=$(word 1,$(subst :, ,$(item))) \
 	    $(call orfs,chromite_gw) run RUN_SCRIPT=$(CURDIR)/flow/chromite_gw/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_$(subst :,_,$(item)) CORNERS=$(word 2,$(subst :, ,$(item))) && ) \

@@ -19,16 +19,24 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 export SYNTH_BLACKBOXES = bus_group uplink_pma
 
 # outline: partitions in a row from the west under the spine, the frame
-# buffers and the pma east of them
-export CORE_MARGIN = 1.08
-export WEST_CHANNEL = 5.184
-export PARTITION_CHANNEL = 2.16
+# buffers and the pma east of them. The fabric and test pins stand beside the
+# spine, which their wires run along, so the partitions start at the west
+# edge; the partitions' pins are all on their north edges, so the channels
+# between them carry no wire.
+# on the 0.432 um grid of the macros, so that G0 stands on the core's edge
+export CORE_MARGIN = 0.864
+export WEST_CHANNEL = 0
+export PARTITION_CHANNEL = 1.08
 export SPINE_HEIGHT = 16.2
+# west pins beside the spine, or along the whole edge (edge)
+export WEST_PINS ?= spine
 export MACRO_GAP = 1.08
 # Every wire between the logic under the SRAM row and the spine turns north
 # between G3 and the row, so the row stands a channel away from G3.
 export EAST_CHANNEL = 8.64
-export SHARED_CHANNEL = 12.096
+# Each shared channel faces the pin edges of two SRAMs, 534 pins on M4 along
+# 84 um, and its 11 um give 707 vertical tracks on M3, M5 and M7.
+export SHARED_CHANNEL = 11.016
 export PMA_HALO = 10.0
 export REGISTER_STRIP = 5.4
 export FRAME_BUFFERS ?=

@@ -1,7 +1,8 @@
-# One step a session (ECO_STEP) at one corner, since with several corners
-# loaded the timer mixes their clock latencies. Each step reads parasitics
-# extracted afresh from the database; nets that an earlier step changed have
-# no wires until the route step and count with their pin loads alone.
+# One step a session (ECO_STEP) at one corner and in one mode, since with
+# several corners loaded the timer mixes their clock latencies. Each step
+# reads parasitics extracted afresh from the database; nets that an earlier
+# step changed have no wires until the route step and count with their pin
+# loads alone.
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_STEP)
 if { [llength $::env(CORNERS)] != 1 } {
@@ -38,18 +39,20 @@ proc gate_passing_libraries { key } {
   set ::env($key) $files
 }
 
+# Each session takes the sign-off's constraints of its mode. They pick the
+# register nearest the mean clock arrival as the reference of every port
+# delay, so they are read only once the wires are extracted: read before, they
+# chose other registers and the ECO's slack differed from the sign-off's.
 if { $step == "shift_hold" } {
   gate_passing_libraries [string toupper $::env(CORNERS)]_LIB_FILES
-  load_design $input 5_4_eco_shift.sdc
-  source $::env(FLOW_LIB)/common/setup.tcl
+  set constraints $::env(PROJECT)/constraints/chromite_gw_shift.sdc
 } else {
-  load_design $input 5_4_eco.sdc
-  source $::env(FLOW_LIB)/common/setup.tcl
-  read_sdc $::env(FLOW_SDC_FILE)
+  set constraints $::env(PROJECT)/constraints/chromite_gw_func.sdc
 }
+load_design $input 5_4_eco_empty.sdc
+source $::env(FLOW_LIB)/common/setup.tcl
 source $::env(FLOW_LIB)/chromite_gw/legalize.tcl
 source $::env(FLOW_LIB)/chromite_gw/clock_procs.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -60,6 +63,10 @@ proc extract {} {
   write_spef $spef
   read_spef $spef
 }
+
+extract
+read_sdc $constraints
+set_propagated_clock [all_clocks]
 
 proc figures { stage } {
   set scene $::env(CORNERS)
@@ -236,6 +243,80 @@ proc pin_buffers_to_pins {} {
   utl::info FLW 954 "$moved input buffers moved beside their pins"
 }
 
+# A net over the slew limit on its routed wire has its loads split in two
+# halves by position, each half behind a buffer at its centre; a net with a
+# single load gets a buffer halfway to it. Two nets among the SRAM stacks and
+# in the RX gearbox, buffered on placement estimates, routed round the SRAMs
+# at about twice the estimated length.
+proc split_slow_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set nets {}
+  foreach pin [slew_violators] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { [$net getSigType] == "SIGNAL" && [$net getFirstOutput] != "NULL" } {
+      dict set nets [$net getName] $net
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      }
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -real -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    if { [llength $loads] > 1 } {
+      set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+    } else {
+      set groups [list $loads]
+    }
+    set driver_box [[[$net getFirstOutput] getInst] getBBox]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
+    foreach group $groups {
+      set x 0.0
+      set y 0.0
+      foreach load $group {
+        set x [expr {$x + [lindex $load 1] / [llength $group]}]
+        set y [expr {$y + [lindex $load 2] / [llength $group]}]
+      }
+      if { [llength $loads] == 1 } {
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
+      }
+      incr count
+      set cell [expr {[llength $group] > 16 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_split_$count]
+      set out [odb::dbNet_create $block eco_split_${count}_net]
+      [$buffer findITerm Y] connect $out
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$buffer findITerm A] connect $net
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  utl::info FLW 953 "$count buffers on [dict size $nets] nets over the slew limit"
+}
+
 proc router_markers {} {
   set handle [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
   set count [regexp -all {violation type:} [read $handle]]
@@ -299,7 +380,6 @@ if { $step == "route" } {
   # the swaps that the extracted timing asks for are made on a fresh copy of
   # the routed database.
   set routed $::env(RESULTS_DIR)/5_4_eco_routed.odb
-  extract
   figures "after routing"
   set swaps [vt_swaps 5.0]
   figures "after the threshold voltage swaps"
@@ -313,7 +393,6 @@ if { $step == "route" } {
     odb::write_db $copy $routed
   }
 } else {
-  extract
   figures "before the $step step"
   set before [snapshot]
   remove_fillers
@@ -323,12 +402,15 @@ if { $step == "route" } {
     repair_timing -setup -setup_margin 30 -verbose
     figures "after the clock edits and the setup repair"
 
-    # Slew repair sees no extracted wire, only its own estimates, which it
-    # takes from the placement here. Setup read on those estimates came out
-    # 140 ps better than on the extracted wires, so setup is repaired first.
-    # Six long nets in the spine that met the margin on the platform's wire
-    # figures routed 2 to 12% over the limit, so the estimate takes M2's.
+    # The slew misses are read on the routed wires first. What is left, and
+    # what the new buffers' nets miss, is repaired on the repairer's own
+    # estimates, taken from the placement. Setup read on those estimates
+    # came out 140 ps better than on the extracted wires, so setup is
+    # repaired first. Six long nets in the spine that met the margin on the
+    # platform's wire figures routed 2 to 12% over the limit, so the
+    # estimate takes M2's.
     pin_buffers_to_pins
+    split_slow_nets
     set_wire_rc -signal -layer M2
     estimate_parasitics -placement
     repair_design -slew_margin 30 -cap_margin 30

@@ -31,8 +31,19 @@ set pma_width [lindex [master_size uplink_pma] 0]
 place_edge_pins [ports_matching {pma_tx* pma_rx*}] south M5 [expr {$core_ux - $pma_width}] $core_ux
 
 # fabric side on the west edge
-set west [ports_matching {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* s_axi_aresetn irq axi_clk_o rst_n scan_clk scan_mode scan_en scan_in* scan_out*}]
-place_edge_pins $west west M4 [expr {double([$die yMin]) / $dbu + 1.0}] [expr {double([$die yMax]) / $dbu - 1.0}]
+set axi [ports_matching {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* s_axi_aresetn}]
+set test [ports_matching {irq axi_clk_o rst_n scan_clk scan_mode scan_en scan_in* scan_out*}]
+set west [concat $axi $test]
+if { $::env(WEST_PINS) == "spine" } {
+  # Every wire of these pins runs east along the spine, so they stand beside
+  # it, the bus on M4 and the rest on M6, and the west channel can go.
+  set spine_low [expr {double([$core yMin]) / $dbu + [dict get $geometry partition_height]}]
+  set spine_high [expr {double([$core yMax]) / $dbu}]
+  place_edge_pins $axi west M4 $spine_low $spine_high
+  place_edge_pins $test west M6 $spine_low $spine_high
+} else {
+  place_edge_pins $west west M4 [expr {double([$die yMin]) / $dbu + 1.0}] [expr {double([$die yMax]) / $dbu - 1.0}]
+}
 
 set all_ports [ports_matching {*}]
 set placed [concat $west [ports_matching {can_* lin_* pma_*}]]
