@@ -17,26 +17,29 @@ def main():
     parser.add_argument("--config", default="signoff/chromite_gw.toml")
     parser.add_argument("--pitch", type=float, default=43.2)
     parser.add_argument("--pad", type=float, default=9.6)
+    parser.add_argument("--spacing", type=float, default=19.5, help="least distance between two bumps")
     args = parser.parse_args()
     if not Path(args.database).is_file():
         sys.exit(f"bump_sources: FAIL missing {args.database}")
     environment = dict(os.environ, BUMP_DB=str(Path(args.database).resolve()), BUMP_PITCH=str(args.pitch),
-                       BUMP_PAD=str(args.pad))
+                       BUMP_PAD=str(args.pad), BUMP_SPACING=str(args.spacing))
     result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "scripts/bump_sources.tcl"],
                             capture_output=True, text=True, env=environment, timeout=600)
     sites = {}
+    pads = {}
     for line in result.stdout.splitlines():
-        match = re.fullmatch(r"bump (\w+) (-?[\d.]+) (-?[\d.]+)", line.strip())
+        match = re.fullmatch(r"(bump|pad) (\w+) (-?[\d.]+) (-?[\d.]+)", line.strip())
         if match:
-            sites.setdefault(match.group(1), []).append((float(match.group(2)), float(match.group(3))))
-        elif line.startswith(("missing", "no M9")):
+            found = sites if match.group(1) == "bump" else pads
+            found.setdefault(match.group(2), []).append((float(match.group(3)), float(match.group(4))))
+        elif line.startswith(("missing", "no M9", "closer")):
             sys.exit(f"bump_sources: FAIL {line}")
     if result.returncode != 0 or set(sites) != {"VDD", "VSS", "VDDA"}:
         sys.exit(f"bump_sources: FAIL openroad gave {sorted(sites)} (exit {result.returncode})\n{result.stderr[-2000:]}")
 
     block = [BEGIN]
     for net in ("VDD", "VSS", "VDDA"):
-        points = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in sites[net])
+        points = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in sorted(sites[net]))
         block.append(f"sources.{net} = [{points}]")
     block.append(END)
     text = Path(args.config).read_text()
@@ -44,8 +47,9 @@ def main():
     if not pattern.search(text):
         sys.exit(f"bump_sources: FAIL no bump section in {args.config}")
     Path(args.config).write_text(pattern.sub(lambda _: "\n".join(block), text))
-    print("bump_sources: " + ", ".join(f"{net} {len(sites[net])}" for net in ("VDD", "VSS", "VDDA"))
-          + f" points, bumps at a {args.pitch} um pitch with {args.pad} um pads")
+    print("bump_sources: " + ", ".join(f"{net} {len(pads.get(net, []))} bumps ({len(sites[net])} points)"
+                                       for net in ("VDD", "VSS", "VDDA"))
+          + f", bumps at a {args.pitch} um pitch with {args.pad} um pads, rows {args.spacing} um apart over the PMA")
 
 
 if __name__ == "__main__":

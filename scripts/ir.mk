@@ -11,10 +11,15 @@ $(IR_ACTIVITY): $(ir_bench_sources)
 
 ir-activity-chromite_gw: $(IR_ACTIVITY)
 
+# a copy of the routed top can be checked by pointing these at it
+IR_RESULTS ?= build/flow/chromite_gw/results/asap7/chromite_gw/base
+IR_PARTITION_LIBERTY ?= build/flow/bus_group/views/bus_group_tt.lib
+IR_RUNS ?= runs/signoff.csv
+
 ir-chromite_gw: $(IR_ACTIVITY)
 	python3 scripts/ir_drop.py --config signoff/chromite_gw.toml \
-	  --results build/flow/chromite_gw/results/asap7/chromite_gw/base --stage $(or $(OWN_STAGE),6_final) \
-	  --runs runs/signoff.csv --activity $(IR_ACTIVITY) --threads 4 --out $(IR_BUILD)
+	  --results $(IR_RESULTS) --stage $(or $(OWN_STAGE),6_final) --partition-liberty $(IR_PARTITION_LIBERTY) \
+	  --runs $(IR_RUNS) --activity $(IR_ACTIVITY) --threads 4 --out $(IR_BUILD)
 
 # each must fail before any analysis: the configuration without its bump sites,
 # and a trace without the top's scope

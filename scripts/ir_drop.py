@@ -137,7 +137,7 @@ def workload_activity(path, scope):
     return activity, seconds
 
 
-def liberty_files(project):
+def liberty_files(project, partition):
     folder = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM"
     files = []
     for family in KIT_FAMILIES:
@@ -146,8 +146,7 @@ def liberty_files(project):
             if not found:
                 raise CannotRun(f"no {family} {vt} TT Liberty under {folder}")
             files.append(found[0])
-    files += [folder / f"{SRAM}.lib", project / "views/uplink_pma_tt.lib",
-              project / "build/flow/bus_group/views/bus_group_tt.lib"]
+    files += [folder / f"{SRAM}.lib", project / "views/uplink_pma_tt.lib", Path(partition).resolve()]
     for file in files:
         if not file.is_file():
             raise CannotRun(f"missing Liberty {file}")
@@ -194,6 +193,7 @@ def main():
     parser.add_argument("--results", default="build/flow/chromite_gw/results/asap7/chromite_gw/base")
     parser.add_argument("--stage", default="6_final")
     parser.add_argument("--runs", default="runs/signoff.csv")
+    parser.add_argument("--partition-liberty", default="build/flow/bus_group/views/bus_group_tt.lib")
     parser.add_argument("--out", default="build/own_checks/ir")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=5400)
@@ -213,7 +213,7 @@ def main():
     group_mw = partition_power(args.runs)
     if "FLOW_HOME" not in os.environ:
         raise CannotRun("FLOW_HOME is not set")
-    liberty = liberty_files(project)
+    liberty = liberty_files(project, args.partition_liberty)
     inputs = [Path(args.results) / f"{args.stage}.{kind}" for kind in ("odb", "sdc", "spef")]
     for file in inputs:
         if not file.is_file():
@@ -294,7 +294,7 @@ def main():
              f"({float(cells.group(1)):.2f} mW before the cap, {float(vectorless.group(1)):.2f} mW vectorless), "
              f"bus_group {group_mw:.2f} mW each, "
              f"{SRAM} {sram_mw:.1f} mW each, PMA {PMA_MW['VDD']:.0f} mW on VDD and {PMA_MW['VDDA']:.0f} mW on VDDA",
-             "sources: " + ", ".join(f"{net} {len(sites[net])} bumps" for net in NETS),
+             "sources: " + ", ".join(f"{net} {len(sites[net])} points" for net in NETS),
              f"limit: {percent:g}% of {SUPPLY_V:.2f} V on every net, {percent / 100 * SUPPLY_V * 1e3:.1f} mV", ""]
     failed = []
     for net in NETS:
