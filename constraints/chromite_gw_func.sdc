@@ -58,6 +58,13 @@ set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
+# partition scan inputs
+# Paths through the partitions' scan inputs are cut for setup and hold. scan_en is 0 in this mode, so every scan flop
+# behind those pins takes D at each core_clk edge and neither check has a capture behind it. Left in, the setup check
+# fought the shift mode's hold repair on the same wires. The pins are through points, so that the cut holds as well
+# where the partitions are read as netlists.
+set_false_path -through [get_pins u_group?/scan_in*]
+
 # reset
 # rst_n is asserted asynchronously and released through a synchronizer in each domain, so its recovery is bounded by one
 # core period instead of being timed against a clock that the board does not share

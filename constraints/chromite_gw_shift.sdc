@@ -48,6 +48,16 @@ set_input_delay {*}$scan_edge -min 0 $inputs
 set_output_delay {*}$scan_edge -max $shift_budget $outputs
 set_output_delay {*}$scan_edge -min 0 $outputs
 
+# partition functional inputs
+# Paths through the partitions' inputs other than clk, scan_en and scan_in are cut for setup and hold. scan_en is 1 in
+# this mode, so every scan flop behind those pins takes SI at each scan_clk edge and neither check has a capture behind
+# it. Left in, the hold check asked for delay that the functional mode's setup at the can and lin inputs cannot spare,
+# and a cut of hold alone would leave those ports timed for setup without a hold check. The pins are through points,
+# so that the cut holds as well where the partitions are read as netlists, and no path leaves a partition from them.
+set_false_path -through [get_pins {u_group?/can_rx* u_group?/lin_rx* u_group?/dn_data* u_group?/dn_last
+  u_group?/dn_valid u_group?/cfg_req_valid u_group?/cfg_req_first u_group?/cfg_req_data* u_group?/up_ready
+  u_group?/rst_n}]
+
 # reset
 # rst_n is asserted asynchronously and released through a synchronizer in each domain in shift too, and the tester
 # holds it apart from scan_clk's edges, so its recovery is bounded by one core period as in the functional mode

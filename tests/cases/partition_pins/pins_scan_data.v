@@ -1,0 +1,26 @@
+module bus_group (clk, scan_en, rst_n, can_rx, scan_in, scan_out, can_tx);
+  input clk;
+  input scan_en;
+  input rst_n;
+  input [1:0] can_rx;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  output can_tx;
+  wire enable;
+  wire chain_in;
+  wire chain_in_n;
+  wire sample;
+  wire cleared;
+  wire link;
+  wire gated_clk;
+  BUFx2_ASAP7_75t_L enable_buffer (.A(scan_en), .Y(enable));
+  INVx1_ASAP7_75t_L chain_invert (.A(scan_in[1]), .Y(chain_in_n));
+  INVx1_ASAP7_75t_L chain_restore (.A(chain_in_n), .Y(chain_in));
+  AND2x2_ASAP7_75t_L reset_gate (.A(can_rx[0]), .B(rst_n), .Y(sample));
+  AND2x2_ASAP7_75t_L clear_gate (.A(can_rx[1]), .B(rst_n), .Y(cleared));
+  ICGx1_ASAP7_75t_L clock_gate (.CLK(clk), .ENA(can_rx[0]), .SE(enable), .GCLK(gated_clk));
+  SDFHx1_ASAP7_75t_L first (.CLK(clk), .D(sample), .SE(enable), .SI(scan_in[0]), .QN(scan_out[0]));
+  SDFHx1_ASAP7_75t_L second (.CLK(clk), .D(chain_in), .SE(enable), .SI(cleared), .QN(link));
+  SDFHx1_ASAP7_75t_L third (.CLK(gated_clk), .D(link), .SE(enable), .SI(link), .QN(scan_out[1]));
+  assign can_tx = link;
+endmodule
