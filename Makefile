@@ -51,25 +51,6 @@ ci:
 
 .PHONY: ci ci-early-bus_group ci-early-chromite_gw ci-synth-chromite_gw
 
-# hand-off views of both levels, collected from the routed databases
-HANDOFF := build/handoff
-handoff_bus_group := build/flow/bus_group/results/asap7/bus_group/base
-handoff_chromite_gw := build/flow/chromite_gw/results/asap7/chromite_gw/base
-
-handoff: gds-bus_group abstract-bus_group gds-chromite_gw
-	mkdir -p $(HANDOFF)
-	for level in bus_group chromite_gw; do \
-	  base=build/flow/$$level/results/asap7/$$level/base; \
-	  for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
-	    test -s $$base/$$file || { echo "handoff: missing $$base/$$file"; exit 1; }; \
-	    cp $$base/$$file $(HANDOFF)/$$level.$${file#6_final.}; \
-	  done; \
-	done
-	cp $(handoff_bus_group)/bus_group.lef $(HANDOFF)/
-	cp build/flow/bus_group/views/bus_group_ss.lib build/flow/bus_group/views/bus_group_tt.lib build/flow/bus_group/views/bus_group_ff.lib $(HANDOFF)/
-	cp views/uplink_pma.lef views/uplink_pma_ss.lib views/uplink_pma_tt.lib views/uplink_pma_ff.lib $(HANDOFF)/
-	cp constraints/*.sdc $(HANDOFF)/
-
 # every level from a clean checkout, then the sign-off command and the project's own checks; a level that fails
 # does not stop the others, and the target fails at the end
 signoff: handoff

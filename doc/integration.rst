@@ -7,106 +7,421 @@ chip supplies only the reset, the AXI4-Lite channel, the bus pins, the test
 pins and the supplies. Every port is listed in the chapter Interface, section
 Top ports.
 
+Unless a row says otherwise, the figures below come from the views that
+``make handoff`` wrote from the final databases of the run *The top with its
+ECO in the GDS path* (commit 4e70236), the layout of the top's last whole
+sign-off run.
+
+Outline and pins
+----------------
+
+The abstract is a CLASS BLOCK of 566.136 x 208.44 um. It is placed as one
+macro in orientation R0, with its south-east corner at the package edge that
+the uplink lanes bump to, since the PMA sits flush in that corner with its
+lanes on its south face. Offsets are pin centres along the edge, from the
+block's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 8 24 24
+
+   * - pins
+     - side
+     - layer
+     - offset (um)
+     - note
+   * - ``can_tx[15:0]``, ``can_rx[15:0]``, ``lin_tx[7:0]``,
+       ``lin_rx[7:0]``
+     - north
+     - M5
+     - 10.956 to 458.844
+     - 12 above each group; group g has CAN buses 4g to 4g + 3 and LIN buses
+       2g and 2g + 1
+   * - ``s_axi_aw*``, ``s_axi_w*``
+     - west
+     - M4
+     - 1.644 to 72.156
+     -
+   * - ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_aresetn``
+     - west
+     - M4
+     - 73.452 to 101.676
+     -
+   * - ``s_axi_r*``
+     - west
+     - M4
+     - 102.924 to 147.804
+     -
+   * - ``irq``, ``axi_clk_o``, ``rst_n``
+     - west
+     - M4
+     - 149.100, 150.396, 151.644
+     -
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - west
+     - M4
+     - 152.940, 154.236, 155.532
+     -
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - west
+     - M4
+     - 156.780 to 181.164, 182.460 to 206.796
+     -
+   * - ``pma_txn``, ``pma_txp``, ``pma_rxn``, ``pma_rxp``
+     - south
+     - M5
+     - 512.556, 527.580, 542.556, 557.580
+     - analog, under the PMA, straight to the package
+   * - ``VDD``, ``VSS``, ``VDDA``
+     - top
+     - M9
+     - 26, 26 and 3 straps
+     - see Supplies
+
+The abstract blocks M1 to M9 over the whole outline, with the supply pins on
+the M9 straps. The CAN and LIN pins connect to transceivers and are
+asynchronous to every clock of the block, so each input passes a register and
+a two-flop synchronizer inside.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 18 32
+
+   * - clock
+     - root
+     - period
+     - at the boundary
+   * - core_clk
+     - ``u_pma/tx_clk``, the PMA's TX clock output, through the test clock
+       mux in ``clk_rst``
+     - 1,241 ps
+     - none
+   * - rx_clk
+     - ``u_pma/rx_clk``, the recovered clock, through its own test clock mux
+     - 1,241 ps, asynchronous, within 200 ppm
+     - none
+   * - axi_clk
+     - core_clk divided by 2 at the clock gate ``u_clk_rst/u_axi_clock_gate``
+     - 2,482 ps
+     - forwarded on ``axi_clk_o``
+   * - scan_clk
+     - port ``scan_clk``, mode shift only
+     - 10 ns
+     - input
+
+The chip supplies no functional clock. The AXI4-Lite master must run on
+``axi_clk_o``, which rises 963.9 ps (SS), 708.3 ps (TT) and 563.9 ps (FF)
+after ``u_pma/tx_clk`` with no load on the port. The chip's own tree for the
+fabric's side must be balanced to ``axi_clk_o`` so that the budgets below
+hold. ``axi_clk_o`` stops while ``rst_n`` is asserted and for about three core
+cycles after it rises, because the divider's enable flop is held in reset. A
+fabric that needs a free-running clock during reset must take it elsewhere.
+
+In mode shift, ``scan_mode`` = 1 selects ``scan_clk`` at both roots. The
+shift Liberty gives its tree from the port to the registers as clock tree
+path arcs of 796.9 to 1,348.6 ps at SS and 457.6 to 834.5 ps at FF.
+
+Port budgets and timing at the pins
+-----------------------------------
+
+The AXI4-Lite ports and ``irq`` are constrained on axi_clk at its mean
+arrival at the block's registers, with 1,120 ps of external delay on the
+AXI4-Lite inputs and outputs and 1,000 ps on ``irq``. The CAN and LIN pins
+are constrained on core_clk with 620 ps. In mode shift every pin but
+``scan_clk``, ``scan_mode``, ``scan_en``, ``rst_n`` and the lanes is
+constrained on scan_clk at 40% of its period.
+
+The functional Liberty gives the same ports against the edge of
+``axi_clk_o`` at the port, where the fabric sees it. axi_clk's tree takes
+389 ps from the gate to the port at SS and less to the block's AXI registers,
+which are therefore clocked before that edge, so the inputs have long setup
+and negative hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - arc to ``axi_clk_o``
+     - SS
+     - FF
+   * - setup of the AXI4-Lite inputs
+     - 751.0 to 1,381.7 ps
+     - 381.2 to 747.9 ps
+   * - hold of the AXI4-Lite inputs
+     - -800.6 to -562.9 ps
+     - -422.1 to -311.9 ps
+   * - clock to output, AXI4-Lite and ``irq``
+     - 30.7 to 197.6 ps
+     - 22.6 to 134.5 ps
+
+``s_axi_aresetn`` has the longest setup. ``rst_n`` has a setup arc only, from
+the one-period bound on its release, and the CAN and LIN pins have no arc in
+mode func.
+
+The partition's port budgets on core_clk are the top's worst share of each
+group of pins over the four copies, taken by ``flow/chromite_gw/budgets.tcl``
+on the placed top (run *Scan, reset and port budgets on the placed top*),
+plus 100 ps for the tree's skew and routing. The hand-off carries them as
+``bus_group_budgets.sdc`` and as a table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - pins of ``bus_group``
+     - way
+     - top's share
+     - margin
+     - budget
+   * - ``rst_n``
+     - in
+     - 245 ps
+     - 100 ps
+     - 345 ps
+   * - ``up_ready``
+     - in
+     - 155 ps
+     - 100 ps
+     - 255 ps
+   * - ``dn_data``, ``dn_last``, ``dn_valid``
+     - in
+     - 260 ps
+     - 100 ps
+     - 360 ps
+   * - ``cfg_req_valid``, ``cfg_req_first``, ``cfg_req_data``
+     - in
+     - 490 ps
+     - 100 ps
+     - 590 ps
+   * - ``up_data``, ``up_last``, ``up_valid``
+     - out
+     - 230 ps
+     - 100 ps
+     - 330 ps
+   * - ``dn_ready``
+     - out
+     - 785 ps
+     - 100 ps
+     - 885 ps
+   * - ``cfg_req_ready``
+     - out
+     - 520 ps
+     - 100 ps
+     - 620 ps
+   * - ``cfg_rsp_*``
+     - out
+     - 380 ps
+     - 100 ps
+     - 480 ps
+   * - ``irq``
+     - out
+     - 425 ps
+     - 100 ps
+     - 525 ps
+   * - CAN and LIN pins
+     - in, out
+     - 620 ps and 30 ps of spine wire
+     -
+     - 650 ps
+   * - ``scan_in``, ``scan_out`` in mode func
+     - in, out
+     -
+     -
+     - 496.4 ps
+
+Every budget counts from core_clk's mean arrival at the partition's
+registers, which the sign-off sets as the ``-reference_pin`` of each delay.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 22 26
+
+   * - net
+     - bumps and straps
+     - IR limit
+     - measured
+   * - VDD
+     - bumps on M9 on a 43.2 um grid over the whole die, each fed along 9.6
+       um of its strap; M8 straps at a 10.8 um pitch, M7 via stacks to the
+       partitions' M6 pins, M1 and M2 rails
+     - 2% in the top, 1% in each partition
+     - 1.85% in the top, 0.60% in the partition
+   * - VSS
+     - as VDD, half a pitch off in both directions; shared by the logic and
+       the PMA and joined in metal
+     - 2% in the top
+     - 3.57% at the PMA
+   * - VDDA
+     - its own two bumps on the middle of three M9 straps over the PMA, which
+       take the PMA's M8 bars through V8; never joined to VDD
+     - 2%
+     - 1.21%
+
+The bump sites stand in the sign-off configuration, written from the routed
+top by ``make bump-sources``. The top's figures come from ``make
+ir-chromite_gw`` (TT, 0.70 V, the workload's activity, 3 mW an SRAM, 38.41 mW
+a partition, the PMA at 8 mW on VDD and 40 mW on VDDA) and the partition's
+from its sign-off, both in the same run. The PMA draws 40 mW on VDDA and 8 mW
+on VDD; the sign-off counts it with 48 mW on each net it touches.
+
+The sign-off's LVS of that run passed (0 shorts, 0 opens, 0 of 216 ports
+without their label) with VDDA as a net of its own, but it leaves no
+extracted netlist behind. ``make vdda-check`` therefore extracts M7 to M9 of
+the top's GDS with KLayout's netlist extractor, the PMA's supply pins drawn in
+from its LEF as the sign-off takes them, and reads the extracted netlist: the
+net at VDDA's bumps carries the label VDDA alone, reaches ``uplink_pma/VDDA``
+and no other pin, has no shape on M7 or V7, and is not the net at any VDD or
+VSS bump. On the hand-off GDS it found VDDA on 21 M9 shapes, 3,528 V8 cuts and
+the PMA's pins, apart from VDD and VSS.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - port
+     - use
+     - minimum length
+   * - ``rst_n``
+     - active low, asserted asynchronously and released at any time; must be
+       held while the PMA's TX clock runs, so that the synchronous resets see
+       enough core edges. The RX clock need not run.
+     - 16 core_clk periods (19.9 ns)
+   * - ``s_axi_aresetn``
+     - active low, synchronous to ``axi_clk_o``; resets the AXI4-Lite channel
+       alone, so the fabric may reset its side without disturbing traffic
+     - 2 axi_clk periods (5.0 ns)
+
+After either reset ends, AWREADY and ARREADY stay low until every partition is
+out of reset and for one more axi_clk cycle, so the master needs no reset
+delay of its own. The effect of each reset, and the register resets of the RX
+and TX datapaths, are given in the specification, section Resets.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 22 22
+
+   * - chains
+     - ports
+     - flops each
+     - shifted data
+   * - 0 to 2 (top)
+     - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - 931
+     - inverted
+   * - 3 (top)
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 932
+     - not inverted
+   * - 4g + 4 to 4g + 7 (group g)
+     - ``scan_in[4g+7:4g+4]``, ``scan_out[4g+7:4g+4]``
+     - 2,063
+     - inverted
+
+That is 36,733 flops in all (``make scan-shift-chromite_gw``). The chains are
+stitched by location after placement, so their lengths hold for this layout
+only. For shift, ``scan_mode`` = 1 selects ``scan_clk`` at both clock roots and
+holds the divider's gate open, and ``scan_en`` = 1 opens the remaining clock
+gates and selects the scan inputs. ``scan_clk`` runs at up to 100 MHz. The PMA
+keeps its own clocks in shift. In functional use ``scan_mode`` and ``scan_en``
+are tied to 0, and ``scan_mode`` must not change while a clock runs, since the
+test clock muxes are and-or cells that can glitch.
+
 Hand-off views
 --------------
 
+``make handoff`` writes every view into ``build/handoff`` from the flow's final
+databases, with ``manifest.txt`` naming each file, its size and hash, the
+target that made it and the commit (with the files that differ from it), and
+``readback.txt``, in which each view has been read once in a fresh session.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 34 46 20
 
-   * - view
+   * - files
      - content
-   * - GDS
-     - the routed block, with the four partitions and the SRAM and PMA
-       layouts merged by reference to their own views
-   * - LEF abstract
-     - outline, pins and obstructions of ``chromite_gw``, with the routing
-       layers up to M7 blocked and the supply pins on M9
-   * - Liberty, slow and fast
-     - a timing model of ``chromite_gw`` at SS and FF, written from the
-       routed database with extracted parasitics
-   * - netlist
-     - the final Verilog netlist, with scan chains stitched
-   * - SPEF
-     - extracted parasitics of the top level, and of each partition for flat
-       timing
-   * - SDC
-     - constraints by mode, ``func`` and ``shift``
-   * - PMA views
-     - LEF, Liberty at SS, TT and FF, and the behavioural model, described
-       below
-   * - partition budgets
-     - the constraints of ``bus_group`` with the port budgets taken from flat
-       timing of the links
+     - target
+   * - ``chromite_gw.gds``, ``bus_group.gds``
+     - the routed top with the four partitions merged, and the partition; the
+       SRAMs and the PMA are black boxes
+     - ``handoff-gds``
+   * - ``chromite_gw.lef``, ``bus_group.lef``
+     - abstracts: pins with their layers, obstructions, supply pins; the top's
+       written from its final database and held to its M9 supply straps
+     - ``handoff-lef``
+   * - ``chromite_gw_func_{ss,tt,ff}.lib``,
+       ``chromite_gw_shift_{ss,tt,ff}.lib``,
+       ``bus_group_func_{ss,tt,ff}.lib``
+     - timing models, one OpenROAD session a corner, from the mode's
+       constraints without drivers and loads; the partition's shift
+       constraints give the same arcs as its functional ones
+     - ``handoff-liberty``
+   * - ``chromite_gw.v``, ``bus_group.v``
+     - final netlists with the scan chains
+     - ``handoff-netlist``
+   * - ``chromite_gw_{ss,tt,ff}.spef``, ``bus_group_{ss,tt,ff}.spef``
+     - parasitics extracted by OpenROAD with the platform's rules, which hold
+       one process model, so the three corners carry the same figures
+     - ``handoff-spef``
+   * - ``chromite_gw_{func,shift}.sdc``, ``bus_group_{func,shift}.sdc``
+     - the constraints of each mode as the sign-off reads them
+     - ``handoff-sdc``
+   * - ``uplink_pma.lef``, ``uplink_pma_{ss,tt,ff}.lib``
+     - the PMA's views, described below
+     - ``handoff-pma``
+   * - ``bus_group_budgets.sdc``, ``bus_group_budgets.txt``
+     - the partition's port budgets
+     - ``handoff-budgets``
 
-The SRAMs are the kit's fakerams, whose Liberty views are typical only. Timing
-that rests on them carries a 10% derate and is an estimate.
+The views are read back by ``views/readback.py``: the GDS in KLayout, the
+abstracts in OpenROAD, and the rest in OpenSTA, the netlists linked to the
+kit's cells, the SPEF and the constraints on their netlist. The run read 31
+of 31 views (the top's netlist with 32,063 instances and 213 ports, the
+partition's with 60,224 and 130).
 
-Instantiation
--------------
+Two checks hold the views to the layout. ``make vdda-check`` is described
+under Supplies. ``make model-check`` compares the top's Liberty at SS and FF
+with a flat OpenSTA session on both final netlists and their SPEF (the
+partition's once for each copy), on every single-bit port and four bits of
+each bus that have an arc: setup and hold of inputs, and clock to output at
+the port's own load, against ``axi_clk_o`` in mode func and ``scan_clk`` in
+mode shift. The flat session drops the port delays, drivers, loads and
+derates that the model leaves out. An arc must agree within 8 ps, the hold
+uncertainty of the specification, so that a model error cannot use up the
+margin that the block keeps for hold.
 
-The block has no parameters. It is placed as one macro in orientation R0, with
-its south-east corner at the package edge that the uplink lanes bump to, since
-the PMA sits flush in that corner with its lanes on its south face.
-Its pins face the chip as follows:
+======= ======= ====== ============ =========================================
+mode    corner  arcs   worst diff   where
+======= ======= ====== ============ =========================================
+func    SS      55     0.0 ps
+func    FF      55     0.0 ps
+shift   SS      21     40.4 ps      ``can_tx[15]``, clock to output
+shift   FF      21     55.0 ps      ``can_tx[15]``, clock to output
+======= ======= ====== ============ =========================================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - edge
-     - pins
-   * - north
-     - ``can_tx``, ``can_rx``, ``lin_tx``, ``lin_rx`` (48 pins on M5), 12
-       above each group, group g holding CAN buses 4g to 4g + 3 and LIN buses
-       2g and 2g + 1
-   * - west
-     - AXI4-Lite, ``s_axi_aresetn``, ``axi_clk_o``, ``irq``, ``rst_n``,
-       ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-       (on M4)
-   * - south
-     - ``pma_txp``, ``pma_txn``, ``pma_rxp``, ``pma_rxn`` under the PMA (on
-       M5, analog)
-
-The CAN and LIN pins connect to transceivers and are asynchronous to every
-clock of the block, so each input passes a two-flop synchronizer inside. The
-uplink lanes are analog and connect straight to the package.
-
-Clocks at the boundary
-----------------------
-
-The chip supplies no functional clock. core_clk (805.66 MHz) comes from the
-PMA's TX clock, and axi_clk (402.83 MHz) is core_clk divided by 2 inside the
-block and forwarded on ``axi_clk_o``. The AXI4-Lite master must run on
-``axi_clk_o``. The AXI4-Lite ports and ``irq`` are timed on that clock at its
-mean arrival at the block's registers, with 1,120 ps of external delay on the
-AXI4-Lite inputs and outputs and 1,000 ps on ``irq``. The chip's own tree for
-the fabric's side must be balanced to ``axi_clk_o`` so that those budgets
-hold.
-
-``axi_clk_o`` stops while ``rst_n`` is asserted and for about three core
-cycles after it rises, because the divider's enable flop is held in reset.
-A fabric that needs a free-running clock during reset must take it elsewhere.
-
-The CAN and LIN pins are timed on core_clk with 620 ps of external delay.
-``scan_clk`` is used only in mode shift, at 10 ns. The PMA's RX clock stays
-inside the block.
-
-Resets at the boundary
-----------------------
-
-``rst_n`` is asserted asynchronously and may be released at any time. It must
-be held low for at least 16 core_clk periods (19.9 ns) while the PMA's TX clock
-runs, so that the synchronous resets see enough core edges. The recovered RX
-clock need not run during reset, since the RX side is reset by its first edges
-whenever they come.
-
-``s_axi_aresetn`` is active low and synchronous to ``axi_clk_o``, with a
-minimum of two axi_clk periods. It resets only the AXI4-Lite channel, so the
-fabric may reset its side alone without disturbing traffic. After either reset
-ends, AWREADY and ARREADY stay low until every partition is out of reset and
-for one more axi_clk cycle, so the master needs no reset delay of its own. The
-effect of each reset is given in the specification, section Resets.
+The functional arcs, all on the top's own logic, agree exactly. In shift, 20
+arcs miss, on the partition chains' ``scan_in`` (9 to 27 ps) and on
+``can_tx`` (up to 55 ps), while ``lin_tx`` and ``scan_out`` agree within 3.2 ps.
+The top's model times each partition by the partition's own Liberty, which was
+written with ideal slew at its pins and a lumped load on its outputs. At FF
+the top's long wires give 124 ps of slew at ``u_group1/scan_in[2]`` and 33 fF
+on ``u_group3/can_tx[3]``, which reach the partition's first cells and the
+wire behind its output pin, and flat timing sees both.
+Each check fails on its bad input: ``make model-check-case`` moves one setup arc
+by 25 ps (``tests/cases/model_check``) and ``make vdda-check-case`` adds one M9
+bar between the VDDA strap and the next VDD strap (``tests/cases/vdda``).
 
 Uplink PMA views
 ----------------
@@ -154,43 +469,28 @@ The views assume the following, and an integrator must keep to it:
   ``u_pma/rx_clk``, so no port or pin delay in the SDC restates the PMA
   figures.
 
-Power pins
+The SRAMs are the kit's fakerams, whose Liberty views are typical only. Timing
+that rests on them carries a 10% derate and is an estimate.
+
+Open items
 ----------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - net
-     - connection
-   * - VDD
-     - bump grid on M9 over the whole die, M8 and M9 straps down to the
-       partitions and the rails. The specification's static IR drop limit is
-       2% in the top and 1% in each partition.
-   * - VSS
-     - shared by the logic and the PMA, joined in metal
-   * - VDDA
-     - the PMA's analog supply at core voltage, fed from its own bumps, with
-       M9 straps over the PMA only. It is never joined to VDD, and LVS shows
-       it as a net of its own. The specification's limit is 2% static IR drop.
-
-The PMA draws 40 mW on VDDA and 8 mW on VDD. The sign-off counts it with 48 mW
-on each net it touches, and each SRAM with 3 mW.
-
-Scan
-----
-
-The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``.
-Chains 0 to 3 are the top's own, and chains 4g + 4 to 4g + 7 pass through group
-g. The chains are stitched by location after placement, so their lengths are
-known only from the final netlist, which the hand-off carries. The scan flops
-have only a QN output, so the shifted data is inverted at each flop of a
-chain.
-
-For shift, ``scan_mode`` = 1 selects ``scan_clk`` at both clock roots and holds
-the divider's gate open, and ``scan_en`` = 1 opens the remaining clock gates
-and selects the scan inputs. ``scan_clk`` runs at up to 100 MHz. The PMA keeps its
-own clocks in shift, and the TX launch and RX capture registers shift on
-``scan_clk`` like the rest. In functional use ``scan_mode`` and ``scan_en`` are
-tied to 0, and ``scan_mode`` must not change while a clock runs, since the test
-clock muxes are and-or cells that can glitch.
+- The top is not signed off. Its open sign-off items (setup, hold in shift,
+  slew, IR drop on VSS) stand in the sign-off's pending list with their
+  figures.
+- The floorplan of commit f029c58 (554.3 x 208.0 um, the fabric and test pins
+  beside the spine) and the bump plan of commit 5c760fd were not yet routed
+  when these figures were taken. The outline, pin offsets, clock arrivals,
+  Liberty figures, chain lengths and IR figures above must be read again from
+  a new ``make handoff`` on that layout.
+- ``make model-check`` fails in mode shift on the arcs through a partition
+  pin, by up to 55 ps at FF, for the reason given above. The same partition
+  views time the top in its own sign-off.
+- The partition's views for the top's flow (``flow/bus_group/abstract.tcl``)
+  are written from constraints that keep ``set_load 5`` on every output, and
+  the timer folds that load into the clock-to-output arcs: leaving it out
+  lowered the top's ``irq`` arc by 15 ps at SS. The hand-off views are written
+  without it.
+- The mode constraints read the sign-off command's helper for the clocks'
+  mean arrival (``at_mean_arrival``), so a reader without it must take the
+  budgets from ``bus_group_budgets.sdc`` or the tables above.

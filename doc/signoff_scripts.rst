@@ -3,26 +3,31 @@ Own sign-off scripts
 
 The ``signoff`` command judges each level on its own and does not trace scan chains, time the
 levels flat or count the Vt mix, and its IR check cannot run on the top. Five scripts of the
-project cover these checks, and a sixth proves the shift mode's hold exception. Each one reads the database or netlist of the stage named by
+project cover these checks, and two more prove that the top's mode exceptions on scan flops are
+true. Each one reads the database or netlist of the stage named by
 ``OWN_STAGE`` (``6_final`` unless given), writes its reports under ``build/own_checks/`` and
 exits non-zero on a miss, and also when it cannot run (a missing file, tool or report section,
 an unparsed line, a simulator error or a time-out).
 
-==========================  ============================  ============================================
-make target                 script                        bound
-==========================  ============================  ============================================
-``scan-shift-bus_group``    ``scripts/scan_shift.py``     4 chains, each returns its pattern
-``scan-shift-chromite_gw``  ``scripts/scan_shift.py``     20 chains, each returns its pattern
-``flat-timing``             ``scripts/flat_timing.py``    no negative setup or hold slack, PMA pins
-                                                          included, at SS and FF in func and shift
-``vt-share-bus_group``      ``scripts/vt_share.py``       SLVT at most 35% of standard cells
-``vt-share-chromite_gw``    ``scripts/vt_share.py``       SLVT at most 35% of standard cells
-``ir-chromite_gw``          ``scripts/ir_drop.py``        static drop of the top on VDD, VSS and VDDA
-                                                          at most 2% of 0.70 V
-``shift-capture``           ``scripts/shift_capture.py``  every scan flop's ``SE`` takes ``scan_en``
-                                                          through buffers alone, and its next state
-                                                          with ``SE`` at 1 does not read ``D``
-==========================  ============================  ============================================
+==========================  ==============================  ============================================
+make target                 script                          bound
+==========================  ==============================  ============================================
+``scan-shift-bus_group``    ``scripts/scan_shift.py``       4 chains, each returns its pattern
+``scan-shift-chromite_gw``  ``scripts/scan_shift.py``       20 chains, each returns its pattern
+``flat-timing``             ``scripts/flat_timing.py``      no negative setup or hold slack, PMA pins
+                                                            included, at SS and FF in func and shift
+``vt-share-bus_group``      ``scripts/vt_share.py``         SLVT at most 35% of standard cells
+``vt-share-chromite_gw``    ``scripts/vt_share.py``         SLVT at most 35% of standard cells
+``ir-chromite_gw``          ``scripts/ir_drop.py``          static drop of the top on VDD, VSS and VDDA
+                                                            at most 2% of 0.70 V
+``shift-capture``           ``scripts/shift_capture.py``    every scan flop's ``SE`` takes ``scan_en``
+                                                            through buffers alone, and its next state
+                                                            with ``SE`` at 1 does not read ``D``
+``partition-pins``          ``scripts/partition_pins.py``   the partition's ``scan_in`` reaches only
+                                                            ``SI`` pins, its other inputs only ``D``
+                                                            pins and clock gate enables, and
+                                                            each flop ignores the other pin in its mode
+==========================  ==============================  ============================================
 
 ``make own-checks`` runs them all together with ``check-floorplan-bus_group`` and
 ``check-floorplan-chromite_gw``, which hold each level to the utilization of 56% and the top's
@@ -111,6 +116,58 @@ every scan flop cell that the netlists use from the kit's Liberty and evaluates 
 values of ``D`` and ``SI`` with ``SE`` at 1. The shift mode holds ``scan_en`` at 1 by case
 analysis, so the next state is ``SI``'s alone.
 
+Partition pins
+--------------
+
+The top reads ``bus_group`` through one Liberty view that serves both modes, so it times every
+input pin of ``u_group0`` to ``u_group3`` in func and in shift. At some pins one of the two modes
+has no capture behind the check, and the top's constraints cut the paths through those pins:
+
+=====  ======================================================  =====================================
+mode   pins of each ``u_group<g>``                              reason
+=====  ======================================================  =====================================
+func   ``scan_in[3:0]``                                         ``scan_en`` is 0, every scan flop
+                                                                takes ``D``
+shift  ``can_rx``, ``lin_rx``, ``dn_data``, ``dn_last``,        ``scan_en`` is 1, every scan flop
+       ``dn_valid``, ``cfg_req_valid``, ``cfg_req_first``,      takes ``SI``
+       ``cfg_req_data``, ``up_ready``, ``rst_n``
+=====  ======================================================  =====================================
+
+Setup and hold are both cut, since the flop takes the other input at every edge. Left in, the two
+modes pull repair in opposite directions on the same wires. The top's sign-off on the layout of
+commit 4e70236 read shift hold of -30.3 ps at FF from ``scan_in[5]`` to ``u_group0/scan_in[1]``,
+and an ECO trial that repaired it left the functional setup of the scan inputs 121.4 ps short. The
+same sign-off read shift hold of -12.0 ps at FF at the CAN and LIN inputs, whose functional setup
+missed by 15.7 ps at SS. A cut of hold alone in shift would leave the ``can_rx`` and ``lin_rx``
+ports timed for setup without hold, which the sign-off refuses. The pins are named as through
+points, so that the cut holds as well in ``flat_timing.py``, which reads the partitions as
+netlists. A path that ran on through a partition to one of its outputs would be cut with them, so
+the proof allows none.
+
+``partition_pins.py`` proves from the partition's final netlist and the kit's Liberty that no
+cut check has a capture:
+
+* each bit of ``scan_in`` reaches, through buffers and inverters alone, only ``SI`` pins of
+  scan flops, and no output port;
+* every other input except ``clk`` and ``scan_en`` reaches, through combinational cells, only
+  ``D`` pins of scan flops and enables of clock gates whose test enable opens them. An output
+  port, an SRAM pin, a clock pin, an ``SI`` or ``SE`` pin and a flop without scan stop the
+  check;
+* the ``SE`` pin of every flop reached, and the test enable of every clock gate, takes the
+  ``scan_en`` port through buffers alone;
+* the ``next_state`` of each scan flop cell does not read ``SI`` with ``SE`` at 0, nor ``D`` with
+  ``SE`` at 1.
+
+``shift_capture.py`` proves the top's side: each partition's ``scan_en`` pin takes the top's
+``scan_en`` port through buffers alone, and the modes hold that port at 0 and 1 by case
+analysis.
+
+The top's own chains are not cut. The kit's ``SDFH`` has three setup and hold arcs on ``SI``, two
+with a ``when`` on ``SE`` and one without, so case analysis on ``scan_en`` leaves ``SI`` timed
+in func. On the same layout the first ``SI`` pins behind ``scan_in[3:0]`` keep at least 97.9 ps
+of functional setup at SS and 75.5 ps of hold at FF, so repair in shift does not reach the
+functional limit there.
+
 IR drop
 -------
 
@@ -188,6 +245,15 @@ the flat netlist does not have
 inverters
 ``shift/data_flop.lib``, a next state that reads    fails, the next state depends on ``D`` with
 ``D`` with ``SE`` at 1                              ``SE`` at 1
+``partition_pins/pins_case.v``, a scan input        passes
+through two inverters and a clock gate enable
+reached from a functional input
+``partition_pins/pins_scan_data.v``,                fails, ``scan_in[1]`` reaches a ``D`` pin
+``scan_in[1]`` on a ``D`` pin
+``partition_pins/pins_sram.v``, ``can_rx[1]`` on    fails, ``can_rx[1]`` reaches ``ce_in`` of
+an SRAM's enables                                   ``fakeram_256x64``
+``partition_pins/pins_feedthrough.v``, ``rst_n``    fails, ``rst_n`` reaches the output port
+and ``can_rx[1]`` through a gate to ``can_tx``      ``can_tx``
 ==================================================  ==============================================
 
 Results
@@ -205,6 +271,8 @@ script and level              result at ``6_final``
 ``check_floorplan``           PASS for the partition; FAIL for the top, utilization 47.0% at the
                               floorplan against 54 to 58%
 ``shift_capture``             PASS
+``partition_pins``            PASS, 4 scan inputs to 4 ``SI`` pins, 60 other inputs to ``D`` of all
+                              8,252 scan flops, no clock gate, no output port
 ``flat_timing``               FAIL, func SS setup -58.1 ps on the CAN pins' paths to the
                               partitions' synchronizers, hold met in both modes at SS and FF (+0.6
                               ps at FF); the PMA's TX and RX timing met at both corners

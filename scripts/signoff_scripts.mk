@@ -7,7 +7,7 @@ own_design = $(or $(wildcard $(call own_results,$(1))/$(OWN_STAGE).v),$(call own
 own_srams := fakeram_256x64 fakeram7_128x64 fakeram_256x128
 own_sram_libs := $(foreach name,$(own_srams),--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
 
-.PHONY: own-checks own-checks-cases flat-timing shift-capture $(foreach block,$(OWN_BLOCKS),scan-shift-$(block) vt-share-$(block))
+.PHONY: own-checks own-checks-cases flat-timing shift-capture partition-pins $(foreach block,$(OWN_BLOCKS),scan-shift-$(block) vt-share-$(block))
 
 scan-shift-bus_group:
 	python3 scripts/scan_shift.py bus_group --netlist $(call own_design,bus_group) \
@@ -28,6 +28,12 @@ shift-capture:
 	python3 scripts/shift_capture.py --netlist $(call own_results,chromite_gw)/$(OWN_STAGE).v \
 	  --partition-netlist $(call own_results,bus_group)/$(OWN_STAGE).v --liberty '$(own_seq_libs)'
 
+# the proof behind the exceptions at the partitions' pins, scan_in in func and the other inputs in shift
+own_kit_libs := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*
+partition-pins:
+	python3 scripts/partition_pins.py --netlist $(call own_results,bus_group)/$(OWN_STAGE).v \
+	  --liberty '$(own_kit_libs)' $(own_sram_libs)
+
 flat-timing:
 	python3 scripts/flat_timing.py --stage $(OWN_STAGE) --jobs 4 --out $(OWN_BUILD)/flat_timing
 
@@ -38,7 +44,7 @@ $(addprefix vt-share-,$(OWN_BLOCKS)): vt-share-%:
 own-checks:
 	@status=0; \
 	for target in $(foreach block,$(OWN_BLOCKS),scan-shift-$(block) vt-share-$(block) check-floorplan-$(block)) flat-timing \
-	  shift-capture ir-chromite_gw; do \
+	  shift-capture partition-pins ir-chromite_gw vdda-check model-check; do \
 	  $(MAKE) --no-print-directory $$target OWN_STAGE=$(OWN_STAGE) || { echo "own-checks: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -68,6 +74,14 @@ own-checks-cases:
 	  --netlist tests/cases/shift/shift_case.v --liberty '$(own_seq_libs)'; \
 	expect_fail "depends on D with SE at 1" python3 scripts/shift_capture.py \
 	  --netlist tests/cases/shift/plain_case.v --liberty tests/cases/shift/data_flop.lib; \
+	python3 scripts/partition_pins.py --netlist tests/cases/partition_pins/pins_case.v \
+	  --liberty '$(own_kit_libs)' $(own_sram_libs) || status=1; \
+	expect_fail "scan_in\[1\] reaches D of SDFHx1_ASAP7_75t_L second" python3 scripts/partition_pins.py \
+	  --netlist tests/cases/partition_pins/pins_scan_data.v --liberty '$(own_kit_libs)' $(own_sram_libs); \
+	expect_fail "can_rx\[1\] reaches pin ce_in of fakeram_256x64" python3 scripts/partition_pins.py \
+	  --netlist tests/cases/partition_pins/pins_sram.v --liberty '$(own_kit_libs)' $(own_sram_libs); \
+	expect_fail "rst_n reaches the output port can_tx" python3 scripts/partition_pins.py \
+	  --netlist tests/cases/partition_pins/pins_feedthrough.v --liberty '$(own_kit_libs)' $(own_sram_libs); \
 	expect_fail "missing" python3 scripts/flat_timing.py --stage 6_final --flow $(OWN_BUILD)/cases/no_flow \
 	  --out $(OWN_BUILD)/cases/flat_missing; \
 	expect_fail "no_such_pin' not found" python3 scripts/flat_timing.py --stage 3_place --corners FF --modes func \

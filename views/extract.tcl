@@ -1,0 +1,9 @@
+read_db $::env(EXTRACT_DB)
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# the rules hold one process model, so each corner's file carries the same parasitics
+foreach file $::env(EXTRACT_SPEF) {
+  write_spef $file
+}
