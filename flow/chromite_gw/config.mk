@@ -23,8 +23,12 @@ export SYNTH_BLACKBOXES = bus_group uplink_pma
 # spine, which their wires run along, so the partitions start at the west
 # edge; the partitions' pins are all on their north edges, so the channels
 # between them carry no wire.
-# on the 0.432 um grid of the macros, so that G0 stands on the core's edge
-export CORE_MARGIN = 0.864
+# Core margins: north and south a multiple of the 0.27 um rows, so that the
+# rows' rails fall on the M2 tracks (a 0.864 um margin put them between the
+# tracks and overflowed global routing by 1,246); east and west on the
+# macros' 0.432 um grid, so that G0 stands on the core's west edge.
+export CORE_MARGIN = 1.08
+export CORE_MARGIN_X = 0.864
 export WEST_CHANNEL = 0
 export PARTITION_CHANNEL = 1.08
 export SPINE_HEIGHT = 16.2

@@ -51,7 +51,7 @@ proc frame_buffer_geometry { arrangement groups_end partition_height } {
   # the pma stands flush with the east edge, its pins on the M5 tracks and the rows whole sites
   set site 0.054
   set width [snap_up $east $site]
-  while { abs(fmod($::env(CORE_MARGIN) + $width - $pma_width + 1e-7, 0.048)) > 1e-6 } {
+  while { abs(fmod($::env(CORE_MARGIN_X) + $width - $pma_width + 1e-7, 0.048)) > 1e-6 } {
     set width [expr {$width + $site}]
   }
   return [list arrangement $arrangement width $width height [snap_up $height $row_height] srams $srams]
