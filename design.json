@@ -92,7 +92,8 @@
    "+test=gearbox_pause",
    "+test=all_buses",
    "+test=bus_faults",
-   "+test=long_frames"
+   "+test=long_frames",
+   "+test=lin_response"
   ]
  },
  "spec": "doc/specification.rst",

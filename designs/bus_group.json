@@ -63,7 +63,8 @@
    "+test=scanner",
    "+test=late_fragment",
    "+test=counterexamples",
-   "+test=buses"
+   "+test=buses",
+   "+test=full_slots"
   ]
  },
  "spec": "doc/specification.rst",

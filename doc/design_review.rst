@@ -3,7 +3,7 @@ Design review
 
 The plan was given, with the requirements, to reviewers who had no part in it. They worked
 concrete cases through it and reported only faults that they could show with a failing case.
-A second reading of the plan added the cases marked C1 and C2. Each fault below is fixed in the
+A second reading of the plan added the cases marked C1 to C6. Each fault below is fixed in the
 specification, and the last column names the test or run that covers it. A covering test marked
 *planned* is in the test plan but has not run on the design yet, and an entry marked *open* is
 listed in ``signoff/pending`` or ``tb/pending``.
@@ -166,3 +166,71 @@ listed in ``signoff/pending`` or ``tb/pending``.
        controller reports the frame valid, and is discarded on an error.
      - top bench run ``crc_error``: 256-byte and 2,048-byte frames with a CRC error are not
        tunnelled as complete frames
+   * - C3
+     - serious
+     - Frame 12 of bus 1 has all its fragments and waits for its controller. A late copy of its
+       fragment 1 with other payload is stored as a fragment of the open frame, or fragment 0
+       of frame 44, which has the same slot, evicts it. The copy overwrites the row that the
+       controller is about to send, and the eviction frees the pages and the reserved row that
+       the waiting frame still reads.
+     - A complete context blocks its slot until ``can_tx_done`` or the frame's discard. A copy
+       of one of its fragments is a duplicate and writes no row (DROP_DUPLICATE), and a
+       fragment of a newer frame is refused (DROP_CONTEXT_BUSY). After transmission the
+       context is done and keeps its key: a copy is still a duplicate, a frame four to seven
+       laps back is late, and the next lap opens the slot. A done context has no age, so
+       after the far end restarts its numbering the frames of a slot can be dropped as late or
+       duplicate for up to five laps. The specification accepts this, since a misjudged
+       fragment is dropped and never stored.
+     - partition bench run ``late_fragment``: copies of both fragments of a waiting frame with
+       other payload and fields, a frame of the next lap refused, the frame sent with its own
+       payload; after transmission a copy, a frame four laps on and the next lap's frame.
+       Run ``counterexamples``: a newer frame on a waiting slot
+   * - C4
+     - serious
+     - CTRL.RX_RESET is written while a tunnel frame is half written into the ingress buffer
+       and a stored fragment is going down the link to its group. A reset of the ingress
+       buffer's read side or of the decapsulator's routing stops the fragment on the link
+       without ``dn_last``, so the partition takes the next header as payload. A reset that
+       leaves the write side commits the first half of the frame.
+     - The RX reset covers the MAC, the header checks and the ingress buffer's write side, whose
+       pointer returns to the frame's first row, so a partial frame is neither released nor
+       counted. The read side and the routing of a fragment under way are on the core reset
+       only, so a stored fragment goes down whole.
+     - top bench run ``resets``: 40 RX resets written one core cycle apart from 64 to 103
+       cycles after a tunnel frame was queued on the lane. Each frame arrives whole on its bus
+       or not at all, the line counters stay unchanged, and the frames stored before a reset
+       leave the ingress buffer during it
+   * - C5
+     - serious
+     - A LIN bus has neither context nor page. A repeated LIN tunnel frame (the same sequence
+       number again) is sent on the bus twice, a LIN fragment that arrives while the commander
+       still sends the previous frame overwrites its data, and a LIN fragment of index 1 or of
+       9 bytes has no place to go.
+     - Each commander has one holding register, claimed at the fragment's decision and freed at
+       ``lin_tx_done``. A LIN fragment that finds it held is dropped (DROP_LIN_BUSY). The
+       sequence number of the last stored frame is kept per LIN bus, so a repeat is a duplicate
+       and a number 128 to 255 behind is late. A LIN fragment that is not a single last
+       fragment of at most 8 bytes is malformed. As in C3, after the far end restarts its
+       numbering up to 128 LIN frames of a bus can be dropped as late.
+     - partition bench run ``late_fragment``: a repeat, an older number, a number 128 on, and
+       fragments of 9 bytes, without the last flag and of index 1 on commander 1; run
+       ``buses``: a frame refused while the register is held. Top bench runs ``all_buses``
+       (every LIN bus both ways, one frame refused in each group) and ``bus_faults`` (a frame
+       refused while the bus is shorted)
+   * - C6
+     - serious
+     - Two-word fragments arrive every second cycle. The context SRAM has one port and each
+       fragment reads and writes its context in its two-cycle slot, so the load of a completed
+       frame's head, the release after transmission and the age scan find no cycle. An
+       operation issued anyway loses a fragment's read or its pending write. The payload SRAMs
+       take a row write every second cycle while the controllers read payload words.
+     - A fragment's read and its pending write fill the slot exactly, the write going in the
+       cycle without a read. Background operations take only issue slots that no header needs,
+       in the order release, load, scan, and wait until the burst ends, which the ingress buffer
+       bounds. Row writes have priority on the payload memories, and a readout waits at most two
+       cycles.
+     - partition bench run ``full_slots``: eight two-word fragments back to back complete eight
+       frames, whose loads wait for the burst; a second burst writes eight rows while the
+       controllers read; all 16 frames sent whole and in order. Runs ``burst`` (240 two-word
+       fragments, one every two cycles) and ``scanner`` (a fragment in each cycle around an
+       age eviction)

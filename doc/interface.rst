@@ -29,7 +29,8 @@ Top ports
      - in
      - 16
      - none
-     - CAN bus pins, synchronized inside
+     - CAN bus pins, taken into a register of the top, 1 in reset, and
+       synchronized in the partition, three core cycles in all
    * - ``lin_tx``
      - out
      - 8
@@ -40,7 +41,8 @@ Top ports
      - in
      - 8
      - none
-     - LIN bus pins, synchronized inside
+     - LIN bus pins, taken into a register of the top, 1 in reset, and
+       synchronized in the partition, three core cycles in all
    * - ``s_axi_awaddr``, ``s_axi_araddr``
      - in
      - 16
@@ -469,6 +471,21 @@ A schedule entry holds the frame identifier in [5:0], the checksum type in [6]
 (1 enhanced), VALID in [7] and the response length in bytes, 1 to 8, in
 [11:8].
 
+The commander reads ``lin_rx`` back in the middle of every bit that it sends
+from the start bit of the sync byte on. A bit that reads back wrong ends the
+frame at once with ``lin_tx`` recessive, and a tunnelled frame is sent again in
+a later slot and counted in LIN_FRAMES_DOWN once it has gone out whole. The
+break and its delimiter are sent whole and are not compared, so a bus held
+recessive ends every frame in the middle of the sync byte's start bit. A
+response may start in any cycle, since each start bit realigns the
+commander's bit timing. It begins when the commander samples its first start
+bit, half a bit after the falling edge reaches it, while ENABLE is 1. Clearing
+ENABLE stops the commander at once, with ``lin_tx`` recessive from the cycle
+after the cleared bit reaches it. A response that has begun then ends with a
+frame error, counted in DROP_FRAME_ERROR and flagged in LIN_ERROR of
+GROUP_IRQ_STATUS, and a start bit sampled in the cycle in which the cleared bit
+reaches the commander begins no response.
+
 .. list-table:: Counters, read only
    :header-rows: 1
    :widths: 9 25 66
@@ -547,6 +564,10 @@ The counters are 32 bits wide, start at 0 and stop at 0xFFFF_FFFF. A counter
 shows an event from the third cycle after its cause. Offsets 0x258 to 0x2FC
 read 0. Every CAN frame that the controller announces is counted once, in
 FRAMES_UP or in one of DROP_CLASSIFIER, DROP_OVERFLOW and DROP_FRAME_ERROR.
+Every LIN response that a commander begins is counted once, in FRAMES_UP,
+DROP_OVERFLOW or DROP_FRAME_ERROR. It takes its bus's next sequence number
+unless it is counted in DROP_OVERFLOW, so the sequence numbers that a LIN bus
+sends up skip exactly its responses counted in DROP_FRAME_ERROR.
 Every fragment taken off the down-link is counted in FRAGMENTS_DOWN and in
 exactly one of FRAGMENTS_STORED and the nine fragment drop counters
 DROP_DUPLICATE, DROP_LATE, DROP_CONTEXT_BUSY, DROP_AFTER_DROP, DROP_MALFORMED,
@@ -755,6 +776,12 @@ as below, or the order is free and either outcome is correct.
        frames arrive
      - the frame's pages stay allocated until ``tx_done`` or its discard, so
        the retransmission carries the original payload
+   * - LIN_CTRL.ENABLE cleared while a response begins
+     - a response whose first start bit the commander sampled before the
+       cleared ENABLE reached it ends with a frame error. It has taken a
+       sequence number and is counted in DROP_FRAME_ERROR. A start bit sampled
+       in the cycle in which ENABLE reaches the commander, or later, begins no
+       response: nothing goes up, nothing is counted and no number is used.
    * - group register write while the unit it configures runs
      - CAN_CTRL (except restart), CAN_NBT, CAN_DBT and CAN_XBT must not
        change while CAN_CTRL.ENABLE is 1, and LIN_BAUD must not change while

@@ -73,8 +73,9 @@ model                   function
                         five nominal bits or more starts within four nominal bits
 ``lin_responder``       answers headers of the commander's schedule and receives the
                         commander's own frames, checking parity and checksum. It can send a
-                        stop bit of 0 in any byte of a response, and it counts a fault when a
-                        break starts less than SLOT_BITS bit times after the previous one
+                        stop bit of 0 in any byte of a response, start its response in a cycle
+                        that the run gives, and it counts a fault when a break starts less
+                        than SLOT_BITS bit times after the previous one
 ======================  ======================================================================
 
 A CAN bus is the wired AND of ``can_tx`` and the node's output. The node sees the bus at once,
@@ -108,7 +109,7 @@ A watchdog fails a run that has not finished after 600,000 core cycles. Every ru
 on a bad block on the transmit line, an underrun of the receive lane, a LIN protocol error, a
 CAN bus error that the run did not cause itself, a forced dominant bit that no prompt error flag
 answers, or, in every run but ``resets``, two LIN frames of one commander that start less than
-SLOT_BITS (160) bit times apart.
+SLOT_BITS (160, or 64 in ``lin_response``) bit times apart.
 
 =================  =========================================================  ============
 run                checks                                                     covers
@@ -127,17 +128,21 @@ run                checks                                                     co
                    back and compared; ``s_axi_aresetn`` asserted in each
                    cycle of a group write and of a group read, then an
                    access in the first cycle after it ends
-``resets``         from a random start state (``+verilator+rand+reset+2``),   R3, R4
-                   ``rst_n`` alone in mid-traffic at its minimum length of
-                   16 cycles; ``rst_n`` with ``s_axi_aresetn`` in each of
-                   eight core cycles after a group write crosses to
+``resets``         ``rst_n`` at its minimum length of 16 cycles out of a      R3, R4, C4
+                   random start state (``+verilator+rand+reset+2``), and
+                   alone in mid-traffic; ``rst_n`` with ``s_axi_aresetn`` in
+                   each of eight core cycles after a group write crosses to
                    core_clk; ``s_axi_aresetn`` alone; RX reset in mid-frame;
-                   RX reset with ``rx_clk`` stopped (RX_CLOCK_STOPPED seen,
-                   then the acknowledge after the clock returns); 40 TX
-                   resets over 16 fragments of 67 words; RX and TX reset
-                   together. After each, an access in the first cycle and
-                   one frame each way prove the datapath, and every frame on
-                   the line must be a fragment that was sent
+                   40 RX resets written one core cycle apart across a tunnel
+                   frame, which arrives whole or not at all while the line
+                   counters stay unchanged; RX reset with ``rx_clk`` stopped
+                   (RX_CLOCK_STOPPED seen, then the acknowledge after the
+                   clock returns); 40 TX resets over 16 fragments of 67
+                   words, the shortest pulse that two register writes make
+                   printed; RX and TX reset together. After each, an access
+                   in the first cycle and one frame each way prove the
+                   datapath, and every frame on the line must be a fragment
+                   that was sent
 ``can_xl``         four CAN XL frames with distinct ID, SDT, SEC, VCID and    R9
                    AF, three classical, two CAN FD and two LIN frames go up
                    and come down on other buses, compared field by field
@@ -162,21 +167,22 @@ run                checks                                                     co
                    windows 0 (identifier 0x100) and 6 (0x200 to 0x2FF) of     CAN and LIN
                    every group pass frames at 0x100, 0x250 and 0x2FF, and a   errors, delay
                    frame at 0x180 is never tunnelled; a dominant bit forced   compensation,
-                   into the data phase of a CAN XL frame that each of the
-                   16 controllers sends is answered by an error flag and
-                   the frame is sent again; a CAN XL frame with a wrong
-                   PCRC and one with a dominant AH2 from every bus are
-                   never tunnelled; on every LIN bus a good response goes
-                   up, and responses with a stop bit of 0 in the first        LIN bit
-                   data byte and in the checksum never do. LIN bus 5          monitoring
-                   (group 2, commander 1) is then held recessive while a
-                   tunnelled frame waits. The commander starts the frame
-                   in three slots and ends each attempt by the start bit
-                   of the sync byte. FRAMES_DOWN and LIN_FRAMES_DOWN stay
-                   unchanged, and a second fragment for the bus is
-                   counted in DROP_LIN_BUSY. Once the short is removed,
-                   the frame is sent whole in the next slot and counted
-                   once, nothing goes up and LIN_ERROR stays clear
+                   into the data phase of a CAN XL frame that each of the 16  LIN bit
+                   controllers sends is answered by an error flag and the     monitoring
+                   frame is sent again; a CAN XL frame with a wrong PCRC and
+                   one with a dominant AH2 from every bus are never
+                   tunnelled; on every LIN bus a good response goes up, and
+                   responses with a stop bit of 0 in the first data byte and
+                   in the checksum never do. LIN bus 5 (group 2, commander
+                   1) is then held recessive while a tunnelled frame waits.
+                   The commander starts the frame in three slots, sends each
+                   break of 13 bits and its delimiter whole, and ends each
+                   attempt in the middle of the sync byte's start bit.
+                   FRAMES_DOWN and LIN_FRAMES_DOWN stay unchanged, and a
+                   second fragment for the bus is counted in DROP_LIN_BUSY.
+                   Once the short is removed, the frame is sent whole in the
+                   next slot and counted once, nothing goes up and LIN_ERROR
+                   stays clear
 ``long_frames``    with CTRL.TX_ENABLE at 0, frames of 700 bytes from 12      egress stall,
                    buses and of 300 and 64 bytes from the other four fill     ordered
                    the egress buffer and stall the encapsulation; nothing     frames,
@@ -187,6 +193,19 @@ run                checks                                                     co
                    Then frames of 700, 64 and 300 bytes (six fragments)
                    go down to every bus back to back, which takes the whole
                    payload pool, and each bus sends them in order
+``lin_response``   on LIN bus 5 with a slot of 64 bits: responses of one      findings 8,
+                   byte that start in each of the 16 cycles of the bit after  9, LIN
+                   the header all go up. Then LIN_CTRL.ENABLE is written 0    timing
+                   so that it reaches the commander in each cycle from 12
+                   cycles before to 12 cycles after the sample of a
+                   response's first start bit (the register path is measured
+                   first on a break, which ENABLE stops at once). In each
+                   trial FRAMES_UP stays, and either the response never
+                   began (no sequence number used, DROP_FRAME_ERROR and
+                   LIN_ERROR unchanged) or it began and is counted once in
+                   DROP_FRAME_ERROR and LIN_ERROR, which the sequence number
+                   of the response that goes up in the next slot shows. The
+                   outcome changes once across the window
 =================  =========================================================  ============
 
 Partition testbench runs
@@ -220,9 +239,19 @@ run                    checks                                                 co
                        as evicted, never mixed. Then a frame stays open for
                        12 ticks under a limit of 40 while bit 8 of the tick
                        count is set, and is sent
-``late_fragment``      a fragment of frame s after frame s + 32 took its      R14
-                       slot is counted in DROP_LATE and the newer frame is
-                       sent
+``late_fragment``      a fragment of frame s after frame s + 32 took its      R14, C3,
+                       slot is counted in DROP_LATE and the newer frame is    C5
+                       sent. While a frame of bus 1 waits for its
+                       controller, copies of both its fragments with other
+                       payload and fields are duplicates and a frame of the
+                       next lap on its slot is refused; the frame goes out
+                       with its own payload. After it is sent, a copy is a
+                       duplicate, a frame four laps on is late and the next
+                       lap is stored and sent. On LIN commander 1, a repeat
+                       of the last stored number is a duplicate, an older
+                       number and one 128 on are late, and fragments of 9
+                       bytes, without the last flag and of index 1 are
+                       malformed
 ``counterexamples``    the four cases of the reassembly model                 model check
                        counterexamples: a frame overtaken after a lost one,
                        a row write meeting the next decision, a fragment two
@@ -242,6 +271,14 @@ run                    checks                                                 co
                        bus, one after acknowledge errors (TEC 8n - 1);
                        FRAMES_UP, the drop counters, GROUP_IRQ_STATUS, its
                        clearing and ``irq``
+``full_slots``         fragment 0 of two frames of 260 bytes on each bus,     C6
+                       then their two-word last fragments back to back, one
+                       every two cycles, so that the heads' loads wait for
+                       the burst; while the controllers send those frames, a
+                       second burst of eight two-word fragments writes a row
+                       every second cycle. Once the first frames have gone
+                       and freed their pages, the second frames are
+                       completed. All 16 frames are sent whole and in order
 =====================  =====================================================  ============
 
 The fragment 0 of the third counterexample holds 256 bytes, since a fragment that is not the
@@ -261,6 +298,68 @@ only drops are DROP_NO_PAGE and DROP_QUOTA. The rule that drops happen only on a
 quota is checked exactly in ``burst`` and ``max_frames``, where the order of fragments fixes
 each decision, and in ``workload`` by the first six frames of every bus, which fit the pool's
 share of the bus and must all be sent.
+
+Reset tests
+-----------
+
+The requirements ask for each reset alone, in mid-traffic, at its minimum length, together with
+the others, from a random start state, in each cycle of a transfer between clocks, and for an
+access in the first cycle after each reset ends. The table names the top bench run that does
+each, all of them runs of ``design.json`` that the bench check runs. The partition's ``rst_n``
+follows ``rst_n`` and is tested with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - test
+     - ``rst_n``
+     - ``s_axi_aresetn``
+     - CTRL.RX_RESET
+     - CTRL.TX_RESET
+   * - alone
+     - ``resets``
+     - ``resets``, ``registers``
+     - ``resets``
+     - ``resets``
+   * - in mid-traffic
+     - ``resets``: a frame under way each way
+     - ``resets``: frames under way both ways; ``registers``: in each cycle of an access
+     - ``resets``: in mid-frame, and 40 times across a frame
+     - ``resets``: 40 pulses over 16 fragments of 67 words
+   * - minimum length
+     - ``resets``: 16 cycles, the first reset and the one in mid-traffic
+     - ``resets``: 2 axi_clk cycles
+     - ``resets``: the bit held until RX_RESET_ACK reads 1, the protocol's minimum
+     - ``resets``: 6 cycles, the shortest that the bench's master makes with two writes. The
+       specified 4 cycles need a master that issues the second write before the first one's
+       response, and are not run
+   * - together
+     - ``resets``: with ``s_axi_aresetn`` in each of eight cycles. Not run while an RX or TX
+       reset is held
+     - ``resets``: with ``rst_n``
+     - ``resets``: with TX reset. Not run with ``s_axi_aresetn``
+     - ``resets``: with RX reset. Not run with ``s_axi_aresetn``
+   * - random start state
+     - ``resets`` (``+verilator+rand+reset+2``): the first reset, at 16 cycles
+     - ``resets``: the first reset, with ``rst_n``
+     - through ``rst_n`` only, since the bit can be written only after it
+     - through ``rst_n`` only, as for the RX reset
+   * - each cycle of a transfer between clocks
+     - ``resets``: with ``s_axi_aresetn`` in each of eight core cycles after a group write
+       crosses to core_clk. Not run across the RX FIFO
+     - ``registers``: in each cycle of a group write and of a group read
+     - ``resets``: 40 resets one core cycle apart while a frame crosses from rx_clk to
+       core_clk
+     - the TX datapath has one clock. ``resets``: the 40 pulses fall in every word position of
+       a fragment
+   * - access in the first cycle after it ends
+     - ``resets``: a read offered as the reset ends returns the ID
+     - ``resets``, ``registers``: an access offered in the first cycle
+     - no frame is taken before block lock, 64 sync headers after the release. ``resets``:
+       the first frame after lock is received whole
+     - ``resets``: fragments wait at the group arbiter through each pulse, and every frame
+       on the line after it is a fragment that was sent
 
 Running
 -------
@@ -286,52 +385,69 @@ leaves ``rst_n`` unknown and fails, with every control output unknown in all 392
 Results
 -------
 
-Results of the present RTL, from ``signoff run signoff/chromite_gw.toml --only design,bench``
-and ``signoff run signoff/bus_group.toml --only design,bench`` (times are the wall times of each
-run, with other jobs on the machine):
+Results of the present RTL, with the bus input registers of the top, from ``signoff run
+signoff/chromite_gw.toml -j 6 --only design,bench`` (SIGNOFF FAIL, ``lin_response`` failing) and
+``signoff run signoff/bus_group.toml -j 6 --only design,bench`` (every run passing). Times are
+the wall times of each run:
 
 =====================  ======  =========  ===============================================
 run                    result  time (s)   figures
 =====================  ======  =========  ===============================================
-``workload``           pass    2.0        ``uplink_rx_pct`` 100, ``eof_to_pma_cycles`` 16
-                                          (10 to 16 over 11 frames). 480 fragments
+``workload``           pass    1.7        ``uplink_rx_pct`` 100, ``eof_to_pma_cycles`` 17
+                                          (10 to 17 over 11 frames). 480 fragments
                                           delivered and taken, 200 stored and sent, 280
                                           dropped (no page 256, quota 24), no early drop
-``registers``          pass    0.4
-``resets``             pass    3.4        no fragment cut by the 40 TX resets, two bad
-                                          sync headers while the line relocked
-``can_xl``             pass    1.2        14 fragments on the line, 11 frames on the
+``registers``          pass    0.6
+``resets``             pass    3.6        no fragment cut by the 40 TX resets, whose
+                                          shortest pulse held the bit for 6 core cycles.
+                                          Of 40 frames met by an RX reset 17 were
+                                          received whole and 23 abandoned, the line
+                                          counters unchanged. Two bad sync headers while
+                                          the line relocked
+``can_xl``             pass    2.6        28 fragments on the line, 29 frames on the
                                           buses, fields compared
-``retransmit``         pass    2.0
-``crc_error``          pass    2.9        7 of 8 fragments of the 2,048-byte frame went
+``retransmit``         pass    2.9
+``crc_error``          pass    3.5        7 of 8 fragments of the 2,048-byte frame went
                                           up, none of the 256-byte frame
-``gearbox_pause``      pass    0.2        latency 15 to 18 cycles over 48 phases
-``all_buses``          pass    0.5        per group 10 frames up, 11 fragments down, 10
+``gearbox_pause``      pass    0.2        latency 16 to 19 cycles over 48 phases
+``all_buses``          pass    0.8        per group 10 frames up, 11 fragments down, 10
                                           stored, 8 CAN and 2 LIN frames sent, 1 LIN
                                           fragment refused as busy
-``bus_faults``         pass    4.0        20 fragments on the line, 18 frames on the
-                                          buses, 16 forced bits each answered by an
-                                          error flag. LIN bus 5 held recessive over 3
-                                          frame starts, the held frame sent 3,186
-                                          cycles after the bus was released
-``long_frames``        pass    3.1        48 fragments on the line, 49 frames on the
+``bus_faults``         pass    3.8        20 fragments on the line, 18 frames on the
+                                          buses, 16 forced bits each answered by an error
+                                          flag. LIN bus 5 held recessive over 3 frame
+                                          starts, each a break of 208 cycles, a delimiter
+                                          of 16 and a start bit cut after 8; the held
+                                          frame sent 3,186 cycles after the bus was
+                                          released
+``long_frames``        pass    4.0        52 fragments on the line, 49 frames on the
                                           buses, RX_FCS_ERRORS 1
-``burst``              pass    0.04       ``fragment_cycles`` 2. 48 stored, 192 dropped
+``lin_response``       fail    3.2        the response that starts 11 cycles into the bit
+                                          after the header ends with a frame error
+                                          (finding 9). ENABLE in the cycle of the first
+                                          start bit's sample (offset 0) and of its early
+                                          sample in the phase of finding 9 (offset -8)
+                                          uses a sequence number and counts nothing
+                                          (finding 8). The other 23 offsets are as
+                                          specified: 11 responses not begun, 12 counted
+                                          once
+``burst``              pass    0.01       ``fragment_cycles`` 2. 48 stored, 192 dropped
                                           for no page, 24 evicted by wrap, as the page
                                           model gives
 ``allocation``         pass    0.4
-``bus_off``            pass    0.4
-``max_frames``         pass    0.8        3 frames sent, 24 fragments stored, 5 dropped
+``bus_off``            pass    0.2
+``max_frames``         pass    0.4        3 frames sent, 24 fragments stored, 5 dropped
                                           for no page and 35 after their frame's drop
-``scanner``            pass    5.6        14 sent and 27 evicted of 41 trials
-``late_fragment``      pass    0.1
-``counterexamples``    pass    0.4
-``buses``              pass    0.5        8 windows, REC 1 after a CRC error, TEC 15
+``scanner``            pass    4.2        14 sent and 27 evicted of 41 trials
+``late_fragment``      pass    0.3        4 duplicates, 4 late, 1 refused as busy, 3
+                                          malformed
+``counterexamples``    pass    0.2
+``buses``              pass    0.3        8 windows, REC 1 after a CRC error, TEC 15
                                           after two acknowledge errors
+``full_slots``         pass    0.3        16 frames sent, 32 fragments stored, no drop
 =====================  ======  =========  ===============================================
 
-All runs together take 17.6 s (top) and 8.3 s (partition). The top's mutant check took 1,229 s
-with ``-j 6``.
+All runs together take 26.9 s (top) and 6.2 s (partition), with other jobs on the machine.
 
 Findings
 --------
@@ -367,21 +483,35 @@ no.  fault                                                 found by             
 6    The partition has 8 acceptance windows, as the        ``buses``                   open
      specification sets ``WINDOWS``, while the chapter
      Bus group partition still gives a default of 16.
-7    The LIN commander compares its read-back with its     ``bus_faults``, LIN bus 5   open
+7    The LIN commander compares its read-back with its     ``bus_faults``, LIN bus 5   fixed
      own bits from the start bit of the sync byte on, but  held recessive
-     not during the break. With the bus held recessive it
-     sends all 13 break bits and the delimiter and ends
-     the frame at the start bit of the sync byte, while
-     the chapter Bus group partition, section LIN
-     commander, has every bit that reads back wrong end
-     the frame at once. The run accepts an end up to that
-     start bit.
-8    Clearing LIN_CTRL.ENABLE in the cycle in which the    reading of the RTL while    open
-     commander samples the first start bit of a response   the mutant above was
-     gives ``rx_start`` and no ``rx_frame_error``, so the  studied; no run
-     frame is not counted in DROP_FRAME_ERROR, while the
-     specification has a response under way end with a
-     frame error.
+     not during the break, while the chapter Bus group
+     partition had every bit that reads back wrong end
+     the frame at once. The chapter and the interface now
+     specify this behaviour: LIN lets a sender end a
+     transmission as late as the next byte border after a
+     bit error, and a fault that lasts through the break
+     still ends the frame before the identifier goes out.
+     The run checks the whole break, the delimiter and
+     the cut in the middle of the start bit.
+8    Clearing LIN_CTRL.ENABLE in the cycle in which the    ``lin_response``, ENABLE    open
+     commander samples the first start bit of a response   at offsets 0 and -8
+     gives ``rx_start`` and no ``rx_frame_error``: the
+     response takes a sequence number and is counted
+     nowhere. The specification has a start bit sampled
+     in that cycle begin no response. Proposed change: in
+     ``rtl/bus_group/lin_commander.sv`` line 278, the
+     ``rx_start`` branch also requires ``enable``.
+9    The LIN commander realigns its bit timing one cycle   ``lin_response``, a         open
+     after it sees a start bit's falling edge. When the    response 11 cycles into
+     middle of a bit of the old timing falls in that       the bit after the header
+     cycle, it samples the start bit at once, takes the
+     start bit again as data bit 0, and the response ends
+     with a frame error. A response that starts in one of
+     the BIT_CYCLES phases of the commander's timing is
+     lost. Proposed change: in
+     ``rtl/bus_group/lin_commander.sv`` line 63,
+     ``mid_bit`` gets the condition ``!realign``.
 ===  ====================================================  ==========================  =======
 
 Mutants
@@ -389,12 +519,15 @@ Mutants
 
 The mutant check of each level (``signoff run signoff/bus_group.toml -j 6 --only mutants``, and
 the same for ``signoff/chromite_gw.toml``) draws 30 mutants over all modules and 20 more in
-control logic, and needs 26 of 30 and 14 of 20 caught. The rows before the present top row come
-from a copy of the tree in which only the two byte-assembly statements of ``segmenter`` were
-written as loops over the byte lanes, as the RTL now has them (finding 5). The present top row
-is from ``signoff run signoff/chromite_gw.toml -j 6 --only mutants`` on the RTL as it stands, with
-the ten runs above. The draw depends only on the text of each expression, so it is the same
-mutants in every row.
+control logic, and needs 26 of 30 and 14 of 20 caught. The first top rows come from a copy of
+the tree in which only the two byte-assembly statements of ``segmenter`` were written as loops
+over the byte lanes, as the RTL now has them (finding 5). The rows with ten runs are from the
+RTL before the input registers beside the CAN and LIN pins. The present top row is from
+``signoff run signoff/chromite_gw.toml -j 6 --only mutants`` on the tree as it stands, with
+those input registers (``u_can_rx_register`` and ``u_lin_rx_register``) and the eleven runs
+above. The last row is the same command on a copy of that tree in which only the two lines of
+``lin_commander`` that findings 8 and 9 propose to change are changed. The draw depends only on
+the text of each expression, so it is the same mutants in every row.
 
 .. list-table:: Mutants caught
    :header-rows: 1
@@ -420,10 +553,22 @@ mutants in every row.
      - 21 of 30
      - 11 of 20
      - 8
-   * - top, present
+   * - top, ten runs before their extensions
      - 22 of 30
      - 16 of 20
      - 10
+   * - top, ten extended runs, LIN bus 5 held recessive
+     - 25 of 30
+     - 16 of 20
+     - 10
+   * - top, present
+     - none counted
+     - none counted
+     - 11
+   * - top, present, copy with the changes of findings 8 and 9
+     - 25 of 30
+     - 16 of 20
+     - 11
 
 Before the ``buses`` run the partition testbench sent no frame up and no LIN frame down, so
 mutants of the classifier, the segmenter, the up-link port, the LIN commanders and the receive
@@ -461,8 +606,14 @@ up, the running flag of delay compensation (group 3, bus 1) by the error flag th
 forced data-phase bit, the receive end of the LIN commander (group 0, commander 1) by a stop bit
 of 0 in the checksum, the classifier's scan phase (group 0) by a frame that no window passes, and
 the LIN slot count (group 1, commander 0) by the slot check, which ``all_buses`` also trips. The
-extended runs below catch three more. The top testbench still misses the bar over all modules by
-one mutant, and that item stands in ``signoff/pending``. Its survivors:
+extended runs below catch three more.
+
+On the present tree the top's check stops before its first mutant, with ``with no mutant on, run
+test=lin_response of chromite_gw_tb does not pass on the RTL as Yosys reads it``, since
+``lin_response`` fails on the RTL (findings 8 and 9). It counts nothing until the RTL changes.
+On the copy with the two proposed changes every run passes, and the check catches 25 of 30 and
+16 of 20 in 1,019 s, the same survivors as before. So the top misses the bar over all modules by
+one mutant either way, and that item stands in ``signoff/pending``. Its survivors:
 
 .. list-table::
    :header-rows: 1
@@ -471,8 +622,11 @@ one mutant, and that item stands in ``signoff/pending``. Its survivors:
    * - mutant
      - reason
    * - ``pcs_rx`` type 0xCC compare with bit 0 of the type stuck at 0
-     - it changes only the control mask of a block of type 0xCD, which ``long_frames`` drives.
-       The MAC closes the frame with an error either way and counts it in RX_FCS_ERRORS.
+     - the compare feeds only the control mask, so a block of type 0xCD keeps its error
+       characters in all eight lanes and only lanes 0 to 3 become data. The MAC then takes four
+       bytes 0xFE and closes the frame with an error at lane 4 instead of lane 0. The frame is
+       counted in RX_FCS_ERRORS either way (``long_frames``), and a block of type 0xCD outside
+       a frame is ignored either way, so no stimulus at the ports tells the two apart.
    * - reassembler header word, CRC registers and page-table fragment entries held in reset
        (groups 2 and 3); ``ack_pending`` of an error-passive transmitter (group 3, bus 0)
      - each register is loaded before it is used (at a header, at a start of frame, at an
@@ -483,9 +637,13 @@ one mutant, and that item stands in ``signoff/pending``. Its survivors:
        down-link carries the words of a fragment without gaps, so neither change shows
    * - ``lin_commander`` state decode of the send state in the logic of ``rx_frame_ok``
        (group 2, commander 1) and the frame-error value at a stop bit (group 1, commander 1)
-     - no effect seen in any run, including stop bits of 0 in the first data byte and in the
-       checksum of every commander, and a recessive read-back of the break and start bits of
-       commander 1 of group 2
+     - the decode lets a start bit left pending by an earlier response raise ``rx_frame_ok``
+       in the send state when a start bit reads back recessive. The segmenter acts on it only
+       while it holds a response that began and never ended, which only finding 8 leaves
+       (``lin_response`` at offsets 0 and -8, on a run that fails anyway). With the change of
+       finding 8 no such response remains, so the pulse is never seen at the ports. The
+       frame-error value shows no effect in any run, including stop bits of 0 in the first
+       data byte and in the checksum of every commander
 
 Not covered
 -----------
@@ -505,15 +663,20 @@ Coverage and the extended top runs
 ----------------------------------
 
 Line and branch coverage over all runs of each testbench, from ``signoff run
-signoff/chromite_gw.toml --only coverage -j 4`` and ``signoff run signoff/bus_group.toml --only
-coverage -j 4``, with the instances of a module counted as one (bar 90% each):
+signoff/chromite_gw.toml -j 6 --only coverage`` and ``signoff run signoff/bus_group.toml -j 6
+--only coverage``, with the instances of a module counted as one (bar 90% each). On the present
+tree the top's check stops, since ``lin_response`` fails on the RTL, so its figures come from the
+copy with the two changes that findings 8 and 9 propose, on which every run passes:
 
-=====================  ======  ========
-testbench              lines   branches
-=====================  ======  ========
-top                    96.1%   95.8%
-partition              92.1%   90.1%
-=====================  ======  ========
+=========================================  ======  ========
+testbench                                  lines   branches
+=========================================  ======  ========
+top, present tree                          none    none
+top, copy, findings 8 and 9 changed        96.4%   96.0%
+top, ten runs before the input registers   96.1%   95.8%
+partition, nine runs                       92.4%   90.4%
+partition, eight runs                      92.1%   90.1%
+=========================================  ======  ========
 
 Before the extensions below, the top runs reached 92.7% of lines and 90.7% of branches. Six top
 runs also drive the following:

@@ -100,11 +100,12 @@ Ports
    * - ``can_tx``, ``can_rx``
      - out, in
      - 4
-     - CAN bus pins, bus n on bit n
+     - CAN bus pins, bus n on bit n; receive inputs asynchronous, driven in
+       chromite_gw from the top's input registers
    * - ``lin_tx``, ``lin_rx``
      - out, in
      - 2
-     - LIN bus pins, bus m on bit m
+     - LIN bus pins, bus m on bit m; receive inputs as for CAN
    * - ``scan_en``, ``scan_in``
      - in
      - 1, 4
@@ -492,8 +493,12 @@ Fragments already queued are sent, and the far end evicts the incomplete
 frame by wrap or age. Each dropped frame is counted once.
 
 A LIN frame is held in a register of its bus from ``rx_start`` and queued at
-``rx_frame_ok``. A LIN frame that starts while the bus's previous frame has
-not yet left is dropped and counted in DROP_OVERFLOW.
+``rx_frame_ok``, and it takes the bus's next sequence number at ``rx_start``.
+A LIN frame that starts while the bus's previous frame has not yet left is
+dropped and counted in DROP_OVERFLOW and takes no number. One that ends with
+``rx_frame_error`` is counted in DROP_FRAME_ERROR. So every response that a
+commander begins is counted once, and the sequence numbers of a LIN bus skip
+exactly its frames counted in DROP_FRAME_ERROR.
 
 Up-link port
 ------------
@@ -596,7 +601,8 @@ LIN commander
    * - ``tx_done``
      - out
      - 1
-     - pulse, the frame was sent and read back without error
+     - pulse, the frame was sent and read back without error from the sync
+       byte on
 
 Each commander runs its bus at BIT_CYCLES core cycles per bit and drives
 ``lin_tx`` from a register. A frame starts with a break of 13 dominant bits
@@ -614,17 +620,30 @@ Otherwise, while SCHEDULE_ENABLE is 1, the next of the four schedule entries
 is used in turn. A valid entry sends its header and waits for a responder. An
 entry with VALID = 0 leaves its slot empty.
 
-The commander samples its own bits in the middle of each bit. A bit that
-reads back wrong ends the frame at once, and a tunnelled frame is then sent
-again in a later slot. A response is received byte by byte, each start bit
-realigning the bit timing. ``rx_start`` comes with the first start bit,
+The commander samples its own bits in the middle of each bit from the start
+bit of the sync byte on. A bit that reads back wrong ends the frame at once,
+and a tunnelled frame is then sent again in a later slot. The break and its
+delimiter are sent whole and are not compared. LIN does not ask a commander to
+monitor its bits and lets a sender end its transmission as late as the next
+byte border after a bit error, and a fault that lasts through the break still
+ends the frame before the identifier goes out: in the middle of the sync
+byte's start bit on a bus held recessive, in the middle of its first data bit
+on a bus held dominant. A fault confined to the break and its delimiter is not
+seen.
+
+A response is received byte by byte. Each start bit realigns the bit timing
+from its falling edge, whatever the phase of the previous bit, and is sampled
+half a bit later. A response begins when the commander samples its first start
+bit while ``enable`` is 1. ``rx_start`` comes with that sample,
 ``rx_byte_valid`` with each data byte, and the checksum byte gives
-``rx_frame_ok`` or ``rx_frame_error``. A stop bit read as 0 is a frame
-error. When the response is not complete 14 x (length + 1) bit times after
-the protected identifier, a started response ends with ``rx_frame_error``
-and a header that had no answer is not reported at all. Clearing ENABLE
-stops the commander at once, with ``rx_frame_error`` for a response under
-way.
+``rx_frame_ok`` or ``rx_frame_error``. A stop bit read as 0 is a frame error.
+When the response is not complete 14 x (length + 1) bit times after the
+protected identifier, a started response ends with ``rx_frame_error`` and a
+header that had no answer is not reported at all. Clearing ENABLE stops the
+commander at once. A response that has begun ends with ``rx_frame_error``, and
+a start bit sampled in the cycle in which ``enable`` is first 0 begins no
+response, so every ``rx_start`` is followed by exactly one of ``rx_frame_ok``
+and ``rx_frame_error``.
 
 Shared wrappers
 ---------------

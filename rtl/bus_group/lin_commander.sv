@@ -60,7 +60,8 @@ module lin_commander (
   logic        realign;
 
   assign bit_tick = bit_phase == 20'd0;
-  assign mid_bit  = bit_phase == {1'b0, bit_cycles[19:1]};
+  // no sample in the cycle that takes the new grid, whose phase is still the old one
+  assign mid_bit  = !realign && bit_phase == {1'b0, bit_cycles[19:1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -275,7 +276,7 @@ module lin_commander (
             bits_left     <= bits_left + 4'd1;
             if (bits_left == 4'd0 && line) begin
               start_seen <= 1'b0;
-            end else if (bits_left == 4'd0 && !response_started) begin
+            end else if (bits_left == 4'd0 && !response_started && enable) begin
               response_started <= 1'b1;
               rx_start         <= 1'b1;
             end else if (bits_left == 4'd9) begin
