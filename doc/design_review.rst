@@ -234,3 +234,57 @@ listed in ``signoff/pending`` or ``tb/pending``.
        controllers read; all 16 frames sent whole and in order. Runs ``burst`` (240 two-word
        fragments, one every two cycles) and ``scanner`` (a fragment in each cycle around an
        age eviction)
+
+Input registers on the CAN and LIN pins
+---------------------------------------
+
+A register of the top now takes each CAN and LIN receive pin ahead of the partition's
+synchronizer, since the pin wired straight to a partition left only the window between its
+620 ps budget at SS and the partition view's input hold at FF, which hold buffers closed. The
+change was read against the specification by a reviewer who had no part in it, with the top
+bench run before and after it and a lone CAN controller looped back in Icarus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason
+     - covered by
+   * - D1
+     - serious
+     - The RTL was declared frozen, and the change edits the top's RTL in place, so the
+       recorded areas and the 115,700 um2 goal no longer describe the netlist that make builds.
+     - The freeze is declared again on the changed RTL with the areas measured on it (see RTL
+       freeze in the specification).
+     - top sign-off run on the rebuilt top (checks size and goals)
+   * - D2
+     - minor
+     - The new register is the first flop on an asynchronous pin, but the chain stitcher and the
+       floorplan check knew only synchronizer stages by name, so a chain could end on
+       ``u_lin_rx_register/sampled[3]``.
+     - The top's stitcher and ``check_floorplan.py`` treat both registers as first stages.
+     - ``make check-floorplan-chromite_gw`` on the placed top
+   * - D3
+     - minor
+     - With BRP 1, TSEG1 2 and TSEG2 3, a lone transmitter read its own bit back in time
+       before the change and loses arbitration to its delayed bit after it.
+     - The CAN XL controller chapter gives the rule: the sample point lies at least 3 cycles
+       plus the transceiver's loop delay after the bit starts.
+     - top bench run ``bus_faults`` (loop delays up to 250 cycles at a sample point of
+       cycle 6); the setting at the limit is not run
+   * - D4
+     - minor
+     - The register's reset value cannot be seen: the partitions leave reset on the same edge
+       and their controllers start disabled, so a copy that resets to 0 passes every run.
+     - The reset stays, since every register has one (Resets in the specification). A mutant
+       of that value, if drawn, cannot be caught from the ports.
+     - none
+   * - D5
+     - minor
+     - Nothing places the registers beside their pins, as the first text said.
+     - The text now says the registers stand in the spine above their group, where placement
+       puts them. Timing does not depend on it.
+     - top sign-off run (slack at the CAN and LIN inputs)

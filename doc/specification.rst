@@ -84,6 +84,10 @@ Levels and units
      - AXI4-Lite slave and top registers on axi_clk, configuration master on
        core_clk
    * - chromite_gw
+     - ``bus_input_register``
+     - registers of the CAN and LIN receive pins, recessive in reset, ahead
+       of the partitions' synchronizers
+   * - chromite_gw
      - ``link_slice``
      - register slices of the partition links on the spine
    * - chromite_gw
@@ -585,7 +589,8 @@ synchronous active-low reset except the flops of the reset synchronizers.
    * - ``rst_n`` (port)
      - asserted asynchronously in the core, RX and AXI domains and released
        through a two-flop synchronizer in each. Resets every register and
-       counter of both levels.
+       counter of both levels. The CAN and LIN input registers are reset to
+       recessive and leave reset on the same edge as the partitions.
      - 16 core_clk periods
    * - ``s_axi_aresetn`` (port, synchronous to axi_clk)
      - resets the AXI4-Lite channel state only. Registers, counters and the
@@ -688,9 +693,9 @@ No port accepts a transfer while the logic behind it is in reset:
 Latency
 -------
 
-Latency is counted from the core cycle in which the CAN XL controller samples,
-at ``can_rx``, the bit at which the frame becomes valid (the last but one bit of
-the end-of-frame field) to the core cycle in which the first word of the
+Latency is counted from the core edge on which the input register at the
+top's ``can_rx`` pin takes the bit at which the frame becomes valid (the last
+but one bit of the end-of-frame field), at the controller's sample point, to the core cycle in which the first word of the
 frame's last tunnel frame is presented at ``u_pma/tx_data``. Without contention
 it is at most 20 core cycles.
 
@@ -700,8 +705,8 @@ it is at most 20 core cycles.
 
    * - stage
      - core cycles
-   * - input synchronizer at ``can_rx``
-     - 2
+   * - input register of the top, and the partition's synchronizer
+     - 3
    * - controller, frame valid and last byte to the segmenter
      - 1
    * - segmenter closes the fragment and queues it
@@ -729,7 +734,7 @@ it is at most 20 core cycles.
    * - TX launch register at the PMA
      - 1
    * - total, worst case
-     - 18
+     - 19
 
 Floorplan
 ---------
@@ -799,36 +804,71 @@ lowest pin of each SRAM clears the obstruction of the one below.
    * - item
      - width (um)
      - height (um)
-   * - west channel for the fabric and test wires
-     - 5.0
-     -
-   * - four partitions, 2.4 um apart
-     - 457.3
+   * - four partitions, 1.08 um apart, from the core's west edge
+     - 453.4
      - 190.1
    * - channel east of G3
      - 8.6
      -
-   * - SRAM row (two pairs, each around a 12.1 um channel), over the
+   * - SRAM row (two pairs, each around an 11.0 um channel), over the
        logic, the register strip, the PMA's halo and the PMA
-     - 92.9
+     - 90.8
      - 84.0 over 5.4, 10.0 and 90.0
    * - spine above the partitions
      -
      - 16.2
-   * - die
-     - 566.1
-     - 208.4
+   * - die, with 0.864 um core margins
+     - 554.3
+     - 208.0
 
-The die is 2.72 times as wide as tall. The top's own area is the core less
-four partitions (85,563 um2), which the top's cells and its 11,017 um2 of SRAMs
-and PMA fill to 47.3% after placement. The spine and the channel east of G3
-are as wide as routing needs. With a 10.8 um spine and the SRAM row 1.1 um
-from G3 the top placed at 55.4%, but global routing overflowed by 32,677,
-first in the spine above G1 and then at the north-east corner of G3, where
-every wire between the logic under the SRAM row and the spine turns north.
-Five floorplans were measured: 44.4%, 51.3% and 43.8% with partitions
-164.2 um tall, which left the aspect at 3.2 to 3.7:1, 55.4% unroutable, and
-this one.
+The die is 115,289 um2, within the goal of 115,700 um2 that the outline at
+56% sets, and 2.66 times as wide as tall. The fabric and test pins stand on
+the west edge beside the spine, AXI4-Lite on M4 and the rest on M6, since
+every one of their wires runs east along the spine. The partitions therefore
+start at the core's west edge, and the core margin is a multiple of the
+macros' 0.432 um grid so that G0 stands exactly on it.
+
+The spine's height comes from a track count. On the placed top of the
+previous floorplan, the nets that cross a vertical cut through the spine
+were counted at the middle of each partition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - cut
+     - nets
+     - main users
+   * - above G0 (x 60 um)
+     - 290
+     - links and configuration of G0, AXI register fields
+   * - above G1 (x 175 um)
+     - 413
+     - links of G0 and G1, the AXI registers' fields to the MAC and PCS
+   * - above G2 (x 290 um)
+     - 419
+     - up-links of G2 and G3 to the arbiter, the arbiter's and the
+       decapsulator's streams
+   * - above G3 (x 405 um)
+     - 360
+     - links of G3, the streams to and from the east end
+   * - east of G3 (x 460 um)
+     - 284
+     - the streams, configuration and status of the MAC and PCS
+
+The spine's own cells (AXI registers, configuration master, link slices,
+arbiter, encapsulator and decapsulator) take M2 for their pins and local
+wires, so the long wires get the horizontal tracks of M4 (20.8 a micron)
+and M6 (15.6 a micron, 13.1 once the grid's 2 x 0.288 um straps every 5.4 um
+are taken out), 33.9 tracks a micron in all. The busiest cut, 419 nets,
+fills 76% of them at 16.2 um, and a 12 um spine would have 407 tracks for
+419 nets. The design already sends the down-link data and the configuration
+requests along the spine as one bus each, with a valid and a ready per
+partition (the four down-link slices stand above their partitions), so only
+the configuration responses could still be merged, at most 34 nets at the
+busiest cut. The spine therefore stays at 16.2 um, and the area comes out of
+the width: the west channel, half of each channel between partitions and
+1.1 um of each shared channel.
 
 Channels and keep-outs:
 
@@ -840,20 +880,20 @@ Channels and keep-outs:
      - size
      - reason
    * - channel between partitions
-     - 2.4 um
+     - 1.08 um
      - every partition pin is on the north edge, so no top wire runs between
        partitions; the target allows at most 10 um
    * - spine
      - 16.2 um
-     - the link, configuration, AXI and reset wires at its busiest cut, above
-       G1 and the AXI registers; 10.8 and 13.5 um overflowed global routing
+     - 419 nets at its busiest cut against 549 tracks of M4 and M6; 10.8 and
+       13.5 um overflowed global routing
    * - channel east of G3
      - 8.6 um
      - the wires between the logic under the SRAM row and the spine
    * - shared channel of each SRAM pair
-     - 12.1 um
+     - 11.0 um
      - buffer control logic and the hold buffers of the 2 x 267 signal pins
-       that face it
+       that face it on M4, with 707 vertical tracks on M3, M5 and M7
    * - PMA halo, north and west
      - 10 um
      - no cells
@@ -864,7 +904,8 @@ Channels and keep-outs:
 Routing layers are M1 to M6 in a partition and M1 to M7 in the top, with M8
 and M9 for power. The top has only M7 (vertical) above a partition, so every
 east-west wire of the top runs in the spine, and the CAN and LIN wires cross
-it straight down to their group.
+it down to their group, the receive wires through their input registers in the
+spine.
 
 Clock tree
 ~~~~~~~~~~
@@ -887,7 +928,7 @@ and the top's registers see the clock at the same mean time at SS. The
 divided clock's gate is joined to the register tree where the AXI registers
 come out level with the core registers. The clock muxes and the gate keep
 the places that placement gives them, near their inputs. The scan clock runs
-from its west pin up the west channel and along the spine to the muxes, and
+from its west pin along the spine to the muxes, and
 the forwarded ``axi_clk_o`` back the same way, both with a repeater every
 60 um. The RX capture registers have their own short tree from
 ``u_pma/rx_clk``.
@@ -986,18 +1027,64 @@ and M2 rails. The SRAMs' M4 supply bars join the M5 straps. VDDA is its own
 net, with M9 straps only over the PMA, fed from its own bumps, and never
 joined to VDD. VSS is shared.
 
-Each rail has a bump every 43.2 um in both directions over its M9 straps.
-The VSS bumps sit half a pitch off the VDD bumps in both directions, so the
-two rails alternate and no two bumps of the die are closer than 19.5 um.
-VDDA has its two bumps on the middle strap over the PMA. A bump lands on its
-strap through a 9.6 um pad, so the sign-off feeds each bump as a row of
-points at the strap's width apart along 9.6 um of the strap.
-``make bump-sources`` writes the points from the routed grid into the top's
-sign-off configuration.
+No two bumps of the die may be closer than 19.5 um. Each rail has a bump
+every 43.2 um in both directions over its M9 straps, and the VSS bumps sit
+half a pitch off the VDD bumps in both directions, so the two rails
+alternate.
 
-The static IR drop of VDD adds across the levels, so the specification's 3%
-is shared out as 2% in the top and 1% inside a partition. VDDA is held to 2%
-in the top. Each SRAM is taken at 3 mW. The PMA draws 40 mW on VDDA and 8 mW on
+Over the PMA the grid gives way to five rows of bumps, one bump spacing
+apart and centred on the PMA's middle VDD bar. From south to north the rows
+belong to VDDA, VSS, VDD, VSS and VSS, and each row has a bump on every M9
+strap of its net that crosses the PMA. A grid bump closer than the spacing to
+one of these is left out. The VDD and VSS straps run in pairs 3.2 um apart,
+so bumps of the two rails on one pair must stand a row apart. The rows give
+the PMA's 48 mW return three rows of VSS bumps, against one row for its 8 mW
+on VDD. On the routed top ``make bump-sources`` places 52 VDD, 57 VSS and
+3 VDDA bumps, with these rows over the PMA:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 15 50
+
+   * - row
+     - y (um)
+     - net
+     - straps, x (um)
+   * - -2
+     - 15.02
+     - VDDA
+     - 515.08, 536.68, 557.87
+   * - -1
+     - 34.52
+     - VSS
+     - 505.08, 526.68, 548.28
+   * - 0
+     - 54.02
+     - VDD
+     - 523.48, 545.08
+   * - 1
+     - 73.52
+     - VSS
+     - 505.08, 526.68, 548.28
+   * - 2
+     - 93.02
+     - VSS
+     - 505.08, 526.68, 548.28
+
+A bump lands on its strap through a 9.6 um pad, so the sign-off feeds each
+bump as a row of points at the strap's width apart along 9.6 um of the strap.
+``make bump-sources`` writes the points from the routed grid into the top's
+sign-off configuration, and fails if two bumps are closer than the spacing.
+
+The static IR drop adds across the levels, so the specification's 3% on VDD
+is shared out as 2% in the top and 1% inside a partition. VSS takes the same
+shares, 2% in the top and 1% inside a partition. A cell sees VDD less VSS,
+so a rise of VSS costs it as much as a drop of VDD, and VSS carries the
+return of both VDD and VDDA. Its straps match those of VDD, so the same
+shares ask the same of both rails, and each level's sign-off holds every
+supply net to one bar. Where both rails reach their bars at one cell, that
+cell sees up to 6% less than the supply. VDDA is held to 2% in the top. Each
+SRAM is taken at 3 mW. The PMA draws 40 mW on VDDA and 8 mW on
 VDD, but the sign-off charges a macro's whole power to every supply net it
 touches, so it counts with 48 mW on both nets, which is pessimistic on each.
 The logic's power is taken from the activity of the workload run.
@@ -1028,21 +1115,30 @@ data is inverted at each flop of a chain and the shift test allows for it.
 Shift runs at 100 MHz on scan_clk, with ``scan_mode`` = 1 selecting scan_clk at
 both roots and opening the divider's gate, and ``scan_en`` = 1 opening the
 remaining clock gates and selecting the scan inputs. Clock gates are ICGx1 through a
-wrapper. No chain ends on the first stage of a synchronizer. The flow's own
-constraints leave ``scan_en`` and ``scan_mode`` free, so that placement and
+wrapper. No chain ends on the first stage of a synchronizer or on a CAN or
+LIN input register (``u_can_rx_register``, ``u_lin_rx_register``), the first
+flop on its pin. The flow's own constraints leave ``scan_en`` and ``scan_mode`` free, so that placement and
 repair see the shift paths behind the clock gates, and the sign-off modes set
 them by case analysis.
 
 In shift every scan flop takes its scan input, so the shift mode cuts hold on
 the scan flops' functional inputs between the RX and core registers, where the
 two trees' insertion would make it read short against an edge that no capture
-uses. The functional input pins keep their hold check in shift, as the
-sign-off requires of a clocked port. The script ``shift_capture.py`` proves the cut: every scan flop's ``SE`` takes
+uses. The top's own functional input pins keep their hold check in shift, as
+the sign-off requires of a clocked port. The script ``shift_capture.py`` proves
+the cut: every scan flop's ``SE`` takes
 ``scan_en`` through buffers alone, and its next state with ``SE`` at 1 does not
 read ``D`` (see Own sign-off scripts). The reset pin is asynchronous in shift
 as in the functional mode. A capture mode, with ``scan_en`` at 0 on
-scan_clk, is not among the signed-off modes. In the RTL the partition's ``scan_in`` is unread and its
-``scan_out`` is 0.
+scan_clk, is not among the signed-off modes. In the RTL the partition's
+``scan_in`` is unread and its ``scan_out`` is 0.
+
+A partition is one timing view for both modes, so the top cuts the paths
+through the partitions' scan inputs in func, where every flop behind them
+takes D, and the paths through their other inputs in shift, where every flop
+behind them takes SI. Left in, each mode's checks at those pins asked for the
+opposite repair of the other's. The script ``partition_pins.py`` proves both
+cuts on the partition's netlist.
 
 RTL freeze
 ----------
@@ -1115,7 +1211,7 @@ configuration, and the partition is signed off whole before the top.
    * - Vt mix
      - SLVT at most 35% of cells, LVT unrestricted
    * - static IR drop
-     - VDD 1% in a partition and 2% in the top, VDDA 2%, 3 mW per SRAM
+     - VDD and VSS 1% in a partition and 2% in the top, VDDA 2%, 3 mW per SRAM
    * - ``FIGURE uplink_rx_pct``
      - at least 100
    * - ``FIGURE eof_to_pma_cycles``
