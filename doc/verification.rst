@@ -385,9 +385,10 @@ leaves ``rst_n`` unknown and fails, with every control output unknown in all 392
 Results
 -------
 
-Results of the present RTL, with the bus input registers of the top, from ``signoff run
-signoff/chromite_gw.toml -j 6 --only design,bench`` (SIGNOFF FAIL, ``lin_response`` failing) and
-``signoff run signoff/bus_group.toml -j 6 --only design,bench`` (every run passing). Times are
+Results of the present RTL, with the bus input registers of the top and the LIN commander's two
+changes of findings 8 and 9 (commit bc23627), from ``signoff run signoff/chromite_gw.toml -j 6
+--only design,bench`` and ``signoff run signoff/bus_group.toml -j 4 --only design,bench``, every
+run passing. Times are
 the wall times of each run:
 
 =====================  ======  =========  ===============================================
@@ -422,15 +423,14 @@ run                    result  time (s)   figures
                                           released
 ``long_frames``        pass    4.0        52 fragments on the line, 49 frames on the
                                           buses, RX_FCS_ERRORS 1
-``lin_response``       fail    3.2        the response that starts 11 cycles into the bit
-                                          after the header ends with a frame error
-                                          (finding 9). ENABLE in the cycle of the first
-                                          start bit's sample (offset 0) and of its early
-                                          sample in the phase of finding 9 (offset -8)
-                                          uses a sequence number and counts nothing
-                                          (finding 8). The other 23 offsets are as
-                                          specified: 11 responses not begun, 12 counted
-                                          once
+``lin_response``       pass    3.1        responses in every phase of the bit after the
+                                          header received. ENABLE cleared at 25 offsets
+                                          around the first start bit's sample: 13
+                                          responses not begun (offsets -12 to 0) and 12
+                                          counted once in DROP_FRAME_ERROR and LIN_ERROR
+                                          (offsets 1 to 12). Before the changes of
+                                          findings 8 and 9 the run failed at offsets 0
+                                          and -8 and in one phase
 ``burst``              pass    0.01       ``fragment_cycles`` 2. 48 stored, 192 dropped
                                           for no page, 24 evicted by wrap, as the page
                                           model gives
@@ -494,24 +494,23 @@ no.  fault                                                 found by             
      still ends the frame before the identifier goes out.
      The run checks the whole break, the delimiter and
      the cut in the middle of the start bit.
-8    Clearing LIN_CTRL.ENABLE in the cycle in which the    ``lin_response``, ENABLE    open
+8    Clearing LIN_CTRL.ENABLE in the cycle in which the    ``lin_response``, ENABLE    fixed
      commander samples the first start bit of a response   at offsets 0 and -8
      gives ``rx_start`` and no ``rx_frame_error``: the
      response takes a sequence number and is counted
      nowhere. The specification has a start bit sampled
-     in that cycle begin no response. Proposed change: in
-     ``rtl/bus_group/lin_commander.sv`` line 278, the
-     ``rx_start`` branch also requires ``enable``.
-9    The LIN commander realigns its bit timing one cycle   ``lin_response``, a         open
+     in that cycle begin no response. The ``rx_start``
+     branch of ``lin_commander`` now also requires
+     ``enable``.
+9    The LIN commander realigns its bit timing one cycle   ``lin_response``, a         fixed
      after it sees a start bit's falling edge. When the    response 11 cycles into
      middle of a bit of the old timing falls in that       the bit after the header
      cycle, it samples the start bit at once, takes the
      start bit again as data bit 0, and the response ends
      with a frame error. A response that starts in one of
      the BIT_CYCLES phases of the commander's timing is
-     lost. Proposed change: in
-     ``rtl/bus_group/lin_commander.sv`` line 63,
-     ``mid_bit`` gets the condition ``!realign``.
+     lost. ``mid_bit`` of ``lin_commander`` now has the
+     condition ``!realign``.
 ===  ====================================================  ==========================  =======
 
 Mutants
@@ -608,12 +607,10 @@ of 0 in the checksum, the classifier's scan phase (group 0) by a frame that no w
 the LIN slot count (group 1, commander 0) by the slot check, which ``all_buses`` also trips. The
 extended runs below catch three more.
 
-On the present tree the top's check stops before its first mutant, with ``with no mutant on, run
-test=lin_response of chromite_gw_tb does not pass on the RTL as Yosys reads it``, since
-``lin_response`` fails on the RTL (findings 8 and 9). It counts nothing until the RTL changes.
-On the copy with the two proposed changes every run passes, and the check catches 25 of 30 and
-16 of 20 in 1,019 s, the same survivors as before. So the top misses the bar over all modules by
-one mutant either way, and that item stands in ``signoff/pending``. Its survivors:
+On the present tree, with the changes of findings 8 and 9 (commit bc23627), ``signoff run
+signoff/chromite_gw.toml -j 4 --only coverage,mutants`` catches 25 of 30 and 16 of 20 in
+1,446 s, the same survivors as before. So the top misses the bar over all modules by one mutant,
+and that item stands in ``signoff/pending``. Its survivors:
 
 .. list-table::
    :header-rows: 1
@@ -664,15 +661,13 @@ Coverage and the extended top runs
 
 Line and branch coverage over all runs of each testbench, from ``signoff run
 signoff/chromite_gw.toml -j 6 --only coverage`` and ``signoff run signoff/bus_group.toml -j 6
---only coverage``, with the instances of a module counted as one (bar 90% each). On the present
-tree the top's check stops, since ``lin_response`` fails on the RTL, so its figures come from the
-copy with the two changes that findings 8 and 9 propose, on which every run passes:
+--only coverage``, with the instances of a module counted as one (bar 90% each). The top's row
+of the present tree comes from the run with the mutants above:
 
 =========================================  ======  ========
 testbench                                  lines   branches
 =========================================  ======  ========
-top, present tree                          none    none
-top, copy, findings 8 and 9 changed        96.4%   96.0%
+top, present tree (commit bc23627)         96.4%   96.0%
 top, ten runs before the input registers   96.1%   95.8%
 partition, nine runs                       92.4%   90.4%
 partition, eight runs                      92.1%   90.1%
