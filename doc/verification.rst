@@ -636,9 +636,9 @@ and that item stands in ``signoff/pending``. Its survivors:
        (group 2, commander 1) and the frame-error value at a stop bit (group 1, commander 1)
      - the decode lets a start bit left pending by an earlier response raise ``rx_frame_ok``
        in the send state when a start bit reads back recessive. The segmenter acts on it only
-       while it holds a response that began and never ended, which only finding 8 leaves
-       (``lin_response`` at offsets 0 and -8, on a run that fails anyway). With the change of
-       finding 8 no such response remains, so the pulse is never seen at the ports. The
+       while it holds a response that began and never ended, which only finding 8 left
+       (``lin_response`` at offsets 0 and -8 before its fix). With the change of finding 8 no
+       such response remains, so the pulse is never seen at the ports. The
        frame-error value shows no effect in any run, including stop bits of 0 in the first
        data byte and in the checksum of every commander
 
