@@ -804,29 +804,33 @@ lowest pin of each SRAM clears the obstruction of the one below.
    * - item
      - width (um)
      - height (um)
-   * - four partitions, 1.08 um apart, from the core's west edge
-     - 453.4
+   * - four partitions, 1.3 um apart on the macros' grid, from the core's
+       west edge
+     - 451.4
      - 190.1
    * - channel east of G3
      - 8.6
      -
    * - SRAM row (two pairs, each around an 11.0 um channel), over the
        logic, the register strip, the PMA's halo and the PMA
-     - 90.8
+     - 90.3
      - 84.0 over 5.4, 10.0 and 90.0
    * - spine above the partitions
      -
-     - 16.2
-   * - die, with 0.864 um core margins
-     - 554.3
-     - 208.0
+     - 17.3
+   * - die, with core margins of 0.864 um east and west and 1.08 um north
+       and south
+     - 552.1
+     - 209.5
 
-The die is 115,289 um2, within the goal of 115,700 um2 that the outline at
-56% sets, and 2.66 times as wide as tall. The fabric and test pins stand on
+The die is 115,675 um2, within the goal of 115,700 um2 that the outline at
+56% sets, and 2.64 times as wide as tall. The fabric and test pins stand on
 the west edge beside the spine, AXI4-Lite on M4 and the rest on M6, since
 every one of their wires runs east along the spine. The partitions therefore
-start at the core's west edge, and the core margin is a multiple of the
-macros' 0.432 um grid so that G0 stands exactly on it.
+start at the core's west edge. The east and west core margins are a multiple
+of the macros' 0.432 um grid, so that G0 stands exactly on that edge, and the
+north and south margins a multiple of the 0.27 um rows, so that the rows'
+rails fall on the M2 tracks.
 
 The spine's height comes from a track count. On the placed top of the
 previous floorplan, the nets that cross a vertical cut through the spine
@@ -862,13 +866,17 @@ wires, so the long wires get the horizontal tracks of M4 (20.8 a micron)
 and M6 (15.6 a micron, 13.1 once the grid's 2 x 0.288 um straps every 5.4 um
 are taken out), 33.9 tracks a micron in all. The busiest cut, 419 nets,
 fills 76% of them at 16.2 um, and a 12 um spine would have 407 tracks for
-419 nets. The design already sends the down-link data and the configuration
+419 nets. At 16.2 um global routing of this floorplan still overflowed by 263
+above G1 and G2, and one net that it put over G1 stayed shorted to the
+partition after detailed routing, so the spine has two rows more, 17.28 um
+(71% of its M4 and M6 tracks at the busiest cut). The design already sends the down-link data and the configuration
 requests along the spine as one bus each, with a valid and a ready per
 partition (the four down-link slices stand above their partitions), so only
 the configuration responses could still be merged, at most 34 nets at the
-busiest cut. The spine therefore stays at 16.2 um, and the area comes out of
-the width: the west channel, half of each channel between partitions and
-1.1 um of each shared channel.
+busiest cut. The spine therefore keeps its height, and the area comes out of
+the width: the west channel, part of each channel between partitions and
+1.1 um of each shared channel. The partition of the present RTL is 0.65 um
+narrower than before, which pays for the spine's two rows.
 
 Channels and keep-outs:
 
@@ -880,13 +888,13 @@ Channels and keep-outs:
      - size
      - reason
    * - channel between partitions
-     - 1.08 um
+     - 1.3 um
      - every partition pin is on the north edge, so no top wire runs between
        partitions; the target allows at most 10 um
    * - spine
-     - 16.2 um
-     - 419 nets at its busiest cut against 549 tracks of M4 and M6; 10.8 and
-       13.5 um overflowed global routing
+     - 17.3 um
+     - 419 nets at its busiest cut against 586 tracks of M4 and M6; 10.8,
+       13.5 and 16.2 um overflowed global routing
    * - channel east of G3
      - 8.6 um
      - the wires between the logic under the SRAM row and the spine
@@ -1143,9 +1151,13 @@ cuts on the partition's netlist.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 32aa574. Later changes to the function are ECOs
-on the frozen design. The areas below are measured on the freeze, and the
-outline is what the areas would give at exactly 56% and 2.5:1.
+The RTL was frozen at commit 32aa574. Closure then changed it twice, and it is
+frozen again at commit bc23627: the top took its CAN and LIN receive pins into
+registers ahead of the partitions' synchronizers (for the timing at those
+pins), and the LIN commander gained the two changes of findings 8 and 9 of the
+verification record. Later changes to the function are ECOs on the frozen
+design. The areas below are measured on the present freeze, and the outline is
+what the areas would give at exactly 56% and 2.5:1.
 
 .. list-table::
    :header-rows: 1
@@ -1155,18 +1167,17 @@ outline is what the areas would give at exactly 56% and 2.5:1.
      - measured
      - at 56% and 2.5:1
    * - bus_group
-     - 57,346 cells synthesized, 60,219 routed; 8,096 um2 of cells and
-       3,872 um2 of SRAM routed, in a 110.4 x 187.9 um core (56.0% at the
+     - 56,708 cells synthesized, 59,795 routed; 8,043 um2 of cells and
+       3,872 um2 of SRAM routed, in a 109.7 x 187.9 um core (56.0% at the
        floorplan)
-     - 21,371 um2 of core, 231.1 x 92.5 um, a shape that does not fit
+     - 21,277 um2 of core, 230.6 x 92.3 um, a shape that does not fit
        the row of four under the top's spine, so the partition keeps the
        height that the top needs
    * - chromite_gw
-     - 23,052 cells synthesized; about 3,480 um2 of cells after placement,
-       5,617 um2 of SRAM and 5,400 um2 of PMA, with four partitions of
-       112.5 x 190.1 um (85,563 um2)
-     - 111,451 um2 of core, 527.9 x 211.1 um, against the routable
-       floorplan's 564.0 x 206.3 um core at 47.3%
+     - 23,173 cells synthesized, 5,617 um2 of SRAM and 5,400 um2 of PMA,
+       with four partitions of 111.9 x 190.1 um (85,073 um2)
+     - the goal of 115,700 um2 of die; the routed die is 552.1 x 209.5 um
+       (115,675 um2)
 
 Sign-off targets
 ----------------
