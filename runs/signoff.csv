@@ -1,17 +1,17 @@
 name,figure,value
 bus_group,bench_fragment_cycles,2
-bus_group,cell_area_um2,8096.78
-bus_group,core_area_um2,20741.9
-bus_group,die_area_um2,21390.8
+bus_group,cell_area_um2,8042.5
+bus_group,core_area_um2,20620.1
+bus_group,die_area_um2,21267.7
 bus_group,excepted_endpoints,0
 bus_group,exceptions,2
-bus_group,hold_slack_ns,0.010135
+bus_group,hold_slack_ns,0.005801
 bus_group,period_ns,1.241
-bus_group,power_mw,38.4058
-bus_group,setup_slack_ns,0.03095
-bus_group,synth_cells,57346
-bus_group,timed_endpoints,33942
-bus_group,wire_length_um,382778
+bus_group,power_mw,38.2862
+bus_group,setup_slack_ns,0.008825
+bus_group,synth_cells,56708
+bus_group,timed_endpoints,33934
+bus_group,wire_length_um,351971
 chromite_gw,bench_eof_to_pma_cycles,16
 chromite_gw,bench_uplink_rx_pct,100
 chromite_gw,cell_area_um2,4044.64
