@@ -1042,13 +1042,14 @@ alternate.
 
 Over the PMA the grid gives way to five rows of bumps, one bump spacing
 apart and centred on the PMA's middle VDD bar. From south to north the rows
-belong to VDDA, VSS, VDD, VSS and VSS, and each row has a bump on every M9
-strap of its net that crosses the PMA. A grid bump closer than the spacing to
+belong to VDDA, VSS, VDD, VSS and VSS, and each row has a bump on the M9
+straps of its net that cross the PMA, from the west, leaving out a strap that
+stands closer than the spacing to the row's last bump. A grid bump closer than the spacing to
 one of these is left out. The VDD and VSS straps run in pairs 3.2 um apart,
 so bumps of the two rails on one pair must stand a row apart. The rows give
 the PMA's 48 mW return three rows of VSS bumps, against one row for its 8 mW
-on VDD. On the routed top ``make bump-sources`` places 52 VDD, 57 VSS and
-3 VDDA bumps, with these rows over the PMA:
+on VDD. On the routed top ``make bump-sources`` places 53 VDD, 57 VSS and
+2 VDDA bumps, with these rows over the PMA:
 
 .. list-table::
    :header-rows: 1
@@ -1061,23 +1062,23 @@ on VDD. On the routed top ``make bump-sources`` places 52 VDD, 57 VSS and
    * - -2
      - 15.02
      - VDDA
-     - 515.08, 536.68, 557.87
+     - 496.85, 536.46
    * - -1
      - 34.52
      - VSS
-     - 505.08, 526.68, 548.28
+     - 504.86, 526.46, 548.06
    * - 0
      - 54.02
      - VDD
-     - 523.48, 545.08
+     - 501.66, 523.26, 544.86
    * - 1
      - 73.52
      - VSS
-     - 505.08, 526.68, 548.28
+     - 504.86, 526.46, 548.06
    * - 2
      - 93.02
      - VSS
-     - 505.08, 526.68, 548.28
+     - 504.86, 526.46, 548.06
 
 A bump lands on its strap through a 9.6 um pad, so the sign-off feeds each
 bump as a row of points at the strap's width apart along 9.6 um of the strap.
