@@ -7,19 +7,27 @@ chip supplies only the reset, the AXI4-Lite channel, the bus pins, the test
 pins and the supplies. Every port is listed in the chapter Interface, section
 Top ports.
 
-Unless a row says otherwise, the figures below come from the views that
-``make handoff`` wrote from the final databases of the run *The top with its
-ECO in the GDS path* (commit 4e70236), the layout of the top's last whole
-sign-off run.
+The outline, pins, bump sites and scan chains below are read from the routed
+top of commit 6e20b4d, and the partition's figures from its routed database
+and its sign-off of commit bc23627. The top has not been signed off on this
+layout, and no hand-off views have been written from it yet. Figures that rest
+on the top's final timing or on its views (clock arrivals, the Liberty arcs,
+the model check, the top's IR drop and LVS, the read-back) are therefore still
+those of the previous layout, which ``make handoff`` wrote from the run *The
+top with its ECO in the GDS path* (commit 4e70236). Each of them is marked
+where it stands and is pending the new layout's sign-off.
 
 Outline and pins
 ----------------
 
-The abstract is a CLASS BLOCK of 566.136 x 208.44 um. It is placed as one
+The block is 552.096 x 209.52 um, the die of the routed top of commit
+6e20b4d, with core margins of 0.864 um east and west and 1.08 um north and
+south. Its abstract is a CLASS BLOCK of that outline. It is placed as one
 macro in orientation R0, with its south-east corner at the package edge that
-the uplink lanes bump to, since the PMA sits flush in that corner with its
-lanes on its south face. Offsets are pin centres along the edge, from the
-block's south-west corner.
+the uplink lanes bump to, since the PMA sits in that corner, 0.864 um from
+the east edge and 1.104 um from the south edge, with its lanes on its south
+face. Offsets are pin centres along the edge, from the block's south-west
+corner, as the routed top of commit 6e20b4d places them.
 
 .. list-table::
    :header-rows: 1
@@ -34,43 +42,43 @@ block's south-west corner.
        ``lin_rx[7:0]``
      - north
      - M5
-     - 10.956 to 458.844
+     - 5.532 to 447.660
      - 12 above each group; group g has CAN buses 4g to 4g + 3 and LIN buses
        2g and 2g + 1
    * - ``s_axi_aw*``, ``s_axi_w*``
      - west
      - M4
-     - 1.644 to 72.156
+     - 191.244 to 199.500
      -
    * - ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_aresetn``
      - west
      - M4
-     - 73.452 to 101.676
+     - 199.644 to 202.956
      -
    * - ``s_axi_r*``
      - west
      - M4
-     - 102.924 to 147.804
+     - 203.100 to 208.380
      -
    * - ``irq``, ``axi_clk_o``, ``rst_n``
      - west
-     - M4
-     - 149.100, 150.396, 151.644
+     - M6
+     - 191.376, 191.696, 192.080
      -
    * - ``scan_clk``, ``scan_mode``, ``scan_en``
      - west
-     - M4
-     - 152.940, 154.236, 155.532
+     - M6
+     - 192.464, 192.848, 193.232
      -
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - west
-     - M4
-     - 156.780 to 181.164, 182.460 to 206.796
-     -
+     - M6
+     - 193.616 to 200.720, 201.104 to 208.272
+     - bit 0 lowest
    * - ``pma_txn``, ``pma_txp``, ``pma_rxn``, ``pma_rxp``
      - south
      - M5
-     - 512.556, 527.580, 542.556, 557.580
+     - 498.732, 513.756, 528.732, 543.756
      - analog, under the PMA, straight to the package
    * - ``VDD``, ``VSS``, ``VDDA``
      - top
@@ -78,10 +86,49 @@ block's south-west corner.
      - 26, 26 and 3 straps
      - see Supplies
 
-The abstract blocks M1 to M9 over the whole outline, with the supply pins on
-the M9 straps. The CAN and LIN pins connect to transceivers and are
-asynchronous to every clock of the block, so each input passes a register and
-a two-flop synchronizer inside.
+The fabric and test pins stand on the west edge beside the spine, between the
+partitions' north edge (191.184 um) and the core's (208.44 um), because every
+one of their wires runs east along the spine. The M4 and M6 pins share that
+span. The abstract blocks M1 to M9 over the whole outline, with the supply
+pins on the M9 straps. The CAN and LIN pins connect to transceivers and are
+asynchronous to every clock of the block, so each input passes a register of
+the top (``u_can_rx_register``, ``u_lin_rx_register``) and a two-flop
+synchronizer in its partition.
+
+Partition
+---------
+
+``bus_group`` is one routed block, placed four times as ``u_group0`` to
+``u_group3`` in R0. Its outline is 111.888 x 190.08 um. Its 130 signal pins
+are on M5 along its north edge, and its supply pins are M6 straps, 35 each of
+VDD and VSS. In the routed top of commit 6e20b4d the copies stand at x =
+0.864, 114.048, 227.232 and 340.416 um and y = 1.104 um, the first on the
+core's west edge and each 1.296 um from the next.
+
+The partition was signed off at commit bc23627 (``signoff run
+signoff/bus_group.toml -j 4 --record``, SIGNOFF PASS) on the routed database
+that the top reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - die area
+     - 21,268 um2, within its goal of 22,050 um2
+   * - setup, worst at SS
+     - +8.8 ps
+   * - hold, worst at FF
+     - +5.8 ps
+   * - core_clk's mean arrival at its registers, from ``clk``
+     - 295.1 ps (SS), 213.8 ps (TT), 169.5 ps (FF)
+   * - skew at its port registers
+     - 19.6 ps at SS
+   * - static IR drop
+     - 0.57% on VDD, 0.58% on VSS
+   * - power, workload run test=burst at TT
+     - 38.29 mW
 
 Clocks
 ------
@@ -113,16 +160,19 @@ Clocks
      - input
 
 The chip supplies no functional clock. The AXI4-Lite master must run on
-``axi_clk_o``, which rises 963.9 ps (SS), 708.3 ps (TT) and 563.9 ps (FF)
-after ``u_pma/tx_clk`` with no load on the port. The chip's own tree for the
-fabric's side must be balanced to ``axi_clk_o`` so that the budgets below
-hold. ``axi_clk_o`` stops while ``rst_n`` is asserted and for about three core
-cycles after it rises, because the divider's enable flop is held in reset. A
-fabric that needs a free-running clock during reset must take it elsewhere.
+``axi_clk_o``, which rose 963.9 ps (SS), 708.3 ps (TT) and 563.9 ps (FF) after
+``u_pma/tx_clk`` with no load on the port in the previous layout (commit
+4e70236). These arrivals are pending the new layout's sign-off. The chip's own
+tree for the fabric's side must be balanced to ``axi_clk_o`` so that the
+budgets below hold. ``axi_clk_o`` stops while ``rst_n`` is asserted and for
+about three core cycles after it rises, because the divider's enable flop is
+held in reset. A fabric that needs a free-running clock during reset must take
+it elsewhere.
 
 In mode shift, ``scan_mode`` = 1 selects ``scan_clk`` at both roots. The
-shift Liberty gives its tree from the port to the registers as clock tree
-path arcs of 796.9 to 1,348.6 ps at SS and 457.6 to 834.5 ps at FF.
+shift Liberty of the previous layout (commit 4e70236) gave its tree from the
+port to the registers as clock tree path arcs of 796.9 to 1,348.6 ps at SS
+and 457.6 to 834.5 ps at FF, pending the new layout's sign-off.
 
 Port budgets and timing at the pins
 -----------------------------------
@@ -135,10 +185,11 @@ are constrained on core_clk with 620 ps. In mode shift every pin but
 constrained on scan_clk at 40% of its period.
 
 The functional Liberty gives the same ports against the edge of
-``axi_clk_o`` at the port, where the fabric sees it. axi_clk's tree takes
-389 ps from the gate to the port at SS and less to the block's AXI registers,
-which are therefore clocked before that edge, so the inputs have long setup
-and negative hold:
+``axi_clk_o`` at the port, where the fabric sees it. In the previous layout
+(commit 4e70236) axi_clk's tree took 389 ps from the gate to the port at SS
+and less to the block's AXI registers, which were therefore clocked before
+that edge, so the inputs had long setup and negative hold. The arcs below are
+those of that layout's Liberty and are pending the new layout's sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +214,13 @@ mode func.
 
 The partition's port budgets on core_clk are the top's worst share of each
 group of pins over the four copies, taken by ``flow/chromite_gw/budgets.tcl``
-on the placed top (run *Scan, reset and port budgets on the placed top*),
-plus 100 ps for the tree's skew and routing. The hand-off carries them as
-``bus_group_budgets.sdc`` and as a table:
+on the placed top of commit 78478d5 (run *Scan, reset and port budgets on
+the placed top*), plus 100 ps for the tree's skew and routing. They stand in
+the partition's constraints, and the partition met every one of them in its
+sign-off of commit bc23627. The top's shares have not been measured again on
+the new layout, so whether the top keeps within them is pending its
+sign-off. The hand-off carries the budgets as ``bus_group_budgets.sdc`` and
+as a table:
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +278,8 @@ plus 100 ps for the tree's skew and routing. The hand-off carries them as
      - 525 ps
    * - CAN and LIN pins
      - in, out
-     - 620 ps and 30 ps of spine wire
+     - 620 ps and 30 ps of spine wire, set before the receive pins took the
+       top's input registers
      -
      - 650 ps
    * - ``scan_in``, ``scan_out`` in mode func
@@ -247,38 +303,90 @@ Supplies
      - IR limit
      - measured
    * - VDD
-     - bumps on M9 on a 43.2 um grid over the whole die, each fed along 9.6
-       um of its strap; M8 straps at a 10.8 um pitch, M7 via stacks to the
-       partitions' M6 pins, M1 and M2 rails
+     - bumps on M9 on a 43.2 um grid, each fed along 9.6 um of its strap; 26
+       M9 straps at a 21.6 um pitch from x = 4.864 um, M8 straps at a 10.8 um
+       pitch, M7 via stacks to the partitions' M6 pins, M1 and M2 rails
      - 2% in the top, 1% in each partition
-     - 1.85% in the top, 0.60% in the partition
+     - 1.85% in the top (previous layout), 0.57% in the partition
    * - VSS
-     - as VDD, half a pitch off in both directions; shared by the logic and
-       the PMA and joined in metal
-     - 2% in the top
-     - 3.57% at the PMA
+     - as VDD, its straps 3.2 um east of those of VDD and its bumps half a
+       pitch off in both directions; shared by the logic and the PMA and
+       joined in metal
+     - 2% in the top, 1% in each partition
+     - 3.57% at the PMA (previous layout), 0.58% in the partition
    * - VDDA
-     - its own two bumps on the middle of three M9 straps over the PMA, which
-       take the PMA's M8 bars through V8; never joined to VDD
+     - its own two bumps on the outer two of three M9 straps over the PMA,
+       which take the PMA's M8 bars through V8; never joined to VDD
      - 2%
-     - 1.21%
+     - 1.21% (previous layout)
 
 The bump sites stand in the sign-off configuration, written from the routed
-top by ``make bump-sources``. The top's figures come from ``make
-ir-chromite_gw`` (TT, 0.70 V, the workload's activity, 3 mW an SRAM, 38.41 mW
-a partition, the PMA at 8 mW on VDD and 40 mW on VDDA) and the partition's
-from its sign-off, both in the same run. The PMA draws 40 mW on VDDA and 8 mW
-on VDD; the sign-off counts it with 48 mW on each net it touches.
+top by ``make bump-sources``. On the routed top of commit 6e20b4d it places
+53 VDD, 57 VSS and 2 VDDA bumps, each fed as six points 1.6 um apart along
+its strap. Over the PMA the grid gives way to five rows of bumps, one
+bump spacing (19.5 um) apart:
 
-The sign-off's LVS of that run passed (0 shorts, 0 opens, 0 of 216 ports
-without their label) with VDDA as a net of its own, but it leaves no
-extracted netlist behind. ``make vdda-check`` therefore extracts M7 to M9 of
-the top's GDS with KLayout's netlist extractor, the PMA's supply pins drawn in
-from its LEF as the sign-off takes them, and reads the extracted netlist: the
-net at VDDA's bumps carries the label VDDA alone, reaches ``uplink_pma/VDDA``
-and no other pin, has no shape on M7 or V7, and is not the net at any VDD or
-VSS bump. On the hand-off GDS it found VDDA on 21 M9 shapes, 3,528 V8 cuts and
-the PMA's pins, apart from VDD and VSS.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 38 28
+
+   * - bumps
+     - net
+     - x (um)
+     - y (um)
+   * - grid, 12 columns
+     - VDD
+     - 4.864 to 480.064, 43.2 apart
+     - 25.88, 69.08, 112.28, 155.48
+   * - grid, 11 columns
+     - VSS
+     - 29.664 to 461.664, 43.2 apart
+     - 50.68, 93.88, 137.08, 180.28
+   * - PMA row -2
+     - VDDA
+     - 496.848, 536.464
+     - 15.02
+   * - PMA row -1
+     - VSS
+     - 504.864, 526.464, 548.064
+     - 34.52
+   * - PMA row 0
+     - VDD
+     - 501.664, 523.264, 544.864
+     - 54.02
+   * - PMA rows 1 and 2
+     - VSS
+     - 504.864, 526.464, 548.064
+     - 73.52, 93.02
+   * - east of the grid, above the PMA
+     - VDD
+     - 523.264
+     - 130.98, 174.18
+   * - east of the grid, above the PMA
+     - VSS
+     - 504.864, 548.064
+     - 137.46, 180.66
+
+The middle VDDA strap (x = 514.864 um) carries no bump, since it stands
+18.0 um from the west one, closer than the bump spacing.
+
+The top's IR figures are those of the previous layout and its bump plan
+(commit 4e70236, ``make ir-chromite_gw`` at TT, 0.70 V, the workload's
+activity, 3 mW an SRAM, 38.41 mW a partition, the PMA at 8 mW on VDD and
+40 mW on VDDA), and are pending the new layout's sign-off. The partition's
+come from its sign-off of commit bc23627. The PMA draws 40 mW on VDDA and
+8 mW on VDD; the sign-off counts it with 48 mW on each net it touches.
+
+The sign-off's LVS of the previous layout (commit 4e70236) passed (0 shorts, 0
+opens, 0 of 216 ports without their label) with VDDA as a net of its own, but
+it leaves no extracted netlist behind. ``make vdda-check`` therefore extracts
+M7 to M9 of the top's GDS with KLayout's netlist extractor, the PMA's supply
+pins drawn in from its LEF as the sign-off takes them, and reads the extracted
+netlist: the net at VDDA's bumps carries the label VDDA alone, reaches
+``uplink_pma/VDDA`` and no other pin, has no shape on M7 or V7, and is not the
+net at any VDD or VSS bump. On the hand-off GDS of the previous layout it
+found VDDA on 21 M9 shapes, 3,528 V8 cuts and the PMA's pins, apart from VDD
+and VSS. Neither LVS nor this check has run on the new layout.
 
 Resets
 ------
@@ -318,25 +426,35 @@ Scan
      - shifted data
    * - 0 to 2 (top)
      - ``scan_in[2:0]``, ``scan_out[2:0]``
-     - 931
+     - 937
      - inverted
    * - 3 (top)
      - ``scan_in[3]``, ``scan_out[3]``
-     - 932
+     - 938
      - not inverted
-   * - 4g + 4 to 4g + 7 (group g)
-     - ``scan_in[4g+7:4g+4]``, ``scan_out[4g+7:4g+4]``
+   * - 4g + 4 and 4g + 6 (group g)
+     - ``scan_in[4g+4]``, ``scan_in[4g+6]`` and the same bits of ``scan_out``
+     - 2,062
+     - not inverted
+   * - 4g + 5 and 4g + 7 (group g)
+     - ``scan_in[4g+5]``, ``scan_in[4g+7]`` and the same bits of ``scan_out``
      - 2,063
      - inverted
 
-That is 36,733 flops in all (``make scan-shift-chromite_gw``). The chains are
+That is 36,749 flops in all, 3,749 in the top and 8,250 in each partition,
+which is every scan flop of each level. Each chain was followed from
+``scan_in[k]`` through the SI pins to ``scan_out[k]``, the top's in the routed
+top of commit 6e20b4d and the partition's in its routed database of commit
+bc23627. The top passes chains 4 to 19 from its ports to the partition's pins
+with no flop or inversion between them. The shift simulation (``make
+scan-shift-chromite_gw``) has not been run on this layout. The chains are
 stitched by location after placement, so their lengths hold for this layout
-only. For shift, ``scan_mode`` = 1 selects ``scan_clk`` at both clock roots and
-holds the divider's gate open, and ``scan_en`` = 1 opens the remaining clock
-gates and selects the scan inputs. ``scan_clk`` runs at up to 100 MHz. The PMA
-keeps its own clocks in shift. In functional use ``scan_mode`` and ``scan_en``
-are tied to 0, and ``scan_mode`` must not change while a clock runs, since the
-test clock muxes are and-or cells that can glitch.
+only. For shift, ``scan_mode`` = 1 selects ``scan_clk`` at both clock roots
+and holds the divider's gate open, and ``scan_en`` = 1 opens the remaining
+clock gates and selects the scan inputs. ``scan_clk`` runs at up to 100 MHz.
+The PMA keeps its own clocks in shift. In functional use ``scan_mode`` and
+``scan_en`` are tied to 0, and ``scan_mode`` must not change while a clock
+runs, since the test clock muxes are and-or cells that can glitch.
 
 Hand-off views
 --------------
@@ -387,9 +505,9 @@ target that made it and the commit (with the files that differ from it), and
 
 The views are read back by ``views/readback.py``: the GDS in KLayout, the
 abstracts in OpenROAD, and the rest in OpenSTA, the netlists linked to the
-kit's cells, the SPEF and the constraints on their netlist. The run read 31
-of 31 views (the top's netlist with 32,063 instances and 213 ports, the
-partition's with 60,224 and 130).
+kit's cells, the SPEF and the constraints on their netlist. The hand-off of
+the previous layout (commit 4e70236) read 31 of 31 views (the top's netlist
+with 32,063 instances and 213 ports, the partition's with 60,224 and 130).
 
 Two checks hold the views to the layout. ``make vdda-check`` is described
 under Supplies. ``make model-check`` compares the top's Liberty at SS and FF
@@ -400,7 +518,8 @@ the port's own load, against ``axi_clk_o`` in mode func and ``scan_clk`` in
 mode shift. The flat session drops the port delays, drivers, loads and
 derates that the model leaves out. An arc must agree within 8 ps, the hold
 uncertainty of the specification, so that a model error cannot use up the
-margin that the block keeps for hold.
+margin that the block keeps for hold. The figures below are those of the
+previous layout (commit 4e70236) and are pending the new layout's hand-off.
 
 ======= ======= ====== ============ =========================================
 mode    corner  arcs   worst diff   where
@@ -411,14 +530,15 @@ shift   SS      21     40.4 ps      ``can_tx[15]``, clock to output
 shift   FF      21     55.0 ps      ``can_tx[15]``, clock to output
 ======= ======= ====== ============ =========================================
 
-The functional arcs, all on the top's own logic, agree exactly. In shift, 20
-arcs miss, on the partition chains' ``scan_in`` (9 to 27 ps) and on
-``can_tx`` (up to 55 ps), while ``lin_tx`` and ``scan_out`` agree within 3.2 ps.
-The top's model times each partition by the partition's own Liberty, which was
-written with ideal slew at its pins and a lumped load on its outputs. At FF
-the top's long wires give 124 ps of slew at ``u_group1/scan_in[2]`` and 33 fF
-on ``u_group3/can_tx[3]``, which reach the partition's first cells and the
-wire behind its output pin, and flat timing sees both.
+The functional arcs, all on the top's own logic, agreed exactly. In shift, 20
+arcs missed, on the partition chains' ``scan_in`` (9 to 27 ps) and on
+``can_tx`` (up to 55 ps), while ``lin_tx`` and ``scan_out`` agreed within 3.2
+ps. The top's model times each partition by the partition's own Liberty, which
+is written with ideal slew at its pins and a lumped load on its outputs. At FF
+the previous layout's long wires gave 124 ps of slew at
+``u_group1/scan_in[2]`` and 33 fF on ``u_group3/can_tx[3]``, which reach the
+partition's first cells and the wire behind its output pin, and flat timing
+sees both.
 Each check fails on its bad input: ``make model-check-case`` moves one setup arc
 by 25 ps (``tests/cases/model_check``) and ``make vdda-check-case`` adds one M9
 bar between the VDDA strap and the next VDD strap (``tests/cases/vdda``).
@@ -475,17 +595,18 @@ that rests on them carries a 10% derate and is an estimate.
 Open items
 ----------
 
-- The top is not signed off. Its open sign-off items (setup, hold in shift,
-  slew, IR drop on VSS) stand in the sign-off's pending list with their
-  figures.
-- The floorplan of commit f029c58 (554.3 x 208.0 um, the fabric and test pins
-  beside the spine) and the bump plan of commit 5c760fd were not yet routed
-  when these figures were taken. The outline, pin offsets, clock arrivals,
-  Liberty figures, chain lengths and IR figures above must be read again from
-  a new ``make handoff`` on that layout.
-- ``make model-check`` fails in mode shift on the arcs through a partition
-  pin, by up to 55 ps at FF, for the reason given above. The same partition
-  views time the top in its own sign-off.
+- The top is not signed off. Its open sign-off items on the previous layout
+  (setup, hold in shift, slew, IR drop on VSS) stand in the sign-off's
+  pending list with their figures.
+- The outline, pins, bump sites and chain lengths above are those of the
+  routed top of commit 6e20b4d. The clock arrivals, Liberty arcs, model
+  check, read-back, the top's IR figures and its LVS are still those of the
+  previous layout (commit 4e70236) and must be read again from a ``make
+  handoff`` and the sign-off on the new layout. The shift simulation has not
+  been run on the new chains.
+- ``make model-check`` failed in mode shift on the arcs through a partition
+  pin on the previous layout, by up to 55 ps at FF, for the reason given
+  above. The same partition views time the top in its own sign-off.
 - The partition's views for the top's flow (``flow/bus_group/abstract.tcl``)
   are written from constraints that keep ``set_load 5`` on every output, and
   the timer folds that load into the clock-to-output arcs: leaving it out
