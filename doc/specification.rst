@@ -1042,14 +1042,14 @@ alternate.
 
 Over the PMA the grid gives way to five rows of bumps, one bump spacing
 apart and centred on the PMA's middle VDD bar. From south to north the rows
-belong to VDDA, VSS, VDD, VSS and VSS, and each row has a bump on the M9
-straps of its net that cross the PMA, from the west, leaving out a strap that
-stands closer than the spacing to the row's last bump. A grid bump closer than the spacing to
-one of these is left out. The VDD and VSS straps run in pairs 3.2 um apart,
-so bumps of the two rails on one pair must stand a row apart. The rows give
-the PMA's 48 mW return three rows of VSS bumps, against one row for its 8 mW
-on VDD. On the routed top ``make bump-sources`` places 53 VDD, 57 VSS and
-2 VDDA bumps, with these rows over the PMA:
+belong to VSS, VDDA, VDD, VDDA and VSS, so that the PMA's 40 mW on VDDA and
+its 48 mW return each have two rows, against one row for its 8 mW on VDD.
+Each row has a bump on the M9 straps of its net that cross the PMA, from the
+east, leaving out a strap that stands closer than the spacing to the row's
+last bump. A grid bump closer than the spacing to one of these is left out.
+The VDD and VSS straps run in pairs 3.2 um apart, so bumps of the two rails
+on one pair must stand a row apart. On the routed top ``make bump-sources``
+places 53 VDD, 54 VSS and 4 VDDA bumps, with these rows over the PMA:
 
 .. list-table::
    :header-rows: 1
@@ -1061,24 +1061,30 @@ on VDD. On the routed top ``make bump-sources`` places 53 VDD, 57 VSS and
      - straps, x (um)
    * - -2
      - 15.02
-     - VDDA
-     - 496.85, 536.46
-   * - -1
-     - 34.52
      - VSS
      - 504.86, 526.46, 548.06
+   * - -1
+     - 34.52
+     - VDDA
+     - 514.86, 536.46
    * - 0
      - 54.02
      - VDD
      - 501.66, 523.26, 544.86
    * - 1
      - 73.52
-     - VSS
-     - 504.86, 526.46, 548.06
+     - VDDA
+     - 514.86, 536.46
    * - 2
      - 93.02
      - VSS
      - 504.86, 526.46, 548.06
+
+The PMA's three VDDA straps fill the gaps between the core's straps, and on
+this layout the westmost stands 18.0 um from the middle one, closer than the
+bump spacing, so each VDDA row has two bumps. The project's own check reads
+VDDA 2.08% and VSS 2.09% at the PMA's pins, just over their 2% (see
+``signoff/pending``); VDDA straps at the bump pitch would give each row three.
 
 A bump lands on its strap through a 9.6 um pad, so the sign-off feeds each
 bump as a row of points at the strap's width apart along 9.6 um of the strap.

@@ -68,20 +68,20 @@ set bars [lsort -real $bars]
 set middle [lindex $bars [expr {[llength $bars] / 2}]]
 
 # Over the PMA the bumps stand in five rows at the least bump spacing, the
-# middle row on the PMA's middle VDD bar: VDDA, VSS, VDD, VSS and VSS from
+# middle row on the PMA's middle VDD bar: VSS, VDDA, VDD, VDDA and VSS from
 # south to north, each on the straps of its net that cross the PMA, from the
-# west, skipping a strap closer than the spacing to the row's last bump. The
+# east, skipping a strap closer than the spacing to the row's last bump. The
 # rows keep apart the VDD and VSS straps that run 3.2 um from each other.
 set sites {}
-foreach {row name} {-2 VDDA -1 VSS 0 VDD 1 VSS 2 VSS} {
+foreach {row name} {-2 VSS -1 VDDA 0 VDD 1 VDDA 2 VSS} {
   set along [expr {$middle + $row * $spacing}]
   set count 0
-  set last -1e9
-  foreach strap [dict get $straps $name] {
+  set last 1e9
+  foreach strap [lreverse [dict get $straps $name]] {
     lassign $strap x1 y1 x2 y2
     set across [expr {($x1 + $x2) / 2.0}]
     if { $x2 > $pma_x1 && $x1 < $pma_x2 && $along - $pad / 2.0 >= $y1 && $along + $pad / 2.0 <= $y2
-         && $across - $last >= $spacing - 1e-3 } {
+         && $last - $across >= $spacing - 1e-3 } {
       lappend sites [list $name $across $along $strap]
       set last $across
       incr count

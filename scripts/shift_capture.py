@@ -114,7 +114,8 @@ def trace(net, port, inputs, assigns, drivers, instances):
         if net not in drivers:
             return f"net {net} has no driver and is not the input {port}"
         name, cell = drivers[net]
-        if not cell.startswith("BUF"):
+        # the kit's buffers and its hold buffers (HB), whose Liberty function is A
+        if not cell.startswith(("BUF", "HB")):
             return f"{cell} {name} drives it"
         seen.append(name)
         net = instances[name][1].get("A", "")
