@@ -35,6 +35,8 @@ record                            level       stage     WNS (ps)      TNS (ps)  
 `chromite_gw_signoff`_            chromite_gw sign-off  -32.8         -67.9        -55.5     194, 0        n/a
 `chromite_gw_eco`_                chromite_gw ECO trial +22.7         0            -61.1     n/a, 29       n/a
 `chromite_gw_eco_route`_          chromite_gw sign-off  -15.7         -22.2        -32.3     68, 0         4,045
+`bus_group_frozen_again`_         bus_group   sign-off  +8.8          0            +5.8      0, 0          8,043
+`chromite_gw_outline_goal`_       chromite_gw sign-off  +27.9         0            -3.5      23, 0         4,164
 ================================= =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst
@@ -60,6 +62,8 @@ record                            level       stage     WNS (ps)      TNS (ps)  
 .. _chromite_gw_signoff: chromite_gw_signoff.rst
 .. _chromite_gw_eco: chromite_gw_eco.rst
 .. _chromite_gw_eco_route: chromite_gw_eco_route.rst
+.. _bus_group_frozen_again: bus_group_frozen_again.rst
+.. _chromite_gw_outline_goal: chromite_gw_outline_goal.rst
 
 The two top runs with a failure used a provisional view of bus_group while
 the partition's RTL was incomplete. Their figures show the flow fault and

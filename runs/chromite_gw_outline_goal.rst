@@ -74,3 +74,65 @@ by 263, all in the spine above G1 and G2 and just below it, and detailed routing
 The LIN commander's changes of findings 8 and 9 came in at this point and narrowed the
 partition by 0.648 um (its outline follows its synthesized area at 56%), which gave the spine
 two more rows within the goal. Attempt 4 is the present floorplan.
+
+Attempt 4 routed with 23 global-route overflows, all in the spine above G1, and 0 markers after
+detailed routing (stage 18.5 minutes). The clock tree spread 107 ps at SS.
+
+ECO
+---
+
+The ECO's sessions now read the sign-off's constraints of their mode once the wires are
+extracted, and the slew misses are split on the routed wires before the repairer's estimates take
+over. Its own readings, at the corner of each session::
+
+   before the clock step, slow: setup -20.6 ps, hold -40.5 ps, 203 slew
+   after the clock edits and the setup repair, slow: setup 40.6 ps
+   122 buffers on 61 nets over the slew limit
+   after the slew repair, on estimated wires, slow: setup -25.8 ps, hold -42.0 ps, 0 slew
+   after the hold repair, fast: hold 16.0 ps; slow: hold 16.4 ps
+   after the hold repair (shift), fast: hold 16.0 ps; slow: hold 16.3 ps
+   0 router markers
+   after routing, slow: setup -53.8 ps, hold -12.1 ps, 10 slew, 2 capacitance
+   256 threshold voltage swaps
+   after the threshold voltage swaps, slow: setup 27.9 ps, hold -39.2 ps, 6 slew
+
+The full reroute moved hold by 28 ps, as in the previous record, and the swaps, made on setup
+paths without a look at hold, moved it further in the ECO's own session. A version of the swap
+step that takes a swap back where it lowers hold below 5 ps was written and not run to its end,
+since its sign-off would not have finished in time; it is not in the flow.
+
+Sign-off
+--------
+
+``signoff run signoff/chromite_gw.toml -j 8 --record`` on this layout, started before the clock
+items were listed in ``signoff/pending``::
+
+   SIGNOFF FAIL chromite_gw (not signed off): 23 passed; failed: clocks; open: mutants, power, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack is +27.9 ps at SS, hold -3.5 ps at FF, and the cells take 4,164 um2.
+
+======================== ================================= =================================
+item                     previous layout (commit 4e70236)  this layout (commit 57a3cd3)
+======================== ================================= =================================
+die (um)                 566.1 x 208.4 (117,975 um2)       552.1 x 209.5 (115,675 um2)
+setup at SS (ps)         -15.7 (2 CAN pins)                met at every corner
+hold in func (ps)        met (FF +0.6)                     -0.6 at SS, -3.5 at FF
+hold in shift (ps)       -32.3 at SS, -30.3 at FF          -0.6 at SS, -3.5 at FF
+slew pins at SS          27                                6 (worst 424 ps)
+capacitance pins         0                                 2 (25.9 fF against 23.04)
+clocks                   pass                              port skew 62.7 ps against 62.05,
+                                                           clock slew 148.9 ps at TT on 8 pins
+flat setup at SS (ps)    -58.1                             +8.9
+flat hold (ps)           +0.6 at FF                        -0.6 at SS, -5.1 at FF
+own IR drop              VDD 1.85%, VSS 3.57%, VDDA 1.21%  VDD 1.57%, VSS 2.09%, VDDA 2.08%
+scan shift               20 chains, 36,733 flops           20 chains, 36,749 flops
+======================== ================================= =================================
+
+The CAN pins' setup is met because their paths now start at the top's input registers. The
+shift hold at the partitions' scan inputs is met because the func mode no longer times them, so
+the shift hold repair there costs nothing. The 4 hold endpoints are an RX-domain write into the
+RX FIFO's rows at SS and an AXI counter's scan input at FF. The port skew miss is a new input
+register that the ECO's clock step does not balance, and the clock slew miss is one leaf net
+whose BUFx12 drives registers on both sides of an SRAM pair's channel, 40 um apart. Not run on
+this layout: the swap step with its hold guard, and a clock step that balances the input
+registers and splits that leaf.

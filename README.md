@@ -10,74 +10,78 @@ Each partition holds four more SRAMs.
 
 ![routed top](runs/chromite_gw_route.png)
 
-The picture shows the routed top (run *The top with its ECO in the GDS path*): the four
-partitions from the west under the spine, the four frame-buffer SRAMs in the north-east, and the
-PMA in the south-east corner. The specification, the interface and the unit chapters are in
-`doc/`, starting at `doc/index.rst`.
+The picture shows the routed top (run *The top at the 56% outline*): the four partitions from the
+west under the spine, the four frame-buffer SRAMs in a row in the north-east, and the PMA in the
+south-east corner. The specification, the interface and the unit chapters are in `doc/`, starting
+at `doc/index.rst`.
 
 ## Status
 
 The partition `bus_group` is **signed off**: `SIGNOFF PASS bus_group` with all 28 of its checks
-passing, on the partition that `make signoff` built from a clean checkout of commit cfa2569, and
-signed off again there at commit c5c655d (run *The top with its ECO in the GDS path*).
+passing, on the RTL frozen at commit bc23627 (run *bus_group on the RTL frozen again*).
 
-The chip level `chromite_gw` is **not signed off**. It is routed to GDS with the partition merged
-in, through a scripted ECO of the routed top (`make eco-chromite_gw`) that is now part of the GDS
-path. Its whole sign-off run (commit 4e70236, same run) gave `SIGNOFF OPEN`: 24 checks passed,
-among them routing, clocks, gate-level simulation, equivalence, crossings, DRC and LVS, and it left open
-slack, electrical, power and IR drop (the last two on a fault of the power check), and the top's
-mutants; each stands in `signoff/pending` with its figure and cause. Setup misses by 15.7 ps at
-SS on two CAN pins wired straight to a partition, and hold in shift by up to 32.3 ps on a few scan
-inputs; hold in the functional mode is met at every corner, and so are the clock limits. Flat
-timing across both levels meets the PMA's TX and RX timing at SS and FF, and misses setup by
-58.1 ps on the CAN pins' paths to the partitions' synchronizers. The scan shift simulation passes
-through all 20 chains (36,733 flops).
+The chip level `chromite_gw` is **not signed off**. It is routed to GDS at 552.1 x 209.5 um, within
+the 115,700 um2 outline goal, with the partition merged in and its scripted ECO in the GDS path.
+Its whole sign-off run on the layout of commit 57a3cd3 (run *The top at the 56% outline*) gave
+`SIGNOFF FAIL`, failing only the clock check, whose two items were not yet in `signoff/pending`
+when the run started, with 23 checks passed and the rest open on listed rows. Setup is met at every corner, and so are routing, DRC, LVS, gate-level simulation,
+equivalence and crossings. Still missed: hold by 0.6 ps at SS and 3.5 ps at FF on four endpoints,
+6 slew and 2 capacitance pins, the port skew of one new CAN input register by 0.7 ps, the clock
+slew at TT on one leaf net whose registers stand on both sides of an SRAM pair, and the top's
+mutants (25 of 30 against 26). Each stands in `signoff/pending` with its figure and cause, as do
+the two tool rows of the power check, which sees no running clock at the PMA model's pins.
 
-Closed: the specification and review table; the RTL and benches at full size, with the reset
-tests and the tests of every review finding; coverage of both benches in CI (top 96.1% of lines,
-95.8% of branches; partition 92.1% and 90.1%); the partition to GDS with its abstract, timing
-views (with clock tree path arcs) and port budgets, signed off from a clean checkout's build; the
-top's floorplan, clock tree, routing, ECO, GDS and sign-off run, with routing, clocks, DRC and LVS
-passing; flat timing and scan shift on the routed levels; the project's own IR-drop check of the
-top on the workload's activity, with VDD and VDDA within their limits; RTL freeze.
+Flat timing across both levels meets setup (+8.9 ps at SS) and the PMA's TX and RX timing at SS
+and FF, and misses hold by 0.6 ps at SS and 5.1 ps at FF. The scan shift simulation passes through
+all 20 chains (36,749 flops). The project's own IR check reads VDD 1.57%, and VSS 2.09% and VDDA
+2.08% at the PMA, where the VDDA straps stand too close for three bumps a row.
 
-Open: the top's setup, shift hold and slew misses; VSS at the PMA, which reads 3.57% in the
-project's own IR check against 2%; the top's utilization (47.3%, since the 55.4% floorplan did
-not route) and aspect (2.72:1); the power check's period item, which cannot see the clocks that
-the PMA drives (a tool row); five top-level mutants that no legal stimulus shows (25 of 30 caught
-against a bar of 26).
+Closed: the specification and review tables; the RTL and benches at full size, with the reset
+tests, the tests of every review finding and of the LIN commander's findings; coverage of both
+benches in CI (top 96.4% of lines and 96.0% of branches, partition 92.4% and 90.4%); the partition
+signed off; the top's floorplan within its outline goal, its clock tree, routing, ECO, GDS and
+sign-off run; the mode exceptions at the partitions' pins with their proof; the hand-off views
+(`make handoff`, 31 views read back) and the VDDA check of the layout.
 
-The RTL is frozen at commit 32aa574 (see *RTL freeze* in the specification): no RTL has changed
-since, and later changes are ECOs.
+Open: the top's hold, electrical and clock misses above; the top's own utilization at the
+floorplan (49.3% against 56%, with the die within the goal) and aspect (2.64:1); VSS and VDDA at
+the PMA in the own IR check; the shift-mode arcs of the top's hand-off Liberty against flat timing
+(up to 68.9 ps); the top's mutants; the power check's period item (a tool row); release 1.0.
+
+The RTL was frozen at commit 32aa574 and frozen again at commit bc23627 after two changes of
+closure, the CAN and LIN input registers of the top and the LIN commander's fixes (see *RTL
+freeze* in the specification). Later changes are ECOs.
 
 ## Targets and measured results
 
 Each figure names the commit whose files made it and the run that printed it (a bench run, or
-a record in `runs/` by its title).
+a record in `runs/` by its title). The top's layout is that of commit 57a3cd3; later commits
+changed no input of its stages.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.241 ns | partition +31.0 ps signed off; top -15.7 ps (2 CAN pins into a partition), flat -58.1 ps (CAN pins to the partitions' synchronizers) | c5c655d and 4e70236, The top with its ECO in the GDS path; flat: 4e70236, `make flat-timing` |
-| hold at FF | positive | partition +10.1 ps signed off; top met at every corner; flat +0.6 ps | same runs |
-| hold in shift | positive | top -32.3 ps at SS, -14.7 ps at TT, -30.3 ps at FF on 1 to 11 scan inputs; flat +26.6 ps at SS, +0.6 ps at FF | 4e70236, The top with its ECO in the GDS path; `make flat-timing` |
-| fragments taken off the down-links (`bench_uplink_rx_pct`) | at least 100% | 100% | 6835348, top bench run `workload` |
-| EOF to PMA latency (`bench_eof_to_pma_cycles`) | at most 20 cycles | 16, and 15 to 18 over every gearbox phase | 6835348, top bench runs `workload` and `gearbox_pause` |
-| fragment rate (`bench_fragment_cycles`) | at most 2 cycles | 2 | c5c655d, The top with its ECO in the GDS path |
-| utilization, partition | 56% | 56.0% at the floorplan | 9a62c72, Taller bus_group and its sign-off |
-| utilization, top's own | 56% | **47.3%, missed** (55.4% placed with a 10.8 um spine did not route) | 8065d45, Routing chromite_gw |
-| outline | about 2.5:1 | 2.72:1 (566.1 x 208.4 um) | 8065d45, same run |
-| channels between partitions | at most 10 um | 2.4 um | same check |
-| SLVT share | at most 35% of cells | partition 18.6%, top 15.5% routed | c5c655d and 4e70236, `make vt-share-bus_group`, `make vt-share-chromite_gw` |
-| static IR drop, partition | 1% of VDD | 0.60% VDD | c5c655d, The top with its ECO in the GDS path |
-| static IR drop, top | 2% of VDD, 2% of VDDA | **not measured by the sign-off** (its power check sees no clock at the PMA model, a tool row); the project's own check on the workload's activity reads 1.85% on VDD, 1.21% on VDDA and **3.57% on VSS** at the PMA | 4e70236, `make ir-chromite_gw` |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | partition signals M2 to M6, supply pins M6; top signals M2 to M7, supply straps to M9 | c5c655d and 4e70236 (the sign-off routing check passes at both levels) |
-| router markers and overflow | none | partition 0 markers, 0 overflow; top 0 markers after its route (68 global-route overflows left to the detailed router) and 0 after the ECO's route | c5c655d and 4e70236, The top with its ECO in the GDS path |
-| cells, partition | 24,000 first estimate | 57,346 synthesized at `WINDOWS` = 8, 60,220 routed | c5c655d, The top with its ECO in the GDS path |
-| cells, top's own | 12,000 first estimate | 23,052 synthesized, 32,054 routed after the ECO | 4e70236, The top with its ECO in the GDS path |
-| coverage (lines, branches) | 90% each | top 96.1%, 95.8%; partition 92.1%, 90.1% | 6835348, `signoff run ... --only coverage` |
-| PMA TX setup and hold, RX capture, flat | met at both corners | SS +238.7, +654.2, +833.9, +82.7 ps; FF +552.8, +397.7, +938.4, +47.5 ps | 4e70236, `make flat-timing` |
-| scan shift through every chain | passes | 20 chains, 36,733 flops | 4e70236, `make scan-shift-chromite_gw` |
-| mutants (26 of 30, 14 of 20) | bars of the sign-off command | partition both met; top 25 of 30 (open) and 16 of 20 | a4c2d7a, `signoff run ... --only mutants` |
+| core clock, setup at SS with 5% OCV | 1.241 ns | partition +8.8 ps signed off; top met at every corner; flat +8.9 ps | bc23627, *bus_group on the RTL frozen again*; 57a3cd3, *The top at the 56% outline*; flat: `make flat-timing` on that layout |
+| hold at FF | positive | partition +5.8 ps signed off; top **-3.5 ps** (1 endpoint, a scan path timed in func); flat **-5.1 ps** | same runs |
+| hold at SS | positive | top **-0.6 ps** (3 endpoints in the RX domain); flat **-0.6 ps** | same runs |
+| hold in shift | positive | top **-0.6 ps** at SS, **-3.5 ps** at FF on the same endpoints; flat +29.6 ps at SS, **-5.1 ps** at FF | same runs |
+| fragments taken off the down-links (`bench_uplink_rx_pct`) | at least 100% | 100% | bc23627, top bench run `workload` |
+| EOF to PMA latency (`bench_eof_to_pma_cycles`) | at most 20 cycles | 17, and 16 to 19 over every gearbox phase | bc23627, top bench runs `workload` and `gearbox_pause` |
+| fragment rate (`bench_fragment_cycles`) | at most 2 cycles | 2 | bc23627, *bus_group on the RTL frozen again* |
+| utilization, partition | 56% | 56.0% at the floorplan | bc23627, same run |
+| utilization, top's own | 56% | die 115,675 um2 within the 115,700 um2 goal; **49.3%** at the floorplan | 57a3cd3, *The top at the 56% outline*; `make check-floorplan-chromite_gw` |
+| outline | about 2.5:1 | 2.64:1 (552.1 x 209.5 um) | 57a3cd3, same run |
+| channels between partitions | at most 10 um | 1.3 um | same check |
+| SLVT share | at most 35% of cells | partition 17.9%, top 15.7% routed | bc23627 and 57a3cd3, `make vt-share-bus_group`, `make vt-share-chromite_gw` |
+| static IR drop, partition | 1% of VDD | 0.57% VDD, 0.58% VSS | bc23627, *bus_group on the RTL frozen again* |
+| static IR drop, top | 2% of VDD, 2% of VDDA | **not measured by the sign-off** (its power check sees no clock at the PMA model, a tool row); the project's own check reads VDD 1.57%, **VSS 2.09%** and **VDDA 2.08%** | 57a3cd3 layout with the bump plan of commit c4dafb1, `make ir-chromite_gw` |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | partition signals M2 to M6, supply pins M6; top signals M2 to M7, supply straps to M9 | the sign-off routing check passes at both levels |
+| router markers and overflow | none | partition 0 markers, 0 overflow; top 23 global-route overflows left to the detailed router, 0 markers after its route and after the ECO's route | same runs |
+| cells, partition | 24,000 first estimate | 56,708 synthesized at `WINDOWS` = 8, 59,795 routed | bc23627, *bus_group on the RTL frozen again* |
+| cells, top's own | 12,000 first estimate | 23,173 synthesized, 33,536 routed after the ECO | 57a3cd3, *The top at the 56% outline* |
+| coverage (lines, branches) | 90% each | top 96.4%, 96.0%; partition 92.4%, 90.4% | bc23627, `signoff run ... --only coverage,mutants` and the partition's sign-off |
+| PMA TX setup and hold, RX capture, flat | met at both corners | SS +313.4, +620.6, +843.7, +63.5 ps; FF +581.9, +399.0, +941.3, +40.0 ps | 57a3cd3, `make flat-timing` |
+| scan shift through every chain | passes | 20 chains, 36,749 flops | 57a3cd3, `make scan-shift-chromite_gw` |
+| mutants (26 of 30, 14 of 20) | bars of the sign-off command | partition both met; top **25 of 30** (open) and 16 of 20 | bc23627, `signoff run ... --only coverage,mutants` |
 
 ## Using it
 
@@ -89,9 +93,9 @@ a record in `runs/` by its title).
 | `make vectors` | the reference model's vector files for the benches |
 | `make model` | the Murphi models of the reassembly protocol and the context pipeline (outside CI) |
 | `make gds-bus_group`, `make abstract-bus_group`, `make gds-chromite_gw` | each level through synthesis, floorplan, placement, clock tree, routing and GDS, and the partition's views |
-| `make own-checks` | the project's own checks: scan shift, flat timing, Vt share, floorplan, IR drop of the top, and the proof behind the shift mode's hold cut |
+| `make own-checks` | the project's own checks: scan shift, flat timing, Vt share, floorplan, IR drop of the top, the proofs behind the shift mode's hold cut and the mode cuts at the partitions' pins, VDDA as its own net in the layout, and the top's hand-off Liberty against flat timing |
 | `make eco-chromite_gw` | the ECO of the routed top, which writes its routed database back as `5_route.odb` ahead of the GDS |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC, the PMA's views and the partition's budgets of both levels in `build/handoff/`, with a manifest and a read-back |
 | `make signoff` | every level from a clean checkout, then the sign-off command and the project's own checks |
 
 `build/` holds every result. Make it a link to a folder outside the checkout before a long run.
