@@ -259,38 +259,40 @@ and ``can_rx[1]`` through a gate to ``can_tx``      ``can_tx``
 Results
 -------
 
-On the routed levels (the partition and the top of commit 4e70236, the top after its ECO):
+On the routed levels (the partition of commit bc23627 and the top of commit 57a3cd3 after its
+ECO, with the bump plan of commit c4dafb1):
 
 ============================  ======================================================================
 script and level              result at ``6_final``
 ============================  ======================================================================
-``vt_share`` bus_group        PASS, SLVT 18.6% of 60,220 cells
-``vt_share`` chromite_gw      PASS, SLVT 15.5% of 32,054 cells
-``scan_shift`` bus_group      PASS, 4 chains, 8,252 flops
-``scan_shift`` chromite_gw    PASS, 20 chains, 36,733 flops
-``check_floorplan``           PASS for the partition; FAIL for the top, utilization 47.0% at the
+``vt_share`` bus_group        PASS, SLVT 17.9% of 59,795 cells
+``vt_share`` chromite_gw      PASS, SLVT 15.7% of 33,536 cells
+``scan_shift`` bus_group      PASS, 4 chains, 8,250 flops
+``scan_shift`` chromite_gw    PASS, 20 chains, 36,749 flops
+``check_floorplan``           PASS for the partition; FAIL for the top, utilization 49.3% at the
                               floorplan against 54 to 58%
-``shift_capture``             PASS
-``partition_pins``            PASS, 4 scan inputs to 4 ``SI`` pins, 60 other inputs to ``D`` of all
-                              8,252 scan flops, no clock gate, no output port
-``flat_timing``               FAIL, func SS setup -58.1 ps on the CAN pins' paths to the
-                              partitions' synchronizers, hold met in both modes at SS and FF (+0.6
-                              ps at FF); the PMA's TX and RX timing met at both corners
-``ir_drop``                   FAIL, VSS at the PMA, see below
+``shift_capture``             PASS, after the kit's hold buffers (HB) were taken as buffers: the
+                              flow's hold repair put one on the ``scan_en`` net of an AXI register
+``partition_pins``            PASS
+``flat_timing``               FAIL, hold -0.6 ps at SS and -5.1 ps at FF in func and -5.1 ps at FF
+                              in shift; setup met (+8.9 ps at SS); the PMA's TX and RX timing met
+                              at both corners
+``ir_drop``                   FAIL, VSS and VDDA at the PMA, see below
+``vdda_check``                PASS, VDDA reaches only the PMA's VDDA pins and its bump sites
+``model_check``               FAIL in shift, 19 arcs over 8 ps (up to 68.9 ps at FF); func matches
+                              to 0.0 ps at SS and FF
 ============================  ======================================================================
 
-``ir_drop`` on the routed top, with the top's own cells at 19.36 mW on the traced activity and
-11.33 mW after the cap on 1,154 of 104,400 pins (27.44 mW vectorless). 3,709 of the 3,731 flops
-took their register's activity:
+``ir_drop`` on the routed top, on the traced activity of the workload run:
 
 ======  ===================  ============================================================
 net     worst drop           place
 ======  ===================  ============================================================
-VDD     12.95 mV (1.85%)     (535.1, 54.0), ``u_pma``
-VSS     24.99 mV (3.57%)     (535.1, 49.0), ``u_pma``
-VDDA    8.44 mV (1.21%)      ``u_pma``, fed at its two bumps
+VDD     10.99 mV (1.57%)     (169.99, 94.88), ``u_group1``
+VSS     14.62 mV (2.09%)     (521.23, 48.98), ``u_pma``
+VDDA    14.59 mV (2.08%)     (521.23, 38.90), ``u_pma``, fed at its four bumps
 ======  ===================  ============================================================
 
-The partitions' pins read at most 11.9 mV on VDD and VSS, and the SRAMs' 7.0 mV. The PMA returns
-its 48 mW through VSS, over three M9 straps of which the middle one has no bump of its own: a
-bump there would stand within 10 um of a VDD or VDDA bump of the grid.
+The PMA's three VDDA straps fill the gaps between the core's straps, and on this layout the
+westmost stands 18.0 um from the middle one, under the bump spacing of 19.5 um, so each of the two
+VDDA rows over the PMA holds two bumps.
