@@ -109,6 +109,10 @@ items were listed in ``signoff/pending``::
 
    SIGNOFF FAIL chromite_gw (not signed off): 23 passed; failed: clocks; open: mutants, power, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
+Run again with the clock items listed, it gave the same figures and::
+
+   SIGNOFF OPEN chromite_gw (not signed off): 23 passed; open: mutants, power, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
 Setup slack is +27.9 ps at SS, hold -3.5 ps at FF, and the cells take 4,164 um2.
 
 ======================== ================================= =================================

@@ -23,8 +23,8 @@ passing, on the RTL frozen at commit bc23627 (run *bus_group on the RTL frozen a
 The chip level `chromite_gw` is **not signed off**. It is routed to GDS at 552.1 x 209.5 um, within
 the 115,700 um2 outline goal, with the partition merged in and its scripted ECO in the GDS path.
 Its whole sign-off run on the layout of commit 57a3cd3 (run *The top at the 56% outline*) gave
-`SIGNOFF FAIL`, failing only the clock check, whose two items were not yet in `signoff/pending`
-when the run started, with 23 checks passed and the rest open on listed rows. Setup is met at every corner, and so are routing, DRC, LVS, gate-level simulation,
+`SIGNOFF OPEN`: 23 checks passed, and slack, electrical, clocks, mutants, power and IR drop are
+open on rows of `signoff/pending`. Setup is met at every corner, and so are routing, DRC, LVS, gate-level simulation,
 equivalence and crossings. Still missed: hold by 0.6 ps at SS and 3.5 ps at FF on four endpoints,
 6 slew and 2 capacitance pins, the port skew of one new CAN input register by 0.7 ps, the clock
 slew at TT on one leaf net whose registers stand on both sides of an SRAM pair, and the top's
