@@ -93,7 +93,8 @@
    "+test=all_buses",
    "+test=bus_faults",
    "+test=long_frames",
-   "+test=lin_response"
+   "+test=lin_response",
+   "+test=error_passive"
   ]
  },
  "spec": "doc/specification.rst",

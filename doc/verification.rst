@@ -70,7 +70,11 @@ model                   function
                         forces a dominant bit, joins a start of frame to win arbitration,
                         sends a wrong CRC, a wrong PCRC or a dominant AH2, or holds the bus
                         dominant. After a forced bit it counts a fault when no error flag of
-                        five nominal bits or more starts within four nominal bits
+                        five nominal bits or more starts within four nominal bits. It can
+                        withhold its acknowledge, and then counts a frame that ends without
+                        an error instead of taking it, or answer one frame as a receiver
+                        with a CRC error: no acknowledge and an active error flag from the
+                        bit after the ACK delimiter
 ``lin_responder``       answers headers of the commander's schedule and receives the
                         commander's own frames, checking parity and checksum. It can send a
                         stop bit of 0 in any byte of a response, start its response in a cycle
@@ -206,6 +210,20 @@ run                checks                                                     co
                    DROP_FRAME_ERROR and LIN_ERROR, which the sequence number
                    of the response that goes up in the next slot shows. The
                    outcome changes once across the window
+``error_passive``  bus 12 (group 3, bus 0) sends a frame that no node         fault
+                   acknowledges. After 16 ACK errors CAN_STATUS reads         confinement
+                   0x0001_0080 (TEC 128, error passive), and it still does
+                   after two more attempts, which the node sees whole. An
+                   active error flag from the node after the ACK delimiter,
+                   inside the passive error flag, raises TEC to 136, and
+                   the retransmission starts 19 recessive bits after that
+                   flag (error delimiter, intermission and suspend
+                   transmission, within half a bit). Acknowledged at last,
+                   the frame is sent and TEC reads 135, and eight more
+                   frames bring CAN_STATUS to 0x0000_007F. CAN_FRAMES_DOWN
+                   of group 3 moves by nine, DROP_BUS_OFF stays 0 and
+                   GROUP_IRQ_STATUS reads 0x2010 (error passive of bus 0,
+                   bus error)
 =================  =========================================================  ============
 
 Partition testbench runs
@@ -449,6 +467,12 @@ run                    result  time (s)   figures
 
 All runs together take 26.9 s (top) and 6.2 s (partition), with other jobs on the machine.
 
+``error_passive`` came later. On the present tree, ``signoff run signoff/chromite_gw.toml -j 3
+--only bench`` passes all twelve top runs, which take 27.6 s together, ``error_passive`` 1.3 s
+of it. Its retransmission starts 191 cycles after the receiver's error flag, 19 bits of 10
+cycles within half a bit. ``signoff run signoff/bus_group.toml -j 3 --only bench`` passes with
+the changed CAN node.
+
 Findings
 --------
 
@@ -568,6 +592,10 @@ the text of each expression, so it is the same mutants in every row.
      - 25 of 30
      - 16 of 20
      - 11
+   * - top, present, with ``error_passive``
+     - 25 of 30
+     - 17 of 20
+     - 12
 
 Before the ``buses`` run the partition testbench sent no frame up and no LIN frame down, so
 mutants of the classifier, the segmenter, the up-link port, the LIN commanders and the receive
@@ -609,38 +637,55 @@ extended runs below catch three more.
 
 On the present tree, with the changes of findings 8 and 9 (commit bc23627), ``signoff run
 signoff/chromite_gw.toml -j 4 --only coverage,mutants`` catches 25 of 30 and 16 of 20 in
-1,446 s, the same survivors as before. So the top misses the bar over all modules by one mutant,
-and that item stands in ``signoff/pending``. Its survivors:
+1,446 s, the same survivors as before.
+
+The ``error_passive`` run was added for ``ack_pending`` of group 3, bus 0, which no earlier top
+run reached because none made a transmitter error passive. On the present tree with the twelve
+runs, ``signoff run signoff/chromite_gw.toml -j 3 --only mutants`` catches 25 of 30 and 17 of 20
+in 1,735 s. ``error_passive`` catches ``ack_pending`` held at 0: TEC then reads 128 instead of
+136 after the receiver's error flag, and 119 instead of 127 at the end. That mutant is drawn in
+control logic, so the figure over all modules does not move and the top still misses that bar by
+one mutant, which stands in ``signoff/pending``. The survivors of that run:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 54
+   :widths: 40 10 50
 
    * - mutant
+     - draw
      - reason
    * - ``pcs_rx`` type 0xCC compare with bit 0 of the type stuck at 0
+     - all
      - the compare feeds only the control mask, so a block of type 0xCD keeps its error
        characters in all eight lanes and only lanes 0 to 3 become data. The MAC then takes four
        bytes 0xFE and closes the frame with an error at lane 4 instead of lane 0. The frame is
        counted in RX_FCS_ERRORS either way (``long_frames``), and a block of type 0xCD outside
        a frame is ignored either way, so no stimulus at the ports tells the two apart.
-   * - reassembler header word, CRC registers and page-table fragment entries held in reset
-       (groups 2 and 3); ``ack_pending`` of an error-passive transmitter (group 3, bus 0)
-     - each register is loaded before it is used (at a header, at a start of frame, at an
-       allocation). ``ack_pending`` matters only for an error-passive transmitter, which no
-       top run makes.
-   * - ``reassembler_payload`` read lookup (group 1) and row hold (group 0)
-     - the page of a frame that is being read stays allocated until ``tx_done``, and the
-       down-link carries the words of a fragment without gaps, so neither change shows
+   * - reassembler header word (group 2) and FCRC register (group 3, bus 1) held in reset
+     - all
+     - each register is loaded before it is used, at a header and at a start of frame
+   * - ``reassembler_payload`` read lookup (group 1)
+     - all
+     - the page of a frame that is being read stays allocated until ``tx_done``, so the lookup
+       gives the same hit in every cycle of the read
    * - ``lin_commander`` state decode of the send state in the logic of ``rx_frame_ok``
-       (group 2, commander 1) and the frame-error value at a stop bit (group 1, commander 1)
+       (group 2, commander 1)
+     - all
      - the decode lets a start bit left pending by an earlier response raise ``rx_frame_ok``
        in the send state when a start bit reads back recessive. The segmenter acts on it only
        while it holds a response that began and never ended, which only finding 8 left
        (``lin_response`` at offsets 0 and -8 before its fix). With the change of finding 8 no
-       such response remains, so the pulse is never seen at the ports. The
-       frame-error value shows no effect in any run, including stop bits of 0 in the first
-       data byte and in the checksum of every commander
+       such response remains, so the pulse is never seen at the ports.
+   * - page-table fragment entries held in reset (group 2)
+     - control
+     - each entry is written at an allocation before it is used
+   * - ``reassembler_payload`` row hold (group 0)
+     - control
+     - the down-link carries the words of a fragment without gaps, so the change never shows
+   * - ``lin_commander`` frame-error value at a stop bit (group 1, commander 1)
+     - control
+     - no effect in any run, including stop bits of 0 in the first data byte and in the
+       checksum of every commander
 
 Not covered
 -----------
@@ -649,12 +694,13 @@ Not covered
 * The PMA is a behavioural model, so the lanes and the RX capture window are covered only by
   timing analysis. The RX clock runs 100 ppm slow; 200 ppm fast is not run.
 * Bus faults other than a forced dominant bit, a wrong CRC or PCRC, a dominant AH2, a missing
-  acknowledge, a held dominant level, a LIN stop bit of 0 and a LIN bus held recessive are not
-  driven, and the node keeps exact bit timing, so resynchronization over a drifting clock,
-  overload frames and the protocol exception are not exercised. The loop delay is run at 2
-  cycles and, on one bus, at 250 cycles.
-* An error-passive transmitter is not run to its end. Bus-off recovery is run once in the top
-  (``retransmit``).
+  acknowledge, a receiver's error flag after the ACK delimiter, a held dominant level, a LIN stop
+  bit of 0 and a LIN bus held recessive are not driven, and the node keeps exact bit timing, so
+  resynchronization over a drifting clock, overload frames and the protocol exception are not
+  exercised. The loop delay is run at 2 cycles and, on one bus, at 250 cycles.
+* An error-passive transmitter is run through ACK errors and back to error active
+  (``error_passive``), and into bus-off only under a held dominant level. Bus-off recovery is run
+  once in the top (``retransmit``).
 
 Coverage and the extended top runs
 ----------------------------------
