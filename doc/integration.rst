@@ -482,8 +482,9 @@ target that made it and the commit (with the files that differ from it), and
    * - ``chromite_gw_func_{ss,tt,ff}.lib``,
        ``chromite_gw_shift_{ss,tt,ff}.lib``,
        ``bus_group_func_{ss,tt,ff}.lib``
-     - timing models, one OpenROAD session a corner, from the mode's
-       constraints without drivers and loads; the partition's shift
+     - timing models, one OpenSTA session a corner, from the mode's
+       constraints without drivers and loads; the top's with the partitions
+       read as netlists, each copy with its own SPEF; the partition's shift
        constraints give the same arcs as its functional ones
      - ``handoff-liberty``
    * - ``chromite_gw.v``, ``bus_group.v``
@@ -518,27 +519,26 @@ the port's own load, against ``axi_clk_o`` in mode func and ``scan_clk`` in
 mode shift. The flat session drops the port delays, drivers, loads and
 derates that the model leaves out. An arc must agree within 8 ps, the hold
 uncertainty of the specification, so that a model error cannot use up the
-margin that the block keeps for hold. The figures below are those of the
-previous layout (commit 4e70236) and are pending the new layout's hand-off.
+margin that the block keeps for hold. The figures below are from ``make
+handoff`` and ``make model-check`` on the layout of commit 57a3cd3.
 
-======= ======= ====== ============ =========================================
-mode    corner  arcs   worst diff   where
-======= ======= ====== ============ =========================================
+======= ======= ====== ============
+mode    corner  arcs   worst diff
+======= ======= ====== ============
 func    SS      55     0.0 ps
 func    FF      55     0.0 ps
-shift   SS      21     40.4 ps      ``can_tx[15]``, clock to output
-shift   FF      21     55.0 ps      ``can_tx[15]``, clock to output
-======= ======= ====== ============ =========================================
+shift   SS      37     0.0 ps
+shift   FF      37     0.0 ps
+======= ======= ====== ============
 
-The functional arcs, all on the top's own logic, agreed exactly. In shift, 20
-arcs missed, on the partition chains' ``scan_in`` (9 to 27 ps) and on
-``can_tx`` (up to 55 ps), while ``lin_tx`` and ``scan_out`` agreed within 3.2
-ps. The top's model times each partition by the partition's own Liberty, which
-is written with ideal slew at its pins and a lumped load on its outputs. At FF
-the previous layout's long wires gave 124 ps of slew at
-``u_group1/scan_in[2]`` and 33 fF on ``u_group3/can_tx[3]``, which reach the
-partition's first cells and the wire behind its output pin, and flat timing
-sees both.
+The top's model is written from the same netlists and parasitics as the flat
+session, so an arc through a partition pin sees the slew at that pin and the
+wire behind it. Written with each partition as its Liberty view, which takes
+an ideal slew at its inputs and no wire behind its outputs, the shift model of
+this layout missed on 19 arcs, by up to 50.9 ps at SS and 68.9 ps at FF
+(``can_tx[15]`` clock to output, and setup and hold at the ``scan_in`` pins of
+the partitions' chains). The functional models came out the same either way.
+
 Each check fails on its bad input: ``make model-check-case`` moves one setup arc
 by 25 ps (``tests/cases/model_check``) and ``make vdda-check-case`` adds one M9
 bar between the VDDA strap and the next VDD strap (``tests/cases/vdda``).
@@ -604,9 +604,10 @@ Open items
   previous layout (commit 4e70236) and must be read again from a ``make
   handoff`` and the sign-off on the new layout. The shift simulation has not
   been run on the new chains.
-- ``make model-check`` failed in mode shift on the arcs through a partition
-  pin on the previous layout, by up to 55 ps at FF, for the reason given
-  above. The same partition views time the top in its own sign-off.
+- The top's own sign-off times each partition by the partition's Liberty
+  view, which put the hand-off model in mode shift up to 68.9 ps away from
+  flat timing at FF (see Hand-off views). Flat timing (``make flat-timing``)
+  times the paths through the partition pins on the partitions' netlists.
 - The partition's views for the top's flow (``flow/bus_group/abstract.tcl``)
   are written from constraints that keep ``set_load 5`` on every output, and
   the timer folds that load into the clock-to-output arcs: leaving it out

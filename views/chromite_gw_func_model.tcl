@@ -6,11 +6,11 @@ set port [sta::get_port_pin [get_ports axi_clk_o]]
 set_load 0 [get_ports axi_clk_o]
 set model_edges(axi_clk_o) [get_property $port arrival_max_rise]
 if { $model_edges(axi_clk_o) <= 0 } {
-  utl::error FLW 975 "axi_clk_o has no clock arrival"
+  error "axi_clk_o has no clock arrival"
 }
 
 delete_generated_clock [get_clocks axi_clk_o]
 create_generated_clock -name axi_clk -source [get_pins u_pma/tx_clk] -edges {1 2 5} \
   [list [get_pins u_clk_rst/u_axi_clock_gate/u_cell/GCLK] $port]
 set_propagated_clock [get_clocks axi_clk]
-utl::info FLW 976 [format "axi_clk_o rises %.1f ps after the pma's tx_clk" $model_edges(axi_clk_o)]
+puts [format "timing_model: axi_clk_o rises %.1f ps after the pma's tx_clk" $model_edges(axi_clk_o)]

@@ -3,7 +3,7 @@ HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_FLOW ?= $(FLOW_BUILD)
 HANDOFF_DEPS ?= gds-bus_group abstract-bus_group gds-chromite_gw
-# sessions run side by side on one thread each
+# sessions run side by side on one thread each, a timing view of the top in about 4 GB
 HANDOFF_JOBS ?= 4
 handoff_levels := bus_group chromite_gw
 # the partition's shift constraints give the same arcs as its functional ones
@@ -11,20 +11,20 @@ handoff_modes_bus_group := func
 handoff_modes_chromite_gw := func shift
 handoff_corners := ss tt ff
 handoff_results = $(HANDOFF_FLOW)/$(1)/results/asap7/$(1)/base
-handoff_scene = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
 
-# one OpenROAD session a view, in the level's flow settings, logging outside the flow's folders
-handoff_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk PROJECT=$(CURDIR) NUM_CORES=1 \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' WORK_HOME=$(abspath $(HANDOFF_FLOW)/$(1)) \
-  BUS_GROUP_VIEWS=$(abspath $(HANDOFF_FLOW)/bus_group/abstract) \
-  LOG_DIR=$(abspath $(HANDOFF_WORK)/$(1)) REPORTS_DIR=$(abspath $(HANDOFF_WORK)/$(1)) \
-  OBJECTS_DIR=$(abspath $(HANDOFF_WORK)/$(1)/objects)
-
-# The flow's typical list takes the partition and the pma at their slow views,
-# so the top's typical session names its own.
-handoff_libs_chromite_gw = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-  $(CURDIR)/views/uplink_pma_tt.lib $$(BUS_GROUP_VIEWS)/bus_group_typical.lib'
+# timing views on the kit's Liberty of the corner with every SRAM and the pma,
+# the top's with its partitions as netlists, as flat timing reads them
+handoff_partition_chromite_gw := bus_group
+handoff_supplies_bus_group := VDD VSS
+handoff_supplies_chromite_gw := VDD VSS VDDA
+handoff_kit := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+handoff_kit_corner = $(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF))
+handoff_kit_lib = $(or $(firstword $(sort $(wildcard $(handoff_kit)/asap7sc7p5t_$(1)_$(2)_$(3)_nldm_2*.lib*))),\
+  $(error no $(1) $(2) $(3) Liberty in $(handoff_kit)))
+handoff_model_liberty = $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT RVT,\
+  $(call handoff_kit_lib,$(family),$(vt),$(call handoff_kit_corner,$(1))))) \
+  $(foreach name,fakeram_256x64 fakeram7_128x64 fakeram_256x128,$(handoff_kit)/$(name).lib) \
+  $(CURDIR)/views/uplink_pma_$(1).lib
 
 handoff_gds := $(foreach level,$(handoff_levels),$(HANDOFF)/$(level).gds)
 handoff_lef := $(foreach level,$(handoff_levels),$(HANDOFF)/$(level).lef)
@@ -60,16 +60,20 @@ $(foreach level,$(handoff_levels),$(eval $(call handoff_level,$(level))))
 
 # timing views, a session for each mode and corner (views/timing_model.tcl)
 define handoff_model
-$(HANDOFF)/$(1)_$(2)_$(3).lib: $(HANDOFF)/$(1)_$(3).spef $(call handoff_results,$(1))/6_final.odb constraints/$(1)_$(2).sdc \
-  views/timing_model.tcl $(wildcard views/$(1)_$(2)_model.tcl) | $(HANDOFF_DEPS)
+$(HANDOFF)/$(1)_$(2)_$(3).lib: $(HANDOFF)/$(1).v $(HANDOFF)/$(1)_$(3).spef \
+  $(foreach partition,$(handoff_partition_$(1)),$(HANDOFF)/$(partition).v $(HANDOFF)/$(partition)_$(3).spef) \
+  constraints/$(1)_$(2).sdc views/timing_model.tcl $(wildcard views/$(1)_$(2)_model.tcl) | $(HANDOFF_DEPS)
 	@mkdir -p $(HANDOFF_WORK)/$(1)
-	MODEL_SDC=$(CURDIR)/constraints/$(1)_$(2).sdc MODEL_SPEF=$(abspath $(HANDOFF)/$(1)_$(3).spef) \
-	  MODEL_LIB=$$(abspath $$@) MODEL_WORK=$(abspath $(HANDOFF_WORK)/$(1)) \
-	  MODEL_HOOK=$(abspath $(wildcard views/$(1)_$(2)_model.tcl)) \
-	  $(call handoff_orfs,$(1)) $$(handoff_libs_$(1)) run RUN_SCRIPT=$(CURDIR)/views/timing_model.tcl \
-	  RUN_LOG_NAME_STEM=model_$(2)_$(3) CORNERS=$(call handoff_scene,$(3)) > /dev/null \
-	  || { tail -20 $(HANDOFF_WORK)/$(1)/model_$(2)_$(3).log; exit 1; }
-	grep -h 'FLW-097[0-9]' $(HANDOFF_WORK)/$(1)/model_$(2)_$(3).log
+	MODEL_CORNER=$(3) MODEL_LIBERTY='$$(strip $$(call handoff_model_liberty,$(3)))' MODEL_DESIGN=$(1) \
+	  MODEL_NETLIST=$(abspath $(HANDOFF)/$(1).v) MODEL_SPEF=$(abspath $(HANDOFF)/$(1)_$(3).spef) \
+	  $(foreach partition,$(handoff_partition_$(1)),MODEL_PARTITION=$(partition) \
+	    MODEL_PARTITION_NETLIST=$(abspath $(HANDOFF)/$(partition).v) \
+	    MODEL_PARTITION_SPEF=$(abspath $(HANDOFF)/$(partition)_$(3).spef)) \
+	  MODEL_SDC=$(CURDIR)/constraints/$(1)_$(2).sdc MODEL_LIB=$$(abspath $$@) MODEL_WORK=$(abspath $(HANDOFF_WORK)/$(1)) \
+	  MODEL_HOOK=$(abspath $(wildcard views/$(1)_$(2)_model.tcl)) MODEL_SUPPLIES='$(handoff_supplies_$(1))' \
+	  sta -threads 1 -no_init -no_splash -exit views/timing_model.tcl > $(HANDOFF_WORK)/$(1)/model_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/model_$(2)_$(3).log; rm -f $$@; exit 1; }
+	grep -h '^timing_model:' $(HANDOFF_WORK)/$(1)/model_$(2)_$(3).log
 	test -s $$@
 endef
 $(foreach level,$(handoff_levels),$(foreach mode,$(handoff_modes_$(level)),$(foreach corner,$(handoff_corners),\

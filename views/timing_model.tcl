@@ -1,8 +1,6 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-
-set scene $::env(CORNERS)
+set scene $::env(MODEL_CORNER)
 if { [llength $scene] != 1 } {
-  utl::error FLW 970 "one corner a session, not $scene"
+  error "one corner a session, not $scene"
 }
 
 # write_timing_model folds the driving cell and the board's load into the
@@ -20,11 +18,37 @@ foreach line [split $constraints "\n"] {
 }
 close $handle
 
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+define_corners $scene
+foreach file $::env(MODEL_LIBERTY) {
+  read_liberty -corner $scene $file
+}
+
+# The partitions are read as netlists with each copy's parasitics, as in flat
+# timing. Read as their Liberty view, which takes an ideal slew at its inputs
+# and no wire behind its outputs, they put the shift arcs through their pins
+# up to 69 ps away from flat timing.
+set partition ""
+if { [info exists ::env(MODEL_PARTITION)] && $::env(MODEL_PARTITION) != "" } {
+  set partition $::env(MODEL_PARTITION)
+  read_verilog $::env(MODEL_PARTITION_NETLIST)
+}
+read_verilog $::env(MODEL_NETLIST)
+link_design $::env(MODEL_DESIGN)
+
+read_spef $::env(MODEL_SPEF)
+if { $partition != "" } {
+  set copies [get_cells -filter "ref_name == $partition" *]
+  if { [llength $copies] == 0 } {
+    error "no copy of $partition in $::env(MODEL_DESIGN)"
+  }
+  foreach copy $copies {
+    read_spef -path [get_full_name $copy] $::env(MODEL_PARTITION_SPEF)
+  }
+  puts "timing_model: $partition read as netlist, [llength $copies] copies with their own parasitics"
+}
+
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(MODEL_SPEF)
 # the model leaves the derates to its reader
 unset_timing_derate
 if { [info exists ::env(MODEL_HOOK)] && $::env(MODEL_HOOK) != "" } {
@@ -77,7 +101,7 @@ foreach line [split $model "\n"] {
       setup_* { set sign 1; set tables {rise_constraint fall_constraint} }
       hold_* { set sign -1; set tables {rise_constraint fall_constraint} }
       rising_edge { set sign -1; set tables {cell_rise cell_fall} }
-      default { utl::error FLW 974 "$type arc of $pin to $related cannot be moved to its edge" }
+      default { error "$type arc of $pin to $related cannot be moved to its edge" }
     }
     set shifted {}
     set table ""
@@ -94,9 +118,22 @@ foreach line [split $model "\n"] {
   }
   lappend kept $body
 }
+
+# The netlists carry no supply ports, so the abstract's supply pins are added
+# as pins without arcs before the cell closes.
+if { [llength [lsearch -regexp -all $kept {^  cell ?\(}]] != 1 } {
+  error "$library: one cell expected in the model"
+}
+set close [lindex [lsearch -exact -all $kept "  \}"] end]
+set supplies {}
+foreach supply $::env(MODEL_SUPPLIES) {
+  lappend supplies "    pin(\"$supply\") \{" "      direction : input;" "      capacitance : 0.0000;" "    \}"
+}
+set kept [linsert $kept $close {*}$supplies]
 set model [join $kept "\n"]
 
 set handle [open $::env(MODEL_LIB) w]
 puts -nonewline $handle $model
 close $handle
-utl::info FLW 973 "$library: $dropped arcs of an output pin to itself left out, $moved moved to their edge"
+puts "timing_model: $library: $dropped arcs of an output pin to itself left out, $moved moved to their edge,\
+  supply pins $::env(MODEL_SUPPLIES)"
