@@ -997,15 +997,22 @@ The routed top is changed by a scripted ECO (``make eco-chromite_gw``)
 ahead of its GDS. Each step is a session of one corner on parasitics extracted
 from the database.
 
-1. At SS, each port register more than 45 ps from the port registers' mean
-   clock arrival, and each register whose clock pin has more than 60 ps of
-   slew, gets a clock buffer of its own beside it, fed from the core tree's
-   net within 40 um that brings it to the mean. Each input buffer that sees
-   a slew miss at its input moves beside its pin as a BUFx4, since the
-   placer puts the buffers of the west pins by their loads in the spine.
-   Slew and capacitance are then repaired with a 30% margin, and setup with
-   a 30 ps margin, on wires estimated from the placement, because the
-   repairer reads no extracted wire.
+1. At SS, each port register of core_clk (the ends of the top's scan chains
+   and the CAN and LIN input registers) more than 30 ps from the middle of
+   their clock arrivals, and each register whose clock pin has more than
+   60 ps of slew, gets a clock buffer of its own beside it. It is fed from
+   the leaf net within 40 um that brings it nearest the target, and a port
+   register moves only where that brings it nearer. The input registers
+   above G0 take the clock some 60 ps after the others, with no earlier net
+   near them, so the others come later instead. A register that its leaf
+   buffer reaches only across an SRAM, the PMA or a partition gets a buffer
+   on its own side in the same way, since such a leaf wire, routed round an
+   SRAM pair, reached 149 ps of slew at TT. Each input buffer that sees a
+   slew miss at its input moves beside its pin as a BUFx4, since the placer
+   puts the buffers of the west pins by their loads in the spine. Slew and
+   capacitance are then repaired with a 30% margin, and setup with a 30 ps
+   margin, on wires estimated from the placement, because the repairer reads
+   no extracted wire.
 2. Hold is repaired at FF, then at SS, with the flow's 16 ps margin, first in
    the flow's constraints and then in the shift mode's, where the functional
    inputs count from scan_clk's mean arrival. Both may use the kit's hold
@@ -1014,14 +1021,28 @@ from the database.
    ``when`` condition on the clock arc, since the timer passes no edge
    through a gate whose enable is held by case analysis, and the divided
    clock's registers would go untimed.
-3. Every signal wire is taken off and the top is routed again on the new
-   placement. The detailed router stopped with a segmentation fault when it
-   was to route only the changed nets around the old wiring.
+3. Every signal wire is taken off, slew and capacitance are repaired once
+   more on wires estimated from the placement, and the top is routed again.
+   The hold steps see no wire on the nets that the steps before them
+   changed, so a hold buffer can come to drive a long net (two of the AXI
+   registers' drove 110 um of the spine). The detailed router stopped with a
+   segmentation fault when it was to route only the changed nets around the
+   old wiring. The clock nets that no step changed keep their wires, since
+   new buffers hang on leaf nets alone. Routed again among the signals, a
+   branch net across the SRAM row went round it, and its leaves came 160 ps
+   late.
 4. Cells on setup paths under 5 ps of slack, and drivers of pins over the
    slew limit, take their faster Vt twin. The twin has the same footprint
-   and pins, so no wire moves. The routed database is written before
-   extraction, which drops the router's patches, and the swaps are made on a
-   fresh copy of it.
+   and pins, so no wire moves. A swap that takes the hold slack through the
+   cell below 5 ps, or lower where it was already below, is taken back. The
+   routed database is written before extraction, which drops the router's
+   patches, and the swaps are made on a fresh copy of it.
+5. Hold endpoints under 8 ps, at FF in both modes and then at SS, take the
+   slower Vt twin (SLVT to LVT, LVT to RVT) of cells on their paths, from the
+   endpoint back, again without moving a wire. A twin stays only where it
+   raises the endpoint's hold and leaves the cell's setup slack at least
+   5 ps at SS, or 150 ps at FF. A last session at SS takes back every twin
+   that leaves less than 5 ps of setup.
 
 Only new, moved and resized cells are legalized.
 
@@ -1080,11 +1101,15 @@ places 53 VDD, 54 VSS and 4 VDDA bumps, with these rows over the PMA:
      - VSS
      - 504.86, 526.46, 548.06
 
-The PMA's three VDDA straps fill the gaps between the core's straps, and on
-this layout the westmost stands 18.0 um from the middle one, closer than the
-bump spacing, so each VDDA row has two bumps. The project's own check reads
-VDDA 2.08% and VSS 2.09% at the PMA's pins, just over their 2% (see
-``signoff/pending``); VDDA straps at the bump pitch would give each row three.
+Over the PMA the free M9 tracks between the core's straps, at the core
+straps' width and spacing, are filled from the east side of each gap. VDDA
+takes a track wherever it stands at least the bump spacing from its last
+strap, which gives three VDDA straps 21.6 um apart and three bumps in each
+VDDA row. VSS takes the other tracks, with a via onto each of the PMA's VSS
+bars, since the PMA returns both its VDD and its VDDA current on VSS. With
+the PMA's current entering at the middle of its M8 bars, the drop is set by
+the run along the bars to the nearest M9 strap and along that strap to a
+bump, so more straps over the macro lower it where more bumps could not.
 
 A bump lands on its strap through a 9.6 um pad, so the sign-off feeds each
 bump as a row of points at the strap's width apart along 9.6 um of the strap.

@@ -97,19 +97,25 @@ gds-$(1): $$(or $$(last_route_$(1)),route)-$(1)
 endef
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_rules,$(block))))
 
-# ECO on the routed top, a session a step (flow/chromite_gw/eco.tcl). It
+# ECO on the routed top, a session a step (flow/chromite_gw/eco.tcl), each
+# after a session that extracts its wires. It
 # reads the routed and filled database and writes 5_route.odb again, so that
 # it always starts from the router's result. Each session loads the database
 # without constraints and reads the sign-off's constraints of its mode once
 # the wires are extracted.
-eco_steps := clock:slow hold:fast hold:slow shift_hold:fast shift_hold:slow route:slow swap:slow
+eco_steps := clock:slow hold:fast hold:slow shift_hold:fast shift_hold:slow route:slow swap:slow \
+  twin:fast shift_twin:fast twin:slow twin_check:slow
 eco_files = $(late_config) constraints/chromite_gw_func.sdc constraints/chromite_gw_shift.sdc \
   $(addprefix flow/chromite_gw/,eco.tcl eco_clock.tcl clock_balance.tcl clock_procs.tcl legalize.tcl)
 .PHONY: eco-chromite_gw
 eco-chromite_gw: route-chromite_gw
 	$(call stage,chromite_gw,eco,$(FLOW_BUILD)/chromite_gw/stamps/route $(eco_files),\
 	  : > $(call results,chromite_gw)/5_4_eco_empty.sdc && \
-	  $(foreach item,$(eco_steps),ECO_STEP=$(word 1,$(subst :, ,$(item))) \
+	  $(foreach item,$(eco_steps),\
+	    $(if $(filter route,$(word 1,$(subst :, ,$(item)))),,ECO_EXTRACT=1 ECO_STEP=$(word 1,$(subst :, ,$(item))) \
+	    $(call orfs,chromite_gw) run RUN_SCRIPT=$(CURDIR)/flow/chromite_gw/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_$(subst :,_,$(item))_extract CORNERS=$(word 2,$(subst :, ,$(item))) && ) \
+	    ECO_STEP=$(word 1,$(subst :, ,$(item))) \
 	    $(call orfs,chromite_gw) run RUN_SCRIPT=$(CURDIR)/flow/chromite_gw/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_$(subst :,_,$(item)) CORNERS=$(word 2,$(subst :, ,$(item))) && ) \
 	  cp $(call results,chromite_gw)/5_4_eco_routed.odb $(call results,chromite_gw)/5_route.odb)

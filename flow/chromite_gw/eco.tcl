@@ -8,7 +8,8 @@ set step $::env(ECO_STEP)
 if { [llength $::env(CORNERS)] != 1 } {
   utl::error FLW 960 "the ECO wants one corner a session, not $::env(CORNERS)"
 }
-set input [dict get {clock 5_3_fillcell.odb hold 5_4_eco.odb shift_hold 5_4_eco.odb route 5_4_eco.odb swap 5_4_eco_routed.odb} $step]
+set input [dict get {clock 5_3_fillcell.odb hold 5_4_eco.odb shift_hold 5_4_eco.odb route 5_4_eco.odb swap 5_4_eco_routed.odb
+  twin 5_4_eco_routed.odb shift_twin 5_4_eco_routed.odb twin_check 5_4_eco_routed.odb} $step]
 set ::clock_tree_built 1
 
 # The kit's clock gates pass the clock only "when (ENA) + (!ENA * SE)", and
@@ -43,7 +44,7 @@ proc gate_passing_libraries { key } {
 # register nearest the mean clock arrival as the reference of every port
 # delay, so they are read only once the wires are extracted: read before, they
 # chose other registers and the ECO's slack differed from the sign-off's.
-if { $step == "shift_hold" } {
+if { $step in {shift_hold shift_twin} } {
   gate_passing_libraries [string toupper $::env(CORNERS)]_LIB_FILES
   set constraints $::env(PROJECT)/constraints/chromite_gw_shift.sdc
 } else {
@@ -57,14 +58,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 
-proc extract {} {
+# Extraction drops the router's patches from the database in memory, and a
+# database written after it lacks them, so kept wires no longer connect. The
+# wires are extracted in a session of their own (ECO_EXTRACT), and the step's
+# session reads its parasitics without touching the wires.
+set spef $::env(RESULTS_DIR)/5_4_eco_$step.spef
+if { [info exists ::env(ECO_EXTRACT)] } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco_$::step.spef
   write_spef $spef
+  exit
+}
+if { $step != "route" } {
   read_spef $spef
 }
-
-extract
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 
@@ -152,13 +158,17 @@ proc legalize { before } {
 # Cells on setup paths below the margin, and drivers of pins over the slew
 # limit, take their faster twin (RVT to LVT, LVT to SLVT), which has the same
 # footprint and pins, so no wire moves. The repairer's own moves resize as
-# well, even with its footprint option, and left two nets open.
-proc faster_twin { inst } {
-  set db [ord::get_db]
-  if { ![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem vt] } {
-    return ""
+# well, even with its footprint option, and left two nets open. Cells of the
+# clock tree keep theirs, since a swap there moves every arrival below it.
+proc faster_master { inst } {
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem vt] || [drives_clock $inst] } {
+    return NULL
   }
-  set twin [$db findMaster $stem[expr {$vt == "R" ? "L" : "SL"}]]
+  return [[ord::get_db] findMaster $stem[expr {$vt == "R" ? "L" : "SL"}]]
+}
+
+proc faster_twin { inst } {
+  set twin [faster_master $inst]
   if { $twin == "NULL" } {
     return ""
   }
@@ -166,31 +176,149 @@ proc faster_twin { inst } {
   return [list [$inst getName] [$twin getName]]
 }
 
-proc vt_swaps { margin } {
+# worst hold slack through an instance's outputs at this corner, in ps
+proc hold_through { inst } {
+  set cell [get_cells -quiet [$inst getName]]
+  if { [llength $cell] != 1 } {
+    utl::error FLW 952 "no timing instance for [$inst getName]"
+  }
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if { [string is double -strict $slack] } {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# A swap that takes a path's hold below the margin, or lower where it was
+# already below, is taken back. After the full reroute hold read 28 ps
+# lower, and unguarded swaps then took it from -12.1 to -39.2 ps.
+proc guarded_twin { inst hold_margin } {
+  if { [faster_master $inst] == "NULL" } {
+    return ""
+  }
+  set master [$inst getMaster]
+  set before [hold_through $inst]
+  set swap [faster_twin $inst]
+  if { $swap == "" } {
+    return ""
+  }
+  set after [hold_through $inst]
+  if { $after < $before && $after < $hold_margin } {
+    $inst swapMaster $master
+    incr ::swaps_held_back
+    return ""
+  }
+  return $swap
+}
+
+proc vt_swaps { margin hold_margin } {
+  set ::swaps_held_back 0
   set swaps {}
   for { set round 0 } { $round < 10 } { incr round } {
     set count [llength $swaps]
+    # the paths are read whole before any swap, since a timing update
+    # leaves the path objects stale
+    set cells {}
     foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
       foreach pin [[$end path] pins] {
         set inst [sta::sta_to_db_inst [$pin instance]]
-        if { $inst != "NULL" } {
-          lappend swaps {*}[faster_twin $inst]
+        if { $inst != "NULL" && $inst ni $cells } {
+          lappend cells $inst
         }
       }
+    }
+    foreach inst $cells {
+      lappend swaps {*}[guarded_twin $inst $hold_margin]
     }
     foreach pin [slew_violators] {
       set iterm [sta::sta_to_db_pin $pin]
       set net [expr {$iterm == "NULL" ? [[[ord::get_db_block] findBTerm [get_full_name $pin]] getNet] : [$iterm getNet]}]
       set driver [$net getFirstOutput]
       if { $driver != "NULL" } {
-        lappend swaps {*}[faster_twin [$driver getInst]]
+        lappend swaps {*}[guarded_twin [$driver getInst] $hold_margin]
       }
     }
     if { [llength $swaps] == $count } {
       break
     }
   }
-  utl::info FLW 958 "[expr {[llength $swaps] / 2}] threshold voltage swaps"
+  utl::info FLW 958 "[expr {[llength $swaps] / 2}] threshold voltage swaps, $::swaps_held_back taken back for hold"
+  return $swaps
+}
+
+# worst setup slack through an instance's outputs at this corner, in ps
+proc setup_through { inst } {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if { [string is double -strict $slack] } {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc drives_clock { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "CLOCK" && [[$iterm getMTerm] getIoType] == "OUTPUT" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Hold misses that the reroute and the swaps left are mended by the slower
+# twin of a cell on the path (SLVT to LVT, LVT to RVT), which keeps every
+# footprint and wire. A swap stays only where it raises the endpoint's hold
+# and leaves the cell's setup slack above the guard at this corner.
+proc slower_twins { target setup_guard } {
+  set db [ord::get_db]
+  set swaps {}
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $target] {
+    set pins [[$end path] pins]
+    set capture [sta::sta_to_db_inst [[lindex $pins end] instance]]
+    set cells {}
+    foreach pin [lreverse [lrange $pins 0 end-1]] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { $inst != "NULL" && $inst != $capture && $inst ni $cells } {
+        lappend cells $inst
+      }
+    }
+    lappend ends [list [get_full_name [lindex $pins end]] $cells]
+  }
+  foreach item $ends {
+    lassign $item name cells
+    set endpoint [sta::find_pin $name]
+    foreach inst $cells {
+      if { [drives_clock $inst] } {
+        continue
+      }
+      set hold [get_property $endpoint slack_min]
+      if { $hold >= $target } {
+        break
+      }
+      set master [$inst getMaster]
+      if { ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem vt] } {
+        continue
+      }
+      set twin [$db findMaster $stem[expr {$vt == "SL" ? "L" : "R"}]]
+      if { $twin == "NULL" } {
+        continue
+      }
+      $inst swapMaster $twin
+      if { [get_property $endpoint slack_min] <= $hold || [setup_through $inst] < $setup_guard } {
+        $inst swapMaster $master
+        continue
+      }
+      lappend swaps [list [$inst getName] [$master getName] [$twin getName]]
+    }
+  }
+  utl::info FLW 951 "[llength $swaps] slower twins for hold"
   return $swaps
 }
 
@@ -327,19 +455,34 @@ proc router_markers {} {
 
 # route: every signal wire taken off and the top routed again on the changed
 # placement, since the detailed router stopped with a segmentation fault when
-# it was to route the changed nets around the old wiring
+# it was to route the changed nets around the old wiring. The clock nets that
+# no step changed keep their wires: routed again among the signals, a branch
+# net across the SRAM row went round it and its leaves came 160 ps late.
 # swap: setup and slew repaired by threshold voltage alone, which keeps every
 # footprint and wire
 if { $step == "route" } {
   set count 0
   foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    if { ![$net isSpecial] && [$net getSigType] != "CLOCK" && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
       incr count
     }
   }
   utl::info FLW 963 "wires of $count nets taken off"
   remove_fillers
+
+  # The hold steps saw no wire on the nets that earlier steps changed, and
+  # two hold buffers of the AXI registers came to drive 110 um of the spine
+  # (25.9 fF against 23.04). Every net is checked on placement estimates at
+  # M2's figures, as in the clock step, before it is routed again.
+  set before [snapshot]
+  set_wire_rc -signal -layer M2
+  estimate_parasitics -placement
+  repair_design -slew_margin 30 -cap_margin 30
+  figures "after the slew repair, on estimated wires"
+  legalize $before
+  set handle [open $::env(RESULTS_DIR)/5_4_eco_twins.txt w]
+  close $handle
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   pin_access
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 30 -allow_congestion
@@ -376,22 +519,39 @@ if { $step == "route" } {
 
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
 } elseif { $step == "swap" } {
-  # Extraction drops the router's patches from the database in memory, so
-  # the swaps that the extracted timing asks for are made on a fresh copy of
-  # the routed database.
-  set routed $::env(RESULTS_DIR)/5_4_eco_routed.odb
   figures "after routing"
-  set swaps [vt_swaps 5.0]
+  vt_swaps 5.0 5.0
   figures "after the threshold voltage swaps"
-  if { [llength $swaps] } {
-    set copy [odb::dbDatabase_create]
-    odb::read_db $copy $routed
-    set copy_block [[$copy getChip] getBlock]
-    foreach {name master} $swaps {
-      [$copy_block findInst $name] swapMaster [$copy findMaster $master]
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+} elseif { $step in {twin shift_twin twin_check} } {
+  # The last session, at the slow corner, takes back a twin chosen at the
+  # fast corner wherever it leaves setup under 5 ps.
+  set record $::env(RESULTS_DIR)/5_4_eco_twins.txt
+  figures "before the $step step"
+  if { $step == "twin_check" } {
+    set handle [open $record]
+    set made [lreverse [split [string trim [read $handle]] "\n"]]
+    close $handle
+    set changes {}
+    foreach line $made {
+      lassign $line name original twin
+      set inst [$block findInst $name]
+      if { $inst != "NULL" && [[$inst getMaster] getName] == $twin && [setup_through $inst] < 5.0 } {
+        $inst swapMaster [[ord::get_db] findMaster $original]
+        lappend changes [list $name $twin $original]
+      }
     }
-    odb::write_db $copy $routed
+    utl::info FLW 950 "[llength $changes] of [llength $made] slower twins taken back for setup"
+  } else {
+    set changes [slower_twins 8.0 [expr {$::env(CORNERS) == "slow" ? 5.0 : 150.0}]]
+    set handle [open $record a]
+    foreach change $changes {
+      puts $handle $change
+    }
+    close $handle
   }
+  figures "after the $step step"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
 } else {
   figures "before the $step step"
   set before [snapshot]

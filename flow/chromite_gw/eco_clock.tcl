@@ -4,80 +4,87 @@ source $::env(FLOW_LIB)/chromite_gw/clock_balance.tcl
 set ::balance_scene slow
 set block [ord::get_db_block]
 
-# registers below a net, through buffers and inverters
-proc clock_sinks { net } {
-  set nets [list $net]
-  set found {}
-  while { [llength $nets] } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
-        set output [[$inst findITerm Y] getNet]
-        if { $output != "NULL" } {
-          lappend nets $output
-        }
-      } else {
-        dict set found [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"] 1
-      }
-    }
-  }
-  return $found
-}
-
-# registers on the top's port paths (the top's scan chain ends), through the
-# port buffers
+# registers on the top's port paths of core_clk: the top's scan chain ends
+# and the CAN and LIN input registers
 proc port_registers {} {
   set block [ord::get_db_block]
-  set found {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if { ![regexp {^scan_(in|out)\[} $name -> side] } {
-      continue
-    }
-    set net [$bterm getNet]
-    if { $side == "in" } {
-      foreach inst [dict keys [clock_sinks $net]] {
-        lappend found [file dirname $inst]
-      }
-    } else {
-      while { 1 } {
-        set inst [[$net getFirstOutput] getInst]
-        if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
-          break
-        }
-        set net [[$inst findITerm A] getNet]
-      }
-      lappend found [string map {\\ {}} [$inst getName]]
-    }
+  set pins {}
+  foreach port [get_ports {scan_in[*] can_rx[*] lin_rx[*]}] {
+    lappend pins {*}[get_fanout -from $port -endpoints_only -flat]
+  }
+  foreach port [get_ports {scan_out[*]}] {
+    lappend pins {*}[get_fanin -to $port -startpoints_only -flat]
   }
   set registers {}
-  foreach name $found {
-    if { [[[$block findInst [string map {[ \\[ ] \\]} $name]] getMaster] getName] != "bus_group" } {
+  foreach pin $pins {
+    if { [catch {$pin instance} instance] || $instance == "NULL" } {
+      continue
+    }
+    set name [string map {\\ {}} [get_full_name $instance]]
+    if { $name ni $registers && [[[$block findInst [string map {[ \\[ ] \\]} $name]] getMaster] getName] != "bus_group" } {
       lappend registers $name
     }
   }
   return $registers
 }
 
+# SRAMs, the PMA and the partitions, in um
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    set dbu [$block getDefUnits]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+
+# whether the box spanned by two points meets a macro, so that a wire between
+# them must climb over it or go round it
+proc crosses_macro { x1 y1 x2 y2 } {
+  set low_x [expr {min($x1, $x2)}]
+  set high_x [expr {max($x1, $x2)}]
+  set low_y [expr {min($y1, $y2)}]
+  set high_y [expr {max($y1, $y2)}]
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if { $low_x < $right && $left < $high_x && $low_y < $top && $bottom < $high_y } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The core tree's nets with the arrival at each driver, read once, so that no
-# register lands on another's new buffer.
+# register lands on another's new buffer. New buffers hang on leaf nets
+# alone, which are short, so that the branch nets keep their wires.
 set tree [tree_arrivals [[[$block findInst u_clk_rst/u_core_clock_mux/u_cell] findITerm Y] getNet]]
-proc own_buffer { name target } {
+proc own_buffer { name target { current "" } } {
   set block [ord::get_db_block]
   set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  set iterm [$inst findITerm CLK]
+  if { $inst == "NULL" } {
+    utl::error FLW 948 "no register $name"
+  }
+  set iterm NULL
+  foreach candidate [$inst getITerms] {
+    if { [$candidate getNet] != "NULL" && [[$candidate getNet] getSigType] == "CLOCK" && [$candidate isInputSignal] } {
+      set iterm $candidate
+    }
+  }
+  if { $iterm == "NULL" } {
+    utl::error FLW 949 "no clock pin at $name"
+  }
   lassign [center [$inst getBBox]] x y
   # a new BUFx4 adds some 20 ps to the arrival at its driver
   set best {}
   foreach item $::tree {
     lassign $item net time
-    lassign [center [[[$net getFirstOutput] getInst] getBBox]] driver_x driver_y
-    if { abs($driver_x - $x) + abs($driver_y - $y) > 40.0 } {
+    set driver [[$net getFirstOutput] getInst]
+    if { ![string match clkbuf_leaf_* [$driver getName]] } {
+      continue
+    }
+    lassign [center [$driver getBBox]] driver_x driver_y
+    if { abs($driver_x - $x) + abs($driver_y - $y) > 40.0 || [crosses_macro $driver_x $driver_y $x $y] } {
       continue
     }
     if { $best == {} || abs($time + 20.0 - $target) < abs([lindex $best 1] + 20.0 - $target) } {
@@ -88,28 +95,38 @@ proc own_buffer { name target } {
     utl::warn FLW 967 "no core tree net within reach of $name"
     return
   }
+  # a port register moves only where it comes nearer its target
+  if { $current != "" && abs([lindex $best 1] + 20.0 - $target) >= abs($current - $target) - 5.0 } {
+    utl::info FLW 965 [format "%s stays at %.1f ps, since no tree net within reach comes nearer %.1f ps" \
+      $name $current $target]
+    return
+  }
   incr ::own_buffers
   set buffer [place_buffer eco_clock_$::own_buffers BUFx4_ASAP7_75t_L $x $y]
   $iterm disconnect
   $iterm connect [[$buffer findITerm Y] getNet]
   [$buffer findITerm A] connect [lindex $best 0]
   utl::info FLW 968 [format "%s on its own buffer from %s (%.1f ps at its driver), now %.1f ps" $name \
-    [[lindex $best 0] getName] [lindex $best 1] [slow_arrival $name/CLK core_clk]]
+    [[lindex $best 0] getName] [lindex $best 1] [slow_arrival $name/[[$iterm getMTerm] getName] core_clk]]
 }
 
-# Port registers more than 45 ps from their mean arrival come to it, since sign-off
-# holds them to 62 ps and the RX side of the MAC sat 85 ps late; a clock pin
-# over 60 ps of slew at this corner gets a buffer beside it at its own
-# arrival.
+# Port registers more than 30 ps from the middle of their arrivals come to
+# it, since sign-off holds them to 62 ps from their mean and the RX side of
+# the MAC sat 85 ps late. The CAN and LIN input registers above G0 take the
+# core clock some 60 ps after the other port registers, and no tree net near
+# them is earlier, so the others come later instead. A clock pin over 60 ps
+# of slew at this corner gets a buffer beside it at its own arrival.
 set ::own_buffers 0
 set ports [port_registers]
-set total 0.0
 foreach name $ports {
   set arrival($name) [slow_arrival $name/CLK core_clk]
-  set total [expr {$total + $arrival($name)}]
 }
-set port_mean [expr {$total / [llength $ports]}]
-utl::info FLW 969 [format "%d port registers, mean %.1f ps" [llength $ports] $port_mean]
+set arrivals [lmap name $ports { set arrival($name) }]
+set earliest [tcl::mathfunc::min {*}$arrivals]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set port_target [expr {($earliest + $latest) / 2}]
+utl::info FLW 969 [format "%d port registers from %.1f to %.1f ps, target %.1f ps" [llength $ports] \
+  $earliest $latest $port_target]
 set slow_pins {}
 foreach pin [sta::all_registers -clock_pins] {
   set name [string map {\\ {}} [sta::get_full_name $pin]]
@@ -118,8 +135,10 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 foreach name $ports {
-  if { abs($arrival($name) - $port_mean) > 45.0 || [dict exists $slow_pins $name] } {
-    own_buffer $name $port_mean
+  if { [dict exists $slow_pins $name] } {
+    own_buffer $name $port_target
+  } elseif { abs($arrival($name) - $port_target) > 30.0 } {
+    own_buffer $name $port_target $arrival($name)
   }
 }
 dict for {name slew} $slow_pins {
@@ -128,3 +147,29 @@ dict for {name slew} $slow_pins {
     own_buffer $name [slow_arrival $name/CLK core_clk]
   }
 }
+
+# A register that its leaf buffer reaches only over or round an SRAM gets a
+# buffer on its own side. The tree builder clustered registers of the egress
+# and ingress buffers across an SRAM pair's channel, and the rerouted leaf
+# wire went round the SRAMs to 149 ps of slew at the typical corner.
+set across 0
+foreach item $tree {
+  lassign $item net time
+  set driver [[$net getFirstOutput] getInst]
+  if { ![string match clkbuf_leaf_* [$driver getName]] } {
+    continue
+  }
+  lassign [center [$driver getBBox]] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    lassign [center [$inst getBBox]] x y
+    if { [crosses_macro $driver_x $driver_y $x $y] } {
+      incr across
+      own_buffer [string map {\\ {}} [$inst getName]] [expr {$time + 10.0}]
+    }
+  }
+}
+utl::info FLW 966 "$across registers across a macro from their leaf buffer"

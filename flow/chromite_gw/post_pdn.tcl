@@ -21,52 +21,61 @@ if { $strap_via == "NULL" } {
   utl::error FLW 940 "the pma's VDD bars have no M9 via"
 }
 
-# VDDA straps on M9 over the macro alone, in the gaps between the core's straps
-set taken {}
+# free M9 tracks over the macro, at the core straps' width and spacing, packed
+# against the east side of each gap between the core's straps
+set width 1600
+set clearance 1600
+set spans [list [list [$pma_box xMin] [$pma_box xMin]] [list [$pma_box xMax] [$pma_box xMax]]]
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach wire [$swire getWires] {
-      if { ![$wire isVia] && [$wire getTechLayer] == $m9 } {
-        lappend taken [list [$wire xMin] [$wire xMax]]
+      if { ![$wire isVia] && [$wire getTechLayer] == $m9
+           && [$wire xMax] > [$pma_box xMin] && [$wire xMin] < [$pma_box xMax] } {
+        lappend spans [list [$wire xMin] [$wire xMax]]
       }
     }
   }
 }
-set taken [lsort -integer -index 0 $taken]
-set width 1600
-set clearance 1600
-set vdda_bars {}
-lassign [$pma getOrigin] origin_x origin_y
+set spans [lsort -integer -index 0 $spans]
+set tracks {}
+foreach west_span [lrange $spans 0 end-1] east_span [lrange $spans 1 end] {
+  set west [expr {[lindex $west_span 1] + $clearance}]
+  for {set x2 [expr {[lindex $east_span 0] - $clearance}]} {$x2 - $width >= $west} {incr x2 [expr {-$width - $clearance}]} {
+    lappend tracks [expr {$x2 - $width}]
+  }
+}
+set tracks [lsort -integer -decreasing $tracks]
+
+# VDDA takes a track from the east whenever it stands a bump spacing from its
+# last strap, so that every strap can carry a bump of each VDDA row. VSS takes
+# the rest, since the macro returns both its VDD and its VDDA current on VSS.
+set bump_spacing 19500
 if { [$pma getOrient] != "R0" } {
   utl::error FLW 942 "the pma is placed [$pma getOrient], not R0"
 }
-foreach mpin [[[$pma getMaster] findMTerm VDDA] getMPins] {
-  foreach geometry [$mpin getGeometry] {
-    lappend vdda_bars [expr {$origin_y + ([$geometry yMin] + [$geometry yMax]) / 2}]
-  }
+lassign [$pma getOrigin] origin_x origin_y
+set last_vdda [expr {[$pma_box xMax] + $bump_spacing}]
+set count [dict create VDDA 0 VSS 0]
+foreach name {VDDA VSS} {
+  dict set swires $name [odb::dbSWire_create [$block findNet $name] ROUTED]
 }
-set vdda [$block findNet VDDA]
-set swire [odb::dbSWire_create $vdda ROUTED]
-set straps {}
-set left [expr {[$pma_box xMin] + $clearance}]
-foreach span [concat $taken [list [list [$pma_box xMax] [$pma_box xMax]]]] {
-  lassign $span low high
-  if { $low > [$pma_box xMax] + $clearance } {
-    set low [$pma_box xMax]
+foreach x1 $tracks {
+  set center [expr {$x1 + $width / 2}]
+  set name VSS
+  if { $last_vdda - $center >= $bump_spacing } {
+    set name VDDA
+    set last_vdda $center
   }
-  if { $low - $left >= $width + $clearance && $low <= [$pma_box xMax] } {
-    set center [expr {($left + $low) / 2}]
-    set x1 [expr {$center - $width / 2}]
-    set x2 [expr {$x1 + $width}]
-    odb::dbSBox_create $swire $m9 $x1 [$pma_box yMin] $x2 [$pma_box yMax] STRIPE
-    lappend straps [list $x1 $x2]
-    foreach bar $vdda_bars {
-      odb::dbSBox_create $swire $strap_via $center $bar STRIPE
+  set swire [dict get $swires $name]
+  odb::dbSBox_create $swire $m9 $x1 [$pma_box yMin] [expr {$x1 + $width}] [$pma_box yMax] STRIPE
+  foreach mpin [[[$pma getMaster] findMTerm $name] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      odb::dbSBox_create $swire $strap_via $center [expr {$origin_y + ([$geometry yMin] + [$geometry yMax]) / 2}] STRIPE
     }
   }
-  set left [expr {max($left, $high + $clearance)}]
+  dict incr count $name
 }
-utl::info FLW 941 "VDDA: [llength $straps] M9 straps over the pma"
+utl::info FLW 941 "M9 over the pma: [dict get $count VDDA] VDDA straps, [dict get $count VSS] VSS straps"
 
 # the top M9 straps of each supply are its bump pins
 foreach name {VDD VSS VDDA} {
