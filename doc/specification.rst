@@ -997,19 +997,22 @@ The routed top is changed by a scripted ECO (``make eco-chromite_gw``)
 ahead of its GDS. Each step is a session of one corner on parasitics extracted
 from the database.
 
-1. At SS, each port register of core_clk (the ends of the top's scan chains
-   and the CAN and LIN input registers) more than 30 ps from the middle of
-   their clock arrivals, and each register whose clock pin has more than
-   60 ps of slew, gets a clock buffer of its own beside it. It is fed from
-   the leaf net within 40 um that brings it nearest the target, and a port
-   register moves only where that brings it nearer. The input registers
-   above G0 take the clock some 60 ps after the others, with no earlier net
-   near them, so the others come later instead. A register that its leaf
-   buffer reaches only across an SRAM, the PMA or a partition gets a buffer
-   on its own side in the same way, since such a leaf wire, routed round an
-   SRAM pair, reached 149 ps of slew at TT. Each input buffer that sees a
-   slew miss at its input moves beside its pin as a BUFx4, since the placer
-   puts the buffers of the west pins by their loads in the spine. Slew and
+1. At SS, the port registers of core_clk (the ends of the top's scan chains
+   and the CAN and LIN input registers) are brought within 30 ps of the mean
+   clock arrival at all of core_clk's registers, which the port delays count
+   from and the sign-off holds them to within 62 ps. A late one takes the
+   faster Vt twin of the clock buffers above it, from its leaf up to four
+   levels, which keeps every wire, since the leaves near the input registers
+   above G0 all come some 60 ps after the mean. An early one gets a clock
+   buffer of its own beside it, on the leaf net within 40 um that brings it
+   nearest the mean, and moves only where that brings it nearer. A register
+   whose clock pin has more than 60 ps of slew gets such a buffer too. A
+   register that its leaf buffer reaches only across an SRAM, the PMA or a
+   partition gets a buffer on its own side in the same way, since such a
+   leaf wire, routed round an SRAM pair, reached 149 ps of slew at TT. Each
+   input buffer that sees a slew miss at its input moves beside its pin as a
+   BUFx4, since the placer puts the buffers of the west pins by their loads
+   in the spine. Slew and
    capacitance are then repaired with a 30% margin, and setup with a 30 ps
    margin, on wires estimated from the placement, because the repairer reads
    no extracted wire.
@@ -1028,7 +1031,7 @@ from the database.
    registers' drove 110 um of the spine). The detailed router stopped with a
    segmentation fault when it was to route only the changed nets around the
    old wiring. The clock nets that no step changed keep their wires, since
-   new buffers hang on leaf nets alone. Routed again among the signals, a
+   new buffers hang on leaf nets alone and a Vt twin keeps its wires. Routed again among the signals, a
    branch net across the SRAM row went round it, and its leaves came 160 ps
    late.
 4. Cells on setup paths under 5 ps of slack, and drivers of pins over the
@@ -1070,7 +1073,7 @@ east, leaving out a strap that stands closer than the spacing to the row's
 last bump. A grid bump closer than the spacing to one of these is left out.
 The VDD and VSS straps run in pairs 3.2 um apart, so bumps of the two rails
 on one pair must stand a row apart. On the routed top ``make bump-sources``
-places 53 VDD, 54 VSS and 4 VDDA bumps, with these rows over the PMA:
+places 52 VDD, 54 VSS and 6 VDDA bumps, with these rows over the PMA:
 
 .. list-table::
    :header-rows: 1
@@ -1087,7 +1090,7 @@ places 53 VDD, 54 VSS and 4 VDDA bumps, with these rows over the PMA:
    * - -1
      - 34.52
      - VDDA
-     - 514.86, 536.46
+     - 498.46, 520.06, 541.66
    * - 0
      - 54.02
      - VDD
@@ -1095,7 +1098,7 @@ places 53 VDD, 54 VSS and 4 VDDA bumps, with these rows over the PMA:
    * - 1
      - 73.52
      - VDDA
-     - 514.86, 536.46
+     - 498.46, 520.06, 541.66
    * - 2
      - 93.02
      - VSS

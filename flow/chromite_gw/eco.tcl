@@ -115,6 +115,15 @@ proc record_changes { before } {
     if { [dict exists $before inst $name] && [dict get $before inst $name] == $form } {
       continue
     }
+    # a Vt twin in the same place keeps its footprint, pins and wires
+    if { [dict exists $before inst $name] } {
+      lassign [dict get $before inst $name] old_master old_location old_orient
+      lassign $form new_master new_location new_orient
+      if { $old_location == $new_location && $old_orient == $new_orient
+           && [regsub {_(R|L|SL)$} $old_master {}] == [regsub {_(R|L|SL)$} $new_master {}] } {
+        continue
+      }
+    }
     incr count
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]

@@ -110,23 +110,50 @@ proc own_buffer { name target { current "" } } {
     [[lindex $best 0] getName] [lindex $best 1] [slow_arrival $name/[[$iterm getMTerm] getName] core_clk]]
 }
 
-# Port registers more than 30 ps from the middle of their arrivals come to
-# it, since sign-off holds them to 62 ps from their mean and the RX side of
-# the MAC sat 85 ps late. The CAN and LIN input registers above G0 take the
-# core clock some 60 ps after the other port registers, and no tree net near
-# them is earlier, so the others come later instead. A clock pin over 60 ps
-# of slew at this corner gets a buffer beside it at its own arrival.
+# A late port register takes the faster twin of the clock buffers above it,
+# from its leaf up, which keeps every wire. Its leaf's other registers come
+# earlier with it.
+proc faster_clock_path { name target } {
+  set block [ord::get_db_block]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  set net [[$inst findITerm CLK] getNet]
+  set before [slow_arrival $name/CLK core_clk]
+  set swapped {}
+  for { set level 0 } { $level < 4 } { incr level } {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if { ![regexp {^(BUF.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt] } {
+      break
+    }
+    if { $vt != "SL" } {
+      $driver swapMaster [[ord::get_db] findMaster $stem[expr {$vt == "R" ? "L" : "SL"}]]
+      lappend swapped [$driver getName]
+      if { [slow_arrival $name/CLK core_clk] - $target <= 30.0 } {
+        break
+      }
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  utl::info FLW 947 [format "%s from %.1f to %.1f ps, faster twins of %s" $name $before \
+    [slow_arrival $name/CLK core_clk] [join $swapped ", "]]
+}
+
+# Sign-off holds each port register within 62 ps of the mean arrival at all
+# the clock's registers, which the port delays count from, and the RX side of
+# the MAC sat 85 ps late. A port register more than 30 ps early gets a clock
+# buffer of its own, on a leaf net that brings it nearer the mean; one more
+# than 30 ps late takes faster clock buffers above it, since the leaves near
+# the input registers above G0 are all late. A clock pin over 60 ps of slew
+# at this corner gets a buffer beside it at its own arrival.
 set ::own_buffers 0
 set ports [port_registers]
+set target [register_mean core_clk]
 foreach name $ports {
   set arrival($name) [slow_arrival $name/CLK core_clk]
 }
 set arrivals [lmap name $ports { set arrival($name) }]
-set earliest [tcl::mathfunc::min {*}$arrivals]
-set latest [tcl::mathfunc::max {*}$arrivals]
-set port_target [expr {($earliest + $latest) / 2}]
-utl::info FLW 969 [format "%d port registers from %.1f to %.1f ps, target %.1f ps" [llength $ports] \
-  $earliest $latest $port_target]
+utl::info FLW 969 [format "%d port registers from %.1f to %.1f ps, registers' mean %.1f ps" [llength $ports] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
 set slow_pins {}
 foreach pin [sta::all_registers -clock_pins] {
   set name [string map {\\ {}} [sta::get_full_name $pin]]
@@ -135,10 +162,13 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 foreach name $ports {
+  set arrival($name) [slow_arrival $name/CLK core_clk]
   if { [dict exists $slow_pins $name] } {
-    own_buffer $name $port_target
-  } elseif { abs($arrival($name) - $port_target) > 30.0 } {
-    own_buffer $name $port_target $arrival($name)
+    own_buffer $name $target
+  } elseif { $arrival($name) - $target > 30.0 } {
+    faster_clock_path $name $target
+  } elseif { $target - $arrival($name) > 30.0 } {
+    own_buffer $name $target $arrival($name)
   }
 }
 dict for {name slew} $slow_pins {
