@@ -37,6 +37,8 @@ record                            level       stage     WNS (ps)      TNS (ps)  
 `chromite_gw_eco_route`_          chromite_gw sign-off  -15.7         -22.2        -32.3     68, 0         4,045
 `bus_group_frozen_again`_         bus_group   sign-off  +8.8          0            +5.8      0, 0          8,043
 `chromite_gw_outline_goal`_       chromite_gw sign-off  +27.9         0            -3.5      23, 0         4,164
+`chromite_gw_eco_clock_wires`_    chromite_gw sign-off  +5.9          0            +3.1      23, 0         4,156
+`chromite_gw_eco_clock_wires`_    chromite_gw sign-off  +11.2         0            +0.3      23, 0         4,147
 ================================= =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst
@@ -64,6 +66,7 @@ record                            level       stage     WNS (ps)      TNS (ps)  
 .. _chromite_gw_eco_route: chromite_gw_eco_route.rst
 .. _bus_group_frozen_again: bus_group_frozen_again.rst
 .. _chromite_gw_outline_goal: chromite_gw_outline_goal.rst
+.. _chromite_gw_eco_clock_wires: chromite_gw_eco_clock_wires.rst
 
 The two top runs with a failure used a provisional view of bus_group while
 the partition's RTL was incomplete. Their figures show the flow fault and
