@@ -7,27 +7,28 @@ chip supplies only the reset, the AXI4-Lite channel, the bus pins, the test
 pins and the supplies. Every port is listed in the chapter Interface, section
 Top ports.
 
-The outline, pins, bump sites and scan chains below are read from the routed
-top of commit 6e20b4d, and the partition's figures from its routed database
-and its sign-off of commit bc23627. The top has not been signed off on this
-layout, and no hand-off views have been written from it yet. Figures that rest
-on the top's final timing or on its views (clock arrivals, the Liberty arcs,
-the model check, the top's IR drop and LVS, the read-back) are therefore still
-those of the previous layout, which ``make handoff`` wrote from the run *The
-top with its ECO in the GDS path* (commit 4e70236). Each of them is marked
-where it stands and is pending the new layout's sign-off.
+Every figure of the top below is read from the layout of commit ed09295, and
+the partition's from its routed database and its sign-off of commit bc23627.
+The outline, pins and bump sites come from the top's final database, the
+clock edge at ``axi_clk_o``, the Liberty arcs and the read-back from ``make
+handoff``, and the scan chains, the top's IR drop, the VDDA check and the
+model check from the project's own scripts (``make own-checks``), all on that
+layout. LVS and the clock arrivals at the registers come from the top's
+sign-off run of the run record *The top's ECO on kept clock wires*
+(``signoff run signoff/chromite_gw.toml -j 8 --record``). The top is not
+signed off yet (see Open items).
 
 Outline and pins
 ----------------
 
-The block is 552.096 x 209.52 um, the die of the routed top of commit
-6e20b4d, with core margins of 0.864 um east and west and 1.08 um north and
+The block is 552.096 x 209.52 um, the die of the layout of commit ed09295,
+with core margins of 0.864 um east and west and 1.08 um north and
 south. Its abstract is a CLASS BLOCK of that outline. It is placed as one
 macro in orientation R0, with its south-east corner at the package edge that
 the uplink lanes bump to, since the PMA sits in that corner, 0.864 um from
 the east edge and 1.104 um from the south edge, with its lanes on its south
 face. Offsets are pin centres along the edge, from the block's south-west
-corner, as the routed top of commit 6e20b4d places them.
+corner, as the layout of commit ed09295 places them.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +84,7 @@ corner, as the routed top of commit 6e20b4d places them.
    * - ``VDD``, ``VSS``, ``VDDA``
      - top
      - M9
-     - 26, 26 and 3 straps
+     - 26, 33 and 3 straps
      - see Supplies
 
 The fabric and test pins stand on the west edge beside the spine, between the
@@ -101,7 +102,7 @@ Partition
 ``bus_group`` is one routed block, placed four times as ``u_group0`` to
 ``u_group3`` in R0. Its outline is 111.888 x 190.08 um. Its 130 signal pins
 are on M5 along its north edge, and its supply pins are M6 straps, 35 each of
-VDD and VSS. In the routed top of commit 6e20b4d the copies stand at x =
+VDD and VSS. In the layout of commit ed09295 the copies stand at x =
 0.864, 114.048, 227.232 and 340.416 um and y = 1.104 um, the first on the
 core's west edge and each 1.296 um from the next.
 
@@ -160,19 +161,18 @@ Clocks
      - input
 
 The chip supplies no functional clock. The AXI4-Lite master must run on
-``axi_clk_o``, which rose 963.9 ps (SS), 708.3 ps (TT) and 563.9 ps (FF) after
-``u_pma/tx_clk`` with no load on the port in the previous layout (commit
-4e70236). These arrivals are pending the new layout's sign-off. The chip's own
-tree for the fabric's side must be balanced to ``axi_clk_o`` so that the
-budgets below hold. ``axi_clk_o`` stops while ``rst_n`` is asserted and for
-about three core cycles after it rises, because the divider's enable flop is
-held in reset. A fabric that needs a free-running clock during reset must take
-it elsewhere.
+``axi_clk_o``, which rises 923.1 ps (SS), 673.5 ps (TT) and 532.2 ps (FF)
+after ``u_pma/tx_clk`` with no load on the port (``make handoff``, the
+functional models' sessions). The chip's own tree for the fabric's side must
+be balanced to ``axi_clk_o`` so that the budgets below hold. ``axi_clk_o``
+stops while ``rst_n`` is asserted and for about three core cycles after it
+rises, because the divider's enable flop is held in reset. A fabric that needs
+a free-running clock during reset must take it elsewhere.
 
 In mode shift, ``scan_mode`` = 1 selects ``scan_clk`` at both roots. The
-shift Liberty of the previous layout (commit 4e70236) gave its tree from the
-port to the registers as clock tree path arcs of 796.9 to 1,348.6 ps at SS
-and 457.6 to 834.5 ps at FF, pending the new layout's sign-off.
+shift Liberty gives its tree from the port to the registers as clock tree
+path arcs of 722.0 to 1,263.3 ps at SS and 416.3 to 796.5 ps at FF, for the
+rising edge.
 
 Port budgets and timing at the pins
 -----------------------------------
@@ -184,12 +184,13 @@ are constrained on core_clk with 620 ps. In mode shift every pin but
 ``scan_clk``, ``scan_mode``, ``scan_en``, ``rst_n`` and the lanes is
 constrained on scan_clk at 40% of its period.
 
-The functional Liberty gives the same ports against the edge of
-``axi_clk_o`` at the port, where the fabric sees it. In the previous layout
-(commit 4e70236) axi_clk's tree took 389 ps from the gate to the port at SS
-and less to the block's AXI registers, which were therefore clocked before
-that edge, so the inputs had long setup and negative hold. The arcs below are
-those of that layout's Liberty and are pending the new layout's sign-off:
+The functional Liberty gives the same ports against the edge of ``axi_clk_o``
+at the port, where the fabric sees it. axi_clk's tree takes longer to the port
+than to the block's AXI registers, so the registers are clocked before that
+edge, and the inputs have long setup and negative hold. At SS the port's edge
+comes 923.1 ps after ``u_pma/tx_clk``, and axi_clk's mean arrival at the
+registers is 781.1 ps in the sign-off run. The arcs below are those of the
+Liberty that ``make handoff`` wrote from the layout of commit ed09295:
 
 .. list-table::
    :header-rows: 1
@@ -199,14 +200,14 @@ those of that layout's Liberty and are pending the new layout's sign-off:
      - SS
      - FF
    * - setup of the AXI4-Lite inputs
-     - 751.0 to 1,381.7 ps
-     - 381.2 to 747.9 ps
+     - 618.3 to 1,175.2 ps
+     - 339.5 to 612.2 ps
    * - hold of the AXI4-Lite inputs
-     - -800.6 to -562.9 ps
-     - -422.1 to -311.9 ps
-   * - clock to output, AXI4-Lite and ``irq``
-     - 30.7 to 197.6 ps
-     - 22.6 to 134.5 ps
+     - -790.7 to -534.1 ps
+     - -401.1 to -290.7 ps
+   * - clock to output at 1.44 fF, AXI4-Lite and ``irq``
+     - -9.9 to 249.1 ps
+     - -2.4 to 144.4 ps
 
 ``s_axi_aresetn`` has the longest setup. ``rst_n`` has a setup arc only, from
 the one-period bound on its release, and the CAN and LIN pins have no arc in
@@ -218,9 +219,8 @@ on the placed top of commit 78478d5 (run *Scan, reset and port budgets on
 the placed top*), plus 100 ps for the tree's skew and routing. They stand in
 the partition's constraints, and the partition met every one of them in its
 sign-off of commit bc23627. The top's shares have not been measured again on
-the new layout, so whether the top keeps within them is pending its
-sign-off. The hand-off carries the budgets as ``bus_group_budgets.sdc`` and
-as a table:
+the layout of commit ed09295. The hand-off carries the budgets as
+``bus_group_budgets.sdc`` and as a table:
 
 .. list-table::
    :header-rows: 1
@@ -290,6 +290,16 @@ as a table:
 
 Every budget counts from core_clk's mean arrival at the partition's
 registers, which the sign-off sets as the ``-reference_pin`` of each delay.
+The mode constraints take that arrival from the sign-off command's helper
+(``at_mean_arrival``), so a reader without it must take the budgets from
+``bus_group_budgets.sdc`` or the table above.
+
+The top's sign-off times each partition by its Liberty view, which takes an
+ideal slew at its inputs and no wire behind its outputs. Flat timing (``make
+flat-timing``) times the paths through the partition pins on the partitions'
+netlists with their parasitics instead. On the layout of commit ed09295 it
+meets setup at both corners (+8.9 ps at SS) and hold at SS (+9.6 ps), and
+misses hold at FF by 0.2 ps (see Open items).
 
 Supplies
 --------
@@ -307,24 +317,26 @@ Supplies
        M9 straps at a 21.6 um pitch from x = 4.864 um, M8 straps at a 10.8 um
        pitch, M7 via stacks to the partitions' M6 pins, M1 and M2 rails
      - 2% in the top, 1% in each partition
-     - 1.85% in the top (previous layout), 0.57% in the partition
+     - 1.57% in the top, 0.57% in the partition
    * - VSS
      - as VDD, its straps 3.2 um east of those of VDD and its bumps half a
-       pitch off in both directions; shared by the logic and the PMA and
-       joined in metal
+       pitch off in both directions, and seven more M9 straps over the PMA on
+       its VSS bars; shared by the logic and the PMA and joined in metal
      - 2% in the top, 1% in each partition
-     - 3.57% at the PMA (previous layout), 0.58% in the partition
+     - 1.80% in the top, 0.58% in the partition
    * - VDDA
-     - its own two bumps on the outer two of three M9 straps over the PMA,
-       which take the PMA's M8 bars through V8; never joined to VDD
+     - its own six bumps, three in each of two rows, on three M9 straps
+       21.6 um apart over the PMA, which take the PMA's M8 bars through V8;
+       never joined to VDD
      - 2%
-     - 1.21% (previous layout)
+     - 0.35%
 
 The bump sites stand in the sign-off configuration, written from the routed
-top by ``make bump-sources``. On the routed top of commit 6e20b4d it places
-53 VDD, 57 VSS and 2 VDDA bumps, each fed as six points 1.6 um apart along
-its strap. Over the PMA the grid gives way to five rows of bumps, one
-bump spacing (19.5 um) apart:
+top by ``make bump-sources``. On the layout of commit ed09295 it places 52
+VDD, 54 VSS and 6 VDDA bumps, each fed as six points 1.6 um apart along its
+strap. Over the PMA the bumps stand in five rows, one bump spacing (19.5 um)
+apart, and the grid leaves out a bump that would stand closer than that to
+one of them:
 
 .. list-table::
    :header-rows: 1
@@ -336,28 +348,24 @@ bump spacing (19.5 um) apart:
      - y (um)
    * - grid, 12 columns
      - VDD
-     - 4.864 to 480.064, 43.2 apart
+     - 4.864 to 480.064, 43.2 apart, to 436.864 at y = 69.08
      - 25.88, 69.08, 112.28, 155.48
    * - grid, 11 columns
      - VSS
      - 29.664 to 461.664, 43.2 apart
      - 50.68, 93.88, 137.08, 180.28
-   * - PMA row -2
-     - VDDA
-     - 496.848, 536.464
-     - 15.02
-   * - PMA row -1
+   * - PMA rows -2 and 2
      - VSS
      - 504.864, 526.464, 548.064
-     - 34.52
+     - 15.02, 93.02
+   * - PMA rows -1 and 1
+     - VDDA
+     - 498.464, 520.064, 541.664
+     - 34.52, 73.52
    * - PMA row 0
      - VDD
      - 501.664, 523.264, 544.864
      - 54.02
-   * - PMA rows 1 and 2
-     - VSS
-     - 504.864, 526.464, 548.064
-     - 73.52, 93.02
    * - east of the grid, above the PMA
      - VDD
      - 523.264
@@ -367,26 +375,27 @@ bump spacing (19.5 um) apart:
      - 504.864, 548.064
      - 137.46, 180.66
 
-The middle VDDA strap (x = 514.864 um) carries no bump, since it stands
-18.0 um from the west one, closer than the bump spacing.
+The top's IR figures come from the project's own check on the layout of
+commit ed09295 and these bump sites (``make ir-chromite_gw``, OpenROAD's
+static analysis at TT and 0.70 V with the workload's activity, 3 mW an SRAM,
+38.29 mW a partition, and the PMA at 8 mW on VDD and 40 mW on VDDA). The
+worst VDD and VSS points are at partition pins, and the PMA's own pins see
+2.93 mV on VDD and 12.39 mV on VSS. The partition's figures come from its
+sign-off of commit bc23627. The sign-off's IR check of the top would count
+the PMA with 48 mW on each net it touches, but it stops before its analysis
+(see Open items).
 
-The top's IR figures are those of the previous layout and its bump plan
-(commit 4e70236, ``make ir-chromite_gw`` at TT, 0.70 V, the workload's
-activity, 3 mW an SRAM, 38.41 mW a partition, the PMA at 8 mW on VDD and
-40 mW on VDDA), and are pending the new layout's sign-off. The partition's
-come from its sign-off of commit bc23627. The PMA draws 40 mW on VDDA and
-8 mW on VDD; the sign-off counts it with 48 mW on each net it touches.
-
-The sign-off's LVS of the previous layout (commit 4e70236) passed (0 shorts, 0
-opens, 0 of 216 ports without their label) with VDDA as a net of its own, but
-it leaves no extracted netlist behind. ``make vdda-check`` therefore extracts
-M7 to M9 of the top's GDS with KLayout's netlist extractor, the PMA's supply
-pins drawn in from its LEF as the sign-off takes them, and reads the extracted
-netlist: the net at VDDA's bumps carries the label VDDA alone, reaches
-``uplink_pma/VDDA`` and no other pin, has no shape on M7 or V7, and is not the
-net at any VDD or VSS bump. On the hand-off GDS of the previous layout it
-found VDDA on 21 M9 shapes, 3,528 V8 cuts and the PMA's pins, apart from VDD
-and VSS. Neither LVS nor this check has run on the new layout.
+The sign-off's LVS of the layout of commit ed09295 passed (0 shorts, 0 of
+34,017 nets open, 0 of 216 ports without their label) with VDDA as a net of
+its own, but it leaves no extracted netlist behind. ``make vdda-check``
+therefore extracts M7 to M9 of the top's GDS with KLayout's netlist extractor,
+the PMA's supply pins drawn in from its LEF as the sign-off takes them, and
+reads the extracted netlist: the net at VDDA's bumps carries the label VDDA
+alone, reaches ``uplink_pma/VDDA`` and no other pin, has no shape on M7 or V7,
+and is not the net at any VDD or VSS bump. On the hand-off GDS of the layout
+of commit ed09295 it found VDDA on 21 M9 shapes, 3,528 V8 cuts and 24 M8
+shapes, reaching the PMA's pin and all 36 points of its six bumps, apart from
+VDD and VSS.
 
 Resets
 ------
@@ -442,12 +451,12 @@ Scan
      - inverted
 
 That is 36,749 flops in all, 3,749 in the top and 8,250 in each partition,
-which is every scan flop of each level. Each chain was followed from
-``scan_in[k]`` through the SI pins to ``scan_out[k]``, the top's in the routed
-top of commit 6e20b4d and the partition's in its routed database of commit
-bc23627. The top passes chains 4 to 19 from its ports to the partition's pins
-with no flop or inversion between them. The shift simulation (``make
-scan-shift-chromite_gw``) has not been run on this layout. The chains are
+which is every scan flop of each level. The shift simulation (``make
+scan-shift-chromite_gw``) traced each chain from ``scan_in[k]`` through the SI
+pins to ``scan_out[k]`` in the layout of commit ed09295, with the partition's
+netlist of commit bc23627 in each copy, and shifted a pattern through all of
+them in 4,142 cycles at 10 ns. The top passes chains 4 to 19 from its ports to
+the partition's pins with no flop or inversion between them. The chains are
 stitched by location after placement, so their lengths hold for this layout
 only. For shift, ``scan_mode`` = 1 selects ``scan_clk`` at both clock roots
 and holds the divider's gate open, and ``scan_en`` = 1 opens the remaining
@@ -507,8 +516,8 @@ target that made it and the commit (with the files that differ from it), and
 The views are read back by ``views/readback.py``: the GDS in KLayout, the
 abstracts in OpenROAD, and the rest in OpenSTA, the netlists linked to the
 kit's cells, the SPEF and the constraints on their netlist. The hand-off of
-the previous layout (commit 4e70236) read 31 of 31 views (the top's netlist
-with 32,063 instances and 213 ports, the partition's with 60,224 and 130).
+the layout of commit ed09295 read 31 of 31 views (the top's netlist with
+33,378 instances and 213 ports, the partition's with 59,799 and 130).
 
 Two checks hold the views to the layout. ``make vdda-check`` is described
 under Supplies. ``make model-check`` compares the top's Liberty at SS and FF
@@ -520,7 +529,7 @@ mode shift. The flat session drops the port delays, drivers, loads and
 derates that the model leaves out. An arc must agree within 8 ps, the hold
 uncertainty of the specification, so that a model error cannot use up the
 margin that the block keeps for hold. The figures below are from ``make
-handoff`` and ``make model-check`` on the layout of commit 57a3cd3.
+handoff`` and ``make model-check`` on the layout of commit ed09295.
 
 ======= ======= ====== ============
 mode    corner  arcs   worst diff
@@ -535,9 +544,16 @@ The top's model is written from the same netlists and parasitics as the flat
 session, so an arc through a partition pin sees the slew at that pin and the
 wire behind it. Written with each partition as its Liberty view, which takes
 an ideal slew at its inputs and no wire behind its outputs, the shift model of
-this layout missed on 19 arcs, by up to 50.9 ps at SS and 68.9 ps at FF
-(``can_tx[15]`` clock to output, and setup and hold at the ``scan_in`` pins of
-the partitions' chains). The functional models came out the same either way.
+the layout of commit 57a3cd3 missed on 19 arcs, by up to 50.9 ps at SS and
+68.9 ps at FF (``can_tx[15]`` clock to output, and setup and hold at the
+``scan_in`` pins of the partitions' chains). The functional models came out
+the same either way.
+
+The partition's Liberty views for the top's flow and sign-off
+(``flow/bus_group/abstract.tcl``) are written from constraints that keep
+``set_load 5`` on every output, and the timer folds that load into the
+clock-to-output arcs. Leaving it out lowered the top's ``irq`` arc by 15 ps at
+SS, so the hand-off views are written without it.
 
 Each check fails on its bad input: ``make model-check-case`` moves one setup arc
 by 25 ps (``tests/cases/model_check``) and ``make vdda-check-case`` adds one M9
@@ -595,24 +611,20 @@ that rests on them carries a 10% derate and is an estimate.
 Open items
 ----------
 
-- The top is not signed off. Its open sign-off items on the previous layout
-  (setup, hold in shift, slew, IR drop on VSS) stand in the sign-off's
-  pending list with their figures.
-- The outline, pins, bump sites and chain lengths above are those of the
-  routed top of commit 6e20b4d. The clock arrivals, Liberty arcs, model
-  check, read-back, the top's IR figures and its LVS are still those of the
-  previous layout (commit 4e70236) and must be read again from a ``make
-  handoff`` and the sign-off on the new layout. The shift simulation has not
-  been run on the new chains.
-- The top's own sign-off times each partition by the partition's Liberty
-  view, which put the hand-off model in mode shift up to 68.9 ps away from
-  flat timing at FF (see Hand-off views). Flat timing (``make flat-timing``)
-  times the paths through the partition pins on the partitions' netlists.
-- The partition's views for the top's flow (``flow/bus_group/abstract.tcl``)
-  are written from constraints that keep ``set_load 5`` on every output, and
-  the timer folds that load into the clock-to-output arcs: leaving it out
-  lowered the top's ``irq`` arc by 15 ps at SS. The hand-off views are written
-  without it.
-- The mode constraints read the sign-off command's helper for the clocks'
-  mean arrival (``at_mean_arrival``), so a reader without it must take the
-  budgets from ``bus_group_budgets.sdc`` or the tables above.
+- The top is not signed off. Its sign-off run gives ``SIGNOFF OPEN
+  chromite_gw``: 26 checks pass, among them slack (setup +11.2 ps at SS, hold
+  +0.3 ps at FF in mode shift), electrical, clocks and LVS, and three stay
+  open on rows of the sign-off's pending list. The mutants catch 25 of 30
+  over all modules against a bar of 26. The power check finds no running
+  clock at the PMA model's clock pins, and the IR check stops behind it, so
+  both are listed as faults of the tool, and the top's drop stands on the
+  project's own check (see Supplies).
+- The top's own utilization at the floorplan is 49.3% against 56% (``make
+  check-floorplan-chromite_gw``), with the die within its outline goal, and
+  its aspect is 2.64:1 against about 2.5:1. Both stand in the pending list
+  with their reasons.
+- Flat timing across both levels (``make flat-timing``) misses hold at FF by
+  0.2 ps in mode func and 0.1 ps in mode shift, in both on the one path from
+  ``u_group0/u_down_link_port/dn_ready`` to ``u_down_slice0/out_valid``. Setup
+  and the PMA's pins meet at both corners.
+- Release 1.0 has not been run.
