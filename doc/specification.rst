@@ -997,6 +997,16 @@ The routed top is changed by a scripted ECO (``make eco-chromite_gw``)
 ahead of its GDS. Each step is a session of one corner on parasitics extracted
 from the database.
 
+The top reads each partition through its Liberty, whose clock-to-output
+comes from the partition's own run. Flat timing across both levels read
+G0's ``dn_ready`` 7.7 ps earlier than that view (475.3 against 483.0 ps at
+FF), and the path into ``u_down_slice0`` missed hold by 0.2 ps there while
+the top's sign-off read +6.5 ps. The timer applies no derate to a view's
+arcs, so every ECO session gives the clock pins of the 473 registers that
+a partition's output reaches 16.3 ps of hold uncertainty in place of 8 ps.
+Hold repair and the slower twins then keep 8.3 ps more (4% of the view's
+207 ps) on every path that a partition launches.
+
 1. At SS, the port registers of core_clk (the ends of the top's scan chains
    and the CAN and LIN input registers) are brought within 30 ps of the mean
    clock arrival at all of core_clk's registers, which the port delays count

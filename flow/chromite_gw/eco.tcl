@@ -74,6 +74,44 @@ if { $step != "route" } {
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 
+# The partitions' Liberty gives each output its clock-to-output from the
+# partition's own run. Flat timing across both levels (layout of ed09295,
+# FF) reads u_group0's dn_ready 7.7 ps earlier than that view does (475.3
+# against 483.0 ps). The top's sign-off, which reads the view, gave that
+# path +6.5 ps of hold and flat timing -0.2 ps. The timer applies no derate
+# to a view's arcs, so every ECO session gives the registers that a
+# partition's output reaches 16.3 ps of hold uncertainty on their clock
+# pins in place of the clock's 8: hold repair and the slower twins then keep
+# 8.3 ps more on those paths (4% of the view's 207.3 ps). Setup is
+# untouched.
+set partition_outputs {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "bus_group" } {
+    foreach pin [get_pins "[$inst getName]/*"] {
+      if { [get_property $pin direction] == "output" } {
+        lappend partition_outputs $pin
+      }
+    }
+  }
+}
+set capture_names {}
+foreach end [find_timing_paths -path_delay min -through $partition_outputs -group_path_count 5000 \
+  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend capture_names [get_full_name [[lindex [[$end path] pins] 0] instance]]
+}
+set partition_captures {}
+foreach name [lsort -unique $capture_names] {
+  set clock_pin [sta::find_pin "$name/CLK"]
+  if { $clock_pin != "NULL" && $clock_pin != "" } {
+    lappend partition_captures $clock_pin
+  }
+}
+if { [llength $partition_outputs] == 0 || [llength $partition_captures] == 0 } {
+  utl::error FLW 944 "no registers found behind the partitions' outputs"
+}
+set_clock_uncertainty -hold 16.3 $partition_captures
+utl::info FLW 945 "[llength $partition_captures] registers behind [llength $partition_outputs] partition outputs take 16.3 ps of hold uncertainty"
+
 proc figures { stage } {
   set scene $::env(CORNERS)
   utl::info FLW 961 [format "%s, %s: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance misses" $stage $scene \
@@ -284,22 +322,31 @@ proc drives_clock { inst } {
 # twin of a cell on the path (SLVT to LVT, LVT to RVT), which keeps every
 # footprint and wire. A swap stays only where it raises the endpoint's hold
 # and leaves the cell's setup slack above the guard at this corner.
+#
+# The endpoints under the target come with the cells of their worst path
+# from the capture back to the launch. A path's pins run from the endpoint
+# back through the launch register to the clock's source. Up to ed09295 the
+# endpoint was taken from the wrong end of that list, which named the
+# clock's source: a swap then stayed only if it raised the worst hold of the
+# whole block. The paths are read whole before any other timing query, since
+# a query can free them.
 proc slower_twins { target setup_guard } {
   set db [ord::get_db]
   set swaps {}
   set ends {}
   foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $target] {
     set pins [[$end path] pins]
-    set capture [sta::sta_to_db_inst [[lindex $pins end] instance]]
+    set capture [sta::sta_to_db_inst [[lindex $pins 0] instance]]
     set cells {}
-    foreach pin [lreverse [lrange $pins 0 end-1]] {
+    foreach pin [lrange $pins 1 end] {
       set inst [sta::sta_to_db_inst [$pin instance]]
       if { $inst != "NULL" && $inst != $capture && $inst ni $cells } {
         lappend cells $inst
       }
     }
-    lappend ends [list [get_full_name [lindex $pins end]] $cells]
+    lappend ends [list [get_full_name [lindex $pins 0]] $cells]
   }
+  utl::info FLW 943 "[llength $ends] hold endpoints under [format %.1f $target] ps"
   foreach item $ends {
     lassign $item name cells
     set endpoint [sta::find_pin $name]
