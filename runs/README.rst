@@ -8,38 +8,39 @@ extracted for each corner. Overflow is global routing's, and the DRC count
 is the detailed router's markers. Area is the standard cells' area after
 the stage.
 
-================================= =========== ========= ============= ============ ========= ============= ==========
-record                            level       stage     WNS (ps)      TNS (ps)     hold (ps) overflow, DRC area (um2)
-================================= =========== ========= ============= ============ ========= ============= ==========
-`bus_group_synth`_                bus_group   synthesis n/a           n/a          n/a       n/a           7,453
-`chromite_gw_synth`_              chromite_gw synthesis n/a           n/a          n/a       n/a           2,913
-`chromite_gw_place_ideal_clocks`_ chromite_gw placement -31,561 (GP)  -102,047,627 n/a       n/a           n/a
-`chromite_gw_place_halo_rows`_    chromite_gw placement stopped in DP n/a          n/a       n/a           n/a
-`bus_group_place`_                bus_group   placement -33.3         -836.1       -13.7     n/a           7,280
-`chromite_gw_floorplan`_          chromite_gw floorplan n/a           n/a          n/a       n/a           3,450
-`chromite_gw_place`_              chromite_gw placement +21.3         0            -12.4     n/a           3,252
-`bus_group_global_place_ci`_      bus_group   GP (CI)   -158.7        -6,672.7     -12.8     n/a           n/a
-`bus_group_global_place_ci`_      bus_group   placement -27.2         -177.0       -12.7     n/a           7,470
-`bus_group_cts_first`_            bus_group   CTS       stopped       n/a          n/a       n/a           n/a
-`chromite_gw_floorplan_tight`_    chromite_gw placement +67.0         0            -10.7     n/a           3,273
-`chromite_gw_floorplan_row`_      chromite_gw placement +53.6         0            -12.8     n/a           3,226
-`chromite_gw_place_scan_reset`_   chromite_gw placement +66.9         0            -10.9     n/a           3,273
-`bus_group_cts`_                  bus_group   CTS       +5.7          0            +7.5      n/a           7,803
-`bus_group_route_first`_          bus_group   routed    +37.5         0            +4.7      0, 2          7,811
-`bus_group_route`_                bus_group   routed    +22.5         0            +2.7      0, 0          7,826
-`bus_group_signoff_first`_        bus_group   sign-off  +22.5         0            +2.7      0, 0          7,826
-`bus_group_tall`_                 bus_group   sign-off  +27.1         0            +9.4      0, 0          8,096
-`chromite_gw_clock_tree`_         chromite_gw CTS       -6.8          n/a          +15.6     n/a           n/a
-`chromite_gw_route`_              chromite_gw GRT       -0.4 (CTS)    n/a          +15.7     194, n/a      n/a
-`chromite_gw_signoff_first`_      chromite_gw sign-off  stopped       n/a          n/a       194, 0        n/a
-`chromite_gw_signoff`_            chromite_gw sign-off  -32.8         -67.9        -55.5     194, 0        n/a
-`chromite_gw_eco`_                chromite_gw ECO trial +22.7         0            -61.1     n/a, 29       n/a
-`chromite_gw_eco_route`_          chromite_gw sign-off  -15.7         -22.2        -32.3     68, 0         4,045
-`bus_group_frozen_again`_         bus_group   sign-off  +8.8          0            +5.8      0, 0          8,043
-`chromite_gw_outline_goal`_       chromite_gw sign-off  +27.9         0            -3.5      23, 0         4,164
-`chromite_gw_eco_clock_wires`_    chromite_gw sign-off  +5.9          0            +3.1      23, 0         4,156
-`chromite_gw_eco_clock_wires`_    chromite_gw sign-off  +11.2         0            +0.3      23, 0         4,147
-================================= =========== ========= ============= ============ ========= ============= ==========
+==================================== =========== ========= ============= ============ ========= ============= ==========
+record                               level       stage     WNS (ps)      TNS (ps)     hold (ps) overflow, DRC area (um2)
+==================================== =========== ========= ============= ============ ========= ============= ==========
+`bus_group_synth`_                   bus_group   synthesis n/a           n/a          n/a       n/a           7,453
+`chromite_gw_synth`_                 chromite_gw synthesis n/a           n/a          n/a       n/a           2,913
+`chromite_gw_place_ideal_clocks`_    chromite_gw placement -31,561 (GP)  -102,047,627 n/a       n/a           n/a
+`chromite_gw_place_halo_rows`_       chromite_gw placement stopped in DP n/a          n/a       n/a           n/a
+`bus_group_place`_                   bus_group   placement -33.3         -836.1       -13.7     n/a           7,280
+`chromite_gw_floorplan`_             chromite_gw floorplan n/a           n/a          n/a       n/a           3,450
+`chromite_gw_place`_                 chromite_gw placement +21.3         0            -12.4     n/a           3,252
+`bus_group_global_place_ci`_         bus_group   GP (CI)   -158.7        -6,672.7     -12.8     n/a           n/a
+`bus_group_global_place_ci`_         bus_group   placement -27.2         -177.0       -12.7     n/a           7,470
+`bus_group_cts_first`_               bus_group   CTS       stopped       n/a          n/a       n/a           n/a
+`chromite_gw_floorplan_tight`_       chromite_gw placement +67.0         0            -10.7     n/a           3,273
+`chromite_gw_floorplan_row`_         chromite_gw placement +53.6         0            -12.8     n/a           3,226
+`chromite_gw_place_scan_reset`_      chromite_gw placement +66.9         0            -10.9     n/a           3,273
+`bus_group_cts`_                     bus_group   CTS       +5.7          0            +7.5      n/a           7,803
+`bus_group_route_first`_             bus_group   routed    +37.5         0            +4.7      0, 2          7,811
+`bus_group_route`_                   bus_group   routed    +22.5         0            +2.7      0, 0          7,826
+`bus_group_signoff_first`_           bus_group   sign-off  +22.5         0            +2.7      0, 0          7,826
+`bus_group_tall`_                    bus_group   sign-off  +27.1         0            +9.4      0, 0          8,096
+`chromite_gw_clock_tree`_            chromite_gw CTS       -6.8          n/a          +15.6     n/a           n/a
+`chromite_gw_route`_                 chromite_gw GRT       -0.4 (CTS)    n/a          +15.7     194, n/a      n/a
+`chromite_gw_signoff_first`_         chromite_gw sign-off  stopped       n/a          n/a       194, 0        n/a
+`chromite_gw_signoff`_               chromite_gw sign-off  -32.8         -67.9        -55.5     194, 0        n/a
+`chromite_gw_eco`_                   chromite_gw ECO trial +22.7         0            -61.1     n/a, 29       n/a
+`chromite_gw_eco_route`_             chromite_gw sign-off  -15.7         -22.2        -32.3     68, 0         4,045
+`bus_group_frozen_again`_            bus_group   sign-off  +8.8          0            +5.8      0, 0          8,043
+`chromite_gw_outline_goal`_          chromite_gw sign-off  +27.9         0            -3.5      23, 0         4,164
+`chromite_gw_eco_clock_wires`_       chromite_gw sign-off  +5.9          0            +3.1      23, 0         4,156
+`chromite_gw_eco_clock_wires`_       chromite_gw sign-off  +11.2         0            +0.3      23, 0         4,147
+`chromite_gw_eco_partition_margin`_  chromite_gw sign-off  +17.2         0            +8.05     23, 0         4,161
+==================================== =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst
 .. _chromite_gw_synth: chromite_gw_synth.rst
@@ -67,6 +68,7 @@ record                            level       stage     WNS (ps)      TNS (ps)  
 .. _bus_group_frozen_again: bus_group_frozen_again.rst
 .. _chromite_gw_outline_goal: chromite_gw_outline_goal.rst
 .. _chromite_gw_eco_clock_wires: chromite_gw_eco_clock_wires.rst
+.. _chromite_gw_eco_partition_margin: chromite_gw_eco_partition_margin.rst
 
 The two top runs with a failure used a provisional view of bus_group while
 the partition's RTL was incomplete. Their figures show the flow fault and

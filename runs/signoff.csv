@@ -14,15 +14,15 @@ bus_group,timed_endpoints,33934
 bus_group,wire_length_um,351971
 chromite_gw,bench_eof_to_pma_cycles,17
 chromite_gw,bench_uplink_rx_pct,100
-chromite_gw,cell_area_um2,4146.62
+chromite_gw,cell_area_um2,4160.74
 chromite_gw,core_area_um2,114124
 chromite_gw,die_area_um2,115675
 chromite_gw,excepted_endpoints,964
 chromite_gw,exceptions,22
-chromite_gw,hold_slack_ns,0.000336
+chromite_gw,hold_slack_ns,0.00805
 chromite_gw,max_delays_ns,1.241
 chromite_gw,period_ns,1.241
-chromite_gw,setup_slack_ns,0.011212
+chromite_gw,setup_slack_ns,0.017176
 chromite_gw,synth_cells,23173
 chromite_gw,timed_endpoints,16512
-chromite_gw,wire_length_um,348496
+chromite_gw,wire_length_um,348397
