@@ -7,28 +7,28 @@ chip supplies only the reset, the AXI4-Lite channel, the bus pins, the test
 pins and the supplies. Every port is listed in the chapter Interface, section
 Top ports.
 
-Every figure of the top below is read from the layout of commit ed09295, and
+Every figure of the top below is read from the layout of commit 3cd8f19, and
 the partition's from its routed database and its sign-off of commit bc23627.
 The outline, pins and bump sites come from the top's final database, the
 clock edge at ``axi_clk_o``, the Liberty arcs and the read-back from ``make
-handoff``, and the scan chains, the top's IR drop, the VDDA check and the
-model check from the project's own scripts (``make own-checks``), all on that
-layout. LVS and the clock arrivals at the registers come from the top's
-sign-off run of the run record *The top's ECO on kept clock wires*
-(``signoff run signoff/chromite_gw.toml -j 8 --record``). The top is not
-signed off yet (see Open items).
+handoff``, and flat timing, the scan chains, the top's IR drop, the VDDA
+check and the model check from the project's own scripts (``make
+own-checks``), all on that layout. LVS and the clock arrivals at the
+registers come from the top's sign-off run of the run record *Hold margin at
+the partitions' outputs* (``signoff run signoff/chromite_gw.toml -j 6
+--record``). The top is not signed off yet (see Open items).
 
 Outline and pins
 ----------------
 
-The block is 552.096 x 209.52 um, the die of the layout of commit ed09295,
+The block is 552.096 x 209.52 um, the die of the layout of commit 3cd8f19,
 with core margins of 0.864 um east and west and 1.08 um north and
 south. Its abstract is a CLASS BLOCK of that outline. It is placed as one
 macro in orientation R0, with its south-east corner at the package edge that
 the uplink lanes bump to, since the PMA sits in that corner, 0.864 um from
 the east edge and 1.104 um from the south edge, with its lanes on its south
 face. Offsets are pin centres along the edge, from the block's south-west
-corner, as the layout of commit ed09295 places them.
+corner, as the layout of commit 3cd8f19 places them.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ Partition
 ``bus_group`` is one routed block, placed four times as ``u_group0`` to
 ``u_group3`` in R0. Its outline is 111.888 x 190.08 um. Its 130 signal pins
 are on M5 along its north edge, and its supply pins are M6 straps, 35 each of
-VDD and VSS. In the layout of commit ed09295 the copies stand at x =
+VDD and VSS. In the layout of commit 3cd8f19 the copies stand at x =
 0.864, 114.048, 227.232 and 340.416 um and y = 1.104 um, the first on the
 core's west edge and each 1.296 um from the next.
 
@@ -161,7 +161,7 @@ Clocks
      - input
 
 The chip supplies no functional clock. The AXI4-Lite master must run on
-``axi_clk_o``, which rises 923.1 ps (SS), 673.5 ps (TT) and 532.2 ps (FF)
+``axi_clk_o``, which rises 916.3 ps (SS), 668.0 ps (TT) and 527.3 ps (FF)
 after ``u_pma/tx_clk`` with no load on the port (``make handoff``, the
 functional models' sessions). The chip's own tree for the fabric's side must
 be balanced to ``axi_clk_o`` so that the budgets below hold. ``axi_clk_o``
@@ -171,7 +171,7 @@ a free-running clock during reset must take it elsewhere.
 
 In mode shift, ``scan_mode`` = 1 selects ``scan_clk`` at both roots. The
 shift Liberty gives its tree from the port to the registers as clock tree
-path arcs of 722.0 to 1,263.3 ps at SS and 416.3 to 796.5 ps at FF, for the
+path arcs of 722.5 to 1,262.4 ps at SS and 416.2 to 796.4 ps at FF, for the
 rising edge.
 
 Port budgets and timing at the pins
@@ -188,9 +188,9 @@ The functional Liberty gives the same ports against the edge of ``axi_clk_o``
 at the port, where the fabric sees it. axi_clk's tree takes longer to the port
 than to the block's AXI registers, so the registers are clocked before that
 edge, and the inputs have long setup and negative hold. At SS the port's edge
-comes 923.1 ps after ``u_pma/tx_clk``, and axi_clk's mean arrival at the
-registers is 781.1 ps in the sign-off run. The arcs below are those of the
-Liberty that ``make handoff`` wrote from the layout of commit ed09295:
+comes 916.3 ps after ``u_pma/tx_clk``, and axi_clk's mean arrival at the
+registers is 774.2 ps in the sign-off run. The arcs below are those of the
+Liberty that ``make handoff`` wrote from the layout of commit 3cd8f19:
 
 .. list-table::
    :header-rows: 1
@@ -200,14 +200,14 @@ Liberty that ``make handoff`` wrote from the layout of commit ed09295:
      - SS
      - FF
    * - setup of the AXI4-Lite inputs
-     - 618.3 to 1,175.2 ps
-     - 339.5 to 612.2 ps
+     - 619.7 to 1,171.0 ps
+     - 339.4 to 612.8 ps
    * - hold of the AXI4-Lite inputs
-     - -790.7 to -534.1 ps
-     - -401.1 to -290.7 ps
+     - -791.8 to -534.1 ps
+     - -400.8 to -289.6 ps
    * - clock to output at 1.44 fF, AXI4-Lite and ``irq``
-     - -9.9 to 249.1 ps
-     - -2.4 to 144.4 ps
+     - -6.6 to 270.1 ps
+     - -2.5 to 174.0 ps
 
 ``s_axi_aresetn`` has the longest setup. ``rst_n`` has a setup arc only, from
 the one-period bound on its release, and the CAN and LIN pins have no arc in
@@ -219,7 +219,7 @@ on the placed top of commit 78478d5 (run *Scan, reset and port budgets on
 the placed top*), plus 100 ps for the tree's skew and routing. They stand in
 the partition's constraints, and the partition met every one of them in its
 sign-off of commit bc23627. The top's shares have not been measured again on
-the layout of commit ed09295. The hand-off carries the budgets as
+the layout of commit 3cd8f19. The hand-off carries the budgets as
 ``bus_group_budgets.sdc`` and as a table:
 
 .. list-table::
@@ -297,9 +297,53 @@ The mode constraints take that arrival from the sign-off command's helper
 The top's sign-off times each partition by its Liberty view, which takes an
 ideal slew at its inputs and no wire behind its outputs. Flat timing (``make
 flat-timing``) times the paths through the partition pins on the partitions'
-netlists with their parasitics instead. On the layout of commit ed09295 it
-meets setup at both corners (+8.9 ps at SS) and hold at SS (+9.6 ps), and
-misses hold at FF by 0.2 ps (see Open items).
+netlists with their parasitics instead, and it can see a partition's output
+a few picoseconds earlier than the view does (7.7 ps at ``dn_ready``). The
+top's ECO therefore gives the 473 registers behind partition outputs 16.3 ps
+of hold uncertainty in place of the clock's 8 ps. On the layout of commit
+3cd8f19 flat timing passes at both corners in both modes (worst slack in ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 15 15 15 15
+
+   * - corner, mode
+     - setup
+     - hold
+     - PMA TX setup
+     - PMA TX hold
+     - PMA RX setup
+     - PMA RX hold
+   * - SS, func
+     - +8.9
+     - +8.4
+     - +275.3
+     - +648.1
+     - +837.9
+     - +71.0
+   * - SS, shift
+     - +676.9
+     - +30.5
+     - +1,027.0
+     - none
+     - +676.9
+     - none
+   * - FF, func
+     - +263.2
+     - +5.8
+     - +578.6
+     - +400.0
+     - +937.5
+     - +43.9
+   * - FF, shift
+     - +858.9
+     - +5.8
+     - +1,079.2
+     - none
+     - +858.9
+     - none
+
+Mode shift has no hold check between the PMA's clocks and ``scan_clk``.
 
 Supplies
 --------
@@ -332,7 +376,7 @@ Supplies
      - 0.35%
 
 The bump sites stand in the sign-off configuration, written from the routed
-top by ``make bump-sources``. On the layout of commit ed09295 it places 52
+top by ``make bump-sources``. On the layout of commit 3cd8f19 it places 52
 VDD, 54 VSS and 6 VDDA bumps, each fed as six points 1.6 um apart along its
 strap. Over the PMA the bumps stand in five rows, one bump spacing (19.5 um)
 apart, and the grid leaves out a bump that would stand closer than that to
@@ -376,7 +420,7 @@ one of them:
      - 137.46, 180.66
 
 The top's IR figures come from the project's own check on the layout of
-commit ed09295 and these bump sites (``make ir-chromite_gw``, OpenROAD's
+commit 3cd8f19 and these bump sites (``make ir-chromite_gw``, OpenROAD's
 static analysis at TT and 0.70 V with the workload's activity, 3 mW an SRAM,
 38.29 mW a partition, and the PMA at 8 mW on VDD and 40 mW on VDDA). The
 worst VDD and VSS points are at partition pins, and the PMA's own pins see
@@ -385,15 +429,15 @@ sign-off of commit bc23627. The sign-off's IR check of the top would count
 the PMA with 48 mW on each net it touches, but it stops before its analysis
 (see Open items).
 
-The sign-off's LVS of the layout of commit ed09295 passed (0 shorts, 0 of
-34,017 nets open, 0 of 216 ports without their label) with VDDA as a net of
+The sign-off's LVS of the layout of commit 3cd8f19 passed (0 shorts, 0 of
+34,156 nets open, 0 of 216 ports without their label) with VDDA as a net of
 its own, but it leaves no extracted netlist behind. ``make vdda-check``
 therefore extracts M7 to M9 of the top's GDS with KLayout's netlist extractor,
 the PMA's supply pins drawn in from its LEF as the sign-off takes them, and
 reads the extracted netlist: the net at VDDA's bumps carries the label VDDA
 alone, reaches ``uplink_pma/VDDA`` and no other pin, has no shape on M7 or V7,
 and is not the net at any VDD or VSS bump. On the hand-off GDS of the layout
-of commit ed09295 it found VDDA on 21 M9 shapes, 3,528 V8 cuts and 24 M8
+of commit 3cd8f19 it found VDDA on 21 M9 shapes, 3,528 V8 cuts and 24 M8
 shapes, reaching the PMA's pin and all 36 points of its six bumps, apart from
 VDD and VSS.
 
@@ -453,7 +497,7 @@ Scan
 That is 36,749 flops in all, 3,749 in the top and 8,250 in each partition,
 which is every scan flop of each level. The shift simulation (``make
 scan-shift-chromite_gw``) traced each chain from ``scan_in[k]`` through the SI
-pins to ``scan_out[k]`` in the layout of commit ed09295, with the partition's
+pins to ``scan_out[k]`` in the layout of commit 3cd8f19, with the partition's
 netlist of commit bc23627 in each copy, and shifted a pattern through all of
 them in 4,142 cycles at 10 ns. The top passes chains 4 to 19 from its ports to
 the partition's pins with no flop or inversion between them. The chains are
@@ -516,8 +560,8 @@ target that made it and the commit (with the files that differ from it), and
 The views are read back by ``views/readback.py``: the GDS in KLayout, the
 abstracts in OpenROAD, and the rest in OpenSTA, the netlists linked to the
 kit's cells, the SPEF and the constraints on their netlist. The hand-off of
-the layout of commit ed09295 read 31 of 31 views (the top's netlist with
-33,378 instances and 213 ports, the partition's with 59,799 and 130).
+the layout of commit 3cd8f19 read 31 of 31 views (the top's netlist with
+33,517 instances and 213 ports, the partition's with 59,799 and 130).
 
 Two checks hold the views to the layout. ``make vdda-check`` is described
 under Supplies. ``make model-check`` compares the top's Liberty at SS and FF
@@ -529,7 +573,7 @@ mode shift. The flat session drops the port delays, drivers, loads and
 derates that the model leaves out. An arc must agree within 8 ps, the hold
 uncertainty of the specification, so that a model error cannot use up the
 margin that the block keeps for hold. The figures below are from ``make
-handoff`` and ``make model-check`` on the layout of commit ed09295.
+handoff`` and ``make model-check`` on the layout of commit 3cd8f19.
 
 ======= ======= ====== ============
 mode    corner  arcs   worst diff
@@ -612,19 +656,15 @@ Open items
 ----------
 
 - The top is not signed off. Its sign-off run gives ``SIGNOFF OPEN
-  chromite_gw``: 26 checks pass, among them slack (setup +11.2 ps at SS, hold
-  +0.3 ps at FF in mode shift), electrical, clocks and LVS, and three stay
-  open on rows of the sign-off's pending list. The mutants catch 25 of 30
-  over all modules against a bar of 26. The power check finds no running
-  clock at the PMA model's clock pins, and the IR check stops behind it, so
-  both are listed as faults of the tool, and the top's drop stands on the
-  project's own check (see Supplies).
+  chromite_gw``: 26 checks pass, among them slack (setup +17.2 ps at SS, hold
+  +8.4 ps at SS and +8.05 ps at FF in both modes), electrical, clocks and
+  LVS, and three stay open on rows of the sign-off's pending list. The
+  mutants catch 25 of 30 over all modules against a bar of 26. The power
+  check finds no running clock at the PMA model's clock pins, and the IR
+  check stops behind it, so both are listed as faults of the tool, and the
+  top's drop stands on the project's own check (see Supplies).
 - The top's own utilization at the floorplan is 49.3% against 56% (``make
   check-floorplan-chromite_gw``), with the die within its outline goal, and
   its aspect is 2.64:1 against about 2.5:1. Both stand in the pending list
   with their reasons.
-- Flat timing across both levels (``make flat-timing``) misses hold at FF by
-  0.2 ps in mode func and 0.1 ps in mode shift, in both on the one path from
-  ``u_group0/u_down_link_port/dn_ready`` to ``u_down_slice0/out_valid``. Setup
-  and the PMA's pins meet at both corners.
 - Release 1.0 has not been run.

@@ -106,7 +106,7 @@ Whole sign-off
 --------------
 
 ``signoff run signoff/chromite_gw.toml -j 6 --record`` on the same layout
-(46 minutes) gave the verdict of the previous layout::
+(44 minutes) gave the verdict of the previous layout::
 
    OPEN  ir           0 of 1 items passed, 527 s
    OPEN  power        2 of 3 items passed, 527 s
