@@ -15,7 +15,8 @@ make target                 script                          bound
 ``scan-shift-bus_group``    ``scripts/scan_shift.py``       4 chains, each returns its pattern
 ``scan-shift-chromite_gw``  ``scripts/scan_shift.py``       20 chains, each returns its pattern
 ``flat-timing``             ``scripts/flat_timing.py``      no negative setup or hold slack, PMA pins
-                                                            included, at SS and FF in func and shift
+                                                            included, and no clock pin over 320 ps of
+                                                            slew, at SS and FF in func and shift
 ``vt-share-bus_group``      ``scripts/vt_share.py``         SLVT at most 35% of standard cells
 ``vt-share-chromite_gw``    ``scripts/vt_share.py``         SLVT at most 35% of standard cells
 ``ir-chromite_gw``          ``scripts/ir_drop.py``          static drop of the top on VDD, VSS and VDDA
@@ -88,6 +89,13 @@ only in part (which fails, since the netlist and the SPEF then disagree), and, f
 corner or mode did not run, when a report section or figure is missing, and on any negative
 slack. In mode shift the PMA clocks have no hold check against ``scan_clk``, so a missing hold
 path is accepted there and nowhere else.
+
+Each session also reads the slew at every leaf pin that a clock reaches in both levels: the
+buffers, gates and muxes of the trees and the clock pins of registers and macros. The bound is the
+kit's ``max_transition`` of 320 ps, which the flow's constraints also set, and ``--clock-slew-limit``
+can change it. The summary gives the worst pin of the trees and the worst clock pin of a register
+or macro. A session that finds no clock pin fails. The constraints set no tighter limit on clock
+paths, and the sign-off's own bar of 60 ps holds at the clock pins of registers at TT.
 
 The stage is an argument. Routed stages need the flow's extracted SPEF (an extraction by
 ``signoff`` can be given instead with ``--spef BLOCK=FILE``). Placed stages have no SPEF, so the
@@ -239,6 +247,8 @@ input                                               result
 ``flat_timing`` on a folder without ``6_final``     fails, missing netlist
 ``flat_timing/chromite_gw_func.sdc``, a pin that    fails, Warning 363, pin not found
 the flat netlist does not have
+``flat_timing`` on the routed levels with a clock   fails, 108 clock pins over 100 ps at FF
+slew bound of 100 ps
 ``chromite_gw.toml`` without ``sources``            fails, no ``[power]`` sources
 ``shift/plain_case.v``, ``SE`` behind a buffer      passes
 ``shift/shift_case.v``, ``SE`` behind two           fails, an inverter drives ``SE``
@@ -259,28 +269,25 @@ and ``can_rx[1]`` through a gate to ``can_tx``      ``can_tx``
 Results
 -------
 
-On the routed levels (the partition of commit bc23627 and the top of commit 57a3cd3 after its
-ECO, with the bump plan of commit c4dafb1):
+On the routed levels (the partition of commit bc23627 and the top of commit 3cd8f19 after its
+ECO), from ``make handoff`` and ``make own-checks``:
 
 ============================  ======================================================================
 script and level              result at ``6_final``
 ============================  ======================================================================
 ``vt_share`` bus_group        PASS, SLVT 17.9% of 59,795 cells
-``vt_share`` chromite_gw      PASS, SLVT 15.7% of 33,536 cells
+``vt_share`` chromite_gw      PASS, SLVT 15.4% of 33,508 cells
 ``scan_shift`` bus_group      PASS, 4 chains, 8,250 flops
 ``scan_shift`` chromite_gw    PASS, 20 chains, 36,749 flops
 ``check_floorplan``           PASS for the partition; FAIL for the top, utilization 49.3% at the
                               floorplan against 54 to 58%
-``shift_capture``             PASS, after the kit's hold buffers (HB) were taken as buffers: the
-                              flow's hold repair put one on the ``scan_en`` net of an AXI register
+``shift_capture``             PASS
 ``partition_pins``            PASS
-``flat_timing``               FAIL, hold -0.6 ps at SS and -5.1 ps at FF in func and -5.1 ps at FF
-                              in shift; setup met (+8.9 ps at SS); the PMA's TX and RX timing met
-                              at both corners
-``ir_drop``                   FAIL, VSS and VDDA at the PMA, see below
+``flat_timing``               PASS; setup +8.9 ps at SS, hold +8.4 ps at SS and +5.8 ps at FF in
+                              both modes; the PMA's TX and RX timing met at both corners
+``ir_drop``                   PASS, see below
 ``vdda_check``                PASS, VDDA reaches only the PMA's VDDA pins and its bump sites
-``model_check``               FAIL in shift, 19 arcs over 8 ps (up to 68.9 ps at FF); func matches
-                              to 0.0 ps at SS and FF
+``model_check``               PASS, 55 arcs in func and 37 in shift agree to 0.0 ps at SS and FF
 ============================  ======================================================================
 
 ``ir_drop`` on the routed top, on the traced activity of the workload run:
@@ -289,10 +296,25 @@ script and level              result at ``6_final``
 net     worst drop           place
 ======  ===================  ============================================================
 VDD     10.99 mV (1.57%)     (169.99, 94.88), ``u_group1``
-VSS     14.62 mV (2.09%)     (521.23, 48.98), ``u_pma``
-VDDA    14.59 mV (2.08%)     (521.23, 38.90), ``u_pma``, fed at its four bumps
+VSS     12.58 mV (1.80%)     (396.36, 94.50), ``u_group3``
+VDDA    2.44 mV (0.35%)      (521.23, 38.90), ``u_pma``, fed at its six bumps
 ======  ===================  ============================================================
 
-The PMA's three VDDA straps fill the gaps between the core's straps, and on this layout the
-westmost stands 18.0 um from the middle one, under the bump spacing of 19.5 um, so each of the two
-VDDA rows over the PMA holds two bumps.
+The clock pins' slew from ``flat_timing`` (worst pin, in ps):
+
+======  ======  =========================================  ==========================================
+corner  mode    tree                                       clock pin of a register or macro
+======  ======  =========================================  ==========================================
+SS      func    261.4, ``clkbuf_0_net184/A``               80.6, ``u_egress_ram1/u_macro/clk``
+SS      shift   261.4, ``clkbuf_0_net184/A``               80.6, ``u_egress_ram1/u_macro/clk``
+FF      func    234.8, ``clkbuf_leaf_213_core_clk/A``      62.8, ``u_egress_ram1/u_macro/clk``
+FF      shift   234.8, ``clkbuf_leaf_213_core_clk/A``      62.8, ``u_egress_ram1/u_macro/clk``
+======  ======  =========================================  ==========================================
+
+The trees' worst pins are buffer inputs. The root buffer of the divided AXI clock takes the
+output of the clock gate ``u_clk_rst/u_axi_clock_gate``, an ``ICGx1``, which itself reads
+257.9 ps at SS. The others are leaf buffers of core_clk at the ends of long branch nets. At SS
+266 of the 49,185 clock pins read more than 60 ps,
+148 more than 100 ps and 85 more than 150 ps. They stay within the 320 ps bound, and the
+registers' clock pins within 60 ps at TT, but the long leaf wires make the leaves' delay depend
+on their wire more than a tree with shorter wires would.

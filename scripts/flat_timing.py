@@ -9,10 +9,12 @@ from pathlib import Path
 
 TOP = "chromite_gw"
 PARTITION = "bus_group"
-SECTIONS = ("liberty", "link", "parasitics", "constraints", "slack", "pma")
+SECTIONS = ("liberty", "link", "parasitics", "constraints", "slack", "pma", "clocks")
 FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns",
            "pma_tx_setup", "pma_tx_hold", "pma_rx_setup", "pma_rx_hold")
 ANNOTATION = ("unannotated", "partly_annotated")
+CLOCK_FIGURES = ("clock_slew", "register_clock_slew")
+CLOCK_DETAILS = ("clock_pins", "clock_slew_pin", "register_clock_slew_pin", "clock_slew_over")
 STAGE_ORDER = ("2_floorplan", "3_place", "4_cts", "5_route", "6_final")
 SRAMS = ("fakeram_256x64", "fakeram7_128x64", "fakeram_256x128")
 KIT_FAMILIES = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
@@ -117,7 +119,7 @@ def tcl_list(items):
     return "{" + " ".join("{" + str(item) + "}" for item in items) + "}"
 
 
-def session(corner, mode, design, out, timeout):
+def session(corner, mode, design, out, timeout, clock_slew_limit):
     folder = out / f"{mode}_{corner.lower()}"
     folder.mkdir(parents=True, exist_ok=True)
     sdc = Path(design["constraints"]) / f"{TOP}_{mode}.sdc"
@@ -136,6 +138,7 @@ def session(corner, mode, design, out, timeout):
         f"set flat(sdc) {sdc}",
         f"set flat(ideal_clocks) {design['ideal_clocks']}",
         f"set flat(out) {folder.resolve()}",
+        f"set flat(clock_slew_limit) {clock_slew_limit}",
         f"source {Path('scripts/flat_timing.tcl').resolve()}",
         ""]))
     log = folder / "sta.log"
@@ -165,14 +168,31 @@ def session(corner, mode, design, out, timeout):
     for section in SECTIONS:
         if section not in sections:
             problems.append(f"section {section} missing")
-    for key in FIGURES + ANNOTATION:
+    for key in FIGURES + ANNOTATION + CLOCK_FIGURES + CLOCK_DETAILS:
         if key not in figures:
             problems.append(f"figure {key} missing")
     return corner, mode, figures, problems
 
 
-def slack_problems(corner, mode, figures):
+def slack_problems(corner, mode, figures, clock_slew_limit):
     problems = []
+
+    # every pin that a clock reaches, buffers, gates and clock pins alike, against the slew limit
+    try:
+        pins = int(figures.get("clock_pins"))
+        over = int(figures.get("clock_slew_over"))
+        worst = float(figures.get("clock_slew"))
+        worst_register = float(figures.get("register_clock_slew"))
+    except (TypeError, ValueError):
+        problems.append("clock pin figures unparsed")
+    else:
+        if pins == 0:
+            problems.append("no clock pin found")
+        if over:
+            worst_pin = max((worst, figures.get("clock_slew_pin")),
+                            (worst_register, figures.get("register_clock_slew_pin")))
+            problems.append(f"{over} clock pins over {clock_slew_limit:g} ps of slew, worst {worst_pin[0]:.1f} ps "
+                            f"at {worst_pin[1]}")
 
     # unannotated drivers are only counted, since unused sram outputs have no net and the placement estimate
     # leaves out clock nets, but a net that is annotated only in part means the netlist and the spef disagree
@@ -206,6 +226,8 @@ def main():
     parser.add_argument("--out", default="build/own_checks/flat_timing")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--clock-slew-limit", type=float, default=320.0,
+                        help="ps at every clock pin; the kit's max_transition and the flow's set_max_transition")
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
@@ -232,16 +254,16 @@ def main():
     }
     runs = [(corner, mode) for corner in arguments.corners for mode in arguments.modes]
     with ThreadPoolExecutor(max_workers=max(1, min(arguments.jobs, 4))) as pool:
-        outcomes = list(pool.map(lambda run: session(*run, design, out, arguments.timeout), runs))
+        outcomes = list(pool.map(lambda run: session(*run, design, out, arguments.timeout, arguments.clock_slew_limit), runs))
 
     failed = False
-    header = ["corner", "mode"] + list(FIGURES + ANNOTATION)
+    header = ["corner", "mode"] + list(FIGURES + ANNOTATION + CLOCK_FIGURES)
     rows = []
     for corner, mode, figures, problems in outcomes:
         figures = figures or {}
         if not problems:
-            problems = slack_problems(corner, mode, figures)
-        rows.append([corner, mode] + [figures.get(key, "-") for key in FIGURES + ANNOTATION])
+            problems = slack_problems(corner, mode, figures, arguments.clock_slew_limit)
+        rows.append([corner, mode] + [figures.get(key, "-") for key in FIGURES + ANNOTATION + CLOCK_FIGURES])
         for problem in problems:
             failed = True
             print(f"flat_timing {mode} {corner}: FAIL {problem}")
@@ -251,7 +273,8 @@ def main():
     summary = [f"stage {arguments.stage}, {len(copies)} copies of {PARTITION} ({' '.join(copies)})",
                f"parasitics {design['parasitics']}",
                f"clocks {'ideal, the tree is not built' if design['ideal_clocks'] else 'propagated'}",
-               "slack in ps"] + table
+               "slack and slew in ps; clock_slew is the worst at a tree pin, register_clock_slew at a register's "
+               f"or macro's clock pin, each held to {arguments.clock_slew_limit:g} ps"] + table
     (out / "summary.txt").write_text("\n".join(summary) + "\n")
     print("\n".join(summary))
     print(f"flat_timing: {'FAIL' if failed else 'PASS'}, reports under {out}")

@@ -87,3 +87,30 @@ foreach {key delay option pins} [list tx_setup max -to $tx_pins tx_hold min -to 
 report_checks -to $tx_pins -path_delay min_max -format full_clock_expanded -digits 1 > $flat(out)/pma_tx.rpt
 report_checks -from $rx_pins -path_delay min_max -format full_clock_expanded -digits 1 > $flat(out)/pma_rx.rpt
 figure section pma
+
+# clock tree pins, both levels
+set clock_pins 0
+set clock_over 0
+set worst(tree) {0 none}
+set worst(register) {0 none}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin is_hierarchical] || [llength [get_property $pin clocks]] == 0} {
+    continue
+  }
+  incr clock_pins
+  set slew [get_property $pin slew_max]
+  set kind [expr {[get_property $pin is_register_clock] ? "register" : "tree"}]
+  if {$slew > [lindex $worst($kind) 0]} {
+    set worst($kind) [list $slew [get_full_name $pin]]
+  }
+  if {$slew > $flat(clock_slew_limit)} {
+    incr clock_over
+  }
+}
+figure clock_pins $clock_pins
+figure clock_slew [format %.1f [lindex $worst(tree) 0]]
+figure clock_slew_pin [lindex $worst(tree) 1]
+figure register_clock_slew [format %.1f [lindex $worst(register) 0]]
+figure register_clock_slew_pin [lindex $worst(register) 1]
+figure clock_slew_over $clock_over
+figure section clocks
