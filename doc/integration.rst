@@ -18,6 +18,12 @@ registers come from the top's sign-off run of the run record *Hold margin at
 the partitions' outputs* (``signoff run signoff/chromite_gw.toml -j 6
 --record``). The top is not signed off yet (see Open items).
 
+This is release 1.0, commit 166c4a5. Its ``make signoff`` from a clean checkout (run record
+*Release 1.0*) rebuilt the same layout, with hand-off netlists and a functional Liberty of the
+top equal byte for byte to those behind the figures here. It gave ``SIGNOFF PASS bus_group`` and
+``SIGNOFF OPEN chromite_gw``, read back 31 of 31 views, and passed every own check but the top's
+floorplan utilization.
+
 Outline and pins
 ----------------
 
@@ -667,4 +673,7 @@ Open items
   check-floorplan-chromite_gw``), with the die within its outline goal, and
   its aspect is 2.64:1 against about 2.5:1. Both stand in the pending list
   with their reasons.
-- Release 1.0 has not been run.
+- The clock trees' internal pins read up to 261.4 ps of slew at SS (``make flat-timing``), within
+  the kit's 320 ps, at the root buffer of the divided AXI clock behind its ``ICGx1`` gate and at
+  leaf buffers of core_clk at the ends of long branch nets. The registers' clock pins stay within
+  the sign-off's 60 ps at TT.

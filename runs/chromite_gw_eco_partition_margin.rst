@@ -9,6 +9,9 @@ the partition's Liberty and gave it +6.5 ps. The floorplan, placement, tree
 and first routing stay those of commit 57a3cd3. Only the ECO changed
 (commit 3cd8f19).
 
+.. image:: chromite_gw_route.png
+   :alt: the routed top of commit 3cd8f19
+
 Causes
 ------
 

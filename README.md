@@ -10,46 +10,60 @@ Each partition holds four more SRAMs.
 
 ![routed top](runs/chromite_gw_route.png)
 
-The picture shows the routed top (run *The top's ECO on kept clock wires*): the four
+The picture shows the routed top (run *Hold margin at the partitions' outputs*): the four
 partitions from the west under the spine, the four frame-buffer SRAMs in a row in the north-east,
 and the PMA in the south-east corner. The specification, the interface and the unit chapters are
 in `doc/`, starting at `doc/index.rst`.
 
-## Status
+## Release 1.0
 
-The partition `bus_group` is **signed off**: `SIGNOFF PASS bus_group` with all 28 of its checks
-passing, on the RTL frozen at commit bc23627 (run *bus_group on the RTL frozen again*).
+Release 1.0 is commit 166c4a5. `make signoff` from a clean checkout of that commit, with an
+empty home folder, rebuilt both levels to GDS with the top's ECO, wrote and read back the
+hand-off views, and ran the sign-off command on each level and the project's own checks (run
+record *Release 1.0*, 180 minutes):
 
-The chip level `chromite_gw` is **not signed off**. Its whole sign-off run on the layout of
-commit ed09295 (run *The top's ECO on kept clock wires*) gave `SIGNOFF OPEN chromite_gw`: 26
-checks passed, among them slack at every corner and mode, electrical, clocks, routing, DRC, LVS,
-gate-level simulation, equivalence and crossings. Three checks are open on rows of
-`signoff/pending`: the mutant bar over all modules (25 of 30 caught against 26; 17 of 20 in
-control logic), and the power check's period item with the IR check behind it, which see no
-running clock at the PMA model's pins (two tool rows). The top is routed to GDS at 552.1 x 209.5
-um, within the 115,700 um2 outline goal, with the partition merged in and its scripted ECO in the
-GDS path.
+| level or check | result |
+|---|---|
+| `bus_group` | `SIGNOFF PASS bus_group`: 28 passed |
+| `chromite_gw` | `SIGNOFF OPEN chromite_gw`: 26 passed; open: mutants, power, ir |
+| `make handoff` | 31 views with their manifest, 31 of 31 read back |
+| own checks | all pass but the top's floorplan utilization (49.3%) |
 
-The project's own checks on that layout pass except two. Flat timing across both levels meets
-setup (+8.9 ps at SS), hold at SS and the PMA's TX and RX timing at both corners, but misses hold
-at FF by 0.2 ps in func and 0.1 ps in shift on one path out of G0, which the top's own timing
-reads through the partition's Liberty above 8 ps. The top's utilization at the floorplan is 49.3%
-against 56%, with the die within its goal. The scan shift simulation passes through all 20 chains
-(36,749 flops). The own IR check reads VDD 1.57%, VSS 1.80% and VDDA 0.35%. `make handoff` read
-back 31 of 31 views, and the top's hand-off Liberty agrees with flat timing to 0.0 ps in both
-modes.
+`make signoff` exits with an error while an own check fails, as it did here. The sign-off's
+`lock` check is not applicable in a clone without the locked limits beside it, and passes in the
+working tree. The partition's figures equal those of its sign-off at commit bc23627, and the
+top's those of the working tree's run on the same layout. The clock-pin slew part of flat timing
+came after the release (commit f601304) and was run on the same layout.
+
+The partition `bus_group` is **signed off**. The chip level `chromite_gw` is **not signed
+off**: its run is open on three rows of `signoff/pending`, and every other check passes, among
+them slack at every corner and mode, electrical, clocks, routing, DRC, LVS, gate-level
+simulation, equivalence and crossings. What stays open, with its figure and reason:
+
+| pending row | figure | why it stays |
+|---|---|---|
+| `chromite_gw:mutants:all` | 25 of 30 caught over all modules, bar 26 (17 of 20 in control logic) | the five survivors change nothing at the ports in any reachable state (two registers loaded before use, a read lookup whose page cannot be lost, a PCS type compare inside an errored frame, a LIN decode that the segmenter ignores); new runs added over three rounds caught others but none of these |
+| `chromite_gw:power:period` | no clock of mode func seen | tool: the check compares no period at the PMA model's clock pins, where core_clk and rx_clk start |
+| `chromite_gw:ir` | not measured by the sign-off | tool: stops behind the period item; the own IR check reads VDD 1.57%, VSS 1.80% and VDDA 0.35% against 2% |
+| `chromite_gw-utilization` | 49.3% at the floorplan against 56% | four outlines; the die (115,675 um2) meets the outline goal, and the spine keeps 17.28 um for the 419 nets of its busiest cut |
+| `chromite_gw-aspect` | 2.64:1 against about 2.5:1 | the spine's height in the utilization row |
+
+Flat timing across both levels passes at SS and FF in both modes, with the PMA's TX setup and
+hold and RX capture met at both corners. The top's own scan chains, IR drop, Vt share, VDDA
+check and hand-off model check pass.
 
 Closed: the specification and review tables; the RTL and benches at full size, with the reset
 tests, the tests of every review finding and of the LIN commander's findings; coverage of both
-benches in CI (top 96.9% of lines and 96.7% of branches, partition 92.4% and 90.4%); the partition
-signed off; the top's floorplan within its outline goal, its clock tree, routing, ECO, GDS and a
-sign-off run open only on the mutant bar and the two tool rows; the mode exceptions at the
-partitions' pins with their proof; the hand-off views and their checks (Liberty against flat
-timing, VDDA as its own net); the own IR check of every net.
+benches in CI (top 96.9% of lines and 96.7% of branches, partition 92.4% and 90.4%); the
+partition signed off; the top's floorplan within its outline goal, its clock tree, routing, ECO
+and GDS; the mode exceptions at the partitions' pins with their proof; flat timing; the hand-off
+views and their checks (Liberty against flat timing, VDDA as its own net); the own IR check of
+every net; release 1.0.
 
-Open: the top's mutant bar; flat hold at FF (0.2 ps); the top's own utilization at the floorplan
-(49.3% against 56%) and aspect (2.64:1), each after four outlines; the power check's period item
-(a tool row); release 1.0, whose clean-checkout `make signoff` has not been run.
+Open: the five pending rows above. The clock trees' internal pins read up to 261.4 ps of slew
+at SS (the AXI clock's root buffer behind its `ICGx1` gate, and leaf buffers of core_clk at the
+end of long branch nets), within the kit's 320 ps and with every register's clock pin within the
+sign-off's 60 ps at TT, but 266 tree pins read more than 60 ps at SS.
 
 The RTL was frozen at commit 32aa574 and frozen again at commit bc23627 after two changes of
 closure, the CAN and LIN input registers of the top and the LIN commander's fixes (see *RTL
@@ -58,34 +72,37 @@ freeze* in the specification). Later changes are ECOs.
 ## Targets and measured results
 
 Each figure names the commit whose files made it and the run that printed it (a bench run, or
-a record in `runs/` by its title). The top's layout is that of commit ed09295 (floorplan,
-placement, tree and first routing those of commit 57a3cd3, with the grid and ECO of ed09295).
+a record in `runs/` by its title). The top's layout is that of commit 3cd8f19 (floorplan,
+placement, tree and first routing those of commit 57a3cd3, with the grid of e316dcb and the ECO
+of 3cd8f19). The clean-checkout run of release 1.0 (commit 166c4a5) rebuilt that layout with the
+same netlists and views, and its figures are the ones below unless a row names another run.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.241 ns | partition +8.8 ps signed off; top +11.2 ps; flat +8.9 ps | bc23627, *bus_group on the RTL frozen again*; ed09295, *The top's ECO on kept clock wires*; flat: `make flat-timing` on that layout |
-| hold at FF | positive | partition +5.8 ps signed off; top +6.5 ps; flat **-0.2 ps** (1 endpoint out of G0) | same runs |
-| hold at SS | positive | top +9.6 ps; flat +9.6 ps | same runs |
-| hold in shift | positive | top +9.6 ps at SS, +0.3 ps at FF; flat +18.2 ps at SS, **-0.1 ps** at FF | same runs |
-| port skew of core_clk, clock pin slew | 62.05 ps, 60 ps | 44.9 ps at SS, 40.2 ps at TT | ed09295, *The top's ECO on kept clock wires* |
+| core clock, setup at SS with 5% OCV | 1.241 ns | partition +8.8 ps signed off; top +17.2 ps; flat +8.9 ps | bc23627, *bus_group on the RTL frozen again*; 166c4a5, *Release 1.0*; flat: `make flat-timing` in that run |
+| hold at FF | positive | partition +5.8 ps signed off; top +8.05 ps; flat +5.8 ps | same runs |
+| hold at SS | positive | top +8.4 ps; flat +8.4 ps | same runs |
+| hold in shift | positive | top +8.4 ps at SS, +8.05 ps at FF; flat +30.5 ps at SS, +5.8 ps at FF | same runs |
+| port skew of core_clk, clock pin slew | 62.05 ps, 60 ps | 45.7 ps at SS, 39.2 ps at TT | 166c4a5, *Release 1.0* |
+| clock slew at every tree pin, flat | within the kit's 320 ps | 261.4 ps at SS, 234.8 ps at FF; registers' and macros' clock pins 80.6 and 62.8 ps | f601304, `make flat-timing` on the release's layout |
 | fragments taken off the down-links (`bench_uplink_rx_pct`) | at least 100% | 100% | bc23627, top bench run `workload` |
 | EOF to PMA latency (`bench_eof_to_pma_cycles`) | at most 20 cycles | 17, and 16 to 19 over every gearbox phase | bc23627, top bench runs `workload` and `gearbox_pause` |
 | fragment rate (`bench_fragment_cycles`) | at most 2 cycles | 2 | bc23627, *bus_group on the RTL frozen again* |
 | utilization, partition | 56% | 56.0% at the floorplan | bc23627, same run |
-| utilization, top's own | 56% | die 115,675 um2 within the 115,700 um2 goal; **49.3%** at the floorplan | ed09295, *The top's ECO on kept clock wires*; `make check-floorplan-chromite_gw` |
+| utilization, top's own | 56% | die 115,675 um2 within the 115,700 um2 goal; **49.3%** at the floorplan | 166c4a5, *Release 1.0*; `make check-floorplan-chromite_gw` |
 | outline | about 2.5:1 | **2.64:1** (552.1 x 209.5 um) | 57a3cd3, *The top at the 56% outline* |
 | channels between partitions | at most 10 um | 1.3 um | same check |
-| SLVT share | at most 35% of cells | partition 17.9%, top 15.5% routed | bc23627 and ed09295, `make vt-share-bus_group`, `make vt-share-chromite_gw` |
+| SLVT share | at most 35% of cells | partition 17.9%, top 15.4% routed | 166c4a5, *Release 1.0*, `make vt-share-bus_group`, `make vt-share-chromite_gw` |
 | static IR drop, partition | 1% of VDD | 0.57% VDD, 0.58% VSS | bc23627, *bus_group on the RTL frozen again* |
-| static IR drop, top | 2% of VDD, 2% of VDDA | **not measured by the sign-off** (its power check sees no clock at the PMA model, a tool row); the project's own check reads VDD 1.57%, VSS 1.80% and VDDA 0.35% | ed09295, `make ir-chromite_gw` |
+| static IR drop, top | 2% of VDD, 2% of VDDA | **not measured by the sign-off** (its power check sees no clock at the PMA model, a tool row); the project's own check reads VDD 1.57%, VSS 1.80% and VDDA 0.35% | 166c4a5, *Release 1.0*, `make ir-chromite_gw` |
 | routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | partition signals M2 to M6, supply pins M6; top signals M2 to M7, supply straps to M9 | the sign-off routing check passes at both levels |
 | router markers and overflow | none | partition 0 markers, 0 overflow; top 23 global-route overflows left to the detailed router, 0 markers after its route and after the ECO's route | same runs |
 | cells, partition | 24,000 first estimate | 56,708 synthesized at `WINDOWS` = 8, 59,795 routed | bc23627, *bus_group on the RTL frozen again* |
-| cells, top's own | 12,000 first estimate | 23,173 synthesized, 33,369 routed after the ECO | ed09295, *The top's ECO on kept clock wires* |
-| coverage (lines, branches) | 90% each | top 96.9%, 96.7%; partition 92.4%, 90.4% | ed09295, *The top's ECO on kept clock wires*, and the partition's sign-off |
-| PMA TX setup and hold, RX capture, flat | met at both corners | SS +266.9, +658.0, +838.6, +67.5 ps; FF +573.7, +406.0, +938.0, +42.4 ps | ed09295, `make flat-timing` |
-| scan shift through every chain | passes | 20 chains, 36,749 flops | ed09295, `make scan-shift-chromite_gw` |
-| mutants (26 of 30, 14 of 20) | bars of the sign-off command | partition both met; top **25 of 30** (open) and 17 of 20 | ed09295, *The top's ECO on kept clock wires* |
+| cells, top's own | 12,000 first estimate | 23,173 synthesized, 33,508 routed after the ECO | 166c4a5, *Release 1.0* |
+| coverage (lines, branches) | 90% each | top 96.9%, 96.7%; partition 92.4%, 90.4% | 166c4a5, *Release 1.0* |
+| PMA TX setup and hold, RX capture, flat | met at both corners | SS +275.3, +648.1, +837.9, +71.0 ps; FF +578.6, +400.0, +937.5, +43.9 ps | 166c4a5, `make flat-timing` in *Release 1.0* |
+| scan shift through every chain | passes | 20 chains, 36,749 flops | 166c4a5, `make scan-shift-chromite_gw` in *Release 1.0* |
+| mutants (26 of 30, 14 of 20) | bars of the sign-off command | partition both met; top **25 of 30** (open) and 17 of 20 | 166c4a5, *Release 1.0* |
 
 ## Using it
 
