@@ -41,6 +41,7 @@ record                               level       stage     WNS (ps)      TNS (ps
 `chromite_gw_eco_clock_wires`_       chromite_gw sign-off  +11.2         0            +0.3      23, 0         4,147
 `chromite_gw_eco_partition_margin`_  chromite_gw sign-off  +17.2         0            +8.05     23, 0         4,161
 `release_1_0`_                       chromite_gw release   +17.2         0            +8.05     23, 0         4,161
+`clean_signoff_bdc89a2`_             chromite_gw clean run +17.2         0            +8.05     23, 0         4,161
 ==================================== =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst
@@ -71,6 +72,7 @@ record                               level       stage     WNS (ps)      TNS (ps
 .. _chromite_gw_eco_clock_wires: chromite_gw_eco_clock_wires.rst
 .. _chromite_gw_eco_partition_margin: chromite_gw_eco_partition_margin.rst
 .. _release_1_0: release_1_0.rst
+.. _clean_signoff_bdc89a2: clean_signoff_bdc89a2.rst
 
 The two top runs with a failure used a provisional view of bus_group while
 the partition's RTL was incomplete. Their figures show the flow fault and

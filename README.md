@@ -29,11 +29,17 @@ record *Release 1.0*, 180 minutes):
 | `make handoff` | 31 views with their manifest, 31 of 31 read back |
 | own checks | all pass but the top's floorplan utilization (49.3%) |
 
-`make signoff` exits with an error while an own check fails, as it did here. The sign-off's
+The same command from a clean checkout of commit bdc89a2, which adds the clock-pin slew
+measurement of flat timing and changes no layout, gave the same verdicts and figures in 227
+minutes (run record *Clean-checkout sign-off of commit bdc89a2*). The commits after it change
+only `runs/` and this file. Beside that run, the partition passed the sign-off's release bars
+(`signoff run signoff/bus_group.toml --release`: `SIGNOFF PASS bus_group`, 29 passed), and the
+three Murphi models of `make model` found no error (same record).
+
+`make signoff` exits with an error while an own check fails, as it did in both runs. The sign-off's
 `lock` check is not applicable in a clone without the locked limits beside it, and passes in the
 working tree. The partition's figures equal those of its sign-off at commit bc23627, and the
-top's those of the working tree's run on the same layout. The clock-pin slew part of flat timing
-came after the release (commit f601304) and was run on the same layout.
+top's those of the working tree's run on the same layout.
 
 The partition `bus_group` is **signed off**. The chip level `chromite_gw` is **not signed
 off**: its run is open on three rows of `signoff/pending`, and every other check passes, among
@@ -74,8 +80,9 @@ freeze* in the specification). Later changes are ECOs.
 Each figure names the commit whose files made it and the run that printed it (a bench run, or
 a record in `runs/` by its title). The top's layout is that of commit 3cd8f19 (floorplan,
 placement, tree and first routing those of commit 57a3cd3, with the grid of e316dcb and the ECO
-of 3cd8f19). The clean-checkout run of release 1.0 (commit 166c4a5) rebuilt that layout with the
-same netlists and views, and its figures are the ones below unless a row names another run.
+of 3cd8f19). The clean-checkout runs of release 1.0 (commit 166c4a5) and of commit bdc89a2
+rebuilt that layout with the same netlists and views and gave the same figures, which are the
+ones below unless a row names another run.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -84,7 +91,7 @@ same netlists and views, and its figures are the ones below unless a row names a
 | hold at SS | positive | top +8.4 ps; flat +8.4 ps | same runs |
 | hold in shift | positive | top +8.4 ps at SS, +8.05 ps at FF; flat +30.5 ps at SS, +5.8 ps at FF | same runs |
 | port skew of core_clk, clock pin slew | 62.05 ps, 60 ps | 45.7 ps at SS, 39.2 ps at TT | 166c4a5, *Release 1.0* |
-| clock slew at every tree pin, flat | within the kit's 320 ps | 261.4 ps at SS, 234.8 ps at FF; registers' and macros' clock pins 80.6 and 62.8 ps | f601304, `make flat-timing` on the release's layout |
+| clock slew at every tree pin, flat | within the kit's 320 ps | 261.4 ps at SS, 234.8 ps at FF; registers' and macros' clock pins 80.6 and 62.8 ps | bdc89a2, `make flat-timing` in *Clean-checkout sign-off of commit bdc89a2* |
 | fragments taken off the down-links (`bench_uplink_rx_pct`) | at least 100% | 100% | bc23627, top bench run `workload` |
 | EOF to PMA latency (`bench_eof_to_pma_cycles`) | at most 20 cycles | 17, and 16 to 19 over every gearbox phase | bc23627, top bench runs `workload` and `gearbox_pause` |
 | fragment rate (`bench_fragment_cycles`) | at most 2 cycles | 2 | bc23627, *bus_group on the RTL frozen again* |
