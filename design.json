@@ -31,6 +31,7 @@
   "rtl/top/axi_regs.sv",
   "rtl/top/bus_input_register.sv",
   "rtl/top/cfg_master.sv",
+  "rtl/top/cfg_response_merge.sv",
   "rtl/top/chromite_gw.sv",
   "rtl/top/clk_rst.sv",
   "rtl/top/crc32_advance.sv",
@@ -46,7 +47,8 @@
   "rtl/top/pcs_tx.sv",
   "rtl/top/rx_fifo.sv",
   "rtl/top/tunnel_decap.sv",
-  "rtl/top/tunnel_encap.sv"
+  "rtl/top/tunnel_encap.sv",
+  "rtl/top/uplink_regs.sv"
  ],
  "inc": [],
  "clocks": [

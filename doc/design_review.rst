@@ -288,3 +288,60 @@ bench run before and after it and a lone CAN controller looped back in Icarus.
      - The text now says the registers stand in the spine above their group, where placement
        puts them. Timing does not depend on it.
      - top sign-off run (slack at the CAN and LIN inputs)
+
+Header registers at the east end
+--------------------------------
+
+LOCAL_MAC_LO to ETHERTYPE now stand in ``uplink_regs`` beside the encapsulator and the
+decapsulator, a fifth configuration target of ``cfg_master`` whose first beat carries the byte
+strobes, and the five configuration responses share one chain of ``cfg_response_merge`` units
+along the spine. The change was read against the specification by a reviewer who had no part in
+it, with the top bench run on it and the configuration path (``axi_regs``, ``cfg_master``,
+``uplink_regs``, the merges and four ``cfg_target`` units) simulated alone in Icarus. No fault of
+the RTL was shown in the cases worked there: s_axi_aresetn in each axi_clk cycle of a header
+write and of a header read, rst_n alone and rst_n with s_axi_aresetn in each core cycle of a header write, a header
+access in the first cycle after s_axi_aresetn cut a group write, and a group access after it cut a
+header read, writes with partial and empty strobes, reset values after rst_n, a monitor that no
+two targets answer in one cycle and that only the addressed target answers while its access is
+outstanding, and no strobe bit in a first beat to a partition. The partitions and ``uplink_regs``
+leave reset on the same edge, and the header registers keep their values through the TX and RX
+datapath resets, which the bench's ``resets`` run shows on every frame after them. The response
+latencies in the interface's table were measured again and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason
+     - covered by
+   * - E1
+     - minor
+     - An access to a header register now crosses from axi_clk to core_clk and back like a group
+       access, and the requirements ask for each reset in each cycle of such a transfer. No top
+       bench run asserts a reset while one is under way. ``registers`` and ``resets`` cut only
+       group accesses, and the header registers are read only after a reset has ended, so no
+       run shows that a cut header write still takes effect with its strobes and that the next
+       configuration access waits for its response.
+     - The top bench gets runs that cut a header write and a header read with s_axi_aresetn in
+       each axi_clk cycle, and with rst_n and s_axi_aresetn together in each core cycle after the
+       hand-over, as it has for a group, and the reset table of the verification plan names
+       them. The RTL stays as it is, since the reviewer's simulation of these cases found no
+       fault.
+     - *open*, to be listed until the bench has the runs
+   * - E2
+     - minor
+     - A test writes PEER_MAC_LO and checks the destination address of the tunnel frames that
+       start after it. The interface let a top register write take effect at the end of the
+       access's first cycle, and now leaves the header registers out of that rule with nothing
+       in its place, so the test cannot tell from which frame the new address is due. The RTL
+       writes the register on the core edge in the middle of the access's fourth axi_clk cycle,
+       three core cycles before BVALID.
+     - The interface states when a configuration write takes effect: at its target before
+       BVALID, for a header register three core cycles before it when no other access is under
+       way. The meeting point for these registers then says that a frame whose header is built
+       between the start of the access and BVALID may carry either value.
+     - ``registers`` reads every header register back after its write; a frame sent right after
+       the write is *open*

@@ -152,18 +152,49 @@ together. When a write (address and data) and a read both wait, the slave
 alternates between them, starting with the write after reset. Every response
 is OKAY, and an address outside the maps below reads 0 and ignores writes.
 
-A top register access starts in the first axi_clk cycle in which the slave
-holds its address (and, for a write, its data) and no other access is under
-way. A write takes effect at the end of that cycle and BVALID is 1 from the
-next. A read samples the register at the end of that cycle and RVALID is 1 from
-the next. BVALID and RVALID then stay 1 until the master takes the response.
+An access starts in the first axi_clk cycle in which the slave holds its
+address (and, for a write, its data) and no other access is under way. The
+slave serves an access to a top register itself, except for the Ethernet
+header registers LOCAL_MAC_LO, LOCAL_MAC_HI, PEER_MAC_LO, PEER_MAC_HI and
+ETHERTYPE (0x14 to 0x24). A write to such a top register takes effect at the
+end of that cycle and BVALID is 1 from the next. A read samples the register
+at the end of that cycle and RVALID is 1 from the next. BVALID and RVALID then
+stay 1 until the master takes the response.
 
-A group register access is passed to ``cfg_master`` and runs as configuration
-beats on core_clk. Its response follows once the partition's response has
-returned, about five axi_clk cycles after the access starts when no other
-group access is under way. Only one group access is outstanding for the whole
-block. Write strobes are honoured per byte for the top registers and ignored
-for group registers, whose writes always change the whole word.
+Accesses to the group registers and to the five Ethernet header registers are
+configuration accesses. The slave passes such an access to ``cfg_master``, which
+runs it as configuration beats on core_clk at its target, a partition or the
+header registers beside the encapsulator. The response follows once the
+target's response has returned. Only one configuration access is outstanding
+for the whole block. Measured in simulation with no other access under way,
+the responses come as follows.
+
+.. list-table:: Response latency
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - access
+     - axi_clk cycles from the start of the access to BVALID or RVALID
+     - axi_clk cycles from the address handshake (for a write the later of AW
+       and W) to BVALID or RVALID
+   * - top register, read or write
+     - 1
+     - 2
+   * - Ethernet header register, read or write
+     - 5
+     - 6
+   * - group register, read or write
+     - 6
+     - 7
+
+A configuration write takes effect at its target before BVALID, three core
+cycles before it when nothing else is under way, so a tunnel frame built
+between the start of a header register write and its BVALID may carry either
+value.
+
+Write strobes are honoured per byte for the top registers, the Ethernet header
+registers included, and ignored for group registers, whose writes always
+change the whole word.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -803,9 +834,11 @@ as below, or the order is free and either outcome is correct.
        the first response.
    * - ``s_axi_aresetn`` during an access
      - a top register access is abandoned without a response, and a top
-       register write that had started has taken effect. A group access
-       already passed to ``cfg_master`` completes in the partition, its
-       response is dropped, and the next group access waits for it.
+       register write that had started has taken effect. A configuration
+       access (to a group register or an Ethernet header register) already
+       passed to ``cfg_master`` completes at its target, so a write takes
+       effect, its response is dropped, and the next configuration access
+       waits for it. Accesses to the other top registers go ahead at once.
    * - ``rst_n`` during anything
      - every access, frame and fragment under way is lost, and every
        register returns to its reset value

@@ -701,6 +701,13 @@ Not covered
 * An error-passive transmitter is run through ACK errors and back to error active
   (``error_passive``), and into bus-off only under a held dominant level. Bus-off recovery is run
   once in the top (``retransmit``).
+* No top run asserts a reset while an access to an Ethernet header register is under way, and no
+  run checks a tunnel frame sent right after such a write (design review, E1 and E2). A
+  simulation of the configuration path alone, outside the testbench, cut header writes and reads
+  with s_axi_aresetn in each axi_clk cycle and with rst_n in each core cycle and found no fault.
+* AWREADY, WREADY and ARREADY read 1 in the first axi_clk cycle of an s_axi_aresetn, since they
+  come from registers that the reset clears on its first edge. No run checks them there, and a
+  master that keeps its valids low in reset never sees it.
 
 Coverage and the extended top runs
 ----------------------------------

@@ -6,8 +6,9 @@ from the partitions pass a spine register slice, the group arbiter and the tunne
 are held in the egress buffer until the MAC sends them. Received frames are checked and
 decapsulated as they arrive, stored in the ingress buffer until the frame is known to be good, and
 sent down the link of the group named in the tunnel header. The AXI4-Lite slave holds the top
-registers and reaches the partition registers through the configuration master. The MAC, PCS and
-gearbox units are described in their own section.
+registers, except the Ethernet header registers, and reaches the partition registers and the header
+registers through the configuration master. The MAC, PCS and gearbox units are described in their
+own section.
 
 Units and instances
 -------------------
@@ -30,7 +31,16 @@ Units and instances
    * - ``u_cfg_master``
      - ``cfg_master``
      - core_clk
-     - configuration beats to the partitions
+     - configuration beats to the partitions and the header registers
+   * - ``u_uplink_regs``
+     - ``uplink_regs``
+     - core_clk
+     - LOCAL_MAC, PEER_MAC and ETHERTYPE, a configuration target beside the encapsulator and the
+       decapsulator
+   * - ``u_response_merge0`` to ``u_response_merge3``
+     - ``cfg_response_merge``
+     - none
+     - merge of group g's configuration response into the response chain
    * - ``u_can_rx_register``, ``u_lin_rx_register``
      - ``bus_input_register``
      - core_clk
@@ -129,14 +139,14 @@ synchronously in each domain. Below the synchronizers every register has a synch
      - effect
    * - core
      - ``u_core_reset_sync`` on core_clk, then two pipeline registers per destination
-     - the partitions (``group_rst_n[3:0]``) and the top's core logic leave reset on the same edge,
-       two core cycles after the synchronizer releases
+     - the partitions (``group_rst_n[3:0]``) and the top's core logic, the header registers
+       included, leave reset on the same edge, two core cycles after the synchronizer releases
    * - rx
      - ``u_rx_reset_sync`` on rx_clk
      - RX capture, gearbox and the write side of the RX FIFO
    * - axi
      - ``u_axi_reset_sync`` on axi_clk
-     - AXI4-Lite channel state, the top registers and the configuration handshake
+     - AXI4-Lite channel state, the top registers in ``axi_regs`` and the configuration handshake
    * - ``s_axi_aresetn``
      - port, synchronous to axi_clk
      - AXI4-Lite channel state only
@@ -179,10 +189,11 @@ AWREADY, WREADY and ARREADY stay low while ``s_axi_aresetn`` is low, while any p
 reset, and in the first axi_clk cycle after both have ended.
 
 ``s_axi_aresetn`` clears the held address and data, the response valids and the access state. It
-leaves the registers and the configuration handshake alone. A partition access that was handed to
-``cfg_master`` before the reset runs to its end in the partition, and its response is dropped. The
-next partition access waits for that response before it starts, while accesses to top registers go
-ahead at once.
+leaves the registers and the configuration handshake alone. A configuration access (to a group
+register or a header register) that was handed to ``cfg_master`` before the reset runs to its end
+at its target, so a write takes effect, and its response is dropped. The next configuration access
+waits for that response before it starts, while accesses to the other top registers go ahead at
+once.
 
 The TX datapath reset is the level CTRL.TX_RESET. The group arbiter is outside it and keeps its
 grant and its position inside a fragment. After the reset the encapsulator takes and drops link
@@ -220,8 +231,10 @@ The AXI4-Lite port has a 16-bit byte address and 32-bit data. Every response is 
    * - any other
      - reads return 0, writes are ignored
 
-Write strobes are honoured per byte on the top registers. A write to a group register always
-writes the whole word, whatever WSTRB holds, because the configuration beats carry no strobes.
+Write strobes are honoured per byte on the top registers. LOCAL_MAC_LO to ETHERTYPE (0x14 to 0x24)
+are held in ``u_uplink_regs`` and reached through ``cfg_master``, which carries the strobes in the
+first beat to that target only. A write to a group register always writes the whole word, whatever
+WSTRB holds, because the beats to a partition carry no strobes.
 
 .. list-table::
    :header-rows: 1
@@ -329,13 +342,49 @@ every frame that starts while it is 0, and such frames are not counted.
 Configuration master
 --------------------
 
-``axi_regs`` hands a partition access to ``cfg_master`` by toggling ``request_toggle`` with the
-write flag, group, word address and data, which stay unchanged until ``response_toggle`` equals
-``request_toggle`` again. ``cfg_master`` samples the toggle only on edges shared with axi_clk, sends
-the beats (the first marked with ``cfg_req_first``, {write, 5'b0, word address}, then for a write
-the low and the high data half), each held until the partition's ``cfg_req_ready``, and collects
-one response beat for a write or two for a read. The response beats are registered before use.
-One access is outstanding at a time.
+``axi_regs`` hands a configuration access to ``cfg_master`` by toggling ``request_toggle`` with the
+write flag, target, word address, byte strobes and data, which stay unchanged until
+``response_toggle`` equals ``request_toggle`` again. Targets 0 to 3 are the groups and target 4 is
+``u_uplink_regs``. ``cfg_master`` samples the toggle only on edges shared with axi_clk, sends the
+beats (the first marked with ``cfg_req_first``, {write, 1'b0, strobes, word address}, then for a
+write the low and the high data half), each held until the target's ``cfg_req_ready``, and collects
+one response beat for a write or two for a read. The strobe bits are 0 in every beat to a partition.
+The response beats are registered before use. One access is outstanding at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - to or from
+   * - ``cfg_req_valid``
+     - 5
+     - bit g to group g, bit 4 to ``u_uplink_regs``
+   * - ``cfg_req_first``, ``cfg_req_data``
+     - 1, 16
+     - every target
+   * - ``cfg_req_ready``
+     - 5
+     - from each target, in the order of ``cfg_req_valid``
+   * - ``cfg_rsp_valid``, ``cfg_rsp_data``
+     - 1, 16
+     - the end of the response chain
+
+The header registers LOCAL_MAC_LO to ETHERTYPE stand at the east end of the die in
+``u_uplink_regs``, on core_clk and the core reset, and drive their 112 bits straight into the
+encapsulator and the decapsulator. Held in ``axi_regs`` at the west end, these static bits crossed
+every cut of the spine. The spine must be tall enough for the nets of its busiest cut (about 419),
+and its height counts against the top's utilization, which is 49.3% at the floorplan against the
+specification's 56% (open item ``chromite_gw-utilization``). ``u_uplink_regs`` takes every beat,
+answers a write in the cycle after its last beat, and answers a read with data [15:0] in the second
+cycle after its beat and data [31:16] in the third.
+
+The responses come back on one chain that runs west along the spine: from ``u_uplink_regs`` through
+``u_response_merge3`` to ``u_response_merge0`` and on to ``cfg_master``. Each merge ORs its group's
+response beat, with the data gated by the group's ``cfg_rsp_valid``, into the passing one, so one
+response bus of 17 nets crosses each cut where each group had its own before. No arbitration is
+needed, because only one access is outstanding and only its target answers. The chain has no
+register between the targets' response registers and the one in ``cfg_master``.
 
 Transmit path
 -------------
@@ -458,7 +507,7 @@ Requests that meet
    * - a write (address and data both held) and a read
      - AXI4-Lite slave
      - they alternate, starting with the write
-   * - a partition access while one is outstanding
+   * - a configuration access while one is outstanding
      - configuration master
      - the new access waits until the earlier response has returned
    * - an event and an IRQ_STATUS clear of the same bit

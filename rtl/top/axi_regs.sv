@@ -31,8 +31,9 @@ module axi_regs (
 
   output logic        request_toggle,
   output logic        request_write,
-  output logic [1:0]  request_group,
+  output logic [2:0]  request_target,
   output logic [9:0]  request_address,
+  output logic [3:0]  request_strobe,
   output logic [31:0] request_wdata,
   input  logic        response_toggle,
   input  logic [31:0] response_rdata,
@@ -53,19 +54,17 @@ module axi_regs (
 
   output logic        tx_enable,
   output logic        rx_enable,
-  output logic [47:0] local_mac,
-  output logic [47:0] peer_mac,
-  output logic [15:0] ethertype,
   output logic        tx_rst_n,
   output logic        rx_reset_request
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4357_0001;
   localparam int COUNTERS = 7;
+  localparam logic [2:0] UPLINK_TARGET = 3'd4;
 
   typedef enum logic [1:0] {
     IDLE,
-    GROUP_WAIT,
+    CONFIG_WAIT,
     RESPOND
   } access_state_t;
 
@@ -104,8 +103,10 @@ module axi_regs (
   logic        choose_read;
   logic [15:2] address;
   logic        top_target;
+  logic        uplink_target;
   logic        group_target;
-  logic        group_busy;
+  logic        config_target;
+  logic        config_busy;
   logic        start;
   logic        start_write;
   logic        start_read;
@@ -135,8 +136,12 @@ module axi_regs (
   assign address = choose_write ? aw_address : ar_address;
   assign top_target = address[15:8] == 8'h00;
   assign group_target = address[15:12] >= 4'd1 && address[15:12] <= 4'd4;
-  assign group_busy = request_toggle != response_toggle;
-  assign start = state == IDLE && (choose_write || choose_read) && !(group_target && group_busy);
+  assign config_busy = request_toggle != response_toggle;
+
+  // LOCAL_MAC_LO to ETHERTYPE are held at the east end beside their users and reached through cfg_master like a group
+  assign uplink_target = top_target && address[7:2] >= 6'h05 && address[7:2] <= 6'h09;
+  assign config_target = group_target || uplink_target;
+  assign start = state == IDLE && (choose_write || choose_read) && !(config_target && config_busy);
   assign start_write = start && choose_write;
   assign start_read = start && choose_read;
   assign top_write = start_write && top_target;
@@ -182,8 +187,8 @@ module axi_regs (
         IDLE: begin
           if (start) begin
             prefer_read <= choose_write;
-            if (group_target) begin
-              state <= GROUP_WAIT;
+            if (config_target) begin
+              state <= CONFIG_WAIT;
             end else begin
               state <= RESPOND;
               bvalid_q <= choose_write;
@@ -192,8 +197,8 @@ module axi_regs (
             end
           end
         end
-        GROUP_WAIT: begin
-          if (!group_busy) begin
+        CONFIG_WAIT: begin
+          if (!config_busy) begin
             state <= RESPOND;
             bvalid_q <= request_write;
             rvalid_q <= !request_write;
@@ -216,12 +221,13 @@ module axi_regs (
     if (!axi_rst_n) begin
       request_toggle <= 1'b0;
       request_write <= 1'b0;
-      request_group <= 2'd0;
-    end else if (start && group_target) begin
+      request_target <= 3'd0;
+    end else if (start && config_target) begin
       request_toggle <= !request_toggle;
       request_write <= choose_write;
-      request_group <= 2'(address[15:12] - 4'd1);
+      request_target <= uplink_target ? UPLINK_TARGET : 3'(address[15:12] - 4'd1);
       request_address <= address[11:2];
+      request_strobe <= w_strb;
       request_wdata <= w_data;
     end
   end
@@ -234,9 +240,6 @@ module axi_regs (
       tx_enable <= 1'b1;
       rx_enable <= 1'b1;
       irq_enable <= 8'h00;
-      local_mac <= 48'd0;
-      peer_mac <= 48'd0;
-      ethertype <= 16'h88B5;
       irq_q <= 1'b0;
     end else begin
       irq_q <= |(irq_level & irq_enable);
@@ -253,41 +256,6 @@ module axi_regs (
           6'h04: begin
             if (w_strb[0]) begin
               irq_enable <= {w_data[7:4], 1'b0, w_data[2:0]};
-            end
-          end
-          6'h05: begin
-            for (int lane = 0; lane < 4; lane++) begin
-              if (w_strb[lane]) begin
-                local_mac[8*lane +: 8] <= w_data[8*lane +: 8];
-              end
-            end
-          end
-          6'h06: begin
-            for (int lane = 0; lane < 2; lane++) begin
-              if (w_strb[lane]) begin
-                local_mac[32 + 8*lane +: 8] <= w_data[8*lane +: 8];
-              end
-            end
-          end
-          6'h07: begin
-            for (int lane = 0; lane < 4; lane++) begin
-              if (w_strb[lane]) begin
-                peer_mac[8*lane +: 8] <= w_data[8*lane +: 8];
-              end
-            end
-          end
-          6'h08: begin
-            for (int lane = 0; lane < 2; lane++) begin
-              if (w_strb[lane]) begin
-                peer_mac[32 + 8*lane +: 8] <= w_data[8*lane +: 8];
-              end
-            end
-          end
-          6'h09: begin
-            for (int lane = 0; lane < 2; lane++) begin
-              if (w_strb[lane]) begin
-                ethertype[8*lane +: 8] <= w_data[8*lane +: 8];
-              end
             end
           end
           default: begin
@@ -308,11 +276,6 @@ module axi_regs (
       6'h02: top_rdata = {24'd0, partition_run, 1'b0, rx_block_lock, rx_clock_stopped, rx_reset_ack};
       6'h03: top_rdata = {24'd0, irq_level};
       6'h04: top_rdata = {24'd0, irq_enable};
-      6'h05: top_rdata = local_mac[31:0];
-      6'h06: top_rdata = {16'd0, local_mac[47:32]};
-      6'h07: top_rdata = peer_mac[31:0];
-      6'h08: top_rdata = {16'd0, peer_mac[47:32]};
-      6'h09: top_rdata = {16'd0, ethertype};
       6'h10: top_rdata = counter[0];
       6'h11: top_rdata = counter[1];
       6'h12: top_rdata = counter[2];

@@ -4,18 +4,21 @@ module cfg_master (
   input  logic        axi_edge,
   input  logic        request_toggle,
   input  logic        request_write,
-  input  logic [1:0]  request_group,
+  input  logic [2:0]  request_target,
   input  logic [9:0]  request_address,
+  input  logic [3:0]  request_strobe,
   input  logic [31:0] request_wdata,
   output logic        response_toggle,
   output logic [31:0] response_rdata,
-  output logic [3:0]  cfg_req_valid,
+  output logic [4:0]  cfg_req_valid,
   output logic        cfg_req_first,
   output logic [15:0] cfg_req_data,
-  input  logic [3:0]  cfg_req_ready,
-  input  logic [3:0]  cfg_rsp_valid,
-  input  logic [15:0] cfg_rsp_data [4]
+  input  logic [4:0]  cfg_req_ready,
+  input  logic        cfg_rsp_valid,
+  input  logic [15:0] cfg_rsp_data
 );
+
+  localparam logic [2:0] UPLINK_TARGET = 3'd4;
 
   logic        request_seen;
   logic        sending;
@@ -25,9 +28,13 @@ module cfg_master (
   logic [15:0] response_data;
   logic        response_beat;
   logic        beat_done;
+  logic [3:0]  first_strobe;
 
   // the request fields stay still on the axi side until the response toggle returns
-  assign beat_done = sending && cfg_req_ready[request_group];
+  assign beat_done = sending && |(cfg_req_valid & cfg_req_ready);
+
+  // the partitions take no strobes and keep 0 in those bits
+  assign first_strobe = request_target == UPLINK_TARGET ? request_strobe : 4'b0000;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -38,20 +45,20 @@ module cfg_master (
       response_toggle <= 1'b0;
       response_valid <= 1'b0;
       response_beat <= 1'b0;
-      cfg_req_valid <= 4'b0000;
+      cfg_req_valid <= 5'b00000;
     end else begin
-      // responses are registered before use, the partitions are far away
-      response_valid <= cfg_rsp_valid[request_group];
-      response_data <= cfg_rsp_data[request_group];
+      // responses are registered before use, the chain crosses the die
+      response_valid <= cfg_rsp_valid;
+      response_data <= cfg_rsp_data;
 
       // the request is sampled only on edges shared with axi_clk
       if (axi_edge && !sending && !waiting && request_toggle != request_seen) begin
         request_seen <= request_toggle;
         sending <= 1'b1;
         beat <= 2'd0;
-        cfg_req_valid <= 4'b0001 << request_group;
+        cfg_req_valid <= 5'b00001 << request_target;
         cfg_req_first <= 1'b1;
-        cfg_req_data <= {request_write, 5'd0, request_address};
+        cfg_req_data <= {request_write, 1'b0, first_strobe, request_address};
       end else if (beat_done) begin
         beat <= beat + 2'd1;
         cfg_req_first <= 1'b0;
@@ -61,7 +68,7 @@ module cfg_master (
           sending <= 1'b0;
           waiting <= 1'b1;
           response_beat <= 1'b0;
-          cfg_req_valid <= 4'b0000;
+          cfg_req_valid <= 5'b00000;
         end
       end
 

@@ -79,13 +79,15 @@ module chromite_gw (
   logic [3:0]  dn_valid;
   logic [3:0]  dn_ready;
 
-  // partition configuration
-  logic [3:0]  cfg_req_valid;
+  // configuration
+  logic [4:0]  cfg_req_valid;
   logic        cfg_req_first;
   logic [15:0] cfg_req_data;
-  logic [3:0]  cfg_req_ready;
+  logic [4:0]  cfg_req_ready;
   logic [3:0]  cfg_rsp_valid;
   logic [15:0] cfg_rsp_data [4];
+  logic [4:0]  chain_rsp_valid;
+  logic [15:0] chain_rsp_data [5];
   logic [3:0]  group_irq;
 
   // bus inputs
@@ -93,8 +95,9 @@ module chromite_gw (
   logic [7:0]  lin_rx_sampled;
   logic        request_toggle;
   logic        request_write;
-  logic [1:0]  request_group;
+  logic [2:0]  request_target;
   logic [9:0]  request_address;
+  logic [3:0]  request_strobe;
   logic [31:0] request_wdata;
   logic        response_toggle;
   logic [31:0] response_rdata;
@@ -479,8 +482,9 @@ module chromite_gw (
     .irq              (irq),
     .request_toggle   (request_toggle),
     .request_write    (request_write),
-    .request_group    (request_group),
+    .request_target   (request_target),
     .request_address  (request_address),
+    .request_strobe   (request_strobe),
     .request_wdata    (request_wdata),
     .response_toggle  (response_toggle),
     .response_rdata   (response_rdata),
@@ -499,9 +503,6 @@ module chromite_gw (
     .rx_drop_length   (rx_drop_length),
     .tx_enable        (tx_enable),
     .rx_enable        (rx_enable),
-    .local_mac        (local_mac),
-    .peer_mac         (peer_mac),
-    .ethertype        (ethertype),
     .tx_rst_n         (tx_rst_n),
     .rx_reset_request (rx_reset_request)
   );
@@ -512,8 +513,9 @@ module chromite_gw (
     .axi_edge        (axi_edge),
     .request_toggle  (request_toggle),
     .request_write   (request_write),
-    .request_group   (request_group),
+    .request_target  (request_target),
     .request_address (request_address),
+    .request_strobe  (request_strobe),
     .request_wdata   (request_wdata),
     .response_toggle (response_toggle),
     .response_rdata  (response_rdata),
@@ -521,8 +523,61 @@ module chromite_gw (
     .cfg_req_first   (cfg_req_first),
     .cfg_req_data    (cfg_req_data),
     .cfg_req_ready   (cfg_req_ready),
-    .cfg_rsp_valid   (cfg_rsp_valid),
-    .cfg_rsp_data    (cfg_rsp_data)
+    .cfg_rsp_valid   (chain_rsp_valid[0]),
+    .cfg_rsp_data    (chain_rsp_data[0])
+  );
+
+  // The header registers stand at the east end beside the encapsulator and the decapsulator, which keeps their 112
+  // static bits out of the spine. Their responses and the groups' share one chain westward along the spine, with a
+  // merge beside each group.
+  uplink_regs u_uplink_regs (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .cfg_req_valid (cfg_req_valid[4]),
+    .cfg_req_first (cfg_req_first),
+    .cfg_req_data  (cfg_req_data),
+    .cfg_req_ready (cfg_req_ready[4]),
+    .cfg_rsp_valid (chain_rsp_valid[4]),
+    .cfg_rsp_data  (chain_rsp_data[4]),
+    .local_mac     (local_mac),
+    .peer_mac      (peer_mac),
+    .ethertype     (ethertype)
+  );
+
+  cfg_response_merge u_response_merge3 (
+    .passing_valid (chain_rsp_valid[4]),
+    .passing_data  (chain_rsp_data[4]),
+    .source_valid  (cfg_rsp_valid[3]),
+    .source_data   (cfg_rsp_data[3]),
+    .merged_valid  (chain_rsp_valid[3]),
+    .merged_data   (chain_rsp_data[3])
+  );
+
+  cfg_response_merge u_response_merge2 (
+    .passing_valid (chain_rsp_valid[3]),
+    .passing_data  (chain_rsp_data[3]),
+    .source_valid  (cfg_rsp_valid[2]),
+    .source_data   (cfg_rsp_data[2]),
+    .merged_valid  (chain_rsp_valid[2]),
+    .merged_data   (chain_rsp_data[2])
+  );
+
+  cfg_response_merge u_response_merge1 (
+    .passing_valid (chain_rsp_valid[2]),
+    .passing_data  (chain_rsp_data[2]),
+    .source_valid  (cfg_rsp_valid[1]),
+    .source_data   (cfg_rsp_data[1]),
+    .merged_valid  (chain_rsp_valid[1]),
+    .merged_data   (chain_rsp_data[1])
+  );
+
+  cfg_response_merge u_response_merge0 (
+    .passing_valid (chain_rsp_valid[1]),
+    .passing_data  (chain_rsp_data[1]),
+    .source_valid  (cfg_rsp_valid[0]),
+    .source_data   (cfg_rsp_data[0]),
+    .merged_valid  (chain_rsp_valid[0]),
+    .merged_data   (chain_rsp_data[0])
   );
 
   // transmit path
