@@ -84,6 +84,11 @@ Levels and units
      - AXI4-Lite slave and top registers on axi_clk, configuration master on
        core_clk
    * - chromite_gw
+     - ``uplink_regs``, ``cfg_response_merge``
+     - LOCAL_MAC, PEER_MAC and ETHERTYPE on core_clk at the east end, reached
+       as a configuration target, and the merges of the configuration
+       responses along the spine
+   * - chromite_gw
      - ``bus_input_register``
      - registers of the CAN and LIN receive pins, recessive in reset, ahead
        of the partitions' synchronizers
@@ -277,9 +282,10 @@ fragment down the link of header bits [31:30].
 Configuration beats
 -------------------
 
-``cfg_master`` runs on core_clk and reaches each partition through a 16-bit
-request channel with valid, ready and a first-beat mark, and a 16-bit response
-channel with valid only, which the master always takes.
+``cfg_master`` runs on core_clk and reaches five targets, the four partitions
+and ``uplink_regs``, through a 16-bit request channel with a valid and a ready
+per target and a first-beat mark, and a 16-bit response channel with valid
+only, which the master always takes.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +294,8 @@ channel with valid only, which the master always takes.
    * - beat
      - content
    * - request beat 0
-     - ``cfg_req_first`` = 1, data [15] write, [14:10] 0, [9:0] word address
+     - ``cfg_req_first`` = 1, data [15] write, [14] 0, [13:10] byte strobes
+       to ``uplink_regs`` and 0 to a partition, [9:0] word address
    * - request beat 1 (write)
      - write data [15:0]
    * - request beat 2 (write)
@@ -300,15 +307,23 @@ channel with valid only, which the master always takes.
 
 A partition has one access outstanding. A beat with ``cfg_req_first`` = 1
 always starts a new access, and an access left unfinished is abandoned without
-a response. A partition in reset holds ``cfg_req_ready`` at 0. The beats carry
-no byte strobes, so a write to a group register always writes the whole word.
+a response. A partition in reset holds ``cfg_req_ready`` at 0. The beats to a
+partition carry no byte strobes, so a write to a group register always writes
+the whole word.
 
-``axi_regs`` hands a group access to ``cfg_master`` through a request toggle
-with its address and data held still, and ``cfg_master`` returns the read data
-with a response toggle. ``cfg_master`` samples the request only on core edges
-that coincide with an axi_clk edge (the divider's enable flop marks them), so
-each access is taken once and no response is missed. Paths between the two
-clocks are timed as synchronous.
+The five targets answer on one response bus. It runs from ``uplink_regs`` at
+the east end westward along the spine, and beside each group a
+``cfg_response_merge`` ORs the group's beat, its data gated by its valid, into
+the passing one. Only one access is outstanding for the block and only its
+target answers, so no two beats meet.
+
+``axi_regs`` hands a configuration access (to a group register or to one of
+LOCAL_MAC_LO to ETHERTYPE) to ``cfg_master`` through a request toggle with its
+target, address, strobes and data held still, and ``cfg_master`` returns the
+read data with a response toggle. ``cfg_master`` samples the request only on
+core edges that coincide with an axi_clk edge (the divider's enable flop marks
+them), so each access is taken once and no response is missed. Paths between
+the two clocks are timed as synchronous.
 
 Segmentation
 ------------
@@ -538,7 +553,7 @@ Clocks and modes
        ``axi_clk_o``
      - 2,482 ps (402.83 MHz), synchronous
      - func
-     - AXI4-Lite slave and top registers
+     - AXI4-Lite slave and the top registers in ``axi_regs``
    * - scan_clk
      - port ``scan_clk``
      - 10 ns (100 MHz)
@@ -637,9 +652,9 @@ is reset again as soon as the RX side resets on the returning clock.
 
 ``s_axi_aresetn``. One axi_clk edge with the reset low clears every channel
 register, and the minimum of two periods is one more than the logic needs. A
-group access already handed to ``cfg_master`` finishes in the partition and
-its response is dropped, and a following group access waits until that
-response has returned. AWREADY, WREADY and ARREADY are 0 while
+configuration access already handed to ``cfg_master`` finishes at its target
+and its response is dropped, and a following configuration access waits until
+that response has returned. AWREADY, WREADY and ARREADY are 0 while
 ``s_axi_aresetn`` is low, while any partition is in reset, and in the first
 axi_clk cycle after either ends.
 
@@ -781,18 +796,21 @@ count as macro area.
      - content
      - outline
    * - bus_group
-     - 55,985 cells synthesized at ``WINDOWS`` = 8, 7,811 um2 of cells after
-       routing, and SRAMs of 702 + 361 + 2 x 1,404 = 3,872 um2
-     - 127.7 x 164.2 um, 57% after routing
+     - 56,708 cells synthesized at ``WINDOWS`` = 8 and 59,556 routed, 8,025
+       um2 of cells after routing, and SRAMs of 702 + 361 + 2 x 1,404 =
+       3,872 um2
+     - 106.5 x 199.8 um (21,277 um2), 56.0% at the floorplan
    * - top own
      - 23,027 cells synthesized, 3,273 um2 of cells after placement,
        4 x 1,404 = 5,617 um2 of SRAM and 5,400 um2 of PMA
      - see below
 
 A partition's width is set from its synthesized area at 56%, with each flop
-counted at its scan flop's area. Its core height is 187.9 um, which is what
-brings the top nearest 56% at about 2.5:1 with the frame buffers in a row
-above the PMA. The two payload SRAMs of 84 um stand above each other in the
+counted at its scan flop's area. Its core height is 197.64 um, which brings
+the top to 56% at 2.5:1 under a spine of 9.45 um with the frame buffers in a
+row above the PMA. A taller partition narrows the die, but the east end
+grows in height with it, so 197.64 um is about the tallest that keeps 56% at
+that spine. The two payload SRAMs of 84 um stand above each other in the
 east column, and the segment and context SRAMs (42 and 21.6 um) in a second
 column west of them. Macros in a column stand 0.576 um apart, so that the
 lowest pin of each SRAM clears the obstruction of the one below.
@@ -804,10 +822,10 @@ lowest pin of each SRAM clears the obstruction of the one below.
    * - item
      - width (um)
      - height (um)
-   * - four partitions, 1.3 um apart on the macros' grid, from the core's
+   * - four partitions, 1.08 um apart on the macros' grid, from the core's
        west edge
-     - 451.4
-     - 190.1
+     - 429.2
+     - 199.8
    * - channel east of G3
      - 8.6
      -
@@ -817,66 +835,252 @@ lowest pin of each SRAM clears the obstruction of the one below.
      - 84.0 over 5.4, 10.0 and 90.0
    * - spine above the partitions
      -
-     - 17.3
+     - 9.45
    * - die, with core margins of 0.864 um east and west and 1.08 um north
        and south
-     - 552.1
-     - 209.5
+     - 530.1
+     - 211.4
 
-The die is 115,675 um2, within the goal of 115,700 um2 that the outline at
-56% sets, and 2.64 times as wide as tall. The fabric and test pins stand on
-the west edge beside the spine, AXI4-Lite on M4 and the rest on M6, since
-every one of their wires runs east along the spine. The partitions therefore
+The die is 112,061 um2, within the goal of 115,700 um2 that the outline at
+56% sets, and 2.51 times as wide as tall. The top's own utilization at the
+floorplan is 56.5%. The fabric and test pins stand on the west edge beside
+the spine, on M4 and M6 in proportion to the pins that each layer takes at
+two tracks a pin (92 and 69 of the 161), since every one of their wires runs
+east along the spine. The partitions therefore
 start at the core's west edge. The east and west core margins are a multiple
 of the macros' 0.432 um grid, so that G0 stands exactly on that edge, and the
 north and south margins a multiple of the 0.27 um rows, so that the rows'
 rails fall on the M2 tracks.
 
-The spine's height comes from a track count. On the placed top of the
-previous floorplan, the nets that cross a vertical cut through the spine
-were counted at the middle of each partition:
+The spine's height comes from a track count. ``scripts/spine_cuts.tcl``
+counts, on a placed top, the nets whose pins lie on both sides of a vertical
+cut at the middle of each partition and in the channel east of G3, and sorts
+them by function (repeaters are looked through to the units that they join,
+and a chain link on a functional net counts with that function). On the
+placed top of release 1.0 the busiest cut was above G1:
 
-.. list-table::
+.. list-table:: Nets across the spine, release 1.0 (layout of commit 66621b2)
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 40 12 12 12 12 12
 
-   * - cut
-     - nets
-     - main users
-   * - above G0 (x 60 um)
-     - 290
-     - links and configuration of G0, AXI register fields
-   * - above G1 (x 175 um)
-     - 413
-     - links of G0 and G1, the AXI registers' fields to the MAC and PCS
-   * - above G2 (x 290 um)
-     - 419
-     - up-links of G2 and G3 to the arbiter, the arbiter's and the
-       decapsulator's streams
-   * - above G3 (x 405 um)
-     - 360
-     - links of G3, the streams to and from the east end
-   * - east of G3 (x 460 um)
-     - 284
-     - the streams, configuration and status of the MAC and PCS
+   * - function
+     - G0
+     - G1
+     - G2
+     - G3
+     - east
+   * - AXI registers, internal
+     - 103
+     - 202
+     - 7
+     - 4
+     - 1
+   * - AXI registers, status and events
+     - 38
+     - 0
+     - 2
+     - 1
+     - 1
+   * - CAN and LIN
+     - 6
+     - 10
+     - 7
+     - 12
+     - 0
+   * - clocks
+     - 3
+     - 3
+     - 2
+     - 3
+     - 11
+   * - configuration requests
+     - 0
+     - 46
+     - 40
+     - 36
+     - 0
+   * - configuration responses
+     - 0
+     - 15
+     - 0
+     - 0
+     - 0
+   * - down-links
+     - 41
+     - 41
+     - 64
+     - 48
+     - 33
+   * - receive path
+     - 0
+     - 1
+     - 57
+     - 161
+     - 331
+   * - register fields to the tunnel units
+     - 0
+     - 7
+     - 0
+     - 0
+     - 0
+   * - resets and interrupts
+     - 7
+     - 8
+     - 5
+     - 1
+     - 2
+   * - scan
+     - 101
+     - 37
+     - 62
+     - 60
+     - 22
+   * - transmit path
+     - 0
+     - 7
+     - 44
+     - 38
+     - 72
+   * - up-links and arbiter
+     - 47
+     - 77
+     - 52
+     - 23
+     - 0
+   * - **total**
+     - **346**
+     - **454**
+     - **342**
+     - **387**
+     - **473**
 
-The spine's own cells (AXI registers, configuration master, link slices,
-arbiter, encapsulator and decapsulator) take M2 for their pins and local
-wires, so the long wires get the horizontal tracks of M4 (20.8 a micron)
-and M6 (15.6 a micron, 13.1 once the grid's 2 x 0.288 um straps every 5.4 um
-are taken out), 33.9 tracks a micron in all. The busiest cut, 419 nets,
-fills 76% of them at 16.2 um, and a 12 um spine would have 407 tracks for
-419 nets. At 16.2 um global routing of this floorplan still overflowed by 263
-above G1 and G2, and one net that it put over G1 stayed shorted to the
-partition after detailed routing, so the spine has two rows more, 17.28 um
-(71% of its M4 and M6 tracks at the busiest cut). The design already sends the down-link data and the configuration
-requests along the spine as one bus each, with a valid and a ready per
-partition (the four down-link slices stand above their partitions), so only
-the configuration responses could still be merged, at most 34 nets at the
-busiest cut. The spine therefore keeps its height, and the area comes out of
-the width: the west channel, part of each channel between partitions and
-1.1 um of each shared channel. The partition of the present RTL is 0.65 um
-narrower than before, which pays for the spine's two rows.
+The 112 static bits of LOCAL_MAC, PEER_MAC and ETHERTYPE crossed few cuts
+themselves, because they pulled the encapsulator and the decapsulator west to
+the AXI registers (x 210 um). The cost showed elsewhere: the AXI registers
+were spread over 160 um of the spine (their internal nets, 202 at G1), and
+the transmit and receive streams ran the length of the spine to and from the
+east end. The scan chains, ordered by height within each quarter of the
+flops by x, ran back and forth along the spine, up to 101 nets at one cut.
+
+Two changes take that demand away at its cause. The header registers stand
+at the east end beside the tunnel units, on the configuration bus, and the
+five configuration responses are merged on their way west (see Configuration
+beats). The
+top's chains are stitched in stripes of 5 um along the longer side of each
+chain's band, every second stripe the other way, with the flops of each clock
+net kept together. The partitions' chains keep their order. On the placed
+top of the changed design:
+
+.. list-table:: Nets across the spine, release 1.1 (placed top)
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - function
+     - G0
+     - G1
+     - G2
+     - G3
+     - east
+   * - AXI registers, internal
+     - 53
+     - 10
+     - 7
+     - 3
+     - 1
+   * - AXI registers, status and events
+     - 33
+     - 1
+     - 0
+     - 2
+     - 2
+   * - CAN and LIN
+     - 8
+     - 8
+     - 8
+     - 8
+     - 2
+   * - clocks
+     - 3
+     - 2
+     - 2
+     - 2
+     - 7
+   * - configuration requests
+     - 33
+     - 23
+     - 23
+     - 43
+     - 0
+   * - configuration responses
+     - 0
+     - 17
+     - 17
+     - 17
+     - 0
+   * - down-links
+     - 28
+     - 39
+     - 41
+     - 41
+     - 33
+   * - receive path
+     - 0
+     - 5
+     - 7
+     - 9
+     - 370
+   * - register fields to the tunnel units
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+   * - resets and interrupts
+     - 3
+     - 5
+     - 4
+     - 3
+     - 2
+   * - scan
+     - 44
+     - 33
+     - 26
+     - 16
+     - 23
+   * - transmit path
+     - 0
+     - 2
+     - 10
+     - 36
+     - 93
+   * - up-links and arbiter
+     - 35
+     - 76
+     - 63
+     - 2
+     - 0
+   * - **total**
+     - **240**
+     - **221**
+     - **208**
+     - **182**
+     - **534**
+
+The long wires have the horizontal tracks of M4 (20.8 a micron) and M6 (15.6
+a micron, 13.1 once the grid's 2 x 0.288 um straps every 5.4 um are taken
+out), 33.9 tracks a micron in all, since the spine's own cells take M2 for
+their pins and local wires. Release 1.0 routed with 23 global-route
+overflows, all in the spine above G1, where the count above gives 454 nets
+against its 586 tracks (77%). A test build of the changed design on release
+1.0's partition with a 9.45 um spine had 282 nets at its busiest cut (G3,
+88% of 320 tracks, most of them local to the tunnel units that stood there)
+and routed globally without overflow. The spine is therefore 9.45 um (35
+rows). With the reshaped partition that brings the top to 56% at 2.5:1, and
+it holds the 161 fabric and test pins at two tracks a pin on M4 and M6,
+which need 8.9 um. On the release's own placement the busiest cut has 240
+nets (G0, 75% of the tracks). The cut east of G3 lies in the channel beside
+the SRAM row, among the east end's own cells, so its count is no spine
+figure.
 
 Channels and keep-outs:
 
@@ -888,13 +1092,13 @@ Channels and keep-outs:
      - size
      - reason
    * - channel between partitions
-     - 1.3 um
+     - 1.08 um
      - every partition pin is on the north edge, so no top wire runs between
        partitions; the target allows at most 10 um
    * - spine
-     - 17.3 um
-     - 419 nets at its busiest cut against 586 tracks of M4 and M6; 10.8,
-       13.5 and 16.2 um overflowed global routing
+     - 9.45 um
+     - 282 nets at its busiest cut against 320 tracks of M4 and M6, routed
+       globally without overflow (see the track count above)
    * - channel east of G3
      - 8.6 um
      - the wires between the logic under the SRAM row and the spine
@@ -1148,7 +1352,12 @@ Test
 The kit's DFFHQx4 has no scan twin, so it is kept out of synthesis.
 Flip-flops are mapped to DFFHQN, and the flow swaps each for the SDFH of the
 same strength and Vt at the floorplan, keeping its name. Chains are stitched by
-location after global placement. SDFH has only a QN output, so the shifted
+location after global placement, each over one quarter of the level's flops
+sorted by x. A partition's chain runs down one half of its band and up the
+other. The top's chain runs in stripes of 5 um along the longer side of its
+band, every second stripe the other way, one clock net after another, so that
+it crosses each cut of the spine only a few times and steps between the rx
+and core trees at most once. SDFH has only a QN output, so the shifted
 data is inverted at each flop of a chain and the shift test allows for it.
 
 .. list-table::
@@ -1200,9 +1409,14 @@ The RTL was frozen at commit 32aa574. Closure then changed it twice, and it is
 frozen again at commit bc23627: the top took its CAN and LIN receive pins into
 registers ahead of the partitions' synchronizers (for the timing at those
 pins), and the LIN commander gained the two changes of findings 8 and 9 of the
-verification record. Later changes to the function are ECOs on the frozen
-design. The areas below are measured on the present freeze, and the outline is
-what the areas would give at exactly 56% and 2.5:1.
+verification record. For release 1.1 the top's RTL changed once more, for the
+top's utilization (the utilization row of the pending list, 49.3% against
+56%): the header registers moved to ``uplink_regs`` at the east end and the
+configuration responses share one bus (commit f80864c, review cases E1 and
+E2). The RTL is frozen again at that commit. The partition's RTL is that of
+commit bc23627. Later changes to the function are ECOs on the frozen design.
+The areas below are measured on the present freeze, and the outline is what
+the areas would give at exactly 56% and 2.5:1.
 
 .. list-table::
    :header-rows: 1
@@ -1212,17 +1426,17 @@ what the areas would give at exactly 56% and 2.5:1.
      - measured
      - at 56% and 2.5:1
    * - bus_group
-     - 56,708 cells synthesized, 59,795 routed; 8,043 um2 of cells and
-       3,872 um2 of SRAM routed, in a 109.7 x 187.9 um core (56.0% at the
+     - 56,708 cells synthesized, 59,556 routed; 8,025 um2 of cells and
+       3,872 um2 of SRAM routed, in a 104.3 x 197.6 um core (56.0% at the
        floorplan)
-     - 21,277 um2 of core, 230.6 x 92.3 um, a shape that does not fit
-       the row of four under the top's spine, so the partition keeps the
-       height that the top needs
+     - 20,619 um2 of core, 227.0 x 90.8 um, a shape that does not fit
+       the row of four under the top's spine, so the partition takes the
+       height that brings the top to 2.5:1
    * - chromite_gw
-     - 23,173 cells synthesized, 5,617 um2 of SRAM and 5,400 um2 of PMA,
-       with four partitions of 111.9 x 190.1 um (85,073 um2)
-     - the goal of 115,700 um2 of die; the routed die is 552.1 x 209.5 um
-       (115,675 um2)
+     - 23,496 cells synthesized, 5,617 um2 of SRAM and 5,400 um2 of PMA,
+       with four partitions of 106.5 x 199.8 um (85,105 um2)
+     - the goal of 115,700 um2 of die; the die is 530.1 x 211.4 um
+       (112,061 um2), 56.5% at the floorplan and 2.51:1
 
 Sign-off targets
 ----------------

@@ -33,9 +33,9 @@ endef
 # each stage hashes only the files that it reads
 early_config = flow/common/config.mk flow/$(1)/config.mk
 synth_files = $(call early_config,$(1)) flow/common/setup.tcl flow/common/cell_report.tcl flow/$(1)/outline.tcl
-floorplan_files = $(call early_config,$(1)) $(filter-out flow/$(1)/abstract.tcl flow/$(1)/outline.tcl flow/$(1)/global_route.tcl flow/$(1)/eco.tcl flow/$(1)/eco_clock.tcl,$(wildcard flow/$(1)/*.tcl)) \
+floorplan_files = $(call early_config,$(1)) $(filter-out flow/$(1)/abstract.tcl flow/$(1)/grid_check.tcl flow/$(1)/post_global_place.tcl flow/$(1)/outline.tcl flow/$(1)/global_route.tcl flow/$(1)/eco.tcl flow/$(1)/eco_clock.tcl,$(wildcard flow/$(1)/*.tcl)) \
   $(addprefix flow/common/,macros.tcl pins.tcl scan.tcl grid_check.tcl setup.tcl)
-place_files = $(call early_config,$(1)) \
+place_files = $(call early_config,$(1)) $(wildcard flow/$(1)/grid_check.tcl flow/$(1)/post_global_place.tcl) \
   $(addprefix flow/common/,scan.tcl scan_stitch.tcl place_report.tcl timing_report.tcl cell_report.tcl setup.tcl)
 late_config = flow/common/route.mk flow/common/setup.tcl flow/common/timing_report.tcl flow/common/clock_report.tcl
 cts_files = $(late_config) $(addprefix flow/common/,pre_cts.tcl cts.tcl) \
@@ -73,7 +73,7 @@ floorplan-$(1): synth-$(1)
 
 place-$(1): floorplan-$(1)
 	$$(call stage,$(1),place,$(FLOW_BUILD)/$(1)/stamps/floorplan $$(timing_views_$(1)) $$(call place_files,$(1)),\
-	  $$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	  $$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc $$(place_checks_$(1)))
 
 # The constraints pick the register nearest the mean clock arrival as the
 # reference pin of every port delay, even while the clock is unbuffered.
@@ -177,3 +177,8 @@ check-floorplan-$(1):
 endef
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call check_rules,$(block))))
 .PHONY: $(foreach block,$(FLOW_BLOCKS),check-floorplan-$(block))
+
+# the nets across the top's spine by function, on its placed database
+spine-cuts-chromite_gw:
+	SPINE_DB=$(call results,chromite_gw)/3_place.odb openroad -no_splash -exit scripts/spine_cuts.tcl
+.PHONY: spine-cuts-chromite_gw

@@ -9,7 +9,7 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/common/*.sv)) \
 export SDC_FILE = $(PROJECT)/constraints/bus_group_flow.sdc
 
 # outline: the height is the top's row of partitions under its spine
-export CORE_HEIGHT = 187.92
+export CORE_HEIGHT = 197.64
 export CORE_MARGIN = 1.08
 export TARGET_UTILIZATION = 56
 export FLOORPLAN_AREA_MK = $(WORK_HOME)/outline.mk

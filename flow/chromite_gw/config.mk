@@ -31,10 +31,10 @@ export CORE_MARGIN = 1.08
 export CORE_MARGIN_X = 0.864
 export WEST_CHANNEL = 0
 export PARTITION_CHANNEL = 1.08
-# The spine's busiest cut carries about 420 long nets on the 33.9 tracks a
-# micron that M4 and M6 leave; at 16.2 um global routing overflowed by 263
-# above G1 and G2 and put one net over G1, which the router could not clear.
-export SPINE_HEIGHT = 17.28
+# The spine's busiest cut carries under 300 nets since the header registers
+# moved east and the chains were striped, against 320 tracks of M4 and M6
+# (33.9 a micron) at 9.45 um.
+export SPINE_HEIGHT = 9.45
 # west pins beside the spine, or along the whole edge (edge)
 export WEST_PINS ?= spine
 export MACRO_GAP = 1.08

@@ -36,11 +36,17 @@ set test [ports_matching {irq axi_clk_o rst_n scan_clk scan_mode scan_en scan_in
 set west [concat $axi $test]
 if { $::env(WEST_PINS) == "spine" } {
   # Every wire of these pins runs east along the spine, so they stand beside
-  # it, the bus on M4 and the rest on M6, and the west channel can go.
+  # it and the west channel can go. They share M4 and M6 in proportion to
+  # the pins that each layer takes at two tracks a pin, the bus first.
   set spine_low [expr {double([$core yMin]) / $dbu + [dict get $geometry partition_height]}]
   set spine_high [expr {double([$core yMax]) / $dbu}]
-  place_edge_pins $axi west M4 $spine_low $spine_high
-  place_edge_pins $test west M6 $spine_low $spine_high
+  set capacity {}
+  foreach layer {M4 M6} {
+    lappend capacity [expr {1.0 / [[[ord::get_db_tech] findLayer $layer] getPitch]}]
+  }
+  set on_m4 [expr {int(floor([llength $west] * [lindex $capacity 0] / ([lindex $capacity 0] + [lindex $capacity 1])))}]
+  place_edge_pins [lrange $west 0 [expr {$on_m4 - 1}]] west M4 $spine_low $spine_high
+  place_edge_pins [lrange $west $on_m4 end] west M6 $spine_low $spine_high
 } else {
   place_edge_pins $west west M4 [expr {double([$die yMin]) / $dbu + 1.0}] [expr {double([$die yMax]) / $dbu - 1.0}]
 }

@@ -64,4 +64,24 @@ proc first_stage_sync { inst } {
                 || [string match {*u_lin_rx_register*} $name]}]
 }
 
-scan_stitch scan_in scan_out 4
+# The flops of each clock net stay together in a chain. The rx registers'
+# tree is far shorter than the core's, and the divided clock's gate is
+# balanced only after the tree is built, so a chain that stepped between
+# them at random wanted over 5,000 hold buffers (RSZ-0060).
+rename serpentine_order serpentine_stripes
+proc serpentine_order { band stripe } {
+  set groups [dict create]
+  foreach item $band {
+    dict lappend groups [[[[lindex $item 0] findITerm CLK] getNet] getName] $item
+  }
+  set order {}
+  foreach clock_net [lsort [dict keys $groups]] {
+    lappend order {*}[serpentine_stripes [dict get $groups $clock_net] $stripe]
+  }
+  return $order
+}
+
+# Ordered by height alone, the chains ran back and forth along the spine, and
+# up to 100 of their nets crossed one cut of it. In stripes of 5 um along
+# each chain's band they cross a cut a few times.
+scan_stitch scan_in scan_out 4 5.0

@@ -97,4 +97,5 @@ foreach name {VDD VSS VDDA} {
   }
 }
 
-source $::env(FLOW_LIB)/common/grid_check.tcl
+# the grid is checked after placement (grid_check.tcl), once no cell stands off
+# the rows at the core's corner

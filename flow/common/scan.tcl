@@ -108,7 +108,37 @@ proc port_buffer { bterm net } {
 # Chains are cut from the flops in order of location. Each chain takes a
 # band of the core from the west; within it the west half is walked south
 # and the east half north, so both ends lie near the north edge ports.
-proc scan_stitch { chain_in chain_out chains } {
+# A chain's flops in stripes along the longer side of its band, every second
+# stripe the other way, and an even count of stripes, so that the chain ends
+# on the side where it starts and crosses each cut of its band once a stripe.
+proc serpentine_order { band stripe } {
+  set xs [lmap item $band { lindex $item 1 }]
+  set ys [lmap item $band { lindex $item 2 }]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { $x_span >= $y_span } {
+    set across 2
+    set along 1
+    set span $y_span
+    set low [tcl::mathfunc::min {*}$ys]
+  } else {
+    set across 1
+    set along 2
+    set span $x_span
+    set low [tcl::mathfunc::min {*}$xs]
+  }
+  set count [expr {max(2, 2 * int(ceil($span / (2.0 * $stripe))))}]
+  set width [expr {max(1.0, double($span) / $count)}]
+  set keyed {}
+  foreach item $band {
+    set index [expr {min($count - 1, int(([lindex $item $across] - $low) / $width))}]
+    set position [lindex $item $along]
+    lappend keyed [list [lindex $item 0] $index [expr {$index % 2 ? -$position : $position}]]
+  }
+  return [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $item 0 }]
+}
+
+proc scan_stitch { chain_in chain_out chains {stripe 0} } {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -127,10 +157,14 @@ proc scan_stitch { chain_in chain_out chains } {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
     set band [lrange $flops $first $last]
-    set half [expr {[llength $band] / 2}]
-    set down [lsort -integer -decreasing -index 2 [lrange $band 0 [expr {$half - 1}]]]
-    set up [lsort -integer -index 2 [lrange $band $half end]]
-    set order [lmap item [concat $down $up] { lindex $item 0 }]
+    if { $stripe > 0 } {
+      set order [serpentine_order $band [expr {round($stripe * [$block getDefUnits])}]]
+    } else {
+      set half [expr {[llength $band] / 2}]
+      set down [lsort -integer -decreasing -index 2 [lrange $band 0 [expr {$half - 1}]]]
+      set up [lsort -integer -index 2 [lrange $band $half end]]
+      set order [lmap item [concat $down $up] { lindex $item 0 }]
+    }
 
     # a synchronizer's first stage never ends a chain
     if { [first_stage_sync [lindex $order end]] } {
