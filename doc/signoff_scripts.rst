@@ -83,12 +83,31 @@ The top's constraints name only the top's SRAMs, so the session adds the same 10
 partitions' SRAMs, whose views are typical only. Any warning that an object was not found, a
 black box other than tap or filler cells, or a SPEF warning fails the session, which shows that
 the top's constraints resolve on the flat netlist. Each session prints the setup and hold WNS
-and TNS of the whole design, the count of drivers without parasitics and of those annotated
-only in part (which fails, since the netlist and the SPEF then disagree), and, from the PMA pins, the worst setup and hold slack of the
+and TNS of the whole design and, from the PMA pins, the worst setup and hold slack of the
 ``tx_data`` checks at ``u_pma`` and of the ``rx_data`` capture paths. The driver fails when a
 corner or mode did not run, when a report section or figure is missing, and on any negative
 slack. In mode shift the PMA clocks have no hold check against ``scan_clk``, so a missing hold
 path is accepted there and nowhere else.
+
+The session also sorts the drivers that the SPEF leaves without parasitics, as
+``report_parasitic_annotation -report_unannotated`` lists them, by their net:
+
+=============  ===========================================================  ======
+column         driver                                                       result
+=============  ===========================================================  ======
+``no_net``     connected to no net, as the tree builder's dummy loads and   passes
+               the SRAMs' unused outputs are
+``no_load``    on a net that reaches no cell input and no output port       passes
+``with_load``  on a net with at least one load                              fails
+=============  ===========================================================  ======
+
+Loads are counted on the flat net, through the partitions' ports. The failure names the first
+five such nets with the count of their loads, and ``unannotated.rpt`` lists every unannotated
+driver with its kind. A driver annotated only in part (``partly_annotated``) fails as well,
+since the netlist and the SPEF then disagree. A line of the report in another form, a missing
+section, a count that differs from the list and a listed pin that the netlist lacks stop the
+session. With ``--case TOP NETLIST SPEF`` the script runs only this check, on a small netlist
+at SS.
 
 Each session also reads the slew at every leaf pin that a clock reaches in both levels: the
 buffers, gates and muxes of the trees and the clock pins of registers and macros. The bound is the
@@ -245,6 +264,11 @@ input                                               result
 ``scan/scan_case.v`` with 3 chains asked for        fails, ``scan_in`` is not 3 bits wide
 ``vt/vt_case.v``, 2 of 4 cells SLVT                 fails, SLVT 50.0%
 ``flat_timing`` on a folder without ``6_final``     fails, missing netlist
+``flat_timing/annotation_case.v`` with              passes, one driver without a net and two
+``annotation_case.spef``, only nets without loads   without a load
+left out
+``annotation_missing.spef``, also without the       fails, ``u_part/data_out`` has 1 load
+partition's output net
 ``flat_timing/chromite_gw_func.sdc``, a pin that    fails, Warning 363, pin not found
 the flat netlist does not have
 ``flat_timing`` on the routed levels with a clock   fails, 108 clock pins over 100 ps at FF

@@ -12,7 +12,8 @@ PARTITION = "bus_group"
 SECTIONS = ("liberty", "link", "parasitics", "constraints", "slack", "pma", "clocks")
 FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns",
            "pma_tx_setup", "pma_tx_hold", "pma_rx_setup", "pma_rx_hold")
-ANNOTATION = ("unannotated", "partly_annotated")
+ANNOTATION = ("unannotated", "no_net", "no_load", "with_load", "partly_annotated")
+ANNOTATION_DETAILS = ("with_load_nets",)
 CLOCK_FIGURES = ("clock_slew", "register_clock_slew")
 CLOCK_DETAILS = ("clock_pins", "clock_slew_pin", "register_clock_slew_pin", "clock_slew_over")
 STAGE_ORDER = ("2_floorplan", "3_place", "4_cts", "5_route", "6_final")
@@ -122,15 +123,16 @@ def tcl_list(items):
 def session(corner, mode, design, out, timeout, clock_slew_limit):
     folder = out / f"{mode}_{corner.lower()}"
     folder.mkdir(parents=True, exist_ok=True)
-    sdc = Path(design["constraints"]) / f"{TOP}_{mode}.sdc"
-    if not sdc.is_file():
+    sections = SECTIONS[:SECTIONS.index(design["last_section"]) + 1]
+    sdc = Path(design["constraints"]) / f"{design['top']}_{mode}.sdc"
+    if "constraints" in sections and not sdc.is_file():
         return corner, mode, None, [f"missing {sdc}"]
     spef = []
     for path, file in design["spef"]:
         spef += [path, file.resolve()]
     settings = folder / "run.tcl"
     settings.write_text("\n".join([
-        f"set flat(top) {TOP}",
+        f"set flat(top) {design['top']}",
         f"set flat(liberty) {tcl_list(file.resolve() for file in kit_liberty(corner))}",
         f"set flat(netlists) {tcl_list(file.resolve() for file in design['netlists'])}",
         f"set flat(spef) {tcl_list(spef)}",
@@ -139,6 +141,7 @@ def session(corner, mode, design, out, timeout, clock_slew_limit):
         f"set flat(ideal_clocks) {design['ideal_clocks']}",
         f"set flat(out) {folder.resolve()}",
         f"set flat(clock_slew_limit) {clock_slew_limit}",
+        f"set flat(last_section) {design['last_section']}",
         f"source {Path('scripts/flat_timing.tcl').resolve()}",
         ""]))
     log = folder / "sta.log"
@@ -153,25 +156,53 @@ def session(corner, mode, design, out, timeout, clock_slew_limit):
 
     problems = []
     figures = {}
-    sections = set()
+    found = set()
     for line in log.read_text(errors="replace").splitlines():
         fields = line.split(None, 2)
         if fields[:1] == ["flat"] and len(fields) == 3:
             if fields[1] == "section":
-                sections.add(fields[2])
+                found.add(fields[2])
             else:
                 figures[fields[1]] = fields[2]
         elif BAD_LINE.match(line) and not PHYSICAL_ONLY.search(line):
             problems.append(line.strip())
     if result.returncode != 0:
         problems.append(f"sta exit {result.returncode}")
-    for section in SECTIONS:
-        if section not in sections:
+    for section in sections:
+        if section not in found:
             problems.append(f"section {section} missing")
-    for key in FIGURES + ANNOTATION + CLOCK_FIGURES + CLOCK_DETAILS:
+    for key in design["figures"]:
         if key not in figures:
             problems.append(f"figure {key} missing")
     return corner, mode, figures, problems
+
+
+# An unannotated driver passes only when no pin takes its net, as with the tree
+# builder's dummy loads and the SRAMs' unused outputs. A driver with loads fails,
+# and so does a net that the SPEF annotates only in part, since the netlist and
+# the SPEF then disagree.
+def annotation_problems(figures):
+    try:
+        counts = {key: int(figures.get(key)) for key in ANNOTATION}
+    except (TypeError, ValueError):
+        return ["annotation figures unparsed"]
+    problems = []
+    if counts["no_net"] + counts["no_load"] + counts["with_load"] != counts["unannotated"]:
+        problems.append(f"{counts['unannotated']} unannotated drivers, but {counts['no_net']} without a net, "
+                        f"{counts['no_load']} without a load and {counts['with_load']} with loads")
+    if counts["with_load"]:
+        listing = figures.get("with_load_nets", "").split()
+        if len(listing) % 2 or not all(loads.isdigit() for loads in listing[1::2]):
+            problems.append(f"with_load_nets unparsed: {figures.get('with_load_nets')}")
+        else:
+            nets = ", ".join(f"{net} ({loads} load{'' if loads == '1' else 's'})"
+                             for net, loads in zip(listing[0::2], listing[1::2]))
+            more = counts["with_load"] - len(listing) // 2
+            problems.append(f"{counts['with_load']} unannotated drivers have loads: {nets}"
+                            + (f" and {more} more" if more else ""))
+    if counts["partly_annotated"]:
+        problems.append(f"{counts['partly_annotated']} drivers are only partly annotated by the SPEF")
+    return problems
 
 
 def slack_problems(corner, mode, figures, clock_slew_limit):
@@ -194,10 +225,7 @@ def slack_problems(corner, mode, figures, clock_slew_limit):
             problems.append(f"{over} clock pins over {clock_slew_limit:g} ps of slew, worst {worst_pin[0]:.1f} ps "
                             f"at {worst_pin[1]}")
 
-    # unannotated drivers are only counted, since unused sram outputs have no net and the placement estimate
-    # leaves out clock nets, but a net that is annotated only in part means the netlist and the spef disagree
-    if figures.get("partly_annotated") != "0":
-        problems.append(f"{figures.get('partly_annotated')} drivers are only partly annotated by the SPEF")
+    problems += annotation_problems(figures)
     for key in FIGURES:
         value = figures.get(key)
         if value == "none":
@@ -228,53 +256,84 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--clock-slew-limit", type=float, default=320.0,
                         help="ps at every clock pin; the kit's max_transition and the flow's set_max_transition")
+    parser.add_argument("--case", nargs=3, metavar=("TOP", "NETLIST", "SPEF"),
+                        help="only the parasitic annotation of a small netlist at SS, in place of the levels")
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    overrides = dict(item.split("=", 1) for item in arguments.spef)
-    try:
-        if "FLOW_HOME" not in os.environ:
-            raise FlatError("FLOW_HOME is not set")
-        top_netlist = netlist(TOP, arguments.stage, arguments.flow, out)
-        partition_netlist = netlist(PARTITION, arguments.stage, arguments.flow, out)
-        copies = partition_copies(top_netlist)
-        top_spef, kind = parasitics(TOP, arguments.stage, arguments.flow, out, overrides)
-        partition_spef, partition_kind = parasitics(PARTITION, arguments.stage, arguments.flow, out, overrides)
-    except (FlatError, subprocess.TimeoutExpired) as error:
-        print(f"flat_timing: FAIL {error}")
+    if "FLOW_HOME" not in os.environ:
+        print("flat_timing: FAIL FLOW_HOME is not set")
         return 1
+    if arguments.case:
+        top, case_netlist, case_spef = arguments.case
+        for file in (case_netlist, case_spef):
+            if not Path(file).is_file():
+                print(f"flat_timing: FAIL missing {file}")
+                return 1
+        design = {
+            "top": top,
+            "netlists": [Path(case_netlist)],
+            "spef": [("", Path(case_spef))],
+            "parasitics": "of the case",
+            "constraints": arguments.constraints,
+            "ideal_clocks": 1,
+            "last_section": "parasitics",
+            "figures": ANNOTATION + ANNOTATION_DETAILS,
+        }
+        runs = [("SS", "case")]
+        columns = ANNOTATION
+        summary = [f"case {top}, {case_netlist} with {case_spef}, parasitic annotation only"]
+    else:
+        overrides = dict(item.split("=", 1) for item in arguments.spef)
+        try:
+            top_netlist = netlist(TOP, arguments.stage, arguments.flow, out)
+            partition_netlist = netlist(PARTITION, arguments.stage, arguments.flow, out)
+            copies = partition_copies(top_netlist)
+            top_spef, kind = parasitics(TOP, arguments.stage, arguments.flow, out, overrides)
+            partition_spef, partition_kind = parasitics(PARTITION, arguments.stage, arguments.flow, out, overrides)
+        except (FlatError, subprocess.TimeoutExpired) as error:
+            print(f"flat_timing: FAIL {error}")
+            return 1
+        design = {
+            "top": TOP,
+            "netlists": [partition_netlist, top_netlist],
+            "spef": [("", top_spef)] + [(copy, partition_spef) for copy in copies],
+            "parasitics": kind if kind == partition_kind else f"{kind} (top), {partition_kind} ({PARTITION})",
+            "constraints": arguments.constraints,
+            "ideal_clocks": int(STAGE_ORDER.index(arguments.stage) < STAGE_ORDER.index("4_cts")),
+            "last_section": SECTIONS[-1],
+            "figures": FIGURES + ANNOTATION + ANNOTATION_DETAILS + CLOCK_FIGURES + CLOCK_DETAILS,
+        }
+        runs = [(corner, mode) for corner in arguments.corners for mode in arguments.modes]
+        columns = FIGURES + ANNOTATION + CLOCK_FIGURES
+        summary = [f"stage {arguments.stage}, {len(copies)} copies of {PARTITION} ({' '.join(copies)})",
+                   f"parasitics {design['parasitics']}",
+                   f"clocks {'ideal, the tree is not built' if design['ideal_clocks'] else 'propagated'}",
+                   "slack and slew in ps; clock_slew is the worst at a tree pin, register_clock_slew at a "
+                   f"register's or macro's clock pin, each held to {arguments.clock_slew_limit:g} ps"]
+    summary.append("unannotated drivers split into no_net, no_load and with_load, of which only the first two pass")
 
-    design = {
-        "netlists": [partition_netlist, top_netlist],
-        "spef": [("", top_spef)] + [(copy, partition_spef) for copy in copies],
-        "parasitics": kind if kind == partition_kind else f"{kind} (top), {partition_kind} ({PARTITION})",
-        "constraints": arguments.constraints,
-        "ideal_clocks": int(STAGE_ORDER.index(arguments.stage) < STAGE_ORDER.index("4_cts")),
-    }
-    runs = [(corner, mode) for corner in arguments.corners for mode in arguments.modes]
     with ThreadPoolExecutor(max_workers=max(1, min(arguments.jobs, 4))) as pool:
         outcomes = list(pool.map(lambda run: session(*run, design, out, arguments.timeout, arguments.clock_slew_limit), runs))
 
     failed = False
-    header = ["corner", "mode"] + list(FIGURES + ANNOTATION + CLOCK_FIGURES)
+    header = ["corner", "mode"] + list(columns)
     rows = []
     for corner, mode, figures, problems in outcomes:
         figures = figures or {}
         if not problems:
-            problems = slack_problems(corner, mode, figures, arguments.clock_slew_limit)
-        rows.append([corner, mode] + [figures.get(key, "-") for key in FIGURES + ANNOTATION + CLOCK_FIGURES])
+            if arguments.case:
+                problems = annotation_problems(figures)
+            else:
+                problems = slack_problems(corner, mode, figures, arguments.clock_slew_limit)
+        rows.append([corner, mode] + [figures.get(key, "-") for key in columns])
         for problem in problems:
             failed = True
             print(f"flat_timing {mode} {corner}: FAIL {problem}")
 
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
-    table = [" ".join(str(cell).rjust(width) for cell, width in zip(row, widths)) for row in [header] + rows]
-    summary = [f"stage {arguments.stage}, {len(copies)} copies of {PARTITION} ({' '.join(copies)})",
-               f"parasitics {design['parasitics']}",
-               f"clocks {'ideal, the tree is not built' if design['ideal_clocks'] else 'propagated'}",
-               "slack and slew in ps; clock_slew is the worst at a tree pin, register_clock_slew at a register's "
-               f"or macro's clock pin, each held to {arguments.clock_slew_limit:g} ps"] + table
+    summary += [" ".join(str(cell).rjust(width) for cell, width in zip(row, widths)) for row in [header] + rows]
     (out / "summary.txt").write_text("\n".join(summary) + "\n")
     print("\n".join(summary))
     print(f"flat_timing: {'FAIL' if failed else 'PASS'}, reports under {out}")

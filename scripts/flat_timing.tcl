@@ -7,6 +7,87 @@ proc ui {seconds} {
   return [format %.1f [sta::time_sta_ui $seconds]]
 }
 
+# flat loads of a pin's net: leaf input pins and top-level output ports, across the levels
+proc load_count {pin} {
+  set loads 0
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+      incr loads
+    }
+  }
+  $iterator finish
+  return $loads
+}
+
+# The report is parsed line by line, and a line of another form stops the
+# session, so that a changed report format cannot pass as zero drivers.
+proc sort_unannotated {report file} {
+  set section ""
+  set drivers {}
+  set partly {}
+  foreach line [split [string trimright $report "\n"] "\n"] {
+    if {$section eq "" && [regexp {^Found (\d+) unannotated drivers\.$} $line -> count(unannotated)]} {
+      set section unannotated
+    } elseif {$section eq "unannotated" && [regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count(partly)]} {
+      set section partly
+    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+      lappend drivers $name
+    } elseif {$section eq "partly" && [regexp {^ (\S+)$} $line -> name]} {
+      lappend partly $name
+    } elseif {$section eq "partly" && [llength $partly] > 0 && [regexp {^  \S+$} $line]} {
+      continue
+    } else {
+      error "unparsed line of report_parasitic_annotation: '$line'"
+    }
+  }
+  if {$section ne "partly"} {
+    error "report_parasitic_annotation ended in section '$section' without its partially unannotated drivers"
+  }
+  if {[llength $drivers] != $count(unannotated) || [llength $partly] != $count(partly)} {
+    error "report_parasitic_annotation lists [llength $drivers] and [llength $partly] drivers for counts of $count(unannotated) and $count(partly)"
+  }
+
+  # kinds
+  set kinds [dict create no_net 0 no_load 0 with_load 0]
+  set with_load {}
+  set stream [open $file w]
+  foreach name $drivers {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "unannotated driver $name not found"
+    }
+    set net [$pin net]
+    if {$net eq "NULL" && [$pin is_top_level_port]} {
+      set net [[$pin term] net]
+    }
+    if {$net eq "NULL"} {
+      set kind no_net
+      set loads 0
+      set net_name -
+    } else {
+      set loads [load_count $pin]
+      set kind [expr {$loads == 0 ? "no_load" : "with_load"}]
+      set net_name [get_full_name $net]
+    }
+    dict incr kinds $kind
+    # the first five, as net and load count
+    if {$kind eq "with_load" && [llength $with_load] < 10} {
+      lappend with_load $net_name $loads
+    }
+    puts $stream "$kind $loads $name $net_name"
+  }
+  close $stream
+
+  figure unannotated $count(unannotated)
+  dict for {kind number} $kinds {
+    figure $kind $number
+  }
+  figure with_load_nets [expr {[llength $with_load] ? [join $with_load] : "none"}]
+  figure partly_annotated $count(partly)
+}
+
 proc worst_path {delay args} {
   set worst ""
   foreach end [find_timing_paths {*}$args -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
@@ -41,15 +122,18 @@ foreach {path file} $flat(spef) {
 }
 figure parasitics $flat(parasitics)
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts $annotation
-foreach {key pattern} {unannotated {Found (\d+) unannotated drivers} partly_annotated {Found (\d+) partially unannotated drivers}} {
-  if {[regexp $pattern $annotation -> count]} {
-    figure $key $count
-  }
-}
+set stream [open $flat(out)/annotation.rpt w]
+puts -nonewline $stream $annotation
+close $stream
+sort_unannotated $annotation $flat(out)/unannotated.rpt
 figure section parasitics
+
+# the annotation cases stop here
+if {$flat(last_section) eq "parasitics"} {
+  return
+}
 
 # constraints of the mode
 read_sdc $flat(sdc)

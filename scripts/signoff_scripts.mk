@@ -82,6 +82,11 @@ own-checks-cases:
 	  --netlist tests/cases/partition_pins/pins_sram.v --liberty '$(own_kit_libs)' $(own_sram_libs); \
 	expect_fail "rst_n reaches the output port can_tx" python3 scripts/partition_pins.py \
 	  --netlist tests/cases/partition_pins/pins_feedthrough.v --liberty '$(own_kit_libs)' $(own_sram_libs); \
+	python3 scripts/flat_timing.py --case annotation_case tests/cases/flat_timing/annotation_case.v \
+	  tests/cases/flat_timing/annotation_case.spef --out $(OWN_BUILD)/cases/flat_annotation || status=1; \
+	expect_fail "unannotated drivers have loads: u_part/data_out (1 load)" python3 scripts/flat_timing.py \
+	  --case annotation_case tests/cases/flat_timing/annotation_case.v tests/cases/flat_timing/annotation_missing.spef \
+	  --out $(OWN_BUILD)/cases/flat_annotation_missing; \
 	expect_fail "missing" python3 scripts/flat_timing.py --stage 6_final --flow $(OWN_BUILD)/cases/no_flow \
 	  --out $(OWN_BUILD)/cases/flat_missing; \
 	expect_fail "no_such_pin' not found" python3 scripts/flat_timing.py --stage 3_place --corners FF --modes func \
