@@ -9,6 +9,10 @@ Top ports.
 
 Every figure of the top below is read from the layout of commit 3cd8f19, and
 the partition's from its routed database and its sign-off of commit bc23627.
+That is release 1.0. Release 1.1 changes the outline to 530.1 x 211.4 um, the
+partition to 106.5 x 199.8 um and the response latency of the Ethernet header
+registers (chapter Interface), and its top is not yet closed, so these notes
+stay those of release 1.0 until it is.
 The outline, pins and bump sites come from the top's final database, the
 clock edge at ``axi_clk_o``, the Liberty arcs and the read-back from ``make
 handoff``, and flat timing, the scan chains, the top's IR drop, the VDDA

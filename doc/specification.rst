@@ -1271,7 +1271,10 @@ straps at a 21.6 um pitch of each net, M8 straps at 10.8 um, M7 straps with
 via stacks down to the partitions' M6 straps, and M5 and M6 straps over M1
 and M2 rails. The SRAMs' M4 supply bars join the M5 straps. VDDA is its own
 net, with M9 straps only over the PMA, fed from its own bumps, and never
-joined to VDD. VSS is shared.
+joined to VDD. VSS is shared. The flow checks each supply net of the top
+(``check_power_grid``) once placement has put every cell on a row, and stops
+if one does not reach its pins. At the floorplan the tie cells still stand
+at the core's corner off the rails, so the check would fail there.
 
 No two bumps of the die may be closer than 19.5 um. Each rail has a bump
 every 43.2 um in both directions over its M9 straps, and the VSS bumps sit

@@ -42,6 +42,9 @@ record                               level       stage     WNS (ps)      TNS (ps
 `chromite_gw_eco_partition_margin`_  chromite_gw sign-off  +17.2         0            +8.05     23, 0         4,161
 `release_1_0`_                       chromite_gw release   +17.2         0            +8.05     23, 0         4,161
 `clean_signoff_bdc89a2`_             chromite_gw clean run +17.2         0            +8.05     23, 0         4,161
+`chromite_gw_spine_demand`_          chromite_gw GRT       -99.9         -7,333.9     -271.8    0, n/a        3,619
+`bus_group_release_1_1`_             bus_group   sign-off  +22.8         0            +12.7     0, 0          8,025
+`chromite_gw_release_1_1`_           chromite_gw GRT       -149.5        -6,432.5     -313.0    0, 0          4,004
 ==================================== =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst
@@ -73,6 +76,9 @@ record                               level       stage     WNS (ps)      TNS (ps
 .. _chromite_gw_eco_partition_margin: chromite_gw_eco_partition_margin.rst
 .. _release_1_0: release_1_0.rst
 .. _clean_signoff_bdc89a2: clean_signoff_bdc89a2.rst
+.. _chromite_gw_spine_demand: chromite_gw_spine_demand.rst
+.. _bus_group_release_1_1: bus_group_release_1_1.rst
+.. _chromite_gw_release_1_1: chromite_gw_release_1_1.rst
 
 The two top runs with a failure used a provisional view of bus_group while
 the partition's RTL was incomplete. Their figures show the flow fault and

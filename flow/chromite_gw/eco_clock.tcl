@@ -146,7 +146,16 @@ proc faster_clock_path { name target } {
 # the input registers above G0 are all late. A clock pin over 60 ps of slew
 # at this corner gets a buffer beside it at its own arrival.
 set ::own_buffers 0
-set ports [port_registers]
+
+# A chain may end on an rx register, whose path to scan_out is the rx
+# crossing's and has no core_clk arrival to balance.
+proc on_core_clock { name } {
+  sta::worst_slack_cmd max
+  set pin [lindex [get_pins $name/CLK] 0]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [dict exists $found core_clk $::balance_scene]
+}
+set ports [lmap name [port_registers] { expr { [on_core_clock $name] ? $name : [continue] } }]
 set target [register_mean core_clk]
 foreach name $ports {
   set arrival($name) [slow_arrival $name/CLK core_clk]

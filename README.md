@@ -8,16 +8,71 @@ and a reassembler each), the 25GBASE-R MAC and PCS, the tunnel encapsulation and
 buffers, an AXI4-Lite register port, four frame-buffer SRAMs and the uplink PMA hard macro.
 Each partition holds four more SRAMs.
 
-![routed top](runs/chromite_gw_route.png)
+![routed top](runs/chromite_gw_release_1_1.png)
 
-The picture shows the routed top (run *Hold margin at the partitions' outputs*): the four
-partitions from the west under the spine, the four frame-buffer SRAMs in a row in the north-east,
-and the PMA in the south-east corner. The specification, the interface and the unit chapters are
-in `doc/`, starting at `doc/index.rst`.
+The picture shows the routed top of release 1.1 before its ECO (run *The top on the release 1.1
+outline*): the four partitions from the west under the 9.45 um spine, the four frame-buffer SRAMs
+in a row in the north-east, and the PMA in the south-east corner. Release 1.0's routed top is
+`runs/chromite_gw_route.png`. The specification, the interface and the unit
+chapters are in `doc/`, starting at `doc/index.rst`.
+
+## Release 1.1, in progress
+
+Release 1.1 takes the top to its 56% utilization and to 2.5:1 by lowering the spine's demand at
+its cause (run record *The spine's demand at its cause*, specification *Floorplan*):
+
+- The Ethernet header registers (LOCAL_MAC, PEER_MAC, ETHERTYPE) moved from the AXI registers
+  at the west end to `uplink_regs` beside the tunnel units, a fifth configuration target, and the
+  five configuration responses share one bus on their way west (commit f80864c). The register
+  map, the responses and the byte strobes are unchanged; an access to these five registers now
+  answers after 5 axi_clk cycles instead of 1 (interface, *AXI4-Lite behaviour*). The RTL is
+  frozen again at that commit.
+- The top's scan chains are stitched in stripes along their bands, with each clock net's flops
+  together, so that they no longer run back and forth along the spine.
+- The spine went from 17.28 to 9.45 um and the partition was reshaped to a 197.64 um core, so
+  the busiest spine cut fell from 454 to 240 nets and the top's outline is 530.1 x 211.4 um.
+
+State of this head. The partition `bus_group`, reshaped to 106.5 x 199.8 um, is **signed
+off** on its new layout (`SIGNOFF PASS bus_group`, 28 passed, run record *bus_group reshaped for
+release 1.1*). The top `chromite_gw` is **not signed off** and not yet closed on its new
+layout. It passes `make check-floorplan-chromite_gw` at 56.5% (56.3% after placement) within
+its outline goal, its grid check after placement finds VDD, VSS and VDDA connected, global
+routing ends with no overflow and detailed routing with no violation. Before the ECO the flow
+reads -123.4 ps of setup at SS and -47.8 ps of hold on its extracted routed wires, and after
+the ECO's clock and hold steps -42.7 ps of setup at SS and +16.0 ps of hold at FF (run record
+*The top on the release 1.1 outline*); the ECO's own detailed route was still at work when this
+was written. Not run on the new top yet: the sign-off command, flat timing, the own
+checks of the top (scan shift, IR drop, Vt share, VDDA, shift capture, model check), the hand-off
+views, and `make signoff` from a clean checkout. The bump sites in `signoff/chromite_gw.toml`
+and the integration notes still describe release 1.0's layout.
+
+Open for release 1.1: closure of the top on the new layout (the core tree spreads 388 ps at
+the tree stage against 107 ps in release 1.0, the port registers of core_clk from 611 to 1,018
+ps against a mean of 798 ps, and the divided clock's hold buffers lengthen the response path
+into the AXI state); a clock-path transition limit in the specification and the constraints with
+the tree built to it; bench runs that cut a header register access with a reset (review case
+E1); the three pending rows of the top (mutants, and the two tool rows), which this change does
+not touch.
+
+| figure | release 1.0 (commit 166c4a5) | release 1.1, this head |
+|---|---|---|
+| die (um) | 552.1 x 209.5 (115,675 um2) | 530.1 x 211.4 (112,061 um2) |
+| top's own utilization at the floorplan | 49.3% | 56.5% |
+| aspect | 2.64:1 | 2.51:1 |
+| spine, nets at its busiest cut | 17.28 um, 454 | 9.45 um, 240 |
+| global-route overflow, router markers | 23, 0 | 0, 0 |
+| top setup at SS | +17.2 ps, signed off | -42.7 ps after the ECO's hold steps, not closed |
+| top hold at FF | +8.05 ps, signed off | +16.0 ps after the ECO's hold steps |
+| top's own cells | 23,173 synthesized, 33,508 routed after the ECO | 23,496 synthesized, 32,378 at global route |
+| top wire length | not recorded | 296,776 um at global route |
+| top IR drop (own check) | VDD 1.57%, VSS 1.80%, VDDA 0.35% | not measured yet |
+| partition | 111.9 x 190.1 um, setup +8.8 ps, hold +5.8 ps, signed off | 106.5 x 199.8 um, setup +22.8 ps, hold +12.7 ps, signed off |
 
 ## Release 1.0
 
-Release 1.0 is commit 166c4a5. `make signoff` from a clean checkout of that commit, with an
+Release 1.0 is commit 166c4a5, and it stays buildable from that commit: in a fresh clone,
+`git checkout 166c4a5`, link `build/` to an empty folder and run `make signoff` (180 and 227
+minutes in the two clean runs recorded in `runs/`, at 8 threads). `make signoff` from a clean checkout of that commit, with an
 empty home folder, rebuilt both levels to GDS with the top's ECO, wrote and read back the
 hand-off views, and ran the sign-off command on each level and the project's own checks (run
 record *Release 1.0*, 180 minutes):
@@ -41,10 +96,12 @@ three Murphi models of `make model` found no error (same record).
 working tree. The partition's figures equal those of its sign-off at commit bc23627, and the
 top's those of the working tree's run on the same layout.
 
-The partition `bus_group` is **signed off**. The chip level `chromite_gw` is **not signed
-off**: its run is open on three rows of `signoff/pending`, and every other check passes, among
+In release 1.0 the partition `bus_group` is **signed off**. The chip level `chromite_gw` is
+**not signed off**: its run is open on three rows of release 1.0's `signoff/pending`, and every
+other check passes, among
 them slack at every corner and mode, electrical, clocks, routing, DRC, LVS, gate-level
-simulation, equivalence and crossings. What stays open, with its figure and reason:
+simulation, equivalence and crossings. What stayed open in release 1.0, with its figure and
+reason:
 
 | pending row | figure | why it stays |
 |---|---|---|
@@ -58,7 +115,7 @@ Flat timing across both levels passes at SS and FF in both modes, with the PMA's
 hold and RX capture met at both corners. The top's own scan chains, IR drop, Vt share, VDDA
 check and hand-off model check pass.
 
-Closed: the specification and review tables; the RTL and benches at full size, with the reset
+Closed in release 1.0: the specification and review tables; the RTL and benches at full size, with the reset
 tests, the tests of every review finding and of the LIN commander's findings; coverage of both
 benches in CI (top 96.9% of lines and 96.7% of branches, partition 92.4% and 90.4%); the
 partition signed off; the top's floorplan within its outline goal, its clock tree, routing, ECO
@@ -66,7 +123,7 @@ and GDS; the mode exceptions at the partitions' pins with their proof; flat timi
 views and their checks (Liberty against flat timing, VDDA as its own net); the own IR check of
 every net; release 1.0.
 
-Open: the five pending rows above. The clock trees' internal pins read up to 261.4 ps of slew
+Open in release 1.0: the five pending rows above. The clock trees' internal pins read up to 261.4 ps of slew
 at SS (the AXI clock's root buffer behind its `ICGx1` gate, and leaf buffers of core_clk at the
 end of long branch nets), within the kit's 320 ps and with every register's clock pin within the
 sign-off's 60 ps at TT, but 266 tree pins read more than 60 ps at SS.
@@ -78,7 +135,9 @@ freeze* in the specification). Later changes are ECOs.
 ## Targets and measured results
 
 Each figure names the commit whose files made it and the run that printed it (a bench run, or
-a record in `runs/` by its title). The top's layout is that of commit 3cd8f19 (floorplan,
+a record in `runs/` by its title). Rows marked 1.1 give this head's figures; every other figure
+is release 1.0's and rests on its layout, which this head no longer builds. Release 1.0's top
+layout is that of commit 3cd8f19 (floorplan,
 placement, tree and first routing those of commit 57a3cd3, with the grid of e316dcb and the ECO
 of 3cd8f19). The clean-checkout runs of release 1.0 (commit 166c4a5) and of commit bdc89a2
 rebuilt that layout with the same netlists and views and gave the same figures, which are the
@@ -86,30 +145,30 @@ ones below unless a row names another run.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.241 ns | partition +8.8 ps signed off; top +17.2 ps; flat +8.9 ps | bc23627, *bus_group on the RTL frozen again*; 166c4a5, *Release 1.0*; flat: `make flat-timing` in that run |
-| hold at FF | positive | partition +5.8 ps signed off; top +8.05 ps; flat +5.8 ps | same runs |
+| core clock, setup at SS with 5% OCV | 1.241 ns | 1.1: partition +22.8 ps signed off; top not closed (see Release 1.1). 1.0: partition +8.8 ps signed off; top +17.2 ps; flat +8.9 ps | 1.1: 14892d5, *bus_group reshaped for release 1.1*; 1.0: bc23627, *bus_group on the RTL frozen again*; 166c4a5, *Release 1.0*; flat: `make flat-timing` in that run |
+| hold at FF | positive | 1.1: partition +12.7 ps signed off. 1.0: partition +5.8 ps signed off; top +8.05 ps; flat +5.8 ps | same runs |
 | hold at SS | positive | top +8.4 ps; flat +8.4 ps | same runs |
 | hold in shift | positive | top +8.4 ps at SS, +8.05 ps at FF; flat +30.5 ps at SS, +5.8 ps at FF | same runs |
 | port skew of core_clk, clock pin slew | 62.05 ps, 60 ps | 45.7 ps at SS, 39.2 ps at TT | 166c4a5, *Release 1.0* |
 | clock slew at every tree pin, flat | within the kit's 320 ps | 261.4 ps at SS, 234.8 ps at FF; registers' and macros' clock pins 80.6 and 62.8 ps | bdc89a2, `make flat-timing` in *Clean-checkout sign-off of commit bdc89a2* |
 | fragments taken off the down-links (`bench_uplink_rx_pct`) | at least 100% | 100% | bc23627, top bench run `workload` |
-| EOF to PMA latency (`bench_eof_to_pma_cycles`) | at most 20 cycles | 17, and 16 to 19 over every gearbox phase | bc23627, top bench runs `workload` and `gearbox_pause` |
-| fragment rate (`bench_fragment_cycles`) | at most 2 cycles | 2 | bc23627, *bus_group on the RTL frozen again* |
-| utilization, partition | 56% | 56.0% at the floorplan | bc23627, same run |
-| utilization, top's own | 56% | die 115,675 um2 within the 115,700 um2 goal; **49.3%** at the floorplan | 166c4a5, *Release 1.0*; `make check-floorplan-chromite_gw` |
-| outline | about 2.5:1 | **2.64:1** (552.1 x 209.5 um) | 57a3cd3, *The top at the 56% outline* |
-| channels between partitions | at most 10 um | 1.3 um | same check |
-| SLVT share | at most 35% of cells | partition 17.9%, top 15.4% routed | 166c4a5, *Release 1.0*, `make vt-share-bus_group`, `make vt-share-chromite_gw` |
-| static IR drop, partition | 1% of VDD | 0.57% VDD, 0.58% VSS | bc23627, *bus_group on the RTL frozen again* |
+| EOF to PMA latency (`bench_eof_to_pma_cycles`) | at most 20 cycles | 1.1: 18, and 16 to 19 over every gearbox phase. 1.0: 17 | 1.1: f80864c, top bench runs `workload` and `gearbox_pause`; 1.0: bc23627 |
+| fragment rate (`bench_fragment_cycles`) | at most 2 cycles | 2 | 1.1: *bus_group reshaped for release 1.1*; 1.0: bc23627 |
+| utilization, partition | 56% | 1.1: 56.0% at the floorplan (56.4% in `make check-floorplan-bus_group`) | 14892d5, *bus_group reshaped for release 1.1* |
+| utilization, top's own | 56% | 1.1: 56.5% at the floorplan, 56.3% after placement, die 112,061 um2 within the 115,700 um2 goal. 1.0: 49.3% | 1.1: 14892d5, *The top on the release 1.1 outline*, `make check-floorplan-chromite_gw`; 1.0: 166c4a5, *Release 1.0* |
+| outline | about 2.5:1 | 1.1: 2.51:1 (530.1 x 211.4 um). 1.0: 2.64:1 (552.1 x 209.5 um) | 1.1: same run; 1.0: 57a3cd3, *The top at the 56% outline* |
+| channels between partitions | at most 10 um | 1.1: 1.08 um. 1.0: 1.3 um | same checks |
+| SLVT share | at most 35% of cells | 1.1: partition 17.9%. 1.0: partition 17.9%, top 15.4% routed | 1.1: `make vt-share-bus_group` on the reshaped partition; 1.0: 166c4a5, *Release 1.0* |
+| static IR drop, partition | 1% of VDD | 1.1: 0.58%. 1.0: 0.57% VDD, 0.58% VSS | 1.1: *bus_group reshaped for release 1.1*; 1.0: bc23627, *bus_group on the RTL frozen again* |
 | static IR drop, top | 2% of VDD, 2% of VDDA | **not measured by the sign-off** (its power check sees no clock at the PMA model, a tool row); the project's own check reads VDD 1.57%, VSS 1.80% and VDDA 0.35% | 166c4a5, *Release 1.0*, `make ir-chromite_gw` |
 | routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | partition signals M2 to M6, supply pins M6; top signals M2 to M7, supply straps to M9 | the sign-off routing check passes at both levels |
-| router markers and overflow | none | partition 0 markers, 0 overflow; top 23 global-route overflows left to the detailed router, 0 markers after its route and after the ECO's route | same runs |
-| cells, partition | 24,000 first estimate | 56,708 synthesized at `WINDOWS` = 8, 59,795 routed | bc23627, *bus_group on the RTL frozen again* |
-| cells, top's own | 12,000 first estimate | 23,173 synthesized, 33,508 routed after the ECO | 166c4a5, *Release 1.0* |
-| coverage (lines, branches) | 90% each | top 96.9%, 96.7%; partition 92.4%, 90.4% | 166c4a5, *Release 1.0* |
+| router markers and overflow | none | 1.1: partition 0 markers, 0 overflow; top 0 global-route overflows and 0 violations after detailed routing. 1.0: top 23 global-route overflows left to the detailed router, 0 markers after its route and after the ECO's route | 1.1: *bus_group reshaped for release 1.1*, *The top on the release 1.1 outline*; 1.0: *Release 1.0* |
+| cells, partition | 24,000 first estimate | 56,708 synthesized at `WINDOWS` = 8; 1.1: 59,556 routed; 1.0: 59,795 routed | 1.1: *bus_group reshaped for release 1.1*; 1.0: bc23627, *bus_group on the RTL frozen again* |
+| cells, top's own | 12,000 first estimate | 1.1: 23,496 synthesized, 32,378 at global route. 1.0: 23,173 synthesized, 33,508 routed after the ECO | 1.1: *The top on the release 1.1 outline*; 1.0: 166c4a5, *Release 1.0* |
+| coverage (lines, branches) | 90% each | 1.1: top 97.07%, 96.81% (RTL of f80864c); partition 92.4%, 90.4%. 1.0: top 96.9%, 96.7% | 1.1: `--only coverage` on f80864c, *bus_group reshaped for release 1.1*; 1.0: 166c4a5, *Release 1.0* |
 | PMA TX setup and hold, RX capture, flat | met at both corners | SS +275.3, +648.1, +837.9, +71.0 ps; FF +578.6, +400.0, +937.5, +43.9 ps | 166c4a5, `make flat-timing` in *Release 1.0* |
-| scan shift through every chain | passes | 20 chains, 36,749 flops | 166c4a5, `make scan-shift-chromite_gw` in *Release 1.0* |
-| mutants (26 of 30, 14 of 20) | bars of the sign-off command | partition both met; top **25 of 30** (open) and 17 of 20 | 166c4a5, *Release 1.0* |
+| scan shift through every chain | passes | 1.1: partition 4 chains, 8,250 flops; top not run yet. 1.0: 20 chains, 36,749 flops | 1.1: `make scan-shift-bus_group` on the reshaped partition; 1.0: 166c4a5, `make scan-shift-chromite_gw` in *Release 1.0* |
+| mutants (26 of 30, 14 of 20) | bars of the sign-off command | 1.1: partition both met; top **25 of 30** (open) and 17 of 20, the same five survivors. 1.0: the same | 1.1: *bus_group reshaped for release 1.1*, `--only mutants` on f80864c; 1.0: 166c4a5, *Release 1.0* |
 
 ## Using it
 
@@ -122,6 +181,7 @@ ones below unless a row names another run.
 | `make model` | the Murphi models of the reassembly protocol and the context pipeline (outside CI) |
 | `make gds-bus_group`, `make abstract-bus_group`, `make gds-chromite_gw` | each level through synthesis, floorplan, placement, clock tree, routing and GDS, and the partition's views |
 | `make own-checks` | the project's own checks: scan shift, flat timing, Vt share, floorplan, IR drop of the top, the proofs behind the shift mode's hold cut and the mode cuts at the partitions' pins, VDDA as its own net in the layout, and the top's hand-off Liberty against flat timing |
+| `make spine-cuts-chromite_gw` | the nets across the top's spine at each partition, by function, on the placed top |
 | `make eco-chromite_gw` | the ECO of the routed top, which writes its routed database back as `5_route.odb` ahead of the GDS |
 | `make handoff` | GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC, the PMA's views and the partition's budgets of both levels in `build/handoff/`, with a manifest and a read-back |
 | `make signoff` | every level from a clean checkout, then the sign-off command and the project's own checks |
