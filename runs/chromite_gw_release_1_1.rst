@@ -74,12 +74,21 @@ step leaves such chain ends out of the core_clk port registers, and the ECO ran 
 
 The lines that say "before" a step are on wires extracted after the step before it. So on
 extracted wires the top stood at -42.7 ps of setup at SS and +16.0 ps of hold at FF after the
-clock and hold steps, against -123.4 ps and -47.8 ps as routed. The port registers of core_clk
-spread from 611 to 1,018 ps around a mean of 798 ps, which the sign-off holds to 62 ps. The
-clock step moves them only by buffers of their own and faster paths above them, so the spread
-is the tree's to close. The ECO's detailed route was at work when this record was written, and
-its route, swap and twin steps, the GDS and every sign-off run on this layout are not recorded
-here.
+clock and hold steps, against -123.4 ps and -47.8 ps as routed. The ECO's route step then took
+the wires of 31,089 nets off and routed them again (0 markers), and its later steps read::
+
+   after routing, slow: setup -189.5 ps, hold 26.1 ps, 7 slew, 0 capacitance misses
+   after the threshold voltage swaps, slow: setup -134.6 ps, hold 24.6 ps, 5 slew, 0 capacitance misses
+   before the twin step, fast: setup 226.6 ps, hold -23.9 ps, 1 slew, 0 capacitance misses
+   after the twin step, fast: setup -468.3 ps, hold 6.3 ps, 1 slew, 0 capacitance misses
+
+The ECO was written on release 1.0's layout, and it does not
+converge here: the reroute costs 147 ps of setup and the twin step at FF trades hold for a setup
+miss. The port registers of core_clk spread from 611 to 1,018 ps around a mean of 798 ps, which
+the sign-off holds to 62 ps, and the clock step moves them only by buffers of their own and
+faster paths above them, so the spread is the tree's to close, ahead of any ECO. The last twin
+steps, the GDS and every sign-off run on this layout had not finished when this record was
+written and are not recorded here.
 
 =========================================  ==============  ==================
 figure                                     release 1.0     this run
@@ -91,6 +100,7 @@ core tree spread at SS, tree stage (ps)    107             388
 setup at SS, routed before the ECO (ps)    not recorded    -123.4
 setup at SS after the ECO's hold steps     n/a             -42.7
 hold at FF after the ECO's hold steps      n/a             +16.0
+setup at SS after the ECO's Vt swaps       n/a             -134.6
 =========================================  ==============  ==================
 
 Release 1.0's tree spread is that of *The top at the 56% outline*, attempt 4.

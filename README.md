@@ -39,9 +39,10 @@ layout. It passes `make check-floorplan-chromite_gw` at 56.5% (56.3% after place
 its outline goal, its grid check after placement finds VDD, VSS and VDDA connected, global
 routing ends with no overflow and detailed routing with no violation. Before the ECO the flow
 reads -123.4 ps of setup at SS and -47.8 ps of hold on its extracted routed wires, and after
-the ECO's clock and hold steps -42.7 ps of setup at SS and +16.0 ps of hold at FF (run record
-*The top on the release 1.1 outline*); the ECO's own detailed route was still at work when this
-was written. Not run on the new top yet: the sign-off command, flat timing, the own
+the ECO's clock and hold steps -42.7 ps of setup at SS and +16.0 ps of hold at FF. The ECO,
+written on release 1.0's layout, does not converge here: after its reroute and Vt swaps setup
+reads -134.6 ps at SS, and its twin step at FF trades hold for a setup miss (run record *The top
+on the release 1.1 outline*). Not run on the new top yet: the sign-off command, flat timing, the own
 checks of the top (scan shift, IR drop, Vt share, VDDA, shift capture, model check), the hand-off
 views, and `make signoff` from a clean checkout. The bump sites in `signoff/chromite_gw.toml`
 and the integration notes still describe release 1.0's layout.
@@ -61,7 +62,7 @@ not touch.
 | aspect | 2.64:1 | 2.51:1 |
 | spine, nets at its busiest cut | 17.28 um, 454 | 9.45 um, 240 |
 | global-route overflow, router markers | 23, 0 | 0, 0 |
-| top setup at SS | +17.2 ps, signed off | -42.7 ps after the ECO's hold steps, not closed |
+| top setup at SS | +17.2 ps, signed off | -42.7 ps after the ECO's hold steps, -134.6 ps after its reroute and Vt swaps, not closed |
 | top hold at FF | +8.05 ps, signed off | +16.0 ps after the ECO's hold steps |
 | top's own cells | 23,173 synthesized, 33,508 routed after the ECO | 23,496 synthesized, 32,378 at global route |
 | top wire length | not recorded | 296,776 um at global route |
