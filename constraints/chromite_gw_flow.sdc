@@ -38,6 +38,9 @@ set_load 5 [all_outputs]
 # the partition's abstract gives its input pins no slew limit, so without the kit's limit on every net the repair
 # leaves a wire across the spine into a partition unbuffered
 set_max_transition 320 [current_design]
+# Every pin of the clock trees, at each corner. 85 ps at SS is the sign-off's 60 ps at TT at a register's clock
+# pin, scaled by the kit's SS to TT transition ratio of 1.45.
+set_max_transition -clock_path 85 [all_clocks]
 
 source /opt/signoff/sdc.tcl
 

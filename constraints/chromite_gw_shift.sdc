@@ -34,6 +34,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 # board drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# Every pin of the clock trees, at each corner. 85 ps at SS is the sign-off's 60 ps at TT at a register's clock
+# pin, scaled by the kit's SS to TT transition ratio of 1.45.
+set_max_transition -clock_path 85 [all_clocks]
 
 source /opt/signoff/sdc.tcl
 

@@ -111,10 +111,10 @@ at SS.
 
 Each session also reads the slew at every leaf pin that a clock reaches in both levels: the
 buffers, gates and muxes of the trees and the clock pins of registers and macros. The bound is the
-kit's ``max_transition`` of 320 ps, which the flow's constraints also set, and ``--clock-slew-limit``
-can change it. The summary gives the worst pin of the trees and the worst clock pin of a register
-or macro. A session that finds no clock pin fails. The constraints set no tighter limit on clock
-paths, and the sign-off's own bar of 60 ps holds at the clock pins of registers at TT.
+top's clock path limit of 85 ps (``set_max_transition -clock_path``, derived in the specification
+under Clock tree), and ``--clock-slew-limit`` can change it. It holds the partitions' trees too,
+whose own constraints set no such limit. The summary gives the worst pin of the trees and the
+worst clock pin of a register or macro. A session that finds no clock pin fails.
 
 The stage is an argument. Routed stages need the flow's extracted SPEF (an extraction by
 ``signoff`` can be given instead with ``--spef BLOCK=FILE``). Placed stages have no SPEF, so the

@@ -1123,27 +1123,50 @@ Clock tree
 ~~~~~~~~~~
 
 The core clock starts at ``u_pma/tx_clk`` in the south-east corner and passes
-the test clock mux beside the PMA. Two trees hang on the mux output:
+the test clock mux beside the PMA. Three trees hang on the mux output:
 
 * The partitions' tree. A feed runs from beside the mux up the east end and
   west along the spine to the middle of the partition row, and splits there
   into branches of equal length (130 um, then 65 um) down to one buffer above
   each partition's clock pin. BUFx16f repeaters stand 120 um apart, so the
   four pins are clocked alike.
-* The register tree of the top, built by the tree builder over the top's
-  registers and SRAM clock pins.
+* The east tree, over the top's registers and SRAM clock pins east of G3,
+  built by the tree builder from a root buffer beside the mux.
+* The spine tree, over the top's registers along the spine, built by the tree
+  builder from the end of a trunk that runs from beside the mux up the east
+  end and west along the spine to the mean position of its registers, with a
+  BUFx16f repeater every 120 um.
+
+The top's registers stand in two places, about 1,900 clock pins east of G3 and
+1,000 along the 430 um of spine over the partitions. One tree over both, as
+built for release 1.0, takes its root to the centroid of all of them in the
+spine, 270 um from the mux, and its branches back east ran through the
+channels beside the SRAMs. On the release 1.1 outline that tree spread over
+388 ps at SS. Each tree's root stays where it is placed.
 
 The partitions carry their own trees, whose insertion their timing views give
-as clock tree path arcs (225.8 to 249.2 ps at SS). The side that comes out
-earlier gets a delay chain beside the mux, so that the partitions' registers
-and the top's registers see the clock at the same mean time at SS. The
-divided clock's gate is joined to the register tree where the AXI registers
-come out level with the core registers. The clock muxes and the gate keep
-the places that placement gives them, near their inputs. The scan clock runs
-from its west pin along the spine to the muxes, and
-the forwarded ``axi_clk_o`` back the same way, both with a repeater every
-60 um. The RX capture registers have their own short tree from
-``u_pma/rx_clk``.
+as clock tree path arcs. The partitions' registers are the latest of the three
+groups, and the east and spine trees each get a delay chain of BUFx2 cells
+beside the mux, so that the three groups see the clock at the same mean time
+at SS. The chains are cells, while the partitions' feed and the spine's trunk
+are mostly wire, so the groups come apart at FF, where hold repair takes up the
+difference. The divided clock's gate, an ICGx4, is joined to the spine tree
+where the AXI registers come out level with the core registers. The clock muxes
+and the gate keep the places that placement gives them, near their inputs. The
+scan clock runs from its west pin along the spine to the muxes, and the
+forwarded ``axi_clk_o`` back the same way, both with a repeater every 60 um.
+The RX capture registers have their own short tree from ``u_pma/rx_clk``.
+
+Every pin of the clock trees is held to a transition of 85 ps by the
+constraints (``set_max_transition -clock_path``) at every corner. The
+sign-off holds a register's clock pin to 60 ps at TT, and a BUFx12 driving 40
+to 160 fF makes its edge 1.45 times slower at SS than at TT, so 85 ps at SS is
+that bar carried to the corner at which the tree is built. After the tree
+builder, every driver whose loads see more than 80 ps on placement estimates is
+sized up one step (BUFx2 to BUFx24, ICGx1 to ICGx5), and a net whose driver is
+at its largest size, or whose loads lie over 100 um away, is split in two
+halves by position, each behind a BUFx12. The 5 ps left for the routed wires
+is kept small, because every driver sized up makes its branch earlier.
 
 In shift, scan_clk reaches the RX registers through that short tree and the
 core registers through the long one, some 450 ps later at SS. The functional

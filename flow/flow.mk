@@ -33,7 +33,8 @@ endef
 # each stage hashes only the files that it reads
 early_config = flow/common/config.mk flow/$(1)/config.mk
 synth_files = $(call early_config,$(1)) flow/common/setup.tcl flow/common/cell_report.tcl flow/$(1)/outline.tcl
-floorplan_files = $(call early_config,$(1)) $(filter-out flow/$(1)/abstract.tcl flow/$(1)/grid_check.tcl flow/$(1)/post_global_place.tcl flow/$(1)/outline.tcl flow/$(1)/global_route.tcl flow/$(1)/eco.tcl flow/$(1)/eco_clock.tcl,$(wildcard flow/$(1)/*.tcl)) \
+floorplan_files = $(call early_config,$(1)) $(filter-out $(addprefix flow/$(1)/,abstract.tcl grid_check.tcl post_global_place.tcl \
+  outline.tcl global_route.tcl eco.tcl eco_clock.tcl clock_trunks.tcl clock_balance.tcl clock_procs.tcl hold.tcl legalize.tcl),$(wildcard flow/$(1)/*.tcl)) \
   $(addprefix flow/common/,macros.tcl pins.tcl scan.tcl grid_check.tcl setup.tcl)
 place_files = $(call early_config,$(1)) $(wildcard flow/$(1)/grid_check.tcl flow/$(1)/post_global_place.tcl) \
   $(addprefix flow/common/,scan.tcl scan_stitch.tcl place_report.tcl timing_report.tcl cell_report.tcl setup.tcl)

@@ -254,8 +254,8 @@ def main():
     parser.add_argument("--out", default="build/own_checks/flat_timing")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
-    parser.add_argument("--clock-slew-limit", type=float, default=320.0,
-                        help="ps at every clock pin; the kit's max_transition and the flow's set_max_transition")
+    parser.add_argument("--clock-slew-limit", type=float, default=85.0,
+                        help="ps at every clock pin; the top's set_max_transition -clock_path")
     parser.add_argument("--case", nargs=3, metavar=("TOP", "NETLIST", "SPEF"),
                         help="only the parasitic annotation of a small netlist at SS, in place of the levels")
     arguments = parser.parse_args()

@@ -108,6 +108,186 @@ proc balance_gate { tolerance } {
   utl::info FLW 975 [format "%s: axi registers %.1f ps, top registers %.1f ps" $::balance_scene $divided $registers]
 }
 
+# The clock path's transition limit, held at every pin of the trees at the
+# slow corner. A driver over it is sized up one step at a time; a net whose
+# driver is at its largest size, or whose loads lie over 100 um away, has
+# its loads split in two halves by position, each behind a buffer at its
+# centre.
+set ::clock_buffer_sizes {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+set ::clock_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+
+proc clock_tree_nets_all {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set name [get_full_name $source]
+      set bterm [$block findBTerm $name]
+      if { $bterm != "NULL" } {
+        lappend pending [$bterm getNet]
+      } else {
+        lappend pending [[$block findITerm $name] getNet]
+      }
+    }
+  }
+  set found {}
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { $net == "NULL" || [dict exists $found [$net getName]] } {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [string match ICG* $master] || [string match BUF* $master] || [string match {*clock_mux/u_cell} [$inst getName]] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# worst slew at the net's loads, in ps
+proc load_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { $pin == "" } {
+      continue
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc next_size { master } {
+  if { ![regexp {^((?:BUF|ICG)x[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size flavour] } {
+    return ""
+  }
+  set ladder [expr {[string match ICG* $size] ? $::clock_gate_sizes : $::clock_buffer_sizes}]
+  set index [lsearch -exact $ladder $size]
+  if { $index < 0 || $index == [llength $ladder] - 1 } {
+    return ""
+  }
+  # gates go to LVT when sized up
+  return [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_[expr {$flavour == "R" ? "L" : $flavour}]
+}
+
+proc split_clock_net { net } {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [center [[$iterm getInst] getBBox]] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if { [llength $loads] == 0 } {
+    return 0
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  if { [llength $loads] > 1 } {
+    set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+  } else {
+    set groups [list $loads]
+  }
+  lassign [center [[[$net getFirstOutput] getInst] getBBox]] driver_x driver_y
+  set added 0
+  foreach group $groups {
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      set x [expr {$x + [lindex $load 1] / [llength $group]}]
+      set y [expr {$y + [lindex $load 2] / [llength $group]}]
+    }
+    if { [llength $group] == 1 } {
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    # an earlier session's split buffers keep their names
+    incr ::clock_splits
+    while { [$block findInst clock_split_$::clock_splits] != "NULL" } {
+      incr ::clock_splits
+    }
+    set buffer [place_buffer clock_split_$::clock_splits BUFx12_ASAP7_75t_L $x $y]
+    set output [[$buffer findITerm Y] getNet]
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output
+    }
+    [$buffer findITerm A] connect $net
+    incr added
+  }
+  return $added
+}
+
+proc far_load { net } {
+  lassign [center [[[$net getFirstOutput] getInst] getBBox]] x y
+  set far 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [center [[$iterm getInst] getBBox]] load_x load_y
+      set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+  }
+  return $far
+}
+
+proc repair_clock_slew { limit { rounds 6 } } {
+  if { ![info exists ::clock_splits] } {
+    set ::clock_splits 0
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set sized 0
+    set split 0
+    set over 0
+    set worst 0.0
+    foreach net [clock_tree_nets_all] {
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set slew [load_slew $net]
+      set worst [expr {max($worst, $slew)}]
+      if { $slew <= $limit } {
+        continue
+      }
+      incr over
+      set inst [$driver getInst]
+      set larger [next_size [[$inst getMaster] getName]]
+      if { $larger != "" && [far_load $net] <= 100.0 } {
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        incr sized
+      } elseif { [string match BUF* [[$inst getMaster] getName]] || [string match ICG* [[$inst getMaster] getName]] } {
+        incr split [split_clock_net $net]
+      }
+    }
+    utl::info FLW 977 [format "clock slew round %d: worst %.1f ps, %d nets over %.0f ps, %d drivers sized up, %d buffers added" \
+      $round $worst $over $limit $sized $split]
+    if { $over == 0 || $sized + $split == 0 || $round == $rounds } {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+
 if { [info exists ::balance_procs_only] } {
   return
 }
@@ -136,50 +316,89 @@ set mux [$block findInst u_clk_rst/u_core_clock_mux/u_cell]
 set mux_net [[$mux findITerm Y] getNet]
 lassign [center [$mux getBBox]] mux_x mux_y
 
-# partitions first at the mux
+# The partitions' feed, the east tree and the spine's trunk all hang on the
+# mux. Each group's mean arrival is read at the slow corner, and every group
+# but the latest gets a delay chain beside the mux, a buffer at a time.
 tree_tap $::partition_clock_root $mux_net
-set partitions [partition_mean $internal]
-set registers [register_mean core_clk]
-utl::info FLW 973 [format "partitions' registers %.1f ps, top registers %.1f ps" $partitions $registers]
 
-# The earlier side gets a delay chain beside the mux, a buffer at a time:
-# the rest of the core tree when the partitions are late, the partitions'
-# feed when they are early.
-proc delay_buffer { chain loads net x y } {
-  set inst [place_buffer core_clock_delay_$chain BUFx2_ASAP7_75t_L $x [expr {$y + 0.27 * $chain}]]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$inst findITerm A] connect $net
-  return [list [$inst findITerm A]]
-}
-
-set chain 0
-if { $partitions > $registers } {
-  set loads {}
-  foreach iterm [$mux_net getITerms] {
-    if { [$iterm isInputSignal] && $iterm != $::partition_clock_root } {
-      lappend loads $iterm
+proc group_means { internal } {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set spine {}
+  set east {}
+  dict for {pin corners} $pins {
+    set instance [string map {\\ {}} [get_full_name [$pin instance]]]
+    if { [dict exists $::core_clock_spine_set $instance] } {
+      lappend spine [dict get $corners $::balance_scene]
+    } else {
+      lappend east [dict get $corners $::balance_scene]
     }
   }
-} else {
-  set loads [list $::partition_clock_root]
+  if { [llength $spine] == 0 || [llength $east] == 0 } {
+    utl::error FLW 976 "core_clk registers: [llength $spine] along the spine, [llength $east] east"
+  }
+  return [dict create partitions [partition_mean $internal] \
+    east [expr {[tcl::mathop::+ {*}$east] / [llength $east] * 1e12}] \
+    spine [expr {[tcl::mathop::+ {*}$spine] / [llength $spine] * 1e12}]]
 }
-while { abs($partitions - $registers) > $tolerance && $chain < 40 } {
-  set gap [expr {$partitions - $registers}]
-  incr chain
-  set loads [delay_buffer $chain $loads $mux_net $mux_x $mux_y]
-  estimate_parasitics -placement
-  set registers [register_mean core_clk]
-  set partitions [partition_mean $internal]
-  if { ($partitions - $registers) * $gap < 0 } {
-    break
+
+# The constraints hold every clock pin to 85 ps. The tree is built to 80 ps
+# on placement estimates, since routed clock wires come out longer. Every
+# driver sized up makes its branch earlier, and a repair to 75 ps spread the
+# core tree from 41 to 67 ps at SS.
+repair_clock_slew 80.0
+
+set ::core_clock_spine_set {}
+foreach name $::core_clock_spine {
+  dict set ::core_clock_spine_set [string map {\\ {}} $name] 1
+}
+set roots [dict create partitions $::partition_clock_root east $::core_clock_east_root spine $::core_clock_spine_root]
+set means [group_means $internal]
+utl::info FLW 973 [format "partitions' registers %.1f ps, east registers %.1f ps, spine registers %.1f ps" \
+  [dict get $means partitions] [dict get $means east] [dict get $means spine]]
+
+proc delay_buffer { group chain root net x y } {
+  set inst [place_buffer core_clock_delay_${group}_$chain BUFx2_ASAP7_75t_L $x [expr {$y + 0.27 * $chain}]]
+  $root disconnect
+  $root connect [[$inst findITerm Y] getNet]
+  [$inst findITerm A] connect $net
+  return [$inst findITerm A]
+}
+
+set offset 0
+foreach group {partitions east spine} {
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set root [dict get $roots $group]
+  set chain 0
+  set step 20.0
+  while { $latest - [dict get $means $group] > $tolerance && $chain < 40 } {
+    set before [dict get $means $group]
+    set count [expr {max(1, int(($latest - $before - $tolerance / 2.0) / $step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      incr chain
+      set root [delay_buffer $group $chain $root $mux_net [expr {$mux_x + 1.0 * $offset}] $mux_y]
+    }
+    estimate_parasitics -placement
+    set means [group_means $internal]
+    set step [expr {max(5.0, ([dict get $means $group] - $before) / $count)}]
+  }
+  utl::info FLW 974 [format "%s: %d delay buffers, at %.1f ps against %.1f ps" $group $chain \
+    [dict get $means $group] $latest]
+  incr offset
+}
+
+# The divided clock's gate, balanced coarsely at the slow corner here and
+# again at the fast corner in the hold stage.
+balance_gate $tolerance
+
+# The tree stage repairs setup alone. With both corners in one session the
+# divided clock's latency mixes them, and its hold repair took 2,400 buffers
+# on misses that the hold stages, one corner a session, do not see.
+if { [info commands ::repair_timing_both] == "" } {
+  rename ::repair_timing_helper ::repair_timing_both
+  proc ::repair_timing_helper { args } {
+    ::repair_timing_both -setup {*}$args
   }
 }
-utl::info FLW 974 [format "%d delay buffers, partitions' registers %.1f ps, top registers %.1f ps" \
-  $chain $partitions $registers]
 
 # clock paths of a partition's pin and of a top register, for the record
 report_checks -path_delay max -to [get_pins u_group0/up_ready] -format full_clock_expanded -scenes slow \

@@ -140,4 +140,68 @@ clock_trunk partition_clock_feed_wire [[$feed findITerm Y] getNet] [list $input]
 set ::partition_clock_root [$feed findITerm A]
 utl::info FLW 961 [format "partition clock tree of %d pins, root at x %.1f um" [llength $loads] $root_x]
 
+# The divided clock's gate drives the root of its registers' tree. As an
+# ICGx1 it took 86 ps and gave 77 ps of slew at SS, and its registers came out
+# 38 ps after the core's, more than any tap on the core tree near the gate
+# could take back.
+[$block findInst u_clk_rst/u_axi_clock_gate/u_cell] swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+
+# The top's own core_clk registers stand in two places, along the spine over
+# the partitions and east of G3 around the mux. One tree over both put its
+# root at their centroid in the spine, 270 um from the mux, and spread 388 ps
+# at SS. Each place gets a tree of its own, the east one from a buffer
+# beside the mux and the spine's from the end of a trunk along the spine.
+# clock_balance.tcl levels the two with the partitions.
+set mux_net [[[$block findInst u_clk_rst/u_core_clock_mux/u_cell] findITerm Y] getNet]
+set spine_end [expr {[[[$block findInst u_group3] getBBox] xMax] / double($dbu)}]
+set east_loads {}
+set spine_loads {}
+set ::core_clock_spine {}
+foreach iterm [$mux_net getITerms] {
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  set inst [$iterm getInst]
+  if { [lindex [center [$inst getBBox]] 0] < $spine_end && ![[$inst getMaster] isBlock] } {
+    lappend spine_loads $iterm
+    lappend ::core_clock_spine [$inst getName]
+  } else {
+    lappend east_loads $iterm
+  }
+}
+
+set east_root [place_buffer core_clock_east BUFx16f_ASAP7_75t_L $mux_x $mux_y]
+foreach iterm $east_loads {
+  $iterm disconnect
+  $iterm connect [[$east_root findITerm Y] getNet]
+}
+[$east_root findITerm A] connect $mux_net
+set ::core_clock_east_root [$east_root findITerm A]
+
+set spine_x 0.0
+foreach iterm $spine_loads {
+  set spine_x [expr {$spine_x + [lindex [center [$iterm getBBox]] 0] / [llength $spine_loads]}]
+}
+set spine_root [place_buffer core_clock_spine BUFx16f_ASAP7_75t_L $mux_x $mux_y]
+set spine_net [[$spine_root findITerm Y] getNet]
+foreach iterm $spine_loads {
+  $iterm disconnect
+  $iterm connect $spine_net
+}
+[$spine_root findITerm A] connect $mux_net
+set ::core_clock_spine_root [$spine_root findITerm A]
+clock_trunk core_clock_spine_wire $spine_net $spine_loads \
+  [list $mux_x $mux_y $mux_x $spine_y $spine_x $spine_y] 120.0 BUFx16f_ASAP7_75t_L
+set spine_end_buffer [[[[lindex $spine_loads 0] getNet] getFirstOutput] getInst]
+utl::info FLW 962 [format "core tree split: %d loads east, %d along the spine from x %.1f um" \
+  [llength $east_loads] [llength $spine_loads] $spine_x]
+
 source $::env(PROJECT)/flow/chromite_gw/legalize.tcl
+
+# The tree builder moves a net's driver to the root of the tree it builds,
+# which took the east root 53 um from its delay chain. The two trees' roots
+# keep their places once legal.
+detailed_placement
+foreach inst [list $east_root $spine_root $spine_end_buffer] {
+  $inst setPlacementStatus FIRM
+}

@@ -614,6 +614,11 @@ if { $step == "route" } {
   remove_fillers
 
   if { $step == "clock" } {
+    # clock pins over the constraints' 85 ps on the routed wires, one round
+    # before the port registers are lined up
+    set ::balance_procs_only 1
+    source $::env(FLOW_LIB)/chromite_gw/clock_balance.tcl
+    repair_clock_slew 80.0 1
     source $::env(FLOW_LIB)/chromite_gw/eco_clock.tcl
     repair_timing -setup -setup_margin 30 -verbose
     figures "after the clock edits and the setup repair"
