@@ -31,14 +31,14 @@ floorplan utilization.
 Outline and pins
 ----------------
 
-The block is 552.096 x 209.52 um, the die of the layout of commit 3cd8f19,
+The block is 530.064 x 211.41 um, the die of the layout of release 1.1,
 with core margins of 0.864 um east and west and 1.08 um north and
 south. Its abstract is a CLASS BLOCK of that outline. It is placed as one
 macro in orientation R0, with its south-east corner at the package edge that
 the uplink lanes bump to, since the PMA sits in that corner, 0.864 um from
 the east edge and 1.104 um from the south edge, with its lanes on its south
 face. Offsets are pin centres along the edge, from the block's south-west
-corner, as the layout of commit 3cd8f19 places them.
+corner, as the layout of release 1.1 places them.
 
 .. list-table::
    :header-rows: 1
@@ -53,72 +53,74 @@ corner, as the layout of commit 3cd8f19 places them.
        ``lin_rx[7:0]``
      - north
      - M5
-     - 5.532 to 447.660
-     - 12 above each group; group g has CAN buses 4g to 4g + 3 and LIN buses
-       2g and 2g + 1
+     - 5.292 to 425.628
+     - 12 above group g, which has CAN buses 4g to 4g + 3 and LIN buses 2g
+       and 2g + 1
    * - ``s_axi_aw*``, ``s_axi_w*``
      - west
      - M4
-     - 191.244 to 199.500
+     - 200.940 to 206.604
      -
    * - ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_aresetn``
      - west
      - M4
-     - 199.644 to 202.956
+     - 206.700 to 208.956
      -
    * - ``s_axi_r*``
      - west
-     - M4
-     - 203.100 to 208.380
-     -
+     - M4, M6
+     - 209.052 to 210.300 on M4, 200.976 to 203.984 on M6
+     - ``s_axi_rdata[31:9]`` on M6, the rest on M4
    * - ``irq``, ``axi_clk_o``, ``rst_n``
      - west
      - M6
-     - 191.376, 191.696, 192.080
+     - 204.112, 204.240, 204.368
      -
    * - ``scan_clk``, ``scan_mode``, ``scan_en``
      - west
      - M6
-     - 192.464, 192.848, 193.232
+     - 204.496, 204.624, 204.752
      -
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - west
      - M6
-     - 193.616 to 200.720, 201.104 to 208.272
+     - 204.944 to 207.504, 207.632 to 210.256
      - bit 0 lowest
    * - ``pma_txn``, ``pma_txp``, ``pma_rxn``, ``pma_rxp``
      - south
      - M5
-     - 498.732, 513.756, 528.732, 543.756
+     - 476.700, 491.724, 506.700, 521.724
      - analog, under the PMA, straight to the package
    * - ``VDD``, ``VSS``, ``VDDA``
      - top
      - M9
-     - 26, 33 and 3 straps
+     - 25, 32 and 3 straps
      - see Supplies
 
 The fabric and test pins stand on the west edge beside the spine, between the
-partitions' north edge (191.184 um) and the core's (208.44 um), because every
+partitions' north edge (200.904 um) and the core's (210.33 um), because every
 one of their wires runs east along the spine. The M4 and M6 pins share that
-span. The abstract blocks M1 to M9 over the whole outline, with the supply
-pins on the M9 straps. The CAN and LIN pins connect to transceivers and are
-asynchronous to every clock of the block, so each input passes a register of
-the top (``u_can_rx_register``, ``u_lin_rx_register``) and a two-flop
+span. It takes 92 pins on M4, so ``s_axi_rdata[31:9]`` are placed on M6,
+below ``irq``. The abstract blocks M1 to M9 over the whole outline, with the
+supply pins on the M9 straps. The CAN and LIN pins connect to transceivers and
+are asynchronous to every clock of the block, so each input passes a register
+of the top (``u_can_rx_register``, ``u_lin_rx_register``) and a two-flop
 synchronizer in its partition.
 
 Partition
 ---------
 
 ``bus_group`` is one routed block, placed four times as ``u_group0`` to
-``u_group3`` in R0. Its outline is 111.888 x 190.08 um. Its 130 signal pins
-are on M5 along its north edge, and its supply pins are M6 straps, 35 each of
-VDD and VSS. In the layout of commit 3cd8f19 the copies stand at x =
-0.864, 114.048, 227.232 and 340.416 um and y = 1.104 um, the first on the
-core's west edge and each 1.296 um from the next.
+``u_group3`` in R0. Its outline is 106.488 x 199.8 um. Its 130 signal pins
+are on M5 along its north edge, and its supply pins are M6 straps, 37 each of
+VDD and VSS. In the layout of release 1.1 the copies stand at x = 0.864,
+108.432, 216.000 and 323.568 um and y = 1.104 um, the first on the core's west
+edge and each 1.08 um from the next.
 
-The partition was signed off at commit bc23627 (``signoff run
-signoff/bus_group.toml -j 4 --record``, SIGNOFF PASS) on the routed database
-that the top reads:
+The partition was signed off on its routed layout of release 1.1 in the run
+record *bus_group reshaped for release 1.1* (``signoff run
+signoff/bus_group.toml -j 6 --record`` in the working tree of commit 14892d5,
+SIGNOFF PASS):
 
 .. list-table::
    :header-rows: 1
@@ -127,19 +129,22 @@ that the top reads:
    * - figure
      - value
    * - die area
-     - 21,268 um2, within its goal of 22,050 um2
+     - 21,276 um2, within its goal of 22,050 um2
    * - setup, worst at SS
-     - +8.8 ps
+     - +22.8 ps
    * - hold, worst at FF
-     - +5.8 ps
+     - +12.7 ps
    * - core_clk's mean arrival at its registers, from ``clk``
-     - 295.1 ps (SS), 213.8 ps (TT), 169.5 ps (FF)
+     - 291.1 ps (SS), 211.5 ps (TT), 167.9 ps (FF)
    * - skew at its port registers
      - 19.6 ps at SS
    * - static IR drop
-     - 0.57% on VDD, 0.58% on VSS
+     - 0.58% on VDD, 0.57% on VSS
    * - power, workload run test=burst at TT
-     - 38.29 mW
+     - 38.17 mW
+
+The SRAMs enter the power and IR figures only with the power that their
+Liberty views and the sign-off configuration state, so both are estimates.
 
 Clocks
 ------

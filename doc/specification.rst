@@ -1128,14 +1128,15 @@ the test clock mux beside the PMA. Three trees hang on the mux output:
 * The partitions' tree. A feed runs from beside the mux up the east end and
   west along the spine to the middle of the partition row, and splits there
   into branches of equal length (130 um, then 65 um) down to one buffer above
-  each partition's clock pin. BUFx16f repeaters stand 120 um apart, so the
+  each partition's clock pin. BUFx16f repeaters stand 80 um apart, so the
   four pins are clocked alike.
 * The east tree, over the top's registers and SRAM clock pins east of G3,
   built by the tree builder from a root buffer beside the mux.
 * The spine tree, over the top's registers along the spine, built by the tree
   builder from the end of a trunk that runs from beside the mux up the east
   end and west along the spine to the mean position of its registers, with a
-  BUFx16f repeater every 120 um.
+  BUFx16f repeater every 80 um. Routed, repeaters 120 um apart read up to
+  106 ps of slew at SS.
 
 The top's registers stand in two places, about 1,900 clock pins east of G3 and
 1,000 along the 430 um of spine over the partitions. One tree over both, as
@@ -1148,9 +1149,11 @@ The partitions carry their own trees, whose insertion their timing views give
 as clock tree path arcs. The partitions' registers are the latest of the three
 groups, and the east and spine trees each get a delay chain of BUFx2 cells
 beside the mux, so that the three groups see the clock at the same mean time
-at SS. The chains are cells, while the partitions' feed and the spine's trunk
-are mostly wire, so the groups come apart at FF, where hold repair takes up the
-difference. The divided clock's gate, an ICGx4, is joined to the spine tree
+at SS. The chains are set on placement estimates at the tree stage. Routed,
+the partitions' feed and the spine's trunk, which are mostly wire, come out
+later than estimated, so the ECO sets the chains again on the extracted wires
+before it lines up the port registers. The chains are cells, so the groups
+also come apart at FF, where hold repair takes up the difference. The divided clock's gate, an ICGx4, is joined to the spine tree
 where the AXI registers come out level with the core registers. The clock muxes
 and the gate keep the places that placement gives them, near their inputs. The
 scan clock runs from its west pin along the spine to the muxes, and the
@@ -1197,9 +1200,9 @@ comes straight out of the setup budget:
      - 1,094
    * - clock insertion at the top's registers (SS mean after the tree, which
        lines them up with the partitions' registers)
-     - 631
+     - 661
    * - slack before clock-to-output and wire
-     - about 460
+     - about 430
 
 The hold check (25 ps at the PMA and 8 ps of uncertainty) is met by the
 insertion delay itself. The launch register stands next to the pins, so its
@@ -1234,7 +1237,11 @@ a partition's output reaches 16.3 ps of hold uncertainty in place of 8 ps.
 Hold repair and the slower twins then keep 8.3 ps more (4% of the view's
 207 ps) on every path that a partition launches.
 
-1. At SS, the port registers of core_clk (the ends of the top's scan chains
+1. At SS, the drivers of clock pins over 84 ps on the routed wires are
+   sized up or their nets split, as after the tree. The delay chains beside
+   the mux are then set again on the extracted wires, since the trunks
+   route slower than their estimates, and the three groups' mean arrivals
+   are brought within 10 ps of the latest. Then the port registers of core_clk (the ends of the top's scan chains
    and the CAN and LIN input registers) are brought within 30 ps of the mean
    clock arrival at all of core_clk's registers, which the port delays count
    from and the sign-off holds them to within 62 ps. A late one takes the

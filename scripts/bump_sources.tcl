@@ -96,7 +96,11 @@ set pma_sites $sites
 
 # VDD and VSS elsewhere take a square grid of the pitch, VSS half a pitch off
 # in both directions so that the two rails' bumps alternate; a grid bump
-# within the spacing of a bump over the PMA gives way to it
+# within the spacing of a bump over the PMA gives way to it. The rows count
+# from the die's south edge, since straps broken round the PMA and the SRAMs
+# start at other heights, and rows taken from each strap's own end came
+# closer than the spacing.
+set die_y [expr {[[$block getDieArea] yMin] / double($dbu)}]
 foreach name {VDD VSS} {
   set phase [expr {$name == "VSS" ? 0.5 : 0.0}]
   set first_strap [lindex [dict get $straps $name] 0]
@@ -109,7 +113,11 @@ foreach name {VDD VSS} {
       continue
     }
     set last $across
-    for {set along [expr {$y1 + (0.5 + $phase) * $pitch}]} {$along + $pad / 2.0 <= $y2} {set along [expr {$along + $pitch}]} {
+    set along [expr {$die_y + (0.5 + $phase) * $pitch}]
+    while { $along - $pad / 2.0 < $y1 } {
+      set along [expr {$along + $pitch}]
+    }
+    for {} {$along + $pad / 2.0 <= $y2} {set along [expr {$along + $pitch}]} {
       set free 1
       foreach site $pma_sites {
         if { hypot($across - [lindex $site 1], $along - [lindex $site 2]) < $spacing - 1e-3 } {

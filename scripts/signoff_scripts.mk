@@ -91,8 +91,8 @@ own-checks-cases:
 	  --out $(OWN_BUILD)/cases/flat_missing; \
 	expect_fail "no_such_pin' not found" python3 scripts/flat_timing.py --stage 3_place --corners FF --modes func \
 	  --flow $(OWN_CASE_FLOW) --constraints tests/cases/flat_timing --out $(OWN_BUILD)/cases/flat_unmatched; \
-	expect_fail "clock pins over 100 ps of slew" python3 scripts/flat_timing.py --stage 6_final --corners FF --modes func \
-	  --flow $(OWN_CASE_FLOW) --clock-slew-limit 100 --out $(OWN_BUILD)/cases/flat_clock_slew; \
+	expect_fail "clock pins over 30 ps of slew" python3 scripts/flat_timing.py --stage 6_final --corners FF --modes func \
+	  --flow $(OWN_CASE_FLOW) --clock-slew-limit 30 --out $(OWN_BUILD)/cases/flat_clock_slew; \
 	$(MAKE) --no-print-directory ir-case-chromite_gw || status=1; \
 	exit $$status
 

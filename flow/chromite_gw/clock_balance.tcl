@@ -288,58 +288,146 @@ proc repair_clock_slew { limit { rounds 6 } } {
   }
 }
 
+# the partitions' own insertion, midway between the two clock tree path
+# arcs of their slow view
+proc partition_internal {} {
+  set internal {}
+  foreach library $::env(ADDITIONAL_LIBS) {
+    if { [string match *bus_group_slow.lib $library] } {
+      set handle [open $library]
+      set text [read $handle]
+      close $handle
+      foreach type {min_clock_tree_path max_clock_tree_path} {
+        if { [regexp "timing_type : $type;\[^\}\]*values\\(\"(\[0-9.\]+)\"\\)" $text -> value] } {
+          lappend internal $value
+        }
+      }
+    }
+  }
+  if { [llength $internal] != 2 } {
+    utl::error FLW 972 "no clock tree path arcs in the partition's slow view"
+  }
+  return [expr {([lindex $internal 0] + [lindex $internal 1]) / 2.0}]
+}
+
+# names of the cells that a tree net clocks, through its buffers
+proc cells_below { net } {
+  set nets [list $net]
+  set found {}
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [expr {[string match BUF* [[$inst getMaster] getName]] ? [[$inst findITerm Y] getNet] : "NULL"}]
+      if { $output != "NULL" } {
+        lappend nets $output
+      } else {
+        dict set found [string map {\\ {}} [$inst getName]] 1
+      }
+    }
+  }
+  return $found
+}
+
+# mean arrival of the partitions' registers, the east registers and the
+# spine's registers at the balance scene
+proc group_means { internal spine } {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set spine_times {}
+  set east_times {}
+  dict for {pin corners} $pins {
+    set instance [string map {\\ {}} [get_full_name [$pin instance]]]
+    if { [dict exists $spine $instance] } {
+      lappend spine_times [dict get $corners $::balance_scene]
+    } else {
+      lappend east_times [dict get $corners $::balance_scene]
+    }
+  }
+  if { [llength $spine_times] == 0 || [llength $east_times] == 0 } {
+    utl::error FLW 976 "core_clk registers: [llength $spine_times] along the spine, [llength $east_times] east"
+  }
+  return [dict create partitions [partition_mean $internal] \
+    east [expr {[tcl::mathop::+ {*}$east_times] / [llength $east_times] * 1e12}] \
+    spine [expr {[tcl::mathop::+ {*}$spine_times] / [llength $spine_times] * 1e12}]]
+}
+
+# the load on the mux net that heads each group's chain, and its length
+proc chain_heads {} {
+  set block [ord::get_db_block]
+  set mux_net [[[$block findInst u_clk_rst/u_core_clock_mux/u_cell] findITerm Y] getNet]
+  set heads {}
+  foreach iterm [$mux_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if { [regexp {^core_clock_delay_(\w+)_([0-9]+)$} $name -> group index] } {
+      dict set heads $group [list $iterm $index]
+    } elseif { $name in {core_clock_east core_clock_spine} } {
+      dict set heads [string range $name 11 end] [list $iterm 0]
+    } elseif { $name == "partition_clock_feed" } {
+      dict set heads partitions [list $iterm 0]
+    }
+  }
+  if { [dict size $heads] != 3 } {
+    utl::error FLW 978 "the mux drives [dict keys $heads], not the partitions, east and spine groups"
+  }
+  return $heads
+}
+
+# The partitions' feed, the east tree and the spine's trunk all hang on the
+# mux. Each group's mean arrival is read at the balance scene, and every
+# group but the latest gets BUFx2 cells at the head of its delay chain
+# beside the mux, several at a time once the first have shown their delay.
+# With estimate, the wires are estimated again after each change.
+proc level_groups { tolerance estimate } {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_clk_rst/u_core_clock_mux/u_cell]
+  set mux_net [[$mux findITerm Y] getNet]
+  lassign [center [$mux getBBox]] mux_x mux_y
+  set internal [partition_internal]
+  set spine [cells_below [[[$block findInst core_clock_spine] findITerm Y] getNet]]
+  set means [group_means $internal $spine]
+  utl::info FLW 973 [format "%s: partitions' registers %.1f ps, east registers %.1f ps, spine registers %.1f ps" \
+    $::balance_scene [dict get $means partitions] [dict get $means east] [dict get $means spine]]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set offset 0
+  foreach group {partitions east spine} {
+    lassign [dict get [chain_heads] $group] head chain
+    set added 0
+    set step 20.0
+    while { $latest - [dict get $means $group] > $tolerance && $added < 40 } {
+      set before [dict get $means $group]
+      set count [expr {max(1, int(($latest - $before - $tolerance / 2.0) / $step))}]
+      for {set index 0} {$index < $count} {incr index} {
+        incr chain
+        incr added
+        set inst [place_buffer core_clock_delay_${group}_$chain BUFx2_ASAP7_75t_L [expr {$mux_x + 1.0 * $offset}] \
+          [expr {$mux_y + 0.27 * $chain}]]
+        $head disconnect
+        $head connect [[$inst findITerm Y] getNet]
+        set head [$inst findITerm A]
+        $head connect $mux_net
+      }
+      if { $estimate } {
+        estimate_parasitics -placement
+      }
+      set means [group_means $internal $spine]
+      set step [expr {max(5.0, ([dict get $means $group] - $before) / $count)}]
+    }
+    utl::info FLW 974 [format "%s: %d delay buffers added, %d in its chain, at %.1f ps against %.1f ps" $group $added \
+      $chain [dict get $means $group] $latest]
+    incr offset
+  }
+}
+
 if { [info exists ::balance_procs_only] } {
   return
 }
 
-# the partitions' own insertion, midway between its two arcs
-set internal {}
-foreach library $::env(ADDITIONAL_LIBS) {
-  if { [string match *bus_group_slow.lib $library] } {
-    set handle [open $library]
-    set text [read $handle]
-    close $handle
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-      if { [regexp "timing_type : $type;\[^\}\]*values\\(\"(\[0-9.\]+)\"\\)" $text -> value] } {
-        lappend internal $value
-      }
-    }
-  }
-}
-if { [llength $internal] != 2 } {
-  utl::error FLW 972 "no clock tree path arcs in the partition's slow view"
-}
-set internal [expr {([lindex $internal 0] + [lindex $internal 1]) / 2.0}]
-
 # the tree and the partitions' feed both hang on the mux
-set mux [$block findInst u_clk_rst/u_core_clock_mux/u_cell]
-set mux_net [[$mux findITerm Y] getNet]
-lassign [center [$mux getBBox]] mux_x mux_y
-
-# The partitions' feed, the east tree and the spine's trunk all hang on the
-# mux. Each group's mean arrival is read at the slow corner, and every group
-# but the latest gets a delay chain beside the mux, a buffer at a time.
-tree_tap $::partition_clock_root $mux_net
-
-proc group_means { internal } {
-  lassign [::clock_arrival::measure core_clk] name pins means
-  set spine {}
-  set east {}
-  dict for {pin corners} $pins {
-    set instance [string map {\\ {}} [get_full_name [$pin instance]]]
-    if { [dict exists $::core_clock_spine_set $instance] } {
-      lappend spine [dict get $corners $::balance_scene]
-    } else {
-      lappend east [dict get $corners $::balance_scene]
-    }
-  }
-  if { [llength $spine] == 0 || [llength $east] == 0 } {
-    utl::error FLW 976 "core_clk registers: [llength $spine] along the spine, [llength $east] east"
-  }
-  return [dict create partitions [partition_mean $internal] \
-    east [expr {[tcl::mathop::+ {*}$east] / [llength $east] * 1e12}] \
-    spine [expr {[tcl::mathop::+ {*}$spine] / [llength $spine] * 1e12}]]
-}
+tree_tap $::partition_clock_root [[[$block findInst u_clk_rst/u_core_clock_mux/u_cell] findITerm Y] getNet]
 
 # The constraints hold every clock pin to 85 ps. The tree is built to 80 ps
 # on placement estimates, since routed clock wires come out longer. Every
@@ -347,44 +435,7 @@ proc group_means { internal } {
 # core tree from 41 to 67 ps at SS.
 repair_clock_slew 80.0
 
-set ::core_clock_spine_set {}
-foreach name $::core_clock_spine {
-  dict set ::core_clock_spine_set [string map {\\ {}} $name] 1
-}
-set roots [dict create partitions $::partition_clock_root east $::core_clock_east_root spine $::core_clock_spine_root]
-set means [group_means $internal]
-utl::info FLW 973 [format "partitions' registers %.1f ps, east registers %.1f ps, spine registers %.1f ps" \
-  [dict get $means partitions] [dict get $means east] [dict get $means spine]]
-
-proc delay_buffer { group chain root net x y } {
-  set inst [place_buffer core_clock_delay_${group}_$chain BUFx2_ASAP7_75t_L $x [expr {$y + 0.27 * $chain}]]
-  $root disconnect
-  $root connect [[$inst findITerm Y] getNet]
-  [$inst findITerm A] connect $net
-  return [$inst findITerm A]
-}
-
-set offset 0
-foreach group {partitions east spine} {
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set root [dict get $roots $group]
-  set chain 0
-  set step 20.0
-  while { $latest - [dict get $means $group] > $tolerance && $chain < 40 } {
-    set before [dict get $means $group]
-    set count [expr {max(1, int(($latest - $before - $tolerance / 2.0) / $step))}]
-    for {set index 0} {$index < $count} {incr index} {
-      incr chain
-      set root [delay_buffer $group $chain $root $mux_net [expr {$mux_x + 1.0 * $offset}] $mux_y]
-    }
-    estimate_parasitics -placement
-    set means [group_means $internal]
-    set step [expr {max(5.0, ([dict get $means $group] - $before) / $count)}]
-  }
-  utl::info FLW 974 [format "%s: %d delay buffers, at %.1f ps against %.1f ps" $group $chain \
-    [dict get $means $group] $latest]
-  incr offset
-}
+level_groups $tolerance 1
 
 # The divided clock's gate, balanced coarsely at the slow corner here and
 # again at the fast corner in the hold stage.

@@ -93,9 +93,12 @@ clock_trunk axi_clk_trunk $gate_net [list $input] \
 
 # The partitions' clock pins hang on a tree of their own along the spine,
 # one buffer above each pin and the branches of each node equally long, so
-# that the four pins are clocked alike. Strong repeaters 120 um apart keep
-# its insertion, which the top's registers must match, short. Its feed is
-# joined to the core tree once that is built.
+# that the four pins are clocked alike. Strong repeaters keep its insertion,
+# which the top's registers must match, short. Routed, a BUFx16f 120 um from
+# the next read up to 106 ps of slew at SS against the constraints' 85 ps,
+# so the repeaters of this tree and of the spine's trunk stand 80 um apart.
+# Its feed is joined to the core tree once that is built.
+set ::trunk_spacing 80.0
 
 # loads are {iterm x} sorted by x; the result is the root buffer and its x
 proc spine_tree { name loads spine_y } {
@@ -114,7 +117,8 @@ proc spine_tree { name loads spine_y } {
   foreach {child child_x} [list $left $left_x $right $right_x] {
     set input [$child findITerm A]
     $input connect $net
-    clock_trunk [$child getName]_wire $net [list $input] [list $x $spine_y $child_x $spine_y] 120.0 BUFx16f_ASAP7_75t_L
+    clock_trunk [$child getName]_wire $net [list $input] [list $x $spine_y $child_x $spine_y] $::trunk_spacing \
+      BUFx16f_ASAP7_75t_L
   }
   return [list $inst $x]
 }
@@ -136,7 +140,7 @@ set feed [place_buffer partition_clock_feed BUFx16f_ASAP7_75t_L $mux_x $mux_y]
 set input [$root findITerm A]
 $input connect [[$feed findITerm Y] getNet]
 clock_trunk partition_clock_feed_wire [[$feed findITerm Y] getNet] [list $input] \
-  [list $mux_x $mux_y $mux_x $spine_y $root_x $spine_y] 120.0 BUFx16f_ASAP7_75t_L
+  [list $mux_x $mux_y $mux_x $spine_y $root_x $spine_y] $::trunk_spacing BUFx16f_ASAP7_75t_L
 set ::partition_clock_root [$feed findITerm A]
 utl::info FLW 961 [format "partition clock tree of %d pins, root at x %.1f um" [llength $loads] $root_x]
 
@@ -156,7 +160,6 @@ set mux_net [[[$block findInst u_clk_rst/u_core_clock_mux/u_cell] findITerm Y] g
 set spine_end [expr {[[[$block findInst u_group3] getBBox] xMax] / double($dbu)}]
 set east_loads {}
 set spine_loads {}
-set ::core_clock_spine {}
 foreach iterm [$mux_net getITerms] {
   if { ![$iterm isInputSignal] } {
     continue
@@ -164,7 +167,6 @@ foreach iterm [$mux_net getITerms] {
   set inst [$iterm getInst]
   if { [lindex [center [$inst getBBox]] 0] < $spine_end && ![[$inst getMaster] isBlock] } {
     lappend spine_loads $iterm
-    lappend ::core_clock_spine [$inst getName]
   } else {
     lappend east_loads $iterm
   }
@@ -176,7 +178,6 @@ foreach iterm $east_loads {
   $iterm connect [[$east_root findITerm Y] getNet]
 }
 [$east_root findITerm A] connect $mux_net
-set ::core_clock_east_root [$east_root findITerm A]
 
 set spine_x 0.0
 foreach iterm $spine_loads {
@@ -189,9 +190,8 @@ foreach iterm $spine_loads {
   $iterm connect $spine_net
 }
 [$spine_root findITerm A] connect $mux_net
-set ::core_clock_spine_root [$spine_root findITerm A]
 clock_trunk core_clock_spine_wire $spine_net $spine_loads \
-  [list $mux_x $mux_y $mux_x $spine_y $spine_x $spine_y] 120.0 BUFx16f_ASAP7_75t_L
+  [list $mux_x $mux_y $mux_x $spine_y $spine_x $spine_y] $::trunk_spacing BUFx16f_ASAP7_75t_L
 set spine_end_buffer [[[[lindex $spine_loads 0] getNet] getFirstOutput] getInst]
 utl::info FLW 962 [format "core tree split: %d loads east, %d along the spine from x %.1f um" \
   [llength $east_loads] [llength $spine_loads] $spine_x]

@@ -112,6 +112,26 @@ if { [llength $partition_outputs] == 0 || [llength $partition_captures] == 0 } {
 set_clock_uncertainty -hold 16.3 $partition_captures
 utl::info FLW 945 "[llength $partition_captures] registers behind [llength $partition_outputs] partition outputs take 16.3 ps of hold uncertainty"
 
+# The CAN and LIN input registers take their pins' long wires down from the
+# north edge, which the route step lays anew. On the release 1.1 layout
+# can_rx[5]'s path lost 30 ps of hold at FF in shift between the hold step
+# and the sign-off, so their clock pins take 38 ps of hold uncertainty in
+# these sessions.
+set input_captures {}
+foreach port [get_ports {can_rx[*] lin_rx[*]}] {
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    set clock_pin [sta::find_pin "[get_full_name [$pin instance]]/CLK"]
+    if { $clock_pin != "NULL" && $clock_pin != "" } {
+      lappend input_captures $clock_pin
+    }
+  }
+}
+if { [llength $input_captures] == 0 } {
+  utl::error FLW 979 "no registers found behind the CAN and LIN inputs"
+}
+set_clock_uncertainty -hold 38.0 $input_captures
+utl::info FLW 980 "[llength $input_captures] registers behind the CAN and LIN inputs take 38 ps of hold uncertainty"
+
 proc figures { stage } {
   set scene $::env(CORNERS)
   utl::info FLW 961 [format "%s, %s: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance misses" $stage $scene \
@@ -576,7 +596,7 @@ if { $step == "route" } {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
 } elseif { $step == "swap" } {
   figures "after routing"
-  vt_swaps 5.0 5.0
+  vt_swaps 35.0 5.0
   figures "after the threshold voltage swaps"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
 } elseif { $step in {twin shift_twin twin_check} } {
@@ -592,14 +612,14 @@ if { $step == "route" } {
     foreach line $made {
       lassign $line name original twin
       set inst [$block findInst $name]
-      if { $inst != "NULL" && [[$inst getMaster] getName] == $twin && [setup_through $inst] < 5.0 } {
+      if { $inst != "NULL" && [[$inst getMaster] getName] == $twin && [setup_through $inst] < 30.0 } {
         $inst swapMaster [[ord::get_db] findMaster $original]
         lappend changes [list $name $twin $original]
       }
     }
     utl::info FLW 950 "[llength $changes] of [llength $made] slower twins taken back for setup"
   } else {
-    set changes [slower_twins 8.0 [expr {$::env(CORNERS) == "slow" ? 5.0 : 150.0}]]
+    set changes [slower_twins 8.0 [expr {$::env(CORNERS) == "slow" ? 30.0 : 150.0}]]
     set handle [open $record a]
     foreach change $changes {
       puts $handle $change
@@ -614,11 +634,20 @@ if { $step == "route" } {
   remove_fillers
 
   if { $step == "clock" } {
-    # clock pins over the constraints' 85 ps on the routed wires, one round
-    # before the port registers are lined up
+    # Clock pins over the constraints' 85 ps on the routed wires get one
+    # round of repair. A net that it changes loses its wire until the route
+    # step, and the hold steps then see its registers early, so the bar is
+    # the limit itself.
     set ::balance_procs_only 1
     source $::env(FLOW_LIB)/chromite_gw/clock_balance.tcl
-    repair_clock_slew 80.0 1
+    repair_clock_slew 84.0 1
+
+    # The delay chains were set on placement estimates. Routed, the spine's
+    # trunk and the partitions' feed came out some 75 ps later than
+    # estimated and the east tree 8 ps earlier, so the chains are levelled
+    # again here, ahead of the port registers. The new buffers stand beside
+    # the mux on short wires.
+    level_groups 10.0 0
     source $::env(FLOW_LIB)/chromite_gw/eco_clock.tcl
     repair_timing -setup -setup_margin 30 -verbose
     figures "after the clock edits and the setup repair"
