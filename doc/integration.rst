@@ -7,22 +7,24 @@ chip supplies only the reset, the AXI4-Lite channel, the bus pins, the test
 pins and the supplies. Every port is listed in the chapter Interface, section
 Top ports.
 
-Every figure of the top below is read from the layout of commit 3cd8f19, and
-the partition's from its routed database and its sign-off of commit bc23627.
-That is release 1.0. Release 1.1 changes the outline to 530.1 x 211.4 um, the
-partition to 106.5 x 199.8 um and the response latency of the Ethernet header
-registers (chapter Interface), and its top is not yet closed, so these notes
-stay those of release 1.0 until it is.
-The outline, pins and bump sites come from the top's final database, the
-clock edge at ``axi_clk_o``, the Liberty arcs and the read-back from ``make
-handoff``, and flat timing, the scan chains, the top's IR drop, the VDDA
-check and the model check from the project's own scripts (``make
-own-checks``), all on that layout. LVS and the clock arrivals at the
-registers come from the top's sign-off run of the run record *Hold margin at
-the partitions' outputs* (``signoff run signoff/chromite_gw.toml -j 6
---record``). The top is not signed off yet (see Open items).
+The sections Outline and pins and Partition give release 1.1, read from the
+routed top of commit 1bfd710's flow and from the partition's sign-off in the
+run record *bus_group reshaped for release 1.1*. Release 1.1 changes the
+outline to 530.1 x 211.4 um, the partition to 106.5 x 199.8 um, the clock
+trees (specification, Clock tree) and the response latency of the Ethernet
+header registers (chapter Interface). The other sections still give release
+1.0's figures, read from the layout of commit 3cd8f19 and the partition's
+sign-off of commit bc23627, and are brought to release 1.1 once its top is
+signed off. In release 1.0 the outline, pins and bump sites come from the
+top's final database, the clock edge at ``axi_clk_o``, the Liberty arcs and
+the read-back from ``make handoff``, and flat timing, the scan chains, the
+top's IR drop, the VDDA check and the model check from the project's own
+scripts (``make own-checks``), all on that layout. LVS and the clock arrivals
+at the registers come from the top's sign-off run of the run record *Hold
+margin at the partitions' outputs* (``signoff run signoff/chromite_gw.toml -j
+6 --record``).
 
-This is release 1.0, commit 166c4a5. Its ``make signoff`` from a clean checkout (run record
+Release 1.0 is commit 166c4a5. Its ``make signoff`` from a clean checkout (run record
 *Release 1.0*) rebuilt the same layout, with hand-off netlists and a functional Liberty of the
 top equal byte for byte to those behind the figures here. It gave ``SIGNOFF PASS bus_group`` and
 ``SIGNOFF OPEN chromite_gw``, read back 31 of 31 views, and passed every own check but the top's

@@ -46,3 +46,51 @@ The chains are cells and the partitions' feed and the spine's trunk mostly wire,
 east registers come 38 ps before the spine's (374.6 against 412.6 ps), and the divided clock's registers 48 ps after
 the mean. The fast hold stage took 1,787 buffers (before: 2,400 at the tree stage and 376 in the
 hold stage).
+
+Routed, first try
+-----------------
+
+Global routing of that tree ended with no overflow (278,557 um of wire) and detailed routing with
+no violation. On extracted wires before the ECO the top read +69.6 ps of setup at SS (-123.4 ps
+on the single tree). After the ECO, ``signoff run signoff/chromite_gw.toml --only
+slack,clocks,electrical`` read::
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        37 of 42 items passed
+           fail hold/func/FF: -0.036453 ns, u_tunnel_decap/required_bytes[7]$_DFFE_PP_/QN to u_tunnel_encap/out_data[24]$_DFFE_PP_/SI
+           fail hold/shift/FF: -0.073952 ns, can_rx[5] to u_can_rx_register/sampled[5]$_SDFF_PN1_/D; 90 of 8172 endpoints miss
+   FAIL  clocks       10 of 13 items passed
+           fail port_skew/func/SS/core_clk: 0.067485 ns (at most 0.06205), u_lin_rx_register/sampled[3]$_SDFF_PN1_/CLK at 0.7502, mean 0.6827
+
+Setup passed at every corner (+10.9 ps) and the 85 ps clock path limit held. A dump of the
+arrivals on the final SPEF against the tree stage's estimates gave the cause of the rest: the
+spine's registers came 74 ps later than estimated, the partitions' clock pins 61 to 77 ps later,
+and the east registers 8 ps earlier. The trunks are long wires, routed slower than the
+estimate, while the east tree is mostly cells. The ECO's clock step had also sized and split
+the trunk nets whose routed slew read up to 106.5 ps, so those nets had no wire during the hold
+steps, the spine's clock looked early there, and hold missed after the route step.
+
+Commit 1bfd710 puts the trunks' repeaters 80 um apart, has the ECO's clock step set the delay
+chains again on the extracted wires before it lines up the port registers, and lets it repair
+clock slew only at the limit itself (84 ps). The ECO's own readings on the second run::
+
+   before the clock step, slow: setup 13.5 ps, hold 20.3 ps
+   clock slew round 1: worst 99.1 ps, 2 nets over 84 ps, 2 drivers sized up, 0 buffers added
+   slow: partitions' registers 721.8 ps, east registers 651.4 ps, spine registers 717.1 ps
+   east: 4 delay buffers added, 26 in its chain, at 717.7 ps against 721.8 ps
+   28 port registers from 701.2 to 736.8 ps, registers' mean 716.7 ps
+   after routing, slow: setup -32.7 ps, hold 32.4 ps
+   after the threshold voltage swaps, slow: setup 5.4 ps, hold 32.4 ps
+   after the twin step, fast: setup 252.7 ps, hold 10.8 ps
+   after the shift_twin step, fast: setup 915.8 ps, hold -6.8 ps
+
+The sign-off's timing checks then passed clocks and electrical and missed two slack items::
+
+   fail setup/func/SS: -0.025187 ns, u_egress_buffer/in_ready$_SDFF_PN0_/QN to u_up_slice1/g_skid.skid_data[16]$_DFFE_PP_/D; 14 of 8428 endpoints miss
+   fail hold/shift/FF: -0.006841 ns, can_rx[5] to u_can_rx_register/sampled[5]$_SDFF_PN1_/D; 2 of 8172 endpoints miss
+
+The ECO's last figure at SS was +5.4 ps and the sign-off's own extraction read 30.6 ps less. The
+failing paths run from the east tree to the spine's registers, whose clock paths part at the mux,
+so the 5% derates act on some 700 ps of clock on each side. The Vt swaps now keep 35 ps of setup
+and the slower twins 30 ps, and the CAN and LIN input registers take 38 ps of hold uncertainty in
+the ECO's sessions, since can_rx[5]'s path lost 30 ps between the hold step and the sign-off.
