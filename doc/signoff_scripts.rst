@@ -271,8 +271,8 @@ left out
 partition's output net
 ``flat_timing/chromite_gw_func.sdc``, a pin that    fails, Warning 363, pin not found
 the flat netlist does not have
-``flat_timing`` on the routed levels with a clock   fails, 108 clock pins over 100 ps at FF
-slew bound of 100 ps
+``flat_timing`` on the routed levels with a clock   fails, 240 clock pins over 30 ps at FF
+slew bound of 30 ps
 ``chromite_gw.toml`` without ``sources``            fails, no ``[power]`` sources
 ``shift/plain_case.v``, ``SE`` behind a buffer      passes
 ``shift/shift_case.v``, ``SE`` behind two           fails, an inverter drives ``SE``
@@ -293,25 +293,27 @@ and ``can_rx[1]`` through a gate to ``can_tx``      ``can_tx``
 Results
 -------
 
-On the routed levels (the partition of commit bc23627 and the top of commit 3cd8f19 after its
-ECO), from ``make handoff`` and ``make own-checks``:
+On the routed levels of release 1.1 (the partition of *bus_group reshaped for release 1.1* and
+the top of commit 1bfd710 after its ECO), from ``make handoff`` and ``make own-checks``:
 
 ============================  ======================================================================
 script and level              result at ``6_final``
 ============================  ======================================================================
-``vt_share`` bus_group        PASS, SLVT 17.9% of 59,795 cells
-``vt_share`` chromite_gw      PASS, SLVT 15.4% of 33,508 cells
+``vt_share`` bus_group        PASS, SLVT 17.9% of 59,556 cells
+``vt_share`` chromite_gw      PASS, SLVT 21.2% of 26,845 cells
 ``scan_shift`` bus_group      PASS, 4 chains, 8,250 flops
-``scan_shift`` chromite_gw    PASS, 20 chains, 36,749 flops
-``check_floorplan``           PASS for the partition; FAIL for the top, utilization 49.3% at the
-                              floorplan against 54 to 58%
+``scan_shift`` chromite_gw    PASS, 20 chains, 36,823 flops
+``check_floorplan``           PASS for both levels
 ``shift_capture``             PASS
 ``partition_pins``            PASS
-``flat_timing``               PASS; setup +8.9 ps at SS, hold +8.4 ps at SS and +5.8 ps at FF in
-                              both modes; the PMA's TX and RX timing met at both corners
+``flat_timing``               FAIL; setup -12.5 ps at SS in func on the CAN and LIN input paths, and
+                              clock slew 96.1 ps at SS and 93.3 ps at FF at
+                              ``core_clock_spine_wire_2/A`` against 85 ps; hold +31.6 ps at SS and
+                              +10.6 ps at FF; the PMA's TX and RX timing met at both corners; no
+                              unannotated driver with a load
 ``ir_drop``                   PASS, see below
-``vdda_check``                PASS, VDDA reaches only the PMA's VDDA pins and its bump sites
-``model_check``               PASS, 55 arcs in func and 37 in shift agree to 0.0 ps at SS and FF
+``vdda_check``                PASS, VDDA reaches only the PMA's VDDA pins and its 36 bump sites
+``model_check``               PASS, 56 arcs in func and 37 in shift agree to 0.0 ps at SS and FF
 ============================  ======================================================================
 
 ``ir_drop`` on the routed top, on the traced activity of the workload run:
@@ -319,9 +321,9 @@ script and level              result at ``6_final``
 ======  ===================  ============================================================
 net     worst drop           place
 ======  ===================  ============================================================
-VDD     10.99 mV (1.57%)     (169.99, 94.88), ``u_group1``
-VSS     12.58 mV (1.80%)     (396.36, 94.50), ``u_group3``
-VDDA    2.44 mV (0.35%)      (521.23, 38.90), ``u_pma``, fed at its six bumps
+VDD     11.47 mV (1.64%)     (376.81, 100.28), ``u_group3``
+VSS     12.81 mV (1.83%)     (499.20, 48.98), ``u_pma``
+VDDA    1.99 mV (0.28%)      (499.20, 38.90), ``u_pma``, fed at its six bumps
 ======  ===================  ============================================================
 
 The clock pins' slew from ``flat_timing`` (worst pin, in ps):
@@ -329,16 +331,15 @@ The clock pins' slew from ``flat_timing`` (worst pin, in ps):
 ======  ======  =========================================  ==========================================
 corner  mode    tree                                       clock pin of a register or macro
 ======  ======  =========================================  ==========================================
-SS      func    261.4, ``clkbuf_0_net184/A``               80.6, ``u_egress_ram1/u_macro/clk``
-SS      shift   261.4, ``clkbuf_0_net184/A``               80.6, ``u_egress_ram1/u_macro/clk``
-FF      func    234.8, ``clkbuf_leaf_213_core_clk/A``      62.8, ``u_egress_ram1/u_macro/clk``
-FF      shift   234.8, ``clkbuf_leaf_213_core_clk/A``      62.8, ``u_egress_ram1/u_macro/clk``
+SS      func    96.1, ``core_clock_spine_wire_2/A``        58.8
+SS      shift   96.1, ``core_clock_spine_wire_2/A``        58.8
+FF      func    93.3, ``core_clock_spine_wire_2/A``        49.3
+FF      shift   93.3, ``core_clock_spine_wire_2/A``        49.3
 ======  ======  =========================================  ==========================================
 
-The trees' worst pins are buffer inputs. The root buffer of the divided AXI clock takes the
-output of the clock gate ``u_clk_rst/u_axi_clock_gate``, an ``ICGx1``, which itself reads
-257.9 ps at SS. The others are leaf buffers of core_clk at the ends of long branch nets. At SS
-266 of the 49,185 clock pins read more than 60 ps,
-148 more than 100 ps and 85 more than 150 ps. They stay within the 320 ps bound, and the
-registers' clock pins within 60 ps at TT, but the long leaf wires make the leaves' delay depend
-on their wire more than a tree with shorter wires would.
+The worst pin is the input of the spine trunk's second repeater, whose routed wire from the
+first, a BUFx24, reads almost the same slew at FF as at SS, so the wire and not the driver sets
+it. The sign-off's own extraction holds every clock pin within 85 ps on the same layout.
+
+Release 1.0's results (the partition of commit bc23627 and the top of commit 3cd8f19) are in the
+run records *Release 1.0* and *Clean-checkout sign-off of commit bdc89a2*.

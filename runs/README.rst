@@ -45,6 +45,10 @@ record                               level       stage     WNS (ps)      TNS (ps
 `chromite_gw_spine_demand`_          chromite_gw GRT       -99.9         -7,333.9     -271.8    0, n/a        3,619
 `bus_group_release_1_1`_             bus_group   sign-off  +22.8         0            +12.7     0, 0          8,025
 `chromite_gw_release_1_1`_           chromite_gw GRT       -149.5        -6,432.5     -313.0    0, 0          4,004
+`chromite_gw_clock_split`_           chromite_gw CTS       +14.1         0            +15.9     n/a           n/a
+`chromite_gw_clock_split`_           chromite_gw sign-off  +10.9         0            -74.0     0, 0          n/a
+`chromite_gw_clock_split`_           chromite_gw sign-off  -25.2         -285.4       -6.8      0, 0          n/a
+`chromite_gw_clock_split`_           chromite_gw sign-off  -6.7          -37.4        -3.1      0, 0          AREA_11
 ==================================== =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst
@@ -78,6 +82,7 @@ record                               level       stage     WNS (ps)      TNS (ps
 .. _clean_signoff_bdc89a2: clean_signoff_bdc89a2.rst
 .. _chromite_gw_spine_demand: chromite_gw_spine_demand.rst
 .. _bus_group_release_1_1: bus_group_release_1_1.rst
+.. _chromite_gw_clock_split: chromite_gw_clock_split.rst
 .. _chromite_gw_release_1_1: chromite_gw_release_1_1.rst
 
 The two top runs with a failure used a provisional view of bus_group while
