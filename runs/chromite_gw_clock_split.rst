@@ -94,3 +94,54 @@ failing paths run from the east tree to the spine's registers, whose clock paths
 so the 5% derates act on some 700 ps of clock on each side. The Vt swaps now keep 35 ps of setup
 and the slower twins 30 ps, and the CAN and LIN input registers take 38 ps of hold uncertainty in
 the ECO's sessions, since can_rx[5]'s path lost 30 ps between the hold step and the sign-off.
+
+Third run and sign-off
+----------------------
+
+The ECO of commit 1bfd710 on the same tree and routing read::
+
+   after routing, slow: setup -71.3 ps, hold 31.6 ps, 0 slew, 0 capacitance misses
+   186 threshold voltage swaps, 0 taken back for hold
+   after the threshold voltage swaps, slow: setup 40.6 ps, hold 31.6 ps
+   after the twin step, fast: setup 266.8 ps, hold 0.5 ps
+   after the shift_twin step, fast: setup 915.8 ps, hold -6.4 ps
+   17 of 179 slower twins taken back for setup
+   after the twin_check step, slow: setup 30.3 ps, hold 31.6 ps
+
+``signoff run signoff/chromite_gw.toml -j 8 --record`` on that layout passed every check that
+had reported when this record was written (lock, placement, size, structure, grid, design,
+equiv, parasitics, electrical, corners, crossings, constrained, clocks, routing, bench,
+exceptions, sdc, macros, coverage, gatesim and LVS), with slack, power and ir open on their
+pending rows. Its DRC and mutants were still running::
+
+   OPEN  slack        40 of 42 items passed
+           fail setup/func/SS: -0.006695 ns (at least 0), can_rx[10] to u_can_rx_register/sampled[10]$_SDFF_PN1_/D; 9 of 8428 endpoints miss, by 0.03736 ns in all
+           fail hold/shift/FF: -0.003099 ns (at least 0), scan_in[0] to u_clk_rst/reset_stage2[0]$_SDFF_PN0_/SI; 1 of 8172 endpoints miss, by 0.003099 ns in all
+   PASS  clocks       13 of 13 items passed
+   PASS  crossings    10 of 10 items passed
+   PASS  lvs          7 of 7 items passed
+
+The two slack items stand in ``signoff/pending``. The setup misses all start at CAN and LIN
+pins. The 38 ps of hold uncertainty on their 24 input registers made the hold steps put buffers
+on those paths, and the setup that this cost shows only in the sign-off's extraction, since the
+ECO read +30.3 ps. The shift hold miss at ``scan_in[0]`` is what the route step's new wiring
+left after the slower twins. Flat timing (``make flat-timing``) reads the setup class at -12.5 ps
+and holds one spine trunk repeater's input to 96.1 ps of clock slew at SS and 93.3 ps at FF on
+the flow's extraction, where the sign-off's electrical check passes every clock pin, and both
+stand in the pending list as the project's own row. Every other own check passes (IR drop VDD
+1.64%, VSS 1.83%, VDDA 0.28%).
+
+=========================================  ==============  ================  ===============
+figure                                     one tree        first routed try  this run
+=========================================  ==============  ================  ===============
+core tree spread at SS, tree stage (ps)    388             50.0              48.4
+hold buffers, tree and hold stages         2,776           1,787             1,786
+setup at SS before the ECO, extracted      -123.4          +69.6             +13.5
+port skew of core_clk at SS (ps)           611 to 1,018    67.5              23.9
+sign-off setup at SS (ps)                  not run         +10.9             -6.7
+sign-off hold at FF (ps)                   not run         -74.0 (shift)     -3.1 (shift)
+=========================================  ==============  ================  ===============
+
+The one-tree column is *The top on the release 1.1 outline*; its port-register range is the
+ECO's reading on the routed wires, with a mean of 798 ps. Not run on this layout: ``make signoff``
+from a clean checkout.

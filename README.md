@@ -45,14 +45,17 @@ The top `chromite_gw` is **not signed off**. Its sign-off run on the layout of c
 parts*) is open on two slack items of its own besides release 1.0's three pending rows. Setup at
 SS misses by 6.7 ps on 9 paths from the CAN and LIN pins, and hold in shift at FF by 3.1 ps on
 `scan_in[0]`, both listed in `signoff/pending` with their cause. Port skew, clock slew (85 ps
-at every tree pin) and every electrical, routing, DRC and LVS check pass. `make check-floorplan-chromite_gw`
+at every tree pin) and the electrical, routing and LVS checks pass. Every own check passes but
+flat timing, which reads the same setup class at -12.5 ps and one spine trunk repeater's input
+at 96.1 ps of clock slew on the flow's extraction (listed as the row `flat-timing`). `make check-floorplan-chromite_gw`
 passes at 56.5% within the outline goal, the grid check after placement finds VDD, VSS and VDDA
 connected, and global and detailed routing end with no overflow and no violation. Not run for
 release 1.1: `make signoff` from a clean checkout. The integration notes give release 1.1's
 outline, pins and partition, and release 1.0's figures elsewhere.
 
-Open for release 1.1: the two slack items above, which a fourth ECO run would take on (the
-ECO's own extraction read +30.3 ps of setup where the sign-off reads -6.7 ps); bench runs that
+Open for release 1.1: the two slack items and the flat-timing row above, which a fourth ECO
+run would take on (the ECO's own extraction read +30.3 ps of setup where the sign-off reads
+-6.7 ps, and the trunk repeater's routed wire sets its slew); bench runs that
 cut a header register access with a reset (review case E1); the three pending rows of the top
 that release 1.0 left (mutants, and the two tool rows); `make signoff` from a clean checkout of
 the landing head.
@@ -68,8 +71,8 @@ the landing head.
 | top setup at SS | +17.2 ps, signed off | -6.7 ps on 9 pin paths, listed |
 | top hold at FF | +8.05 ps, signed off | +10.6 ps in func; -3.1 ps in shift on one pin path, listed |
 | clock slew at tree pins, SS | up to 261.4 ps (kit's 320 ps) | within 85 ps (constraints' clock path limit) |
-| top's own cells | 23,173 synthesized, 33,508 routed after the ECO | CELLS_11 |
-| top wire length | 348,397 um | WIRE_11 |
+| top's own cells | 23,173 synthesized, 33,508 routed after the ECO | 26,845 standard cells routed after the ECO, without fill, taps and decaps (`make vt-share-chromite_gw`) |
+| top wire length | 348,397 um | not yet recorded: the sign-off run that records it had not finished at this commit |
 | top IR drop (own check) | VDD 1.57%, VSS 1.80%, VDDA 0.35% | VDD 1.64%, VSS 1.83%, VDDA 0.28% |
 | SLVT share of the top | 15.4% | 21.2% |
 | partition | 111.9 x 190.1 um, setup +8.8 ps, hold +5.8 ps, signed off | 106.5 x 199.8 um, setup +22.8 ps, hold +12.7 ps, signed off |
