@@ -48,7 +48,7 @@ record                               level       stage     WNS (ps)      TNS (ps
 `chromite_gw_clock_split`_           chromite_gw CTS       +14.1         0            +15.9     n/a           n/a
 `chromite_gw_clock_split`_           chromite_gw sign-off  +10.9         0            -74.0     0, 0          n/a
 `chromite_gw_clock_split`_           chromite_gw sign-off  -25.2         -285.4       -6.8      0, 0          n/a
-`chromite_gw_clock_split`_           chromite_gw sign-off  -6.7          -37.4        -3.1      0, 0          n/a    
+`chromite_gw_clock_split`_           chromite_gw sign-off  -6.7          -37.4        -3.1      0, 0          3,688
 ==================================== =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst

@@ -108,11 +108,8 @@ The ECO of commit 1bfd710 on the same tree and routing read::
    17 of 179 slower twins taken back for setup
    after the twin_check step, slow: setup 30.3 ps, hold 31.6 ps
 
-``signoff run signoff/chromite_gw.toml -j 8 --record`` on that layout passed every check that
-had reported when this record was written (lock, placement, size, structure, grid, design,
-equiv, parasitics, electrical, corners, crossings, constrained, clocks, routing, bench,
-exceptions, sdc, macros, coverage, gatesim and LVS), with slack, power and ir open on their
-pending rows. Its DRC and mutants were still running::
+``signoff run signoff/chromite_gw.toml -j 8 --record`` on that layout (65 minutes, beside the
+own checks and a CI run) gave::
 
    OPEN  slack        40 of 42 items passed
            fail setup/func/SS: -0.006695 ns (at least 0), can_rx[10] to u_can_rx_register/sampled[10]$_SDFF_PN1_/D; 9 of 8428 endpoints miss, by 0.03736 ns in all
@@ -120,6 +117,17 @@ pending rows. Its DRC and mutants were still running::
    PASS  clocks       13 of 13 items passed
    PASS  crossings    10 of 10 items passed
    PASS  lvs          7 of 7 items passed
+   OPEN  mutants      1 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed
+           fail bus_group: no run of its own has judged this GDS
+   figures: synth_cells=23496 die_area_um2=1.1206e+05 cell_area_um2=3688 wire_length_um=2.3536e+05 setup_slack_ns=-0.006695 hold_slack_ns=-0.003099
+   SIGNOFF FAIL chromite_gw (not signed off): 24 passed; failed: levels; open: mutants, power, ir, slack
+
+The partition's own sign-off run (*bus_group reshaped for release 1.1*) had been written outside
+``build/signoff/``. With that run of the same partition GDS (SHA-256 d0872b0e...) put under
+``build/signoff/bus_group``, ``signoff run signoff/chromite_gw.toml --only levels`` passes, so the
+top stands open on its pending rows alone. The figures went to ``runs/signoff.csv``.
 
 The two slack items stand in ``signoff/pending``. The setup misses all start at CAN and LIN
 pins. The 38 ps of hold uncertainty on their 24 input registers made the hold steps put buffers

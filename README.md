@@ -42,7 +42,10 @@ State of this head. The partition `bus_group`, reshaped to 106.5 x 199.8 um, is 
 off** (`SIGNOFF PASS bus_group`, 28 passed, run record *bus_group reshaped for release 1.1*).
 The top `chromite_gw` is **not signed off**. Its sign-off run on the layout of commit 1bfd710
 (`signoff run signoff/chromite_gw.toml -j 8 --record`, run record *The top's core tree in three
-parts*) is open on two slack items of its own besides release 1.0's three pending rows. Setup at
+parts*) gave `SIGNOFF FAIL chromite_gw`, 24 passed, failed on levels and open on mutants, power, ir and
+slack. Levels failed because the partition's own sign-off run was not under `build/signoff/` in
+that working tree; with that run of the same partition GDS put there, `--only levels` passes, so
+the top stands open on the pending list alone. The slack item is open on two misses of its own. Setup at
 SS misses by 6.7 ps on 9 paths from the CAN and LIN pins, and hold in shift at FF by 3.1 ps on
 `scan_in[0]`, both listed in `signoff/pending` with their cause. Port skew, clock slew (85 ps
 at every tree pin) and the electrical, routing and LVS checks pass. Every own check passes but
@@ -70,9 +73,9 @@ the landing head.
 | core tree spread at SS, tree stage | 107 ps | 48.4 ps |
 | top setup at SS | +17.2 ps, signed off | -6.7 ps on 9 pin paths, listed |
 | top hold at FF | +8.05 ps, signed off | +10.6 ps in func; -3.1 ps in shift on one pin path, listed |
-| clock slew at tree pins, SS | up to 261.4 ps (kit's 320 ps) | within 85 ps (constraints' clock path limit) |
-| top's own cells | 23,173 synthesized, 33,508 routed after the ECO | 26,845 standard cells routed after the ECO, without fill, taps and decaps (`make vt-share-chromite_gw`) |
-| top wire length | 348,397 um | not yet recorded: the sign-off run that records it had not finished at this commit |
+| clock slew at tree pins, SS | up to 261.4 ps (kit's 320 ps) | within the constraints' 85 ps in the sign-off; 96.1 ps at one trunk repeater on the flow's extraction (listed) |
+| top's own cells | 23,173 synthesized, 33,508 routed after the ECO | 23,496 synthesized, 26,845 standard cells routed after the ECO without fill, taps and decaps (`make vt-share-chromite_gw`) |
+| top wire length | 348,397 um | 235,360 um |
 | top IR drop (own check) | VDD 1.57%, VSS 1.80%, VDDA 0.35% | VDD 1.64%, VSS 1.83%, VDDA 0.28% |
 | SLVT share of the top | 15.4% | 21.2% |
 | partition | 111.9 x 190.1 um, setup +8.8 ps, hold +5.8 ps, signed off | 106.5 x 199.8 um, setup +22.8 ps, hold +12.7 ps, signed off |
