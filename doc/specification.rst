@@ -1230,23 +1230,42 @@ ECO on the routed top
 
 The routed top is changed by a scripted ECO (``make eco-chromite_gw``)
 ahead of its GDS. Each step is a session of one corner on parasitics extracted
-from the database.
+from the database. A net that an earlier step changed has no wire until the
+route step, and takes a pi model and an Elmore delay for each load from its
+pins' placement (half-perimeter length; M4's resistance and capacitance a
+um from the platform's layer table for a clock net, its signal figures for
+the rest). Read with their pin loads alone, such nets set the registers
+below a changed clock net early in the hold steps: on the layout of commit
+1bfd710, ``scan_in[0]``'s path to ``u_clk_rst/reset_stage2[0]``, clocked
+below a leaf net that the clock step had split, read +16 ps of shift hold
+at FF after its hold step and -25 ps once routed.
 
 The top reads each partition through its Liberty, whose clock-to-output
 comes from the partition's own run. Flat timing across both levels read
 G0's ``dn_ready`` 7.7 ps earlier than that view (475.3 against 483.0 ps at
 FF), and the path into ``u_down_slice0`` missed hold by 0.2 ps there while
 the top's sign-off read +6.5 ps. The timer applies no derate to a view's
-arcs, so every ECO session gives the clock pins of the 473 registers that
+arcs, so every ECO session gives the clock pins of the 474 registers that
 a partition's output reaches 16.3 ps of hold uncertainty in place of 8 ps.
 Hold repair and the slower twins then keep 8.3 ps more (4% of the view's
-207 ps) on every path that a partition launches.
+207 ps) on every path that a partition launches. The 24 CAN and LIN input
+registers take 38 ps, since ``can_rx[5]``'s path lost 30 ps of shift hold
+between its hold step and the sign-off on an earlier layout. A hold
+uncertainty set on a clock pin replaces the clock's setup uncertainty
+there too, so each such pin also takes the constraints' 37 ps for setup.
+Without it the ECO of commit 1bfd710 read the CAN and LIN input paths 37 ps
+better at SS than the sign-off (+30.3 against -6.7 ps) and kept the hold
+buffers and slower twins that made them miss.
 
-1. At SS, the drivers of clock pins over 84 ps on the routed wires are
-   sized up or their nets split, as after the tree. The delay chains beside
-   the mux are then set again on the extracted wires, since the trunks
-   route slower than their estimates, and the three groups' mean arrivals
-   are brought within 10 ps of the latest. Then the port registers of core_clk (the ends of the top's scan chains
+1. At SS, the delay chains beside the mux are set again on the extracted
+   wires, since the trunks route slower than their estimates, and the three
+   groups' mean arrivals are brought within 10 ps of the latest. The drivers
+   of clock pins over 84 ps on the routed wires are then sized up or their
+   nets split, as after the tree; a net whose driver switches in under half
+   of that is split, since its wire sets its slew (the spine trunk's net
+   into ``core_clock_spine_wire_2`` routed 101 um and read 96.1 ps at SS
+   behind a BUFx24 at 17.6 ps). The levelling comes first because a changed
+   net is read on estimates until the route step. Then the port registers of core_clk (the ends of the top's scan chains
    and the CAN and LIN input registers) are brought within 30 ps of the mean
    clock arrival at all of core_clk's registers, which the port delays count
    from and the sign-off holds them to within 62 ps. A late one takes the
@@ -1283,7 +1302,7 @@ Hold repair and the slower twins then keep 8.3 ps more (4% of the view's
    new buffers hang on leaf nets alone and a Vt twin keeps its wires. Routed again among the signals, a
    branch net across the SRAM row went round it, and its leaves came 160 ps
    late.
-4. Cells on setup paths under 5 ps of slack, and drivers of pins over the
+4. Cells on setup paths under 35 ps of slack, and drivers of pins over the
    slew limit, take their faster Vt twin. The twin has the same footprint
    and pins, so no wire moves. A swap that takes the hold slack through the
    cell below 5 ps, or lower where it was already below, is taken back. The
@@ -1293,8 +1312,8 @@ Hold repair and the slower twins then keep 8.3 ps more (4% of the view's
    slower Vt twin (SLVT to LVT, LVT to RVT) of cells on their paths, from the
    endpoint back, again without moving a wire. A twin stays only where it
    raises the endpoint's hold and leaves the cell's setup slack at least
-   5 ps at SS, or 150 ps at FF. A last session at SS takes back every twin
-   that leaves less than 5 ps of setup.
+   30 ps at SS, or 150 ps at FF. A last session at SS takes back every twin
+   that leaves less than 30 ps of setup.
 
 Only new, moved and resized cells are legalized.
 

@@ -250,7 +250,13 @@ proc far_load { net } {
   return $far
 }
 
-proc repair_clock_slew { limit { rounds 6 } } {
+# With wire_share above 0, a net whose driver's own output slew stays under
+# that share of the limit is split however far its loads stand: its slew
+# comes from the wire, which a larger driver does not shorten. On the
+# release 1.1 layout the spine trunk's net from core_clock_spine_wire_1
+# (BUFx24, 17.6 ps at its output) to core_clock_spine_wire_2 routed 101 um
+# and read 96.1 ps at SS on the extracted wires, 97 um apart by placement.
+proc repair_clock_slew { limit { rounds 6 } { wire_share 0.0 } } {
   if { ![info exists ::clock_splits] } {
     set ::clock_splits 0
   }
@@ -272,7 +278,10 @@ proc repair_clock_slew { limit { rounds 6 } } {
       incr over
       set inst [$driver getInst]
       set larger [next_size [[$inst getMaster] getName]]
-      if { $larger != "" && [far_load $net] <= 100.0 } {
+      set output [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"]
+      set wire_bound [expr {$wire_share > 0.0 && $output != ""
+                            && [get_property $output slew_max] < $wire_share * $limit}]
+      if { $larger != "" && [far_load $net] <= 100.0 && !$wire_bound } {
         $inst swapMaster [[ord::get_db] findMaster $larger]
         incr sized
       } elseif { [string match BUF* [[$inst getMaster] getName]] || [string match ICG* [[$inst getMaster] getName]] } {

@@ -1,8 +1,8 @@
 # One step a session (ECO_STEP) at one corner and in one mode, since with
 # several corners loaded the timer mixes their clock latencies. Each step
 # reads parasitics extracted afresh from the database; nets that an earlier
-# step changed have no wires until the route step and count with their pin
-# loads alone.
+# step changed have no wires until the route step and count with estimates
+# from their pins' placement (annotate_unrouted).
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_STEP)
 if { [llength $::env(CORNERS)] != 1 } {
@@ -68,11 +68,108 @@ if { [info exists ::env(ECO_EXTRACT)] } {
   write_spef $spef
   exit
 }
+# Nets that an earlier step changed have no wires until the route step. Read
+# with their pin loads alone, they set the registers below a changed clock
+# net early in the hold steps: on the release 1.1 layout scan_in[0]'s path
+# to u_clk_rst/reset_stage2[0], clocked below a split leaf net, read +16 ps
+# of shift hold at FF after the shift_hold step and -25 ps once routed. So
+# each such net gets a pi model and an Elmore delay for each load from its
+# pins' placement: half-perimeter length, and M4's figures from the
+# platform's layer table for a clock net (the trunks and tree run on M4 and
+# M5), its signal figures for the rest. On that layout, with the spine
+# trunk's net into core_clock_spine_wire_2 (101 um) left without its wire,
+# the next repeater's input read 22 ps early at SS so estimated and 49 ps
+# early on pin loads alone.
+proc annotate_unrouted {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  # kohm and fF a um, the platform's set_layer_rc M4 and set_wire_rc -signal
+  set figures {CLOCK {0.0203083 0.189434} SIGNAL {0.0323151 0.173323}}
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] != "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] && ![$iterm isOutputSignal] } {
+        continue
+      }
+      lassign [center [[$iterm getInst] getBBox]] x y
+      set pin [sta::find_pin [$iterm getName]]
+      if { $pin == "NULL" || $pin == "" } {
+        utl::error FLW 989 "no timing pin for [$iterm getName] on [$net getName]"
+      }
+      if { [$iterm isOutputSignal] } {
+        set driver [list $pin $x $y]
+      } elseif { [$iterm isInputSignal] } {
+        lappend loads [list $pin $x $y]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [center [$bterm getBBox]] x y
+      set pin [sta::find_pin [$bterm getName]]
+      if { $pin == "NULL" || $pin == "" } {
+        utl::error FLW 989 "no timing pin for port [$bterm getName]"
+      }
+      if { [$bterm getIoType] == "INPUT" } {
+        set driver [list $pin $x $y]
+      } else {
+        lappend loads [list $pin $x $y]
+      }
+    }
+    if { $driver == {} || [llength $loads] == 0 } {
+      continue
+    }
+    lassign $driver driver_pin driver_x driver_y
+    set xs [list $driver_x]
+    set ys [list $driver_y]
+    foreach load $loads {
+      lappend xs [lindex $load 1]
+      lappend ys [lindex $load 2]
+    }
+    set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    lassign [dict get $figures [expr {[$net getSigType] == "CLOCK" ? "CLOCK" : "SIGNAL"}]] r c
+    set wire_c [expr {max($length * $c, 1e-6)}]
+    set wire_r [expr {max($length * $r, 1e-6)}]
+    # a uniform line's pi model: C/6 at the driver, 12R/25, 5C/6 beyond
+    sta::set_pi_model $driver_pin [expr {$wire_c / 6.0}] [expr {$wire_r * 12.0 / 25.0}] [expr {$wire_c * 5.0 / 6.0}]
+    foreach load $loads {
+      lassign $load load_pin load_x load_y
+      set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+      # kohm x fF = ps
+      sta::set_elmore $driver_pin $load_pin [expr {max($distance * $r * $distance * $c / 2.0, 1e-6)}]
+    }
+    incr count
+  }
+  return $count
+}
+
 if { $step != "route" } {
   read_spef $spef
+  utl::info FLW 988 "[annotate_unrouted] nets without wires take estimated parasitics"
 }
 read_sdc $constraints
 set_propagated_clock [all_clocks]
+
+# A hold uncertainty on clock pins replaces the clock's uncertainty there
+# for setup too, which then counts as 0: the release 1.1 layout's ECO read
+# the CAN and LIN input paths 37 ps better at SS than the sign-off did
+# (+30.3 against -6.7 ps on can_rx[10]), and kept hold buffers and slower
+# twins on them that the sign-off's setup did not allow. So each such pin
+# takes the constraints' setup uncertainty again.
+proc pin_hold_uncertainty { hold pins } {
+  set handle [open $::constraints]
+  set text [read $handle]
+  close $handle
+  if { ![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) \[all_clocks\]$} $text -> setup] } {
+    utl::error FLW 985 "no setup uncertainty for all clocks in $::constraints"
+  }
+  set_clock_uncertainty -setup $setup $pins
+  set_clock_uncertainty -hold $hold $pins
+}
 
 # The partitions' Liberty gives each output its clock-to-output from the
 # partition's own run. Flat timing across both levels (layout of ed09295,
@@ -109,7 +206,7 @@ foreach name [lsort -unique $capture_names] {
 if { [llength $partition_outputs] == 0 || [llength $partition_captures] == 0 } {
   utl::error FLW 944 "no registers found behind the partitions' outputs"
 }
-set_clock_uncertainty -hold 16.3 $partition_captures
+pin_hold_uncertainty 16.3 $partition_captures
 utl::info FLW 945 "[llength $partition_captures] registers behind [llength $partition_outputs] partition outputs take 16.3 ps of hold uncertainty"
 
 # The CAN and LIN input registers take their pins' long wires down from the
@@ -129,7 +226,7 @@ foreach port [get_ports {can_rx[*] lin_rx[*]}] {
 if { [llength $input_captures] == 0 } {
   utl::error FLW 979 "no registers found behind the CAN and LIN inputs"
 }
-set_clock_uncertainty -hold 38.0 $input_captures
+pin_hold_uncertainty 38.0 $input_captures
 utl::info FLW 980 "[llength $input_captures] registers behind the CAN and LIN inputs take 38 ps of hold uncertainty"
 
 proc figures { stage } {
@@ -634,20 +731,27 @@ if { $step == "route" } {
   remove_fillers
 
   if { $step == "clock" } {
-    # Clock pins over the constraints' 85 ps on the routed wires get one
-    # round of repair. A net that it changes loses its wire until the route
-    # step, and the hold steps then see its registers early, so the bar is
-    # the limit itself.
-    set ::balance_procs_only 1
-    source $::env(FLOW_LIB)/chromite_gw/clock_balance.tcl
-    repair_clock_slew 84.0 1
-
     # The delay chains were set on placement estimates. Routed, the spine's
     # trunk and the partitions' feed came out some 75 ps later than
     # estimated and the east tree 8 ps earlier, so the chains are levelled
     # again here, ahead of the port registers. The new buffers stand beside
-    # the mux on short wires.
+    # the mux on short wires. The levelling comes first, on the routed
+    # wires: a net that the slew repair below changes loses its wire until
+    # the route step, and read so, a split trunk net set the spine 25 ps
+    # early and drew two delay buffers that the routed spine does not need.
+    set ::balance_procs_only 1
+    source $::env(FLOW_LIB)/chromite_gw/clock_balance.tcl
     level_groups 10.0 0
+
+    # Clock pins over the constraints' 85 ps on the routed wires get one
+    # round of repair. The hold steps see the registers below a changed net
+    # early, so the bar is the limit itself. A net whose driver switches in
+    # under half the limit is split, since its wire sets its slew; split,
+    # the spine's trunk net of 101 um is about 5 ps later at SS, within the
+    # levelling's tolerance. The nets that it changes take estimates at
+    # once, for the port registers and the setup repair below.
+    repair_clock_slew 84.0 1 0.5
+    utl::info FLW 988 "[annotate_unrouted] nets without wires take estimated parasitics"
     source $::env(FLOW_LIB)/chromite_gw/eco_clock.tcl
     repair_timing -setup -setup_margin 30 -verbose
     figures "after the clock edits and the setup repair"
