@@ -1250,7 +1250,11 @@ a partition's output reaches 16.3 ps of hold uncertainty in place of 8 ps.
 Hold repair and the slower twins then keep 8.3 ps more (4% of the view's
 207 ps) on every path that a partition launches. The 24 CAN and LIN input
 registers take 38 ps, since ``can_rx[5]``'s path lost 30 ps of shift hold
-between its hold step and the sign-off on an earlier layout. A hold
+between its hold step and the sign-off on an earlier layout, and in the
+shift sessions so do the four registers that take ``scan_in[0]`` to
+``scan_in[3]`` at the top, since ``scan_in[0]``'s path, with its four hold
+buffers at RVT, lost 16 ps between its hold step and the sign-off (the
+other scan inputs end at the partitions' pins). A hold
 uncertainty set on a clock pin replaces the clock's setup uncertainty
 there too, so each such pin also takes the constraints' 37 ps for setup.
 Without it the ECO of commit 1bfd710 read the CAN and LIN input paths 37 ps
@@ -1260,12 +1264,23 @@ buffers and slower twins that made them miss.
 1. At SS, the delay chains beside the mux are set again on the extracted
    wires, since the trunks route slower than their estimates, and the three
    groups' mean arrivals are brought within 10 ps of the latest. The drivers
-   of clock pins over 84 ps on the routed wires are then sized up or their
-   nets split, as after the tree; a net whose driver switches in under half
-   of that is split, since its wire sets its slew (the spine trunk's net
-   into ``core_clock_spine_wire_2`` routed 101 um and read 96.1 ps at SS
-   behind a BUFx24 at 17.6 ps). The levelling comes first because a changed
-   net is read on estimates until the route step. Then the port registers of core_clk (the ends of the top's scan chains
+   of clock pins over 75 ps on the routed wires are then sized up or their
+   nets split, as after the tree, in three rounds, each reading the nets
+   that the one before changed on their estimates; a net whose driver
+   switches in under half of that is split, since its wire sets its slew
+   (the spine trunk's net into ``core_clock_spine_wire_2`` routed 101 um and
+   read 96.1 ps at SS behind a BUFx24 at 17.6 ps; split, it read 35.2 ps at
+   the new buffer's input on the layout of commit fe7ca0e). The bar stands
+   10 ps under the constraints' 85 ps because a sized driver loads the net
+   above it more and the route step's new signal wires beside the kept
+   clock wires add more: on that layout the AXI clock gate's CLK read
+   78.1 ps before the ECO and 91.8 ps after it. A clock input port over the
+   bar at its first load gets a BUFx8 beside its pin, since the scan
+   clock's trunk starts 58 um from its pin and the port's driving cell drove
+   it at 97.8 ps. The levelling comes first because a changed net is read
+   on estimates until the route step; on the layout of commit fe7ca0e the
+   routed groups' mean arrivals at SS were 713.4 ps (partitions), 719.8 ps
+   (east) and 698.7 ps (spine). Then the port registers of core_clk (the ends of the top's scan chains
    and the CAN and LIN input registers) are brought within 30 ps of the mean
    clock arrival at all of core_clk's registers, which the port delays count
    from and the sign-off holds them to within 62 ps. A late one takes the

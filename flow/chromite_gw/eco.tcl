@@ -229,6 +229,32 @@ if { [llength $input_captures] == 0 } {
 pin_hold_uncertainty 38.0 $input_captures
 utl::info FLW 980 "[llength $input_captures] registers behind the CAN and LIN inputs take 38 ps of hold uncertainty"
 
+# The registers that take scan_in at the top (scan_in[0] to [3]; the other
+# inputs end at the partitions' pins) take 38 ps of hold uncertainty in the
+# shift sessions too. With the wires estimated and the scan clock's port
+# buffer in place, but without this, scan_in[0]'s path to
+# u_clk_rst/reset_stage2[0] read +16 ps of shift hold at FF after the
+# shift_hold step and -0.3 ps in the sign-off, its four hold buffers already
+# at RVT, and the capture register's own slower twin gained 0.24 ps. In func
+# the same paths had 65.9 to 269.7 ps of setup at SS, and scan_in[2] and
+# [3], with the least, 150 ps of shift hold or more.
+if { $step in {shift_hold shift_twin} } {
+  set scan_captures {}
+  foreach port [get_ports {scan_in[*]}] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      set clock_pin [sta::find_pin "[get_full_name [$pin instance]]/CLK"]
+      if { $clock_pin != "NULL" && $clock_pin != "" } {
+        lappend scan_captures $clock_pin
+      }
+    }
+  }
+  if { [llength $scan_captures] == 0 } {
+    utl::error FLW 986 "no registers found behind the scan inputs"
+  }
+  pin_hold_uncertainty 38.0 $scan_captures
+  utl::info FLW 987 "[llength $scan_captures] registers behind the scan inputs take 38 ps of hold uncertainty"
+}
+
 proc figures { stage } {
   set scene $::env(CORNERS)
   utl::info FLW 961 [format "%s, %s: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance misses" $stage $scene \
@@ -447,6 +473,38 @@ proc drives_clock { inst } {
 # clock's source: a swap then stayed only if it raised the worst hold of the
 # whole block. The paths are read whole before any other timing query, since
 # a query can free them.
+# A clock input port over the limit at its first load gets a BUFx8 beside
+# its pin, which takes the net's loads: the scan clock's trunk starts 58 um
+# from its pin, and the port's driving cell (BUFx2, RVT) read 97.8 ps there
+# at SS on the layout of commit fe7ca0e.
+proc port_clock_buffers { limit } {
+  set block [ord::get_db_block]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set slew [load_slew $net]
+    if { $slew <= $limit } {
+      continue
+    }
+    lassign [center [[lindex [$bterm getBPins] 0] getBBox]] x y
+    set buffer [place_buffer [$bterm getName]_port_buffer BUFx8_ASAP7_75t_L $x $y]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    utl::info FLW 990 [format "%s: %.1f ps at its loads, a BUFx8 beside its pin" [$bterm getName] $slew]
+    incr added
+  }
+  return $added
+}
+
 proc slower_twins { target setup_guard } {
   set db [ord::get_db]
   set swaps {}
@@ -743,14 +801,24 @@ if { $step == "route" } {
     source $::env(FLOW_LIB)/chromite_gw/clock_balance.tcl
     level_groups 10.0 0
 
-    # Clock pins over the constraints' 85 ps on the routed wires get one
-    # round of repair. The hold steps see the registers below a changed net
-    # early, so the bar is the limit itself. A net whose driver switches in
-    # under half the limit is split, since its wire sets its slew; split,
-    # the spine's trunk net of 101 um is about 5 ps later at SS, within the
-    # levelling's tolerance. The nets that it changes take estimates at
-    # once, for the port registers and the setup repair below.
-    repair_clock_slew 84.0 1 0.5
+    # Clock pins over the constraints' 85 ps on the routed wires are
+    # repaired. A net whose driver switches in under half the bar is split,
+    # since its wire sets its slew; on the layout of commit fe7ca0e the
+    # spine trunk's split net read 35.2 ps at the new buffer's input at SS
+    # once routed, and the routed groups' means were 713.4 ps (partitions),
+    # 719.8 ps (east) and 698.7 ps (spine). A sized driver loads the net
+    # above it more, and the route step's new signal wiring beside the kept
+    # clock wires adds more: on that layout the AXI clock gate's CLK read
+    # 78.1 ps before the ECO, 81.6 ps once a driver below it was sized, and
+    # 91.8 ps routed. So the bar is 75 ps, 10 ps under the limit, and resized
+    # nets, which keep their wires, are read again in two more rounds. The
+    # nets that a round changes take estimates at once, for the next round,
+    # the port registers and the setup repair below.
+    for {set round 1} {$round <= 3} {incr round} {
+      repair_clock_slew 75.0 1 0.5
+      utl::info FLW 988 "[annotate_unrouted] nets without wires take estimated parasitics"
+    }
+    port_clock_buffers 75.0
     utl::info FLW 988 "[annotate_unrouted] nets without wires take estimated parasitics"
     source $::env(FLOW_LIB)/chromite_gw/eco_clock.tcl
     repair_timing -setup -setup_margin 30 -verbose
