@@ -214,15 +214,20 @@ utl::info FLW 945 "[llength $partition_captures] registers behind [llength $part
 # can_rx[5]'s path lost 30 ps of hold at FF in shift between the hold step
 # and the sign-off, so their clock pins take 38 ps of hold uncertainty in
 # these sessions.
-set input_captures {}
-foreach port [get_ports {can_rx[*] lin_rx[*]}] {
-  foreach pin [get_fanout -from $port -endpoints_only -flat] {
-    set clock_pin [sta::find_pin "[get_full_name [$pin instance]]/CLK"]
-    if { $clock_pin != "NULL" && $clock_pin != "" } {
-      lappend input_captures $clock_pin
+# clock pins of the registers that the given input ports reach
+proc port_captures { ports } {
+  set captures {}
+  foreach port [get_ports $ports] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      set clock_pin [sta::find_pin "[get_full_name [$pin instance]]/CLK"]
+      if { $clock_pin != "NULL" && $clock_pin != "" } {
+        lappend captures $clock_pin
+      }
     }
   }
+  return $captures
 }
+set input_captures [port_captures {can_rx[*] lin_rx[*]}]
 if { [llength $input_captures] == 0 } {
   utl::error FLW 979 "no registers found behind the CAN and LIN inputs"
 }
@@ -239,15 +244,7 @@ utl::info FLW 980 "[llength $input_captures] registers behind the CAN and LIN in
 # the same paths had 65.9 to 269.7 ps of setup at SS, and scan_in[2] and
 # [3], with the least, 150 ps of shift hold or more.
 if { $step in {shift_hold shift_twin} } {
-  set scan_captures {}
-  foreach port [get_ports {scan_in[*]}] {
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
-      set clock_pin [sta::find_pin "[get_full_name [$pin instance]]/CLK"]
-      if { $clock_pin != "NULL" && $clock_pin != "" } {
-        lappend scan_captures $clock_pin
-      }
-    }
-  }
+  set scan_captures [port_captures {scan_in[*]}]
   if { [llength $scan_captures] == 0 } {
     utl::error FLW 986 "no registers found behind the scan inputs"
   }
