@@ -15,7 +15,10 @@ trees (specification, Clock tree) and the response latency of the Ethernet
 header registers (chapter Interface). The other sections still give release
 1.0's figures, read from the layout of commit 3cd8f19 and the partition's
 sign-off of commit bc23627, and are brought to release 1.1 once its top is
-signed off. In release 1.0 the outline, pins and bump sites come from the
+signed off. Release 1.1's top, on the layout of commit ef218ed, gives
+``SIGNOFF OPEN chromite_gw`` on the same three pending rows as release 1.0
+(mutants, and the power and IR rows of the tool), with setup +31.5 ps at SS
+and hold +8.3 ps at FF. In release 1.0 the outline, pins and bump sites come from the
 top's final database, the clock edge at ``axi_clk_o``, the Liberty arcs and
 the read-back from ``make handoff``, and flat timing, the scan chains, the
 top's IR drop, the VDDA check and the model check from the project's own

@@ -294,23 +294,21 @@ Results
 -------
 
 On the routed levels of release 1.1 (the partition of *bus_group reshaped for release 1.1* and
-the top of commit 1bfd710 after its ECO), from ``make handoff`` and ``make own-checks``:
+the top of commit ef218ed after its ECO), from ``make handoff`` and ``make own-checks``:
 
 ============================  ======================================================================
 script and level              result at ``6_final``
 ============================  ======================================================================
 ``vt_share`` bus_group        PASS, SLVT 17.9% of 59,556 cells
-``vt_share`` chromite_gw      PASS, SLVT 21.2% of 26,845 cells
+``vt_share`` chromite_gw      PASS, SLVT 21.7% of 26,473 cells
 ``scan_shift`` bus_group      PASS, 4 chains, 8,250 flops
 ``scan_shift`` chromite_gw    PASS, 20 chains, 36,823 flops
 ``check_floorplan``           PASS for both levels
 ``shift_capture``             PASS
 ``partition_pins``            PASS
-``flat_timing``               FAIL; setup -12.5 ps at SS in func on the CAN and LIN input paths, and
-                              clock slew 96.1 ps at SS and 93.3 ps at FF at
-                              ``core_clock_spine_wire_2/A`` against 85 ps; hold +31.6 ps at SS and
-                              +10.6 ps at FF; the PMA's TX and RX timing met at both corners; no
-                              unannotated driver with a load
+``flat_timing``               PASS; setup +22.8 ps at SS in func, hold +13.8 ps at SS and +8.1 ps
+                              at FF; every tree pin within 85 ps; the PMA's TX and RX timing met at
+                              both corners; no unannotated driver with a load
 ``ir_drop``                   PASS, see below
 ``vdda_check``                PASS, VDDA reaches only the PMA's VDDA pins and its 36 bump sites
 ``model_check``               PASS, 56 arcs in func and 37 in shift agree to 0.0 ps at SS and FF
@@ -326,20 +324,24 @@ VSS     12.81 mV (1.83%)     (499.20, 48.98), ``u_pma``
 VDDA    1.99 mV (0.28%)      (499.20, 38.90), ``u_pma``, fed at its six bumps
 ======  ===================  ============================================================
 
+The drops read the same as on the layout of commit 1bfd710 to the hundredth; their worst points
+lie in a partition and in the PMA, which the top's ECOs of this release did not change.
+
 The clock pins' slew from ``flat_timing`` (worst pin, in ps):
 
-======  ======  =========================================  ==========================================
-corner  mode    tree                                       clock pin of a register or macro
-======  ======  =========================================  ==========================================
-SS      func    96.1, ``core_clock_spine_wire_2/A``        58.8
-SS      shift   96.1, ``core_clock_spine_wire_2/A``        58.8
-FF      func    93.3, ``core_clock_spine_wire_2/A``        49.3
-FF      shift   93.3, ``core_clock_spine_wire_2/A``        49.3
-======  ======  =========================================  ==========================================
+======  ======  ===============================================  ================================
+corner  mode    tree                                             clock pin of a register or macro
+======  ======  ===============================================  ================================
+SS      func    83.7, ``u_clk_rst/u_axi_clock_gate/u_cell/CLK``  58.7
+SS      shift   83.7, ``u_clk_rst/u_axi_clock_gate/u_cell/CLK``  58.7
+FF      func    76.9, ``u_clk_rst/u_axi_clock_gate/u_cell/CLK``  49.3
+FF      shift   76.9, ``u_clk_rst/u_axi_clock_gate/u_cell/CLK``  49.3
+======  ======  ===============================================  ================================
 
-The worst pin is the input of the spine trunk's second repeater, whose routed wire from the
-first, a BUFx24, reads almost the same slew at FF as at SS, so the wire and not the driver sets
-it. The sign-off's own extraction holds every clock pin within 85 ps on the same layout.
+On the top of commit 1bfd710 the worst tree pin was the input of the spine trunk's second
+repeater, at 96.1 ps at SS behind a BUFx24, and on that of commit fe7ca0e the scan clock trunk's
+first buffer at 101.1 ps in shift, 58 um from its pin. The ECO now splits the first net and puts
+a buffer beside the pin of the second (specification, *ECO on the routed top*).
 
 Release 1.0's results (the partition of commit bc23627 and the top of commit 3cd8f19) are in the
 run records *Release 1.0* and *Clean-checkout sign-off of commit bdc89a2*.

@@ -1169,12 +1169,14 @@ builder, every driver whose loads see more than 80 ps on placement estimates is
 sized up one step (BUFx2 to BUFx24, ICGx1 to ICGx5), and a net whose driver is
 at its largest size, or whose loads lie over 100 um away, is split in two
 halves by position, each behind a BUFx12. The 5 ps left for the routed wires
-is kept small, because every driver sized up makes its branch earlier. On the
-layout of commit 1bfd710 the sign-off's extraction holds every clock pin within
-85 ps. The flow's extraction, which flat timing reads, puts the input of the
-spine trunk's second repeater at 96.1 ps at SS and 93.3 ps at FF, a miss that
-stands in the pending list. The tree stage spreads core_clk's registers over
-48.4 ps at SS.
+is kept small, because every driver sized up makes its branch earlier. The
+ECO repairs the routed tree again at a bar of 75 ps (*ECO on the routed top*).
+On the layout of commit 1bfd710, before that, the flow's extraction, which flat
+timing reads, put the input of the spine trunk's second repeater at 96.1 ps at
+SS. On the layout of commit ef218ed the sign-off's extraction holds every clock
+pin within 85 ps, and flat timing reads 83.7 ps at SS and 76.9 ps at FF at the
+worst tree pin. The tree stage spreads core_clk's registers over 48.4 ps at
+SS.
 
 In shift, scan_clk reaches the RX registers through that short tree and the
 core registers through the long one, some 450 ps later at SS. The functional

@@ -49,6 +49,8 @@ record                               level       stage     WNS (ps)      TNS (ps
 `chromite_gw_clock_split`_           chromite_gw sign-off  +10.9         0            -74.0     0, 0          n/a
 `chromite_gw_clock_split`_           chromite_gw sign-off  -25.2         -285.4       -6.8      0, 0          n/a
 `chromite_gw_clock_split`_           chromite_gw sign-off  -6.7          -37.4        -3.1      0, 0          3,688
+`chromite_gw_clock_split`_           chromite_gw sign-off  +7.1          0            +9.9      0, 0          3,659
+`chromite_gw_clock_split`_           chromite_gw sign-off  +31.5         0            +8.3      0, 0          3,651
 ==================================== =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst

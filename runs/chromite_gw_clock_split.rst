@@ -153,3 +153,127 @@ sign-off hold at FF (ps)                   not run         -74.0 (shift)     -3.
 The one-tree column is *The top on the release 1.1 outline*; its port-register range is the
 ECO's reading on the routed wires, with a mean of 798 ps. Not run on this layout: ``make signoff``
 from a clean checkout.
+
+Fourth run: the ECO's own view made equal to the sign-off's
+-----------------------------------------------------------
+
+The third run's misses were read again on its layout. The ECO's view and the sign-off's differed
+by 37 ps on the CAN and LIN input paths for one reason: ``set_clock_uncertainty -hold 38`` on a
+clock pin replaces the clock's uncertainty there for setup as well, which then counts as 0.
+Loaded in one session with the sign-off's SPEF and the func constraints, ``can_rx[10]``'s path
+read -6.7 ps, and +30.3 ps once that command was given. The 474 registers behind the partitions'
+outputs had the same 37 ps of setup missing in every ECO session. Two further causes were found:
+
+- A net that an ECO step changes has no wire until the route step. With the spine trunk's net
+  into ``core_clock_spine_wire_2`` left without its wire, the next repeater's input read 49 ps
+  early at SS on pin loads alone, so the hold steps saw the registers below a changed clock net
+  early; ``scan_in[0]``'s capture hangs below a leaf that the clock step had split.
+- That trunk net routed 101 um (97 um apart by placement, 64.6 um of it on M4 along the north
+  edge) and read 96.1 ps at the repeater's input behind a BUFx24 at 17.6 ps. A larger driver
+  cannot shorten that wire.
+
+Commit fe7ca0e gives each pin with a hold uncertainty the constraints' 37 ps for setup, gives
+each net without a wire a pi model and Elmore delays from its pins' placement (the same net then
+read 22 ps early), levels the chains before the slew repair, and splits a clock net whose driver
+switches in under half the bar. The ECO read::
+
+   spine: 0 delay buffers added, 11 in its chain, at 712.5 ps against 721.8 ps
+   clock slew round 1: worst 99.1 ps, 2 nets over 84 ps, 1 drivers sized up, 1 buffers added
+   hold: 614 instances new, moved or resized, 1220 nets changed     (920 in the third run)
+   after routing, slow: setup -162.9 ps, hold 13.3 ps
+   306 threshold voltage swaps, 0 taken back for hold
+   after the threshold voltage swaps, slow: setup 7.2 ps, hold 13.3 ps
+   after the shift_twin step, fast: setup 915.9 ps, hold 8.1 ps
+   0 of 15 slower twins taken back for setup
+   after the twin_check step, slow: setup 7.1 ps, hold 13.3 ps
+
+The twin step's session at FF printed a setup of -904.9 ps after its six swaps. A fresh session
+on the same database read +267.7 ps at FF in func, as the sign-off did, so that figure is
+the session's own and not the layout's.
+
+``signoff run signoff/chromite_gw.toml -j 8 --record`` on that layout (67 minutes, beside the own
+checks and the hand-off) gave::
+
+   PASS  slack        42 of 42 items passed
+   OPEN  ir           0 of 1 items passed      (the tool row, as in release 1.0)
+   OPEN  power        2 of 3 items passed      (the tool row, as in release 1.0)
+   OPEN  mutants      1 of 2 items passed      (25 of 30, the same five survivors)
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   figures: synth_cells=23496 die_area_um2=1.1206e+05 cell_area_um2=3658.9 wire_length_um=2.3436e+05 setup_slack_ns=0.007145 hold_slack_ns=0.009928
+   SIGNOFF OPEN chromite_gw (not signed off): 26 passed; open: mutants, power, ir
+
+A first start of that run stopped on the slack item, whose pending rows no longer matched a
+miss, and the two rows left ``signoff/pending``. The ECO's last reading at SS (+7.1 ps) equals
+the sign-off's (+7.145 ps). Every own check passed but flat timing, which met setup (+7.9 ps at
+SS) and hold (+2.3 ps at FF in func) and held two tree pins over 85 ps at SS: the AXI clock
+gate's CLK at 91.8 ps and ``scan_clk_trunk_1/A`` at 101.1 ps. Read again on the database before
+the ECO, the gate's net had 78.1 ps, and 81.6 ps once a driver below it was sized in the same
+round; the scan clock's trunk starts 58 um from its pin, which the port's driving cell (BUFx2,
+RVT) drives at 97.8 ps, and the slew repair walks only nets with a cell as driver.
+
+Fifth and sixth runs: the last two tree pins
+--------------------------------------------
+
+A fifth run, on the files of commit ef218ed less the scan inputs' hold uncertainty, repaired the
+clock slew at a bar of 75 ps in three rounds and put a BUFx8 beside the scan clock's pin::
+
+   clock slew round 1: worst 99.1 ps, 4 nets over 75 ps, 3 drivers sized up, 1 buffers added
+   clock slew round 1: worst 81.3 ps, 1 nets over 75 ps, 1 drivers sized up, 0 buffers added
+   clock slew round 1: worst 75.8 ps, 1 nets over 75 ps, 0 drivers sized up, 2 buffers added
+   scan_clk: 97.8 ps at its loads, a BUFx8 beside its pin
+
+Flat timing then passed (clock slew 82.1 ps at SS, 74.3 ps at FF at the worst tree pin), and the
+sign-off's timing items (``--only slack,clocks,electrical``) passed but one endpoint: hold in
+shift at FF, -0.3 ps, ``scan_in[0]`` to ``u_clk_rst/reset_stage2[0]/SI``, which had read +16 ps
+after its hold step and whose four hold buffers were RVT already. Swapping the capture register
+to its RVT twin, read in a session with the sign-off's SPEF, gained 0.24 ps. Commit ef218ed gives
+the four registers behind ``scan_in[0]`` to ``scan_in[3]`` 38 ps of hold uncertainty in the
+shift sessions; in func their paths had 65.9 to 269.7 ps of setup at SS. The sixth run, on that
+commit, put one more hold buffer on that path and read::
+
+   4 registers behind the scan inputs take 38 ps of hold uncertainty
+   shift_hold: 335 instances new, moved or resized, 650 nets changed   (334 in the fifth run)
+   after routing, slow: setup -98.0 ps, hold 13.8 ps
+   255 threshold voltage swaps, 0 taken back for hold
+   after the threshold voltage swaps, slow: setup 40.0 ps, hold 13.8 ps
+   after the shift_twin step, fast: setup 915.9 ps, hold -3.1 ps   (with the ECO's added uncertainties)
+   24 of 113 slower twins taken back for setup
+   after the twin_check step, slow: setup 31.5 ps, hold 13.8 ps
+
+The sign-off's timing items on that layout passed: setup +31.5 ps at SS, hold +8.3 ps at FF in
+both modes, +13.85 ps at SS. Flat timing (``make flat-timing``) passed at both corners in both
+modes: setup +22.8 ps at SS, hold +8.1 ps at FF, clock slew 83.7 ps at SS and 76.9 ps at FF at
+the worst tree pin, and the PMA's TX and RX timing met.
+
+``signoff run signoff/chromite_gw.toml -j 8 --record`` on the layout of commit ef218ed (71
+minutes, beside the hand-off and the own checks) gave::
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       13 of 13 items passed
+   OPEN  ir           0 of 1 items passed      (the tool row, as in release 1.0)
+   OPEN  power        2 of 3 items passed      (the tool row, as in release 1.0)
+   OPEN  mutants      1 of 2 items passed      (25 of 30, the same five survivors)
+   PASS  drc          3 of 3 items passed
+   figures: synth_cells=23496 die_area_um2=1.1206e+05 cell_area_um2=3651 wire_length_um=2.3468e+05 setup_slack_ns=0.031472 hold_slack_ns=0.008284
+   SIGNOFF OPEN chromite_gw (not signed off): 26 passed; open: mutants, power, ir
+
+Port skew of core_clk was 27.6 ps at SS, 23.2 ps at TT and 30.4 ps at FF against 62.05 ps, and
+the worst register clock pin read 48.7 ps at TT against 60 ps. ``make handoff`` read back 31 of
+31 views, and every own check passed (``make own-checks``): flat timing as above, IR drop VDD
+1.64%, VSS 1.83% and VDDA 0.28%, scan shift through 20 chains of 36,823 flops, SLVT 21.7% of
+26,473 cells, VDDA its own net, the model check within 0.0 ps. The figures went to
+``runs/signoff.csv``, and ``runs/chromite_gw_release_1_1_eco.png`` shows this layout. Not run on
+it: ``make signoff`` from a clean checkout.
+
+=========================================  ================  ===============  ===============
+figure                                     third run         fourth run       sixth run
+=========================================  ================  ===============  ===============
+ECO's last setup at SS (ps)                +30.3             +7.1             +31.5
+sign-off setup at SS (ps)                  -6.7              +7.1             +31.5
+sign-off hold at FF (ps)                   -3.1 (shift)      +9.9             +8.3
+flat timing setup at SS (ps)               -12.5             +7.9             +22.8
+flat timing worst tree pin at SS (ps)      96.1              101.1 (shift)    83.7
+port skew of core_clk at SS (ps)           23.9              27.7             27.6
+standard cells' area (um2)                 3,688             3,659            3,651
+=========================================  ================  ===============  ===============

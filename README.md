@@ -10,8 +10,8 @@ Each partition holds four more SRAMs.
 
 ![routed top](runs/chromite_gw_release_1_1_eco.png)
 
-The picture shows the routed top of release 1.1 after its ECO (run record *The top's core tree in
-three parts*): the four partitions from the west under the 9.45 um spine, the four frame-buffer
+The picture shows the routed top of release 1.1 after its ECO (layout of commit ef218ed, run
+record *The top's core tree in three parts*): the four partitions from the west under the 9.45 um spine, the four frame-buffer
 SRAMs in a row in the north-east, and the PMA in the south-east corner. Release 1.0's routed top
 is `runs/chromite_gw_route.png`. The specification, the interface and the unit chapters are in
 `doc/`, starting at `doc/index.rst`.
@@ -40,30 +40,28 @@ its cause (run record *The spine's demand at its cause*, specification *Floorpla
 
 State of this head. The partition `bus_group`, reshaped to 106.5 x 199.8 um, is **signed
 off** (`SIGNOFF PASS bus_group`, 28 passed, run record *bus_group reshaped for release 1.1*).
-The top `chromite_gw` is **not signed off**. Its sign-off run on the layout of commit 1bfd710
-(`signoff run signoff/chromite_gw.toml -j 8 --record`, run record *The top's core tree in three
-parts*) gave `SIGNOFF FAIL chromite_gw`, 24 passed, failed on levels and open on mutants, power, ir and
-slack. Levels failed because the partition's own sign-off run was not under `build/signoff/` in
-that working tree; with that run of the same partition GDS put there, `--only levels` passes, so
-the top stands open on the pending list alone. The slack item is open on two misses of its own. Setup at
-SS misses by 6.7 ps on 9 paths from the CAN and LIN pins, and hold in shift at FF by 3.1 ps on
-`scan_in[0]`, both listed in `signoff/pending` with their cause. Port skew, clock slew (85 ps
-at every tree pin) and the electrical, routing and LVS checks pass. Every own check passes but
-flat timing, which reads the same setup class at -12.5 ps and one spine trunk repeater's input
-at 96.1 ps of clock slew on the flow's extraction (listed as the row `flat-timing`). `make check-floorplan-chromite_gw`
+The top `chromite_gw` stands **open, not signed off**, on its three pending rows alone: its
+sign-off run on the layout of commit ef218ed (`signoff run signoff/chromite_gw.toml -j 8
+--record`, run record *The top's core tree in three parts*, sixth run) gave `SIGNOFF OPEN
+chromite_gw`, 26 passed, open on mutants (25 of 30 caught against a bar of 26, the same five
+survivors as release 1.0) and the two tool rows power and ir, which release 1.0 left and which
+signoff 1.6d gives again on this layout. Setup at SS is +31.5 ps and hold +8.3 ps at FF in
+both modes; port skew, clock slew, DRC, LVS and the electrical and routing checks pass. The
+ECO now reads setup as the sign-off does (a hold uncertainty on a clock pin had cleared the
+setup uncertainty there) and estimates the nets that it leaves without wires until its route
+step. Every own check passes: flat timing at SS and FF in both modes (setup +22.8 ps, hold
++8.1 ps, every tree pin within 85 ps, the PMA's TX and RX timing met), IR drop, scan shift,
+Vt share, VDDA, the floorplan check and the hand-off read-back. `make check-floorplan-chromite_gw`
 passes at 56.5% within the outline goal, the grid check after placement finds VDD, VSS and VDDA
 connected, and global and detailed routing end with no overflow and no violation. Not run for
 release 1.1: `make signoff` from a clean checkout. The integration notes give release 1.1's
 outline, pins and partition, and release 1.0's figures elsewhere.
 
-Open for release 1.1: the two slack items and the flat-timing row above, which a fourth ECO
-run would take on (the ECO's own extraction read +30.3 ps of setup where the sign-off reads
--6.7 ps, and the trunk repeater's routed wire sets its slew); bench runs that
-cut a header register access with a reset (review case E1); the three pending rows of the top
-that release 1.0 left (mutants, and the two tool rows); `make signoff` from a clean checkout of
-the landing head.
+Open for release 1.1: the three pending rows of the top (mutants, and the two tool rows);
+bench runs that cut a header register access with a reset (review case E1), which the locked
+bench does not have; `make signoff` from a clean checkout of the landing head.
 
-| figure | release 1.0 (commit 166c4a5) | release 1.1 (layout of commit 1bfd710) |
+| figure | release 1.0 (commit 166c4a5) | release 1.1 (layout of commit ef218ed) |
 |---|---|---|
 | die (um) | 552.1 x 209.5 (115,675 um2) | 530.1 x 211.4 (112,061 um2) |
 | top's own utilization at the floorplan | 49.3% | 56.5% |
@@ -71,13 +69,13 @@ the landing head.
 | spine, nets at its busiest cut | 17.28 um, 454 | 9.45 um, 240 |
 | global-route overflow, router markers | 23, 0 | 0, 0 |
 | core tree spread at SS, tree stage | 107 ps | 48.4 ps |
-| top setup at SS | +17.2 ps, signed off | -6.7 ps on 9 pin paths, listed |
-| top hold at FF | +8.05 ps, signed off | +10.6 ps in func; -3.1 ps in shift on one pin path, listed |
-| clock slew at tree pins, SS | up to 261.4 ps (kit's 320 ps) | within the constraints' 85 ps in the sign-off; 96.1 ps at one trunk repeater on the flow's extraction (listed) |
-| top's own cells | 23,173 synthesized, 33,508 routed after the ECO | 23,496 synthesized, 26,845 standard cells routed after the ECO without fill, taps and decaps (`make vt-share-chromite_gw`) |
-| top wire length | 348,397 um | 235,360 um |
+| top setup at SS | +17.2 ps, signed off | +31.5 ps, passes in the sign-off (open on its three pending rows) |
+| top hold at FF | +8.05 ps, signed off | +8.3 ps in func and in shift |
+| clock slew at tree pins, SS | up to 261.4 ps (kit's 320 ps) | within the constraints' 85 ps in the sign-off; up to 83.7 ps on the flow's extraction (flat timing) |
+| top's own cells | 23,173 synthesized, 33,508 routed after the ECO | 23,496 synthesized, 26,473 standard cells routed after the ECO without fill, taps and decaps (`make vt-share-chromite_gw`) |
+| top wire length | 348,397 um | 234,680 um |
 | top IR drop (own check) | VDD 1.57%, VSS 1.80%, VDDA 0.35% | VDD 1.64%, VSS 1.83%, VDDA 0.28% |
-| SLVT share of the top | 15.4% | 21.2% |
+| SLVT share of the top | 15.4% | 21.7% |
 | partition | 111.9 x 190.1 um, setup +8.8 ps, hold +5.8 ps, signed off | 106.5 x 199.8 um, setup +22.8 ps, hold +12.7 ps, signed off |
 
 ## Release 1.0
@@ -157,12 +155,12 @@ ones below unless a row names another run.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.241 ns | 1.1: partition +22.8 ps signed off; top **-6.7 ps** on 9 paths from the CAN and LIN pins (listed), every other path met. 1.0: partition +8.8 ps signed off; top +17.2 ps; flat +8.9 ps | 1.1: 14892d5, *bus_group reshaped for release 1.1*; top: 1bfd710, *The top's core tree in three parts*; 1.0: bc23627, *bus_group on the RTL frozen again*; 166c4a5, *Release 1.0*; flat: `make flat-timing` in that run |
-| hold at FF | positive | 1.1: partition +12.7 ps signed off; top +10.6 ps in func. 1.0: partition +5.8 ps signed off; top +8.05 ps; flat +5.8 ps | same runs |
-| hold at SS | positive | 1.1: top +31.6 ps. 1.0: top +8.4 ps; flat +8.4 ps | same runs |
-| hold in shift | positive | 1.1: top +37.3 ps at SS, **-3.1 ps** at FF on `scan_in[0]` (listed). 1.0: top +8.4 ps at SS, +8.05 ps at FF; flat +30.5 ps at SS, +5.8 ps at FF | same runs |
-| port skew of core_clk, clock pin slew | 62.05 ps, 60 ps | 1.1: 23.9 ps at SS, 28.9 ps at TT, 35.3 ps at FF; 47.2 ps at TT. 1.0: 45.7 ps at SS, 39.2 ps at TT | 1.1: 1bfd710, *The top's core tree in three parts*; 1.0: 166c4a5, *Release 1.0* |
-| clock slew at every tree pin, flat | 1.1: within the constraints' 85 ps clock path limit; 1.0: within the kit's 320 ps | 1.1: **96.1 ps at SS, 93.3 ps at FF** at a trunk repeater's input on the flow's extraction (listed), with 2 tree pins over 85 ps at SS in func, 4 in shift and 1 at FF; registers' and macros' clock pins 58.8 and 49.3 ps; the sign-off's electrical check holds every clock pin within 85 ps. 1.0: 261.4 ps at SS, 234.8 ps at FF | 1.1: `make flat-timing` on the layout of 1bfd710, *The top's core tree in three parts*; 1.0: bdc89a2, `make flat-timing` in *Clean-checkout sign-off of commit bdc89a2* |
+| core clock, setup at SS with 5% OCV | 1.241 ns | 1.1: partition +22.8 ps signed off; top +31.5 ps (the top open on its pending rows); flat +22.8 ps. 1.0: partition +8.8 ps signed off; top +17.2 ps; flat +8.9 ps | 1.1: 14892d5, *bus_group reshaped for release 1.1*; top: layout of ef218ed, *The top's core tree in three parts* (sixth run), flat: `make flat-timing` on that layout; 1.0: bc23627, *bus_group on the RTL frozen again*; 166c4a5, *Release 1.0*; flat: `make flat-timing` in that run |
+| hold at FF | positive | 1.1: partition +12.7 ps signed off; top +8.3 ps in func; flat +8.1 ps. 1.0: partition +5.8 ps signed off; top +8.05 ps; flat +5.8 ps | same runs |
+| hold at SS | positive | 1.1: top +13.85 ps; flat +13.8 ps. 1.0: top +8.4 ps; flat +8.4 ps | same runs |
+| hold in shift | positive | 1.1: top +13.85 ps at SS, +8.3 ps at FF; flat +13.8 ps at SS, +8.8 ps at FF. 1.0: top +8.4 ps at SS, +8.05 ps at FF; flat +30.5 ps at SS, +5.8 ps at FF | same runs |
+| port skew of core_clk, clock pin slew | 62.05 ps, 60 ps | 1.1: 27.6 ps at SS, 23.2 ps at TT, 30.4 ps at FF; 48.7 ps at TT. 1.0: 45.7 ps at SS, 39.2 ps at TT | 1.1: layout of ef218ed, *The top's core tree in three parts* (sixth run); 1.0: 166c4a5, *Release 1.0* |
+| clock slew at every tree pin, flat | 1.1: within the constraints' 85 ps clock path limit; 1.0: within the kit's 320 ps | 1.1: 83.7 ps at SS, 76.9 ps at FF, at the AXI clock gate's CLK; registers' and macros' clock pins 58.7 and 49.3 ps; the sign-off's electrical check holds every clock pin within 85 ps. 1.0: 261.4 ps at SS, 234.8 ps at FF | 1.1: `make flat-timing` on the layout of ef218ed, *The top's core tree in three parts*; 1.0: bdc89a2, `make flat-timing` in *Clean-checkout sign-off of commit bdc89a2* |
 | fragments taken off the down-links (`bench_uplink_rx_pct`) | at least 100% | 100% | bc23627, top bench run `workload` |
 | EOF to PMA latency (`bench_eof_to_pma_cycles`) | at most 20 cycles | 1.1: 18, and 16 to 19 over every gearbox phase. 1.0: 17 | 1.1: f80864c, top bench runs `workload` and `gearbox_pause`; 1.0: bc23627 |
 | fragment rate (`bench_fragment_cycles`) | at most 2 cycles | 2 | 1.1: *bus_group reshaped for release 1.1*; 1.0: bc23627 |
@@ -170,16 +168,16 @@ ones below unless a row names another run.
 | utilization, top's own | 56% | 1.1: 56.5% at the floorplan, 56.3% after placement, die 112,061 um2 within the 115,700 um2 goal. 1.0: 49.3% | 1.1: 14892d5, *The top on the release 1.1 outline*, `make check-floorplan-chromite_gw`; 1.0: 166c4a5, *Release 1.0* |
 | outline | about 2.5:1 | 1.1: 2.51:1 (530.1 x 211.4 um). 1.0: 2.64:1 (552.1 x 209.5 um) | 1.1: same run; 1.0: 57a3cd3, *The top at the 56% outline* |
 | channels between partitions | at most 10 um | 1.1: 1.08 um. 1.0: 1.3 um | same checks |
-| SLVT share | at most 35% of cells | 1.1: partition 17.9%, top 21.2% of 26,845 cells routed. 1.0: partition 17.9%, top 15.4% routed | 1.1: `make vt-share-bus_group` on the reshaped partition, `make vt-share-chromite_gw` on the layout of 1bfd710; 1.0: 166c4a5, *Release 1.0* |
+| SLVT share | at most 35% of cells | 1.1: partition 17.9%, top 21.7% of 26,473 cells routed. 1.0: partition 17.9%, top 15.4% routed | 1.1: `make vt-share-bus_group` on the reshaped partition, `make vt-share-chromite_gw` on the layout of ef218ed; 1.0: 166c4a5, *Release 1.0* |
 | static IR drop, partition | 1% of VDD | 1.1: 0.58%. 1.0: 0.57% VDD, 0.58% VSS | 1.1: *bus_group reshaped for release 1.1*; 1.0: bc23627, *bus_group on the RTL frozen again* |
-| static IR drop, top | 2% of VDD, 2% of VDDA | **not measured by the sign-off** (its power check sees no clock at the PMA model, a tool row); the project's own check reads 1.1: VDD 1.64%, VSS 1.83%, VDDA 0.28%. 1.0: VDD 1.57%, VSS 1.80%, VDDA 0.35% | 1.1: `make ir-chromite_gw` on the layout of 1bfd710; 1.0: 166c4a5, *Release 1.0*, `make ir-chromite_gw` |
+| static IR drop, top | 2% of VDD, 2% of VDDA | **not measured by the sign-off** (its power check sees no clock at the PMA model, a tool row); the project's own check reads 1.1: VDD 1.64%, VSS 1.83%, VDDA 0.28%. 1.0: VDD 1.57%, VSS 1.80%, VDDA 0.35% | 1.1: `make ir-chromite_gw` on the layout of ef218ed; 1.0: 166c4a5, *Release 1.0*, `make ir-chromite_gw` |
 | routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power | partition signals M2 to M6, supply pins M6; top signals M2 to M7, supply straps to M9 | the sign-off routing check passes at both levels |
 | router markers and overflow | none | 1.1: partition 0 markers, 0 overflow; top 0 global-route overflows and 0 violations after detailed routing. 1.0: top 23 global-route overflows left to the detailed router, 0 markers after its route and after the ECO's route | 1.1: *bus_group reshaped for release 1.1*, *The top on the release 1.1 outline*; 1.0: *Release 1.0* |
 | cells, partition | 24,000 first estimate | 56,708 synthesized at `WINDOWS` = 8; 1.1: 59,556 routed; 1.0: 59,795 routed | 1.1: *bus_group reshaped for release 1.1*; 1.0: bc23627, *bus_group on the RTL frozen again* |
 | cells, top's own | 12,000 first estimate | 1.1: 23,496 synthesized, 32,378 at global route. 1.0: 23,173 synthesized, 33,508 routed after the ECO | 1.1: *The top on the release 1.1 outline*; 1.0: 166c4a5, *Release 1.0* |
 | coverage (lines, branches) | 90% each | 1.1: top 97.07%, 96.81% (RTL of f80864c); partition 92.4%, 90.4%. 1.0: top 96.9%, 96.7% | 1.1: `--only coverage` on f80864c, *bus_group reshaped for release 1.1*; 1.0: 166c4a5, *Release 1.0* |
-| PMA TX setup and hold, RX capture, flat | met at both corners | 1.1: SS +162.8, +711.6, +892.9, +31.6 ps; FF +573.5, +387.7, +973.2, +23.8 ps. 1.0: SS +275.3, +648.1, +837.9, +71.0 ps; FF +578.6, +400.0, +937.5, +43.9 ps | 1.1: `make flat-timing` on the layout of 1bfd710; 1.0: 166c4a5, `make flat-timing` in *Release 1.0* |
-| scan shift through every chain | passes | 1.1: partition 4 chains, 8,250 flops; top 20 chains, 36,823 flops. 1.0: 20 chains, 36,749 flops | 1.1: `make scan-shift-bus_group` on the reshaped partition, `make scan-shift-chromite_gw` on the layout of 1bfd710; 1.0: 166c4a5, `make scan-shift-chromite_gw` in *Release 1.0* |
+| PMA TX setup and hold, RX capture, flat | met at both corners | 1.1: SS +164.9, +711.3, +892.9, +31.7 ps; FF +575.0, +387.0, +973.3, +23.8 ps. 1.0: SS +275.3, +648.1, +837.9, +71.0 ps; FF +578.6, +400.0, +937.5, +43.9 ps | 1.1: `make flat-timing` on the layout of ef218ed; 1.0: 166c4a5, `make flat-timing` in *Release 1.0* |
+| scan shift through every chain | passes | 1.1: partition 4 chains, 8,250 flops; top 20 chains, 36,823 flops. 1.0: 20 chains, 36,749 flops | 1.1: `make scan-shift-bus_group` on the reshaped partition, `make scan-shift-chromite_gw` on the layout of ef218ed; 1.0: 166c4a5, `make scan-shift-chromite_gw` in *Release 1.0* |
 | mutants (26 of 30, 14 of 20) | bars of the sign-off command | 1.1: partition both met; top **25 of 30** (open) and 17 of 20, the same five survivors. 1.0: the same | 1.1: *bus_group reshaped for release 1.1*, `--only mutants` on f80864c; 1.0: 166c4a5, *Release 1.0* |
 
 ## Using it
