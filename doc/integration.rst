@@ -7,31 +7,27 @@ chip supplies only the reset, the AXI4-Lite channel, the bus pins, the test
 pins and the supplies. Every port is listed in the chapter Interface, section
 Top ports.
 
-The sections Outline and pins and Partition give release 1.1, read from the
-routed top of commit 1bfd710's flow and from the partition's sign-off in the
-run record *bus_group reshaped for release 1.1*. Release 1.1 changes the
-outline to 530.1 x 211.4 um, the partition to 106.5 x 199.8 um, the clock
-trees (specification, Clock tree) and the response latency of the Ethernet
-header registers (chapter Interface). The other sections still give release
-1.0's figures, read from the layout of commit 3cd8f19 and the partition's
-sign-off of commit bc23627, and are brought to release 1.1 once its top is
-signed off. Release 1.1's top, on the layout of commit ef218ed, gives
-``SIGNOFF OPEN chromite_gw`` on the same three pending rows as release 1.0
-(mutants, and the power and IR rows of the tool), with setup +31.5 ps at SS
-and hold +8.3 ps at FF. In release 1.0 the outline, pins and bump sites come from the
-top's final database, the clock edge at ``axi_clk_o``, the Liberty arcs and
-the read-back from ``make handoff``, and flat timing, the scan chains, the
-top's IR drop, the VDDA check and the model check from the project's own
-scripts (``make own-checks``), all on that layout. LVS and the clock arrivals
-at the registers come from the top's sign-off run of the run record *Hold
-margin at the partitions' outputs* (``signoff run signoff/chromite_gw.toml -j
-6 --record``).
+Every section gives release 1.1, on the routed layout of commit ef218ed: the
+outline, pins and bump sites from the top's final database, the clock edge at
+``axi_clk_o``, the Liberty arcs and the read-back from ``make handoff``, flat
+timing, the scan chains, the top's IR drop, the VDDA check and the model
+check from the project's own scripts (``make own-checks``), and LVS and the
+clock arrivals at the registers from the top's sign-off run on that layout
+(``signoff run signoff/chromite_gw.toml -j 8 --record``, run record *The top's
+core tree in three parts*, sixth run). The partition's figures come from its
+sign-off in the run record *bus_group reshaped for release 1.1*. Release 1.1
+changes the outline to 530.1 x 211.4 um, the partition to 106.5 x 199.8 um,
+the clock trees (specification, Clock tree) and the response latency of the
+Ethernet header registers (chapter Interface). Its top gives ``SIGNOFF OPEN
+chromite_gw`` on the same three pending rows as release 1.0 (mutants, and the
+power and IR rows of the tool), with setup +31.5 ps at SS and hold +8.3 ps at
+FF.
 
 Release 1.0 is commit 166c4a5. Its ``make signoff`` from a clean checkout (run record
-*Release 1.0*) rebuilt the same layout, with hand-off netlists and a functional Liberty of the
-top equal byte for byte to those behind the figures here. It gave ``SIGNOFF PASS bus_group`` and
+*Release 1.0*) rebuilt release 1.0's layout of commit 3cd8f19, with hand-off netlists and a
+functional Liberty of the top equal byte for byte to those of the working tree's run on it. It gave ``SIGNOFF PASS bus_group`` and
 ``SIGNOFF OPEN chromite_gw``, read back 31 of 31 views, and passed every own check but the top's
-floorplan utilization.
+floorplan utilization. Release 1.0's own figures are in that run record.
 
 Outline and pins
 ----------------
@@ -181,7 +177,7 @@ Clocks
      - input
 
 The chip supplies no functional clock. The AXI4-Lite master must run on
-``axi_clk_o``, which rises 916.3 ps (SS), 668.0 ps (TT) and 527.3 ps (FF)
+``axi_clk_o``, which rises 773.6 ps (SS), 584.7 ps (TT) and 474.7 ps (FF)
 after ``u_pma/tx_clk`` with no load on the port (``make handoff``, the
 functional models' sessions). The chip's own tree for the fabric's side must
 be balanced to ``axi_clk_o`` so that the budgets below hold. ``axi_clk_o``
@@ -191,7 +187,7 @@ a free-running clock during reset must take it elsewhere.
 
 In mode shift, ``scan_mode`` = 1 selects ``scan_clk`` at both roots. The
 shift Liberty gives its tree from the port to the registers as clock tree
-path arcs of 722.5 to 1,262.4 ps at SS and 416.2 to 796.4 ps at FF, for the
+path arcs of 736.3 to 1,394.6 ps at SS and 429.4 to 852.5 ps at FF, for the
 rising edge.
 
 Port budgets and timing at the pins
@@ -208,9 +204,9 @@ The functional Liberty gives the same ports against the edge of ``axi_clk_o``
 at the port, where the fabric sees it. axi_clk's tree takes longer to the port
 than to the block's AXI registers, so the registers are clocked before that
 edge, and the inputs have long setup and negative hold. At SS the port's edge
-comes 916.3 ps after ``u_pma/tx_clk``, and axi_clk's mean arrival at the
-registers is 774.2 ps in the sign-off run. The arcs below are those of the
-Liberty that ``make handoff`` wrote from the layout of commit 3cd8f19:
+comes 773.6 ps after ``u_pma/tx_clk``, and axi_clk's mean arrival at the
+registers is 734.3 ps in the sign-off run. The arcs below are those of the
+Liberty that ``make handoff`` wrote from the layout of commit ef218ed:
 
 .. list-table::
    :header-rows: 1
@@ -220,16 +216,17 @@ Liberty that ``make handoff`` wrote from the layout of commit 3cd8f19:
      - SS
      - FF
    * - setup of the AXI4-Lite inputs
-     - 619.7 to 1,171.0 ps
-     - 339.4 to 612.8 ps
+     - 406.5 to 855.2 ps
+     - 215.4 to 447.4 ps
    * - hold of the AXI4-Lite inputs
-     - -791.8 to -534.1 ps
-     - -400.8 to -289.6 ps
+     - -546.4 to -347.5 ps
+     - -281.6 to -185.1 ps
    * - clock to output at 1.44 fF, AXI4-Lite and ``irq``
-     - -6.6 to 270.1 ps
-     - -2.5 to 174.0 ps
+     - 78.0 to 230.1 ps
+     - 39.7 to 122.7 ps
 
-``s_axi_aresetn`` has the longest setup. ``rst_n`` has a setup arc only, from
+``s_axi_arvalid`` has the longest setup (855.2 ps at SS), then
+``s_axi_aresetn`` (825.9 ps). ``rst_n`` has a setup arc only, from
 the one-period bound on its release, and the CAN and LIN pins have no arc in
 mode func.
 
@@ -238,75 +235,97 @@ group of pins over the four copies, taken by ``flow/chromite_gw/budgets.tcl``
 on the placed top of commit 78478d5 (run *Scan, reset and port budgets on
 the placed top*), plus 100 ps for the tree's skew and routing. They stand in
 the partition's constraints, and the partition met every one of them in its
-sign-off of commit bc23627. The top's shares have not been measured again on
-the layout of commit 3cd8f19. The hand-off carries the budgets as
-``bus_group_budgets.sdc`` and as a table:
+sign-off of commit bc23627 and again in its sign-off of release 1.1. The
+same script on the placed top of release 1.1 (run record *Port budgets on
+the placed top of release 1.1*) gives the shares in the column "release
+1.1", with wires estimated from placement. The hand-off carries the budgets as ``bus_group_budgets.sdc`` and as a
+table:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 16 16 16
+   :widths: 34 10 14 14 14 14
 
    * - pins of ``bus_group``
      - way
      - top's share
      - margin
      - budget
+     - release 1.1
    * - ``rst_n``
      - in
      - 245 ps
      - 100 ps
      - 345 ps
+     - 240.8 ps
    * - ``up_ready``
      - in
      - 155 ps
      - 100 ps
      - 255 ps
+     - 172.8 ps
    * - ``dn_data``, ``dn_last``, ``dn_valid``
      - in
      - 260 ps
      - 100 ps
      - 360 ps
+     - 196.5 ps
    * - ``cfg_req_valid``, ``cfg_req_first``, ``cfg_req_data``
      - in
      - 490 ps
      - 100 ps
      - 590 ps
+     - 513.2 ps
    * - ``up_data``, ``up_last``, ``up_valid``
      - out
      - 230 ps
      - 100 ps
      - 330 ps
+     - 309.7 ps
    * - ``dn_ready``
      - out
      - 785 ps
      - 100 ps
      - 885 ps
+     - 637.2 ps
    * - ``cfg_req_ready``
      - out
      - 520 ps
      - 100 ps
      - 620 ps
+     - 445.1 ps
    * - ``cfg_rsp_*``
      - out
      - 380 ps
      - 100 ps
      - 480 ps
+     - 477.6 ps
    * - ``irq``
      - out
      - 425 ps
      - 100 ps
      - 525 ps
+     - 415.7 ps
    * - CAN and LIN pins
      - in, out
      - 620 ps and 30 ps of spine wire, set before the receive pins took the
        top's input registers
      -
      - 650 ps
+     -
    * - ``scan_in``, ``scan_out`` in mode func
      - in, out
      -
      -
      - 496.4 ps
+     -
+
+Every share of release 1.1 lies within its budget. Four exceed the share
+that their budget was set from: ``up_ready`` by 17.8 ps, the configuration
+requests by 23.2 ps, the up link by 79.7 ps and the configuration responses
+by 97.6 ps, so that the responses keep 2.4 ps of the 100 ps left for the
+tree's skew and routing. The budgets stay as they were, since the partition
+is signed off against them, and flat timing on the routed layout (below)
+meets every path through the partition pins.
 
 Every budget counts from core_clk's mean arrival at the partition's
 registers, which the sign-off sets as the ``-reference_pin`` of each delay.
@@ -318,10 +337,14 @@ The top's sign-off times each partition by its Liberty view, which takes an
 ideal slew at its inputs and no wire behind its outputs. Flat timing (``make
 flat-timing``) times the paths through the partition pins on the partitions'
 netlists with their parasitics instead, and it can see a partition's output
-a few picoseconds earlier than the view does (7.7 ps at ``dn_ready``). The
-top's ECO therefore gives the 473 registers behind partition outputs 16.3 ps
-of hold uncertainty in place of the clock's 8 ps. On the layout of commit
-3cd8f19 flat timing passes at both corners in both modes (worst slack in ps):
+a few picoseconds earlier than the view does (7.7 ps at ``dn_ready`` at FF on
+release 1.0's layout of commit ed09295). The top's ECO therefore gives the 474
+registers behind the 256 partition outputs 16.3 ps of hold uncertainty in
+place of the clock's 8 ps, the 24 registers behind the CAN and LIN inputs
+38 ps, and in its shift sessions the four registers behind ``scan_in[0]`` to
+``scan_in[3]`` 38 ps (specification, ECO on the routed top). On the layout of
+commit ef218ed flat timing passes at both corners in both modes (worst slack
+in ps):
 
 .. list-table::
    :header-rows: 1
@@ -335,35 +358,40 @@ of hold uncertainty in place of the clock's 8 ps. On the layout of commit
      - PMA RX setup
      - PMA RX hold
    * - SS, func
-     - +8.9
-     - +8.4
-     - +275.3
-     - +648.1
-     - +837.9
-     - +71.0
+     - +22.8
+     - +13.8
+     - +164.9
+     - +711.3
+     - +892.9
+     - +31.7
    * - SS, shift
-     - +676.9
-     - +30.5
-     - +1,027.0
+     - +771.0
+     - +13.8
+     - +975.2
      - none
-     - +676.9
+     - +771.0
      - none
    * - FF, func
-     - +263.2
-     - +5.8
-     - +578.6
-     - +400.0
-     - +937.5
-     - +43.9
+     - +227.3
+     - +8.1
+     - +575.0
+     - +387.0
+     - +973.3
+     - +23.8
    * - FF, shift
-     - +858.9
-     - +5.8
-     - +1,079.2
+     - +915.9
+     - +8.8
+     - +1,050.1
      - none
-     - +858.9
+     - +915.9
      - none
 
-Mode shift has no hold check between the PMA's clocks and ``scan_clk``.
+Mode shift has no hold check between the PMA's clocks and ``scan_clk``. The
+same run holds every clock tree pin to the constraints' 85 ps: the worst
+reads 83.7 ps at SS and 76.9 ps at FF
+(``u_clk_rst/u_axi_clock_gate/u_cell/CLK``), and the worst register or macro
+clock pin 58.7 ps and 49.3 ps. Of its 2,695 unannotated drivers, none drives
+a net with a load.
 
 Supplies
 --------
@@ -377,27 +405,27 @@ Supplies
      - IR limit
      - measured
    * - VDD
-     - bumps on M9 on a 43.2 um grid, each fed along 9.6 um of its strap; 26
+     - bumps on M9 on a 43.2 um grid, each fed along 9.6 um of its strap; 25
        M9 straps at a 21.6 um pitch from x = 4.864 um, M8 straps at a 10.8 um
        pitch, M7 via stacks to the partitions' M6 pins, M1 and M2 rails
      - 2% in the top, 1% in each partition
-     - 1.57% in the top, 0.57% in the partition
+     - 1.64% in the top, 0.58% in the partition
    * - VSS
      - as VDD, its straps 3.2 um east of those of VDD and its bumps half a
        pitch off in both directions, and seven more M9 straps over the PMA on
        its VSS bars; shared by the logic and the PMA and joined in metal
      - 2% in the top, 1% in each partition
-     - 1.80% in the top, 0.58% in the partition
+     - 1.83% in the top, 0.57% in the partition
    * - VDDA
      - its own six bumps, three in each of two rows, on three M9 straps
        21.6 um apart over the PMA, which take the PMA's M8 bars through V8;
        never joined to VDD
      - 2%
-     - 0.35%
+     - 0.28%
 
 The bump sites stand in the sign-off configuration, written from the routed
-top by ``make bump-sources``. On the layout of commit 3cd8f19 it places 52
-VDD, 54 VSS and 6 VDDA bumps, each fed as six points 1.6 um apart along its
+top by ``make bump-sources``. On the layout of commit ef218ed it places 62
+VDD, 51 VSS and 6 VDDA bumps, each fed as six points 1.6 um apart along its
 strap. Over the PMA the bumps stand in five rows, one bump spacing (19.5 um)
 apart, and the grid leaves out a bump that would stand closer than that to
 one of them:
@@ -410,54 +438,52 @@ one of them:
      - net
      - x (um)
      - y (um)
-   * - grid, 12 columns
-     - VDD
-     - 4.864 to 480.064, 43.2 apart, to 436.864 at y = 69.08
-     - 25.88, 69.08, 112.28, 155.48
    * - grid, 11 columns
+     - VDD
+     - 4.864 to 436.864, 43.2 apart
+     - 21.6, 64.8, 108.0
+   * - grid, 13 columns
+     - VDD
+     - 4.864 to 523.264, 43.2 apart
+     - 151.2, 194.4
+   * - grid, 10 to 12 columns
      - VSS
-     - 29.664 to 461.664, 43.2 apart
-     - 50.68, 93.88, 137.08, 180.28
+     - 29.664 to 418.464, 43.2 apart, to 461.664 at y = 86.4 and to
+       504.864 at y = 129.6 and 172.8
+     - 43.2, 86.4, 129.6, 172.8
    * - PMA rows -2 and 2
      - VSS
-     - 504.864, 526.464, 548.064
+     - 483.264, 504.864, 526.464
      - 15.02, 93.02
    * - PMA rows -1 and 1
      - VDDA
-     - 498.464, 520.064, 541.664
+     - 476.864, 498.464, 520.064
      - 34.52, 73.52
    * - PMA row 0
      - VDD
-     - 501.664, 523.264, 544.864
+     - 480.064, 501.664, 523.264
      - 54.02
-   * - east of the grid, above the PMA
-     - VDD
-     - 523.264
-     - 130.98, 174.18
-   * - east of the grid, above the PMA
-     - VSS
-     - 504.864, 548.064
-     - 137.46, 180.66
 
 The top's IR figures come from the project's own check on the layout of
-commit 3cd8f19 and these bump sites (``make ir-chromite_gw``, OpenROAD's
+commit ef218ed and these bump sites (``make ir-chromite_gw``, OpenROAD's
 static analysis at TT and 0.70 V with the workload's activity, 3 mW an SRAM,
-38.29 mW a partition, and the PMA at 8 mW on VDD and 40 mW on VDDA). The
-worst VDD and VSS points are at partition pins, and the PMA's own pins see
-2.93 mV on VDD and 12.39 mV on VSS. The partition's figures come from its
-sign-off of commit bc23627. The sign-off's IR check of the top would count
+38.17 mW a partition, and the PMA at 8 mW on VDD and 40 mW on VDDA). The
+worst VDD point is at a pin of ``u_group3`` (11.47 mV) and the worst VSS
+point at the PMA's own pin (12.81 mV, 11.62 mV at the worst partition pin);
+the PMA's pins see 3.47 mV on VDD. The partition's figures come from its
+sign-off of release 1.1. The sign-off's IR check of the top would count
 the PMA with 48 mW on each net it touches, but it stops before its analysis
 (see Open items).
 
-The sign-off's LVS of the layout of commit 3cd8f19 passed (0 shorts, 0 of
-34,156 nets open, 0 of 216 ports without their label) with VDDA as a net of
+The sign-off's LVS of the layout of commit ef218ed passed (0 shorts, 0 of
+27,115 nets open, 0 of 216 ports without their label) with VDDA as a net of
 its own, but it leaves no extracted netlist behind. ``make vdda-check``
 therefore extracts M7 to M9 of the top's GDS with KLayout's netlist extractor,
 the PMA's supply pins drawn in from its LEF as the sign-off takes them, and
 reads the extracted netlist: the net at VDDA's bumps carries the label VDDA
 alone, reaches ``uplink_pma/VDDA`` and no other pin, has no shape on M7 or V7,
 and is not the net at any VDD or VSS bump. On the hand-off GDS of the layout
-of commit 3cd8f19 it found VDDA on 21 M9 shapes, 3,528 V8 cuts and 24 M8
+of commit ef218ed it found VDDA on 21 M9 shapes, 3,528 V8 cuts and 24 M8
 shapes, reaching the PMA's pin and all 36 points of its six bumps, apart from
 VDD and VSS.
 
@@ -497,13 +523,13 @@ Scan
      - ports
      - flops each
      - shifted data
-   * - 0 to 2 (top)
-     - ``scan_in[2:0]``, ``scan_out[2:0]``
-     - 937
+   * - 0 (top)
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 955
      - inverted
-   * - 3 (top)
-     - ``scan_in[3]``, ``scan_out[3]``
-     - 938
+   * - 1 to 3 (top)
+     - ``scan_in[3:1]``, ``scan_out[3:1]``
+     - 956
      - not inverted
    * - 4g + 4 and 4g + 6 (group g)
      - ``scan_in[4g+4]``, ``scan_in[4g+6]`` and the same bits of ``scan_out``
@@ -514,11 +540,11 @@ Scan
      - 2,063
      - inverted
 
-That is 36,749 flops in all, 3,749 in the top and 8,250 in each partition,
+That is 36,823 flops in all, 3,823 in the top and 8,250 in each partition,
 which is every scan flop of each level. The shift simulation (``make
 scan-shift-chromite_gw``) traced each chain from ``scan_in[k]`` through the SI
-pins to ``scan_out[k]`` in the layout of commit 3cd8f19, with the partition's
-netlist of commit bc23627 in each copy, and shifted a pattern through all of
+pins to ``scan_out[k]`` in the layout of commit ef218ed, with the partition's
+netlist of release 1.1 in each copy, and shifted a pattern through all of
 them in 4,142 cycles at 10 ns. The top passes chains 4 to 19 from its ports to
 the partition's pins with no flop or inversion between them. The chains are
 stitched by location after placement, so their lengths hold for this layout
@@ -580,8 +606,8 @@ target that made it and the commit (with the files that differ from it), and
 The views are read back by ``views/readback.py``: the GDS in KLayout, the
 abstracts in OpenROAD, and the rest in OpenSTA, the netlists linked to the
 kit's cells, the SPEF and the constraints on their netlist. The hand-off of
-the layout of commit 3cd8f19 read 31 of 31 views (the top's netlist with
-33,517 instances and 213 ports, the partition's with 59,799 and 130).
+the layout of commit ef218ed read 31 of 31 views (the top's netlist with
+26,482 instances and 213 ports, the partition's with 59,560 and 130).
 
 Two checks hold the views to the layout. ``make vdda-check`` is described
 under Supplies. ``make model-check`` compares the top's Liberty at SS and FF
@@ -593,13 +619,13 @@ mode shift. The flat session drops the port delays, drivers, loads and
 derates that the model leaves out. An arc must agree within 8 ps, the hold
 uncertainty of the specification, so that a model error cannot use up the
 margin that the block keeps for hold. The figures below are from ``make
-handoff`` and ``make model-check`` on the layout of commit 3cd8f19.
+handoff`` and ``make model-check`` on the layout of commit ef218ed.
 
 ======= ======= ====== ============
 mode    corner  arcs   worst diff
 ======= ======= ====== ============
-func    SS      55     0.0 ps
-func    FF      55     0.0 ps
+func    SS      56     0.0 ps
+func    FF      56     0.0 ps
 shift   SS      37     0.0 ps
 shift   FF      37     0.0 ps
 ======= ======= ====== ============
@@ -675,19 +701,19 @@ that rests on them carries a 10% derate and is an estimate.
 Open items
 ----------
 
-- The top is not signed off. Its sign-off run gives ``SIGNOFF OPEN
-  chromite_gw``: 26 checks pass, among them slack (setup +17.2 ps at SS, hold
-  +8.4 ps at SS and +8.05 ps at FF in both modes), electrical, clocks and
-  LVS, and three stay open on rows of the sign-off's pending list. The
-  mutants catch 25 of 30 over all modules against a bar of 26. The power
-  check finds no running clock at the PMA model's clock pins, and the IR
-  check stops behind it, so both are listed as faults of the tool, and the
-  top's drop stands on the project's own check (see Supplies).
-- The top's own utilization at the floorplan is 49.3% against 56% (``make
-  check-floorplan-chromite_gw``), with the die within its outline goal, and
-  its aspect is 2.64:1 against about 2.5:1. Both stand in the pending list
-  with their reasons.
-- The clock trees' internal pins read up to 261.4 ps of slew at SS (``make flat-timing``), within
-  the kit's 320 ps, at the root buffer of the divided AXI clock behind its ``ICGx1`` gate and at
-  leaf buffers of core_clk at the ends of long branch nets. The registers' clock pins stay within
-  the sign-off's 60 ps at TT.
+- The top is not signed off. Its sign-off run on the layout of commit
+  ef218ed gives ``SIGNOFF OPEN chromite_gw``: 26 checks pass, among them
+  slack (setup +31.5 ps at SS, hold +13.85 ps at SS and +8.3 ps at FF in
+  both modes), port skew (core_clk 27.6 ps at SS), clock slew (48.7 ps at
+  the registers at TT), electrical, DRC and LVS, and three stay open on rows
+  of the sign-off's pending list. The mutants catch 25 of 30 over all
+  modules against a bar of 26. The power check finds no running clock at the
+  PMA model's clock pins, and the IR check stops behind it, so both are
+  listed as faults of the tool, and the top's drop stands on the project's
+  own check (see Supplies).
+- The bench has no run that cuts a header register access with a reset
+  (design review, case E1). The bench is locked for release 1.1, so the case
+  stays listed.
+- The top's port budget shares of release 1.1 use up to 97.6 ps of the
+  100 ps margin of their budgets (the configuration responses), on
+  placement's wire estimates; see Port budgets and timing at the pins.

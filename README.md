@@ -54,8 +54,10 @@ step. Every own check passes: flat timing at SS and FF in both modes (setup +22.
 Vt share, VDDA, the floorplan check and the hand-off read-back. `make check-floorplan-chromite_gw`
 passes at 56.5% within the outline goal, the grid check after placement finds VDD, VSS and VDDA
 connected, and global and detailed routing end with no overflow and no violation. Not run for
-release 1.1: `make signoff` from a clean checkout. The integration notes give release 1.1's
-outline, pins and partition, and release 1.0's figures elsewhere.
+release 1.1: `make signoff` from a clean checkout. The integration notes give release 1.1 in
+every section, from the layout of commit ef218ed, with the top's port-budget shares measured
+again on its placed top (run record *Port budgets on the placed top of release 1.1*: every share
+within its budget, the configuration responses 2.4 ps inside theirs).
 
 Open for release 1.1: the three pending rows of the top (mutants, and the two tool rows);
 bench runs that cut a header register access with a reset (review case E1), which the locked
