@@ -801,8 +801,8 @@ count as macro area.
        3,872 um2
      - 106.5 x 199.8 um (21,277 um2), 56.0% at the floorplan
    * - top own
-     - 23,027 cells synthesized, 3,273 um2 of cells after placement,
-       4 x 1,404 = 5,617 um2 of SRAM and 5,400 um2 of PMA
+     - 23,496 cells synthesized, 3,215 um2 of cells after placement
+       (22,889 cells), 4 x 1,404 = 5,617 um2 of SRAM and 5,400 um2 of PMA
      - see below
 
 A partition's width is set from its synthesized area at 56%, with each flop
