@@ -21,7 +21,9 @@ the clock trees (specification, Clock tree) and the response latency of the
 Ethernet header registers (chapter Interface). Its top gives ``SIGNOFF OPEN
 chromite_gw`` on the same three pending rows as release 1.0 (mutants, and the
 power and IR rows of the tool), with setup +31.5 ps at SS and hold +8.3 ps at
-FF.
+FF. A ``make signoff`` from a clean checkout of commit 2ce3101 (run record
+*Release 1.1*) rebuilt that layout with the same netlists and views and gave the
+same figures.
 
 Release 1.0 is commit 166c4a5. Its ``make signoff`` from a clean checkout (run record
 *Release 1.0*) rebuilt release 1.0's layout of commit 3cd8f19, with hand-off netlists and a

@@ -52,6 +52,7 @@ record                               level       stage     WNS (ps)      TNS (ps
 `chromite_gw_clock_split`_           chromite_gw sign-off  +7.1          0            +9.9      0, 0          3,659
 `chromite_gw_clock_split`_           chromite_gw sign-off  +31.5         0            +8.3      0, 0          3,651
 `chromite_gw_release_1_1_budgets`_   chromite_gw placement n/a           n/a          n/a       n/a           n/a
+`release_1_1`_                       chromite_gw clean run +31.5         0            +8.3      0, 0          3,651
 ==================================== =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst
@@ -88,6 +89,7 @@ record                               level       stage     WNS (ps)      TNS (ps
 .. _chromite_gw_clock_split: chromite_gw_clock_split.rst
 .. _chromite_gw_release_1_1: chromite_gw_release_1_1.rst
 .. _chromite_gw_release_1_1_budgets: chromite_gw_release_1_1_budgets.rst
+.. _release_1_1: release_1_1.rst
 
 The two top runs with a failure used a provisional view of bus_group while
 the partition's RTL was incomplete. Their figures show the flow fault and

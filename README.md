@@ -38,7 +38,16 @@ its cause (run record *The spine's demand at its cause*, specification *Floorpla
   `set_max_transition -clock_path`, derived in the specification from the sign-off's 60 ps at
   TT, and the tree is built to it at SS.
 
-State of this head. The partition `bus_group`, reshaped to 106.5 x 199.8 um, is **signed
+State of this head. Release 1.1 is the layout of commit ef218ed, built by `make signoff` from
+a clean checkout of commit 2ce3101 (run record *Release 1.1*: 362 minutes at 8 threads, exit 0;
+the commits after it change only documents and records). That run rebuilt both levels to the
+same netlists, DEF and hand-off views as the working tree's build, and gave `SIGNOFF PASS
+bus_group` (29 passed, `lock` included), `SIGNOFF OPEN chromite_gw` (27 passed, open on
+mutants, power and ir alone), 31 of 31 views read back, and every own check passing,
+`check-floorplan-chromite_gw` included. Beside it the partition passed the release bars
+(`--release`, 29 passed) and the three Murphi models of `make model` found no error.
+
+The partition `bus_group`, reshaped to 106.5 x 199.8 um, is **signed
 off** (`SIGNOFF PASS bus_group`, 28 passed, run record *bus_group reshaped for release 1.1*).
 The top `chromite_gw` stands **open, not signed off**, on its three pending rows alone: its
 sign-off run on the layout of commit ef218ed (`signoff run signoff/chromite_gw.toml -j 8
@@ -53,15 +62,15 @@ step. Every own check passes: flat timing at SS and FF in both modes (setup +22.
 +8.1 ps, every tree pin within 85 ps, the PMA's TX and RX timing met), IR drop, scan shift,
 Vt share, VDDA, the floorplan check and the hand-off read-back. `make check-floorplan-chromite_gw`
 passes at 56.5% within the outline goal, the grid check after placement finds VDD, VSS and VDDA
-connected, and global and detailed routing end with no overflow and no violation. Not run for
-release 1.1: `make signoff` from a clean checkout. The integration notes give release 1.1 in
+connected, and global and detailed routing end with no overflow and no violation. The
+integration notes give release 1.1 in
 every section, from the layout of commit ef218ed, with the top's port-budget shares measured
 again on its placed top (run record *Port budgets on the placed top of release 1.1*: every share
 within its budget, the configuration responses 2.4 ps inside theirs).
 
 Open for release 1.1: the three pending rows of the top (mutants, and the two tool rows);
 bench runs that cut a header register access with a reset (review case E1), which the locked
-bench does not have; `make signoff` from a clean checkout of the landing head.
+bench does not have. The top is therefore not signed off.
 
 | figure | release 1.0 (commit 166c4a5) | release 1.1 (layout of commit ef218ed) |
 |---|---|---|
@@ -147,7 +156,9 @@ freeze* in the specification). Later changes are ECOs.
 ## Targets and measured results
 
 Each figure names the commit whose files made it and the run that printed it (a bench run, or
-a record in `runs/` by its title). Rows marked 1.1 give this head's figures; every other figure
+a record in `runs/` by its title). Rows marked 1.1 give this head's figures, and the
+clean-checkout `make signoff` of commit 2ce3101 (run record *Release 1.1*) gave the same ones for
+every 1.1 figure of the sign-off and the own checks that it runs; every other figure
 is release 1.0's and rests on its layout, which this head no longer builds. Release 1.0's top
 layout is that of commit 3cd8f19 (floorplan,
 placement, tree and first routing those of commit 57a3cd3, with the grid of e316dcb and the ECO
