@@ -1420,6 +1420,186 @@ VDD, but the sign-off charges a macro's whole power to every supply net it
 touches, so it counts with 48 mW on both nets, which is pessimistic on each.
 The logic's power is taken from the activity of the workload run.
 
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 clocks every register in every cycle, and gates clocks only at
+the AXI clock's divider and the RX FIFO's rows. The table gives its power at
+TT on the layout of commit ef218ed. The partition's figures are the
+sign-off's, on the activity of its gate-level workload run (``test=burst``,
+a burst of two-word fragments on the down-link with the buses idle). The
+top's own figures come from ``scripts/power_table.py``, which takes the
+activity of the RTL trace of ``test=workload`` (cycles 5,000 to 9,000, in the
+back-to-back received frames) onto the routed top's registers and lets the
+timer carry it through the logic, capped at one change a cycle. On the
+partition's burst the same script reads 26.94 mW against the sign-off's
+26.17 mW. Light traffic is taken from the run in which the links are
+quietest while the clocks and the age scanner run: the partition's
+``test=scanner`` (cycles 200,000 to 300,000, with the down-link busy in 0.2%
+of the cycles and one CAN bus sending now and then) and the top's
+``test=registers`` (register accesses only, with idle blocks on the RX line).
+Each SRAM is also charged the specification's 3 mW, which is listed apart
+and is the same in every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - mW at TT, release 1.1
+     - partition, workload
+     - partition, light
+     - top's own, workload
+     - top's own, light
+   * - clock network
+     - 7.68
+     - 7.68
+     - 3.82
+     - 3.82
+   * - registers
+     - 8.43
+     - 8.39
+     - 4.02
+     - 3.83
+   * - combinational
+     - 0.86
+     - 1.26
+     - 3.08
+     - 1.98
+   * - SRAMs, Liberty
+     - 9.20
+     - 9.19
+     - 9.20
+     - 9.19
+   * - level without the SRAM estimates
+     - 26.17
+     - 26.52
+     - 20.11
+     - 18.82
+   * - SRAM estimates
+     - 12.00
+     - 12.00
+     - 12.00
+     - 12.00
+
+The partition's light figure and both of the top's come from the project's
+script. Clocking draws most of the power at both levels whatever the
+traffic: a register's clock pin draws 1.02 uW at 805.66 MHz (0.51 uW on
+axi_clk) whether or not its data changes, and an SRAM's clock pin 2.7 pJ a
+cycle (2.17 mW) whether or not it is selected. So light traffic saves under
+2% in the partition and 6% in the top. Leakage is 0.73 mW in the partition,
+of which 0.52 mW is the SRAMs' and 0.14 mW the SLVT cells' (17.9% of the
+cells, 68% of the cells' leakage), and 0.61 mW in the top (21.7% SLVT).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - unit, partition at the workload
+     - cells
+     - mW
+   * - clock tree
+     - 766 buffers
+     - 7.72
+   * - ``u_reassembler``
+     - 1,549 flops
+     - 1.96
+   * - ``u_group_regs``
+     - 1,529 flops
+     - 1.61
+   * - ``u_segmenter``
+     - 990 flops
+     - 1.02
+   * - ``u_classifier``
+     - 841 flops
+     - 0.89
+   * - ``g_can[0..3].u_can``, each
+     - 670 flops
+     - 0.76
+   * - ``u_up_link_port``
+     - 221 flops
+     - 0.23
+   * - ``g_lin[0..1].u_lin``, each
+     - 144 flops
+     - 0.15
+   * - ``u_down_link_port``, ``u_cfg_target``
+     - 69 and 83 flops
+     - 0.10 each
+
+In the top the clock tree draws 3.82 mW, and the receive path (``u_gearbox_rx``
+0.83, ``u_pcs_rx`` 0.76, ``u_mac_rx`` 0.74, ``u_rx_fifo`` 0.65,
+``u_ingress_buffer`` 0.58 mW) and the transmit path (``u_pcs_tx`` 0.55,
+``u_gearbox_tx`` 0.51, ``u_mac_tx`` 0.31 mW) draw the most of its cells,
+followed by ``u_egress_buffer`` (0.42), ``u_axi_regs`` (0.33) and the eight
+link slices (0.49 mW together).
+
+Register banks
+~~~~~~~~~~~~~~
+
+A bank is the set of flops that load under one condition.
+``scripts/register_banks.py`` finds the banks in the RTL (Yosys, after
+``opt_dff``), runs the level's bench on that netlist with each load
+condition as a named wire, and counts the cycles in which each condition
+holds. The shares below are of the workload's cycles out of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - bits loading in
+     - partition, workload
+     - partition, light
+     - top's own, workload
+     - top's own, light
+   * - under 10% of the cycles
+     - 5,486
+     - 5,626
+     - 2,178
+     - 2,344
+   * - 10% to 50%
+     - 310
+     - 170
+     - 272
+     - 256
+   * - 50% or more
+     - 2,548
+     - 2,548
+     - 1,378
+     - 1,228
+
+In the partition, 1,712 of the bits at 50% or more have no load condition
+(the context pipeline, the link ports' data path, the synchronizers and the
+bit timing's prescalers), and 836 have one that always holds, chiefly the
+22 event counters of ``u_group_regs`` (704 bits), which add their increment
+in every cycle, zero or not. The largest banks that hold are the
+segmenter's frame fields (64 bits for each CAN bus), the reassembler's
+transmit head fields (64 bits for each bus) and LIN data (64 bits for each
+LIN bus), the up-link port's four queue words, the CAN controllers'
+received identifier, header, acceptance field and CRC registers, the
+acceptance windows (736 bits at 8 windows) and the configuration registers
+(584 bits). None of them loads in the burst. In the top the banks under 10%
+include the RX FIFO rows, which are already gated (528 bits, 6% each), the
+AXI registers (388 bits, idle in the window), the buffer control and header
+registers, and the link slices' skid entries. The MAC, PCS and gearbox
+registers load in half the cycles or more and are not gated.
+
+The targets of release 1.2 follow from the table. Each level's power
+without the SRAM estimates must fall by 20%: from 26.17 to at most 20.94 mW
+in the partition, and from 20.11 to at most 16.09 mW in the top. Gating the
+partition's banks under 50% takes out at most their clock pins' share
+while they hold (5.6 mW), their feedback muxes (a part of the 0.86 mW of
+combinational power) and the part of the clock network below the gates,
+which is in proportion to the flops behind them (70% of the flops, so up to
+5.4 mW of the 7.68 mW, less the trunk and the gates' own 0.7 uW each). The
+plan's reckoning took 26 mW as the logic's power, but 9.20 mW of it is the
+SRAMs' own clock pins, and the register clock pins and muxes together are
+9.3 mW, so gating the banks under a tenth of the cycles alone gives about
+8 mW, not 10. Gating each SRAM's clock to the cycles in which it is
+selected takes its 2.7 pJ a cycle out of every other cycle: in the workload
+the payload SRAMs are selected in 3% and 1.5% of the cycles, the segment
+SRAM in none, the context SRAM in most, and the top's ingress SRAMs in 9%
+and its egress SRAMs in none. The SRAM estimates are fixed figures and
+carry no part of this saving.
+
 Test
 ----
 

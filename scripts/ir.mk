@@ -7,7 +7,7 @@ ir_bench_sources := design.json signoff/chromite_gw.toml tb/bench_debug.py scrip
 # the workload's activity of the top's own logic, traced on the RTL after the payload pool has filled
 $(IR_ACTIVITY): $(ir_bench_sources)
 	python3 scripts/workload_activity.py --config signoff/chromite_gw.toml --run test=workload \
-	  --first 5000 --cycles 4000 --jobs 4 --out $(IR_BUILD)/activity
+	  --first 5000 --cycles 4000 --line-rate --trace-off 'dut.u_group*.*.*' --jobs 4 --out $(IR_BUILD)/activity
 
 ir-activity-chromite_gw: $(IR_ACTIVITY)
 

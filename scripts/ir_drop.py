@@ -137,6 +137,22 @@ def workload_activity(path, scope):
     return activity, seconds
 
 
+# an openroad session on one script; its log must end with the script's own last line
+def run_openroad(script, environment, log_path, threads, timeout, done):
+    try:
+        with open(log_path, "w") as handle:
+            result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(min(threads, 4)),
+                                     str(script)],
+                                    stdout=handle, stderr=subprocess.STDOUT, env=environment, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise CannotRun(f"openroad ran past {timeout} s; see {log_path}")
+    log = log_path.read_text()
+    errors = [line for line in log.splitlines() if re.match(r"\[ERROR|Error", line)]
+    if result.returncode != 0 or errors or done not in log:
+        raise CannotRun(f"openroad stopped (exit {result.returncode}): {errors[0] if errors else log.splitlines()[-1:]}; see {log_path}")
+    return log
+
+
 def liberty_files(project, partition):
     folder = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM"
     files = []
@@ -232,25 +248,16 @@ def main():
                        IR_ODB=str(inputs[0].resolve()), IR_SDC=str(inputs[1].resolve()),
                        IR_SPEF=str(inputs[2].resolve()), IR_PROJECT=str(project),
                        IR_THREADS=str(min(args.threads, 4)), IR_OUT=str(out), IR_VOLTS=str(SUPPLY_V),
-                       IR_SITES=str(out / "sites.txt"), IR_SAIF=str(Path(args.activity).resolve()),
-                       IR_SCOPE=args.scope, IR_NETS=str(out / "nets.txt"),
+                       IR_SITES=str(out / "sites.txt"), ACTIVITY_SAIF=str(Path(args.activity).resolve()),
+                       ACTIVITY_SCOPE=args.scope, ACTIVITY_NETS=str(out / "nets.txt"),
+                       ACTIVITY_MACROS=" ".join(macro_mw),
                        IR_MACRO_MW=" ".join(f"{ref} {{{' '.join(f'{net} {mw}' for net, mw in nets.items())}}}"
                                             for ref, nets in macro_mw.items()))
     for name in ["loads.txt"] + [f"{net}.{kind}" for net in NETS for kind in ("vsrc", "voltage.csv")]:
         (out / name).unlink(missing_ok=True)
 
     log_path = out / "ir_drop.log"
-    try:
-        with open(log_path, "w") as handle:
-            result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(min(args.threads, 4)),
-                                     str(project / "scripts/ir_drop.tcl")],
-                                    stdout=handle, stderr=subprocess.STDOUT, env=environment, timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        raise CannotRun(f"openroad ran past {args.timeout} s; see {log_path}")
-    log = log_path.read_text()
-    errors = [line for line in log.splitlines() if re.match(r"\[ERROR|Error", line)]
-    if result.returncode != 0 or errors or "ir_drop done" not in log:
-        raise CannotRun(f"openroad stopped (exit {result.returncode}): {errors[0] if errors else log.splitlines()[-1:]}; see {log_path}")
+    log = run_openroad(project / "scripts/ir_drop.tcl", environment, log_path, args.threads, args.timeout, "ir_drop done")
     if stamp(inputs) != before:
         raise CannotRun(f"{args.results}/{args.stage}.* changed during the run; run again")
 

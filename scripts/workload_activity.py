@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
+import tomllib
 import subprocess
 import sys
 from pathlib import Path
@@ -19,8 +21,11 @@ class CannotRun(Exception):
 def run_bench(args, trace):
     command = [sys.executable, "tb/bench_debug.py", "--config", args.config, "--run", args.run,
                "--out", str(args.out / "bench"), "--jobs", str(min(args.jobs, 4)), "--timeout", str(args.timeout),
-               "--trace", str(trace), "--trace-window", str(args.first), str(args.cycles),
-               "--trace-scope", "dut", "--trace-off", "dut.u_group*.*.*"]
+               "--trace", str(trace), "--trace-scope", "dut"]
+    if not args.whole_run:
+        command += ["--trace-window", str(args.first), str(args.cycles)]
+    for pattern in args.trace_off:
+        command += ["--trace-off", pattern]
     trace.unlink(missing_ok=True)
     log_path = args.out / "bench.log"
     with open(log_path, "w") as handle:
@@ -29,7 +34,8 @@ def run_bench(args, trace):
     failures = [line for line in log.splitlines() if re.match(r"BENCH (ERROR|FAIL)", line)]
     if failures:
         raise CannotRun(f"the bench reported {failures[0]!r} before the window closed; see {log_path}")
-    if result.returncode != 0 or f"trace of cycles {args.first} to {args.first + args.cycles}" not in log:
+    window = "BENCH PASS" if args.whole_run else f"trace of cycles {args.first} to {args.first + args.cycles}"
+    if result.returncode != 0 or window not in log:
         raise CannotRun(f"the {args.run} run stopped before the window closed (exit {result.returncode}); see {log_path}")
 
 
@@ -140,7 +146,7 @@ def saif_name(name):
     return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
 
 
-def write_saif(path, variables, counts, duration, scale_ps):
+def write_saif(path, design, variables, counts, duration, scale_ps):
     tree = {}
     for code, entries in variables.items():
         for scope, bits in entries:
@@ -150,7 +156,7 @@ def write_saif(path, variables, counts, duration, scale_ps):
             nets = node.setdefault("", {})
             for name, figures in zip(bits, counts[code]):
                 nets[name] = figures
-    lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', '(DESIGN "chromite_gw")',
+    lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', f'(DESIGN "{design}")',
              '(PROGRAM_NAME "workload_activity.py")', "(DIVIDER / )", f"(TIMESCALE {scale_ps} ps)",
              f"(DURATION {duration})"]
 
@@ -178,6 +184,11 @@ def main():
     parser.add_argument("--run", default="test=workload")
     parser.add_argument("--first", type=int, default=5000, help="first traced core cycle")
     parser.add_argument("--cycles", type=int, default=4000)
+    parser.add_argument("--whole-run", action="store_true", help="trace the run from start to end, not a window")
+    parser.add_argument("--line-rate", action="store_true",
+                        help="require the back-to-back received frames of the workload in the window")
+    parser.add_argument("--trace-off", action="append", default=[], metavar="PATTERN")
+    parser.add_argument("--period-ns", type=float, help="core clock period, where the design's first clock has none")
     parser.add_argument("--trace", type=Path, help="reduce this trace and run no bench")
     parser.add_argument("--out", type=Path, default=Path("build/own_checks/ir/activity"))
     parser.add_argument("--jobs", type=int, default=4)
@@ -198,22 +209,31 @@ def main():
     if scale_ps < 1 or abs(scale_ps * 1e-12 - scale) > 1e-18:
         raise CannotRun(f"timescale of {scale} s is not whole picoseconds")
     duration = end - start
-    period = duration * scale / args.cycles
+    config = tomllib.loads(Path(args.config).read_text())
+    design = json.loads(Path(config["design"]).read_text())
+    period_ns = args.period_ns or design["clocks"][0]["period_ns"]
+    if args.whole_run and not period_ns:
+        raise CannotRun(f"{config['design']} gives no clock period; give --period-ns")
+    cycles = round(duration * scale / (period_ns * 1e-9)) if args.whole_run else args.cycles
+    period = duration * scale / cycles
+    bits = sum(len(entries[0][1]) for entries in variables.values())
+    first = 0 if args.whole_run else args.first
+    summary = (f"{args.run}, cycles {first} to {first + cycles} ({duration * scale * 1e9:.1f} ns), "
+               f"{bits} traced bits")
 
     # the window must lie in the back-to-back frames of the workload
-    ends = [counts[code][0][0] for code, entries in variables.items()
-            for scope, bits in entries if f"{scope}/{bits[0]}" == FRAME_END]
-    if not ends:
-        raise CannotRun(f"the trace has no {FRAME_END}")
-    frames = ends[0] // 2
-    expected = args.cycles / FRAME_CYCLES
-    bits = sum(len(entries[0][1]) for entries in variables.values())
-    summary = (f"cycles {args.first} to {args.first + args.cycles} ({duration * scale * 1e9:.1f} ns), "
-               f"{bits} traced bits, {frames} frames received of {expected:.0f} at line rate")
-    if frames < STEADY_SHARE * expected:
-        raise CannotRun(f"{summary}; under {STEADY_SHARE:.0%}, so the window is not in the sustained traffic")
+    if args.line_rate:
+        ends = [counts[code][0][0] for code, entries in variables.items()
+                for scope, bits in entries if f"{scope}/{bits[0]}" == FRAME_END]
+        if not ends:
+            raise CannotRun(f"the trace has no {FRAME_END}")
+        frames = ends[0] // 2
+        expected = cycles / FRAME_CYCLES
+        summary += f", {frames} frames received of {expected:.0f} at line rate"
+        if frames < STEADY_SHARE * expected:
+            raise CannotRun(f"{summary}; under {STEADY_SHARE:.0%}, so the window is not in the sustained traffic")
 
-    write_saif(saif, variables, counts, duration, scale_ps)
+    write_saif(saif, design["top"], variables, counts, duration, scale_ps)
     print(f"workload activity: {summary}, core period {period * 1e9:.3f} ns")
     print(f"workload activity: PASS, {saif}")
     return 0
