@@ -345,3 +345,47 @@ latencies in the interface's table were measured again and hold.
        between the start of the access and BVALID may carry either value.
      - ``registers`` reads every header register back after its write; a frame sent right after
        the write is *open*
+
+Clock gates of release 1.2
+--------------------------
+
+The clock gates of release 1.2 (specification, *Clock gating*) were read against the
+specification by a reviewer who had no part in them, before the first layout. The reviewer
+turned each gate and its bank back into a register with a load enable and ran Yosys's
+equivalence passes (``equiv_make``, ``equiv_simple``, ``equiv_induct``) of the ungated RTL
+against that of release 1.1, with the SRAMs and the gate cell as black boxes. The whole partition
+and the top's ``uplink_regs``, ``cfg_master``, ``group_arbiter``, ``tunnel_encap`` and
+``tunnel_decap`` were proved equal register for register. In ``axi_regs``, ``egress_buffer`` and
+``ingress_buffer`` the passes left only words that the change had renamed in arrays, which were
+read by hand. The priority chains of the CAN error counters, the group counters, the interrupt
+status, the segmenter's verdicts and the configuration beats, resets in the cycle of a load, the
+clock of each gate against its enable's, and every use of an SRAM's read data after a cycle
+without a select were worked through by hand. The reviewer did not time the enables, which is
+left to the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason
+     - covered by
+   * - G1
+     - serious
+     - The top's four SRAM wrappers (``u_egress_ram0``, ``u_egress_ram1``, ``u_ingress_ram0``,
+       ``u_ingress_ram1``) leave the new ``scan_en`` port unconnected, so their gates' ``SE`` pins
+       float. In shift the macros would not be clocked, and in silicon the pins are open CMOS
+       inputs. Verilator reads the pin as 0 and Icarus as z, so no bench run shows it.
+     - ``scan_en`` is connected to all four.
+     - ``shift_capture.py`` on the top's netlists, which fails on any gate whose ``SE`` does not
+       take ``scan_en`` or ``scan_mode`` through buffers alone; Verilator lint shows no
+       ``PINMISSING``
+   * - G2
+     - minor
+     - Five of the top's event counters load ``count + (count != 32'hFFFF_FFFF)`` while their gate
+       is open, so a saturated counter reloads its own value. A fault that holds such a gate open
+       cannot be seen on a saturated counter.
+     - No fault: the counter holds the value it held in release 1.1 in every cycle.
+     - the equivalence above

@@ -23,7 +23,9 @@ make target                 script                          bound
                                                             at most 2% of 0.70 V
 ``shift-capture``           ``scripts/shift_capture.py``    every scan flop's ``SE`` takes ``scan_en``
                                                             through buffers alone, and its next state
-                                                            with ``SE`` at 1 does not read ``D``
+                                                            with ``SE`` at 1 does not read ``D``; every
+                                                            clock gate's ``SE`` takes ``scan_en`` or
+                                                            ``scan_mode`` through buffers alone
 ``partition-pins``          ``scripts/partition_pins.py``   the partition's ``scan_in`` reaches only
                                                             ``SI`` pins, its other inputs only ``D``
                                                             pins and clock gate enables, and
@@ -36,6 +38,29 @@ channels between partitions to at most 10 um. Every target runs even when an ear
 and the make target fails if any of them did. The partition's static IR drop is measured by
 ``signoff`` itself. Its check of the top stops without the workload's power, because the PMA
 model's clock pins show it no running clock, so ``ir_drop.py`` stands in for it at the top.
+
+Power, register banks and port traces
+-------------------------------------
+
+Three more scripts measure rather than bound. ``make power-bus_group`` and ``make
+power-chromite_gw`` run ``scripts/power_table.py``, which gives a level's power at TT by group
+(clock network, registers, combinational, SRAMs), by unit and its leakage by Vt. For the
+partition's workload it sorts the sign-off's own instance table and figures. Elsewhere it reads
+the routed level with the flow's extraction and the activity of an RTL trace of a bench run
+(``scripts/workload_activity.py``): each register takes the activity of the register bit that it
+is named after, every other pin is left to the timer and held to one change a cycle, and each
+SRAM is also charged its 3 mW estimate, listed apart. A trace without the level's scope, fewer
+than 90% of the registers matched, or a sign-off folder without its report stops it
+(``make power-case`` shows both). ``make register-banks-bus_group`` and
+``register-banks-chromite_gw`` run ``scripts/register_banks.py``, which finds the register banks
+of the RTL and counts the share of the workload's cycles in which each loads, by running the
+bench on a Yosys netlist of the RTL with each load condition kept as a wire. ``make
+port-trace-bus_group`` and ``port-trace-chromite_gw`` run ``scripts/port_trace_compare.py``,
+which runs every bench run on the working tree and on a reference commit (``REFERENCE``, 650cca4
+unless given) and compares the values at the level's ports in every cycle. It fails on the first
+difference, and also when a trace holds any signal other than the ports. In the top's ``resets``
+run, which starts from random values, a difference counts only where two seeds of the reference
+agree.
 
 Scan shift
 ----------

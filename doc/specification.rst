@@ -1600,6 +1600,86 @@ SRAM in none, the context SRAM in most, and the top's ingress SRAMs in 9%
 and its egress SRAMs in none. The SRAM estimates are fixed figures and
 carry no part of this saving.
 
+Clock gating
+~~~~~~~~~~~~
+
+From release 1.2 each bank that loads in under half the workload's cycles
+and is at least 8 bits wide takes its clock through its own gate, the
+``clock_gate`` wrapper (ICGx1). The gate's enable is the bank's load
+condition, ORed with the reset where the bank has one, and the bank's D
+input has no path back from its Q, so the gate alone decides when the bank
+loads and a fault in the enable changes what the bank holds. Every register
+holds in every cycle what it held in release 1.1, so no transfer, latency or
+register response moves.
+
+A closed gate draws 0.7 uW (the RX FIFO's row gates at the workload) and
+takes 0.26 um2, against 1.02 uW of clock power and about 0.13 um2 of
+feedback mux for each flop that it serves. Power therefore breaks even at
+one flop and area at two. A gate also adds a load to its enable's logic and
+a branch to the clock tree, and every gate slows the benches' RTL
+simulation, so banks under 8 bits stay ungated, but for a few control
+registers of 4 to 7 bits whose load condition is already a decoded write or
+strobe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - unit
+     - gates
+     - bits
+     - enables
+   * - ``u_group_regs``, ``u_cfg_target``, ``u_classifier``
+     - 91
+     - 2,300
+     - a register write to the bank's address, a counter's event, a read,
+       a configuration beat, a frame's key
+   * - ``g_can[0..3].u_can``, each
+     - 10
+     - 431
+     - the bit engine's registered sample and preparation strobes, a CRC
+       shift, a received header or byte, a payload word, an error counter
+       event, the TDC's measurement
+   * - ``g_lin[0..1].u_lin``, each
+     - 3
+     - 86
+     - the bit tick and mid-bit strobes, a slot load, a received byte
+   * - ``u_segmenter``, ``u_reassembler``, link ports
+     - 118
+     - 1,934
+     - a frame's verdict, a stored byte, a buffer's close, a fragment's
+       start, a page allocation, a transmitted word, a queue push, a skid
+       fill
+   * - each SRAM wrapper
+     - 1
+     - the macro
+     - the SRAM's select, ``ce``
+   * - top's own logic
+     - 54
+     - 1,326
+     - an AXI transfer, a configuration access or beat, a header register
+       write, a counter's event, a word taken by the arbiter or the
+       encapsulator, a stored or read row of the frame buffers
+
+The partition has 259 gates and the top 67 of its own, with the RX FIFO's
+eight and the AXI clock's divider. The context pipeline, the link ports'
+data path, the bit timing's prescalers, the MAC, PCS and gearboxes, the
+synchronizers and the link slices' output registers load in most cycles and
+are not gated. Two of the top's counters (``rx_good`` and
+``rx_drop_overflow``) and the ingress buffer's row pointers stay ungated
+because their load conditions come through the row subtraction, too late
+for a gate.
+
+An SRAM's gate opens only in a cycle that reads or writes it, so the macro
+sees no clock edge in any other cycle. Its read data then holds the last
+read instead of going unknown as in the kit's model, and the design uses
+read data only in the cycle after a read, as before.
+
+Every gate's test enable is ``scan_en``, so in shift every gate is open and
+every flop shifts on scan_clk. The shift mode's case analysis holds
+``scan_en`` at 1, and ``shift_capture.py`` proves that the gates' ``SE``
+pins, like the scan flops' own, take ``scan_en`` through buffers alone.
+
 Test
 ----
 
@@ -1667,8 +1747,13 @@ verification record. For release 1.1 the top's RTL changed once more, for the
 top's utilization (the utilization row of the pending list, 49.3% against
 56%): the header registers moved to ``uplink_regs`` at the east end and the
 configuration responses share one bus (commit f80864c, review cases E1 and
-E2). The RTL is frozen again at that commit. The partition's RTL is that of
-commit bc23627. Later changes to the function are ECOs on the frozen design.
+E2). The RTL was frozen again at that commit, with the partition's RTL that of
+commit bc23627. For release 1.2 the RTL of both levels changed once more,
+for power (sections Power at the workload, Register banks and Clock gating):
+the register banks that hold their value in most cycles and every SRAM take
+their clocks through gates, with every register holding in every cycle what
+it held before. The RTL is frozen again with the clock gates, at the commit
+that adds them. Later changes to the function are ECOs on the frozen design.
 The areas below are measured on the present freeze, and the outline is what
 the areas would give at exactly 56% and 2.5:1.
 

@@ -8,7 +8,8 @@ import sys
 
 
 # In shift scan_en is 1, so a hold exception on the scan flops' D pins stands if every SE pin takes
-# scan_en through buffers alone and the flop's next state with SE at 1 does not read D.
+# scan_en through buffers alone and the flop's next state with SE at 1 does not read D. Every clock
+# gate's SE must take scan_en or scan_mode the same way, so that every gate is open in shift.
 
 
 def fail(message):
@@ -122,13 +123,21 @@ def trace(net, port, inputs, assigns, drivers, instances):
     return f"no end after {len(seen)} buffers"
 
 
-def check_level(path, top, port, partition=None):
+def check_level(path, top, port, gate_ports, partition=None):
     inputs, assigns, instances = read_netlist(path, top)
     if port not in inputs:
         fail(f"{path}: {top} has no input {port}")
     drivers = driver_map(instances)
-    flops, cells = 0, set()
+    flops, gates, cells = 0, 0, set()
     for name, (cell, pins) in instances.items():
+        if cell.startswith("ICG"):
+            gates += 1
+            errors = [trace(pins.get("SE", ""), gate_port, inputs, assigns, drivers, instances)
+                      for gate_port in gate_ports if gate_port in inputs]
+            if not errors or all(errors):
+                fail(f"{top}: SE of gate {name} takes none of {', '.join(gate_ports)} through buffers alone: "
+                     f"{errors[0] if errors else 'no such input'}")
+            continue
         if partition and cell == partition:
             error = trace(pins.get(port, ""), port, inputs, assigns, drivers, instances)
             if error:
@@ -143,7 +152,7 @@ def check_level(path, top, port, partition=None):
             fail(f"{top}: SE of {name} does not take {port} through buffers alone: {error}")
     if not flops:
         fail(f"{path}: no scan flop in {top}")
-    return flops, cells
+    return flops, gates, cells
 
 
 def main():
@@ -153,6 +162,8 @@ def main():
     parser.add_argument("--partition-netlist", help="the partition's final netlist")
     parser.add_argument("--partition", default="bus_group")
     parser.add_argument("--port", default="scan_en")
+    parser.add_argument("--gate-port", action="append", default=[], help="an input that may open the clock gates "
+                        "in shift (default scan_en and scan_mode)")
     parser.add_argument("--liberty", action="append", default=[], help="Liberty files or globs")
     args = parser.parse_args()
 
@@ -164,9 +175,10 @@ def main():
         levels.append((args.partition_netlist, args.partition, None))
     cells = set()
     for path, top, partition in levels:
-        flops, used = check_level(path, top, args.port, partition)
+        flops, gates, used = check_level(path, top, args.port, args.gate_port or [args.port, "scan_mode"], partition)
         cells |= used
-        print(f"shift_capture: {top}: SE of {flops} scan flops takes {args.port} through buffers alone")
+        print(f"shift_capture: {top}: SE of {flops} scan flops takes {args.port} through buffers alone, "
+              f"and SE of {gates} clock gates the same")
     states = liberty_states(libraries, cells)
     for cell in sorted(cells):
         if not ignores_data(states[cell]):

@@ -74,6 +74,8 @@ own-checks-cases:
 	  --netlist tests/cases/shift/shift_case.v --liberty '$(own_seq_libs)'; \
 	expect_fail "depends on D with SE at 1" python3 scripts/shift_capture.py \
 	  --netlist tests/cases/shift/plain_case.v --liberty tests/cases/shift/data_flop.lib; \
+	expect_fail "SE of gate bank_gate takes none of scan_en, scan_mode" python3 scripts/shift_capture.py \
+	  --netlist tests/cases/shift/gate_case.v --liberty '$(own_seq_libs)'; \
 	python3 scripts/partition_pins.py --netlist tests/cases/partition_pins/pins_case.v \
 	  --liberty '$(own_kit_libs)' $(own_sram_libs) || status=1; \
 	expect_fail "scan_in\[1\] reaches D of SDFHx1_ASAP7_75t_L second" python3 scripts/partition_pins.py \

@@ -106,9 +106,14 @@ Ports
      - out, in
      - 2
      - LIN bus pins, bus m on bit m; receive inputs as for CAN
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_en``
      - in
-     - 1, 4
+     - 1
+     - test enable of every clock gate; it also selects the scan inputs of the
+       flops, which the flow stitches after placement
+   * - ``scan_in``
+     - in
+     - 4
      - not read in RTL, the chains are stitched after placement
    * - ``scan_out``
      - out
@@ -660,15 +665,15 @@ flow scripts rely on.
      - ports
      - contents
    * - ``sram_256x64``
-     - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``
-     - fakeram_256x64 ``u_macro``
+     - ``clk``, ``scan_en``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``
+     - ``clock_gate`` ``u_clock_gate`` and fakeram_256x64 ``u_macro``
    * - ``sram_128x64``
-     - ``clk``, ``ce``, ``we``, ``addr[6:0]``, ``wdata[63:0]``, ``rdata[63:0]``
-     - fakeram7_128x64 ``u_macro``
+     - ``clk``, ``scan_en``, ``ce``, ``we``, ``addr[6:0]``, ``wdata[63:0]``, ``rdata[63:0]``
+     - ``clock_gate`` ``u_clock_gate`` and fakeram7_128x64 ``u_macro``
    * - ``sram_256x128``
-     - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``,
+     - ``clk``, ``scan_en``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``,
        ``rdata[127:0]``
-     - fakeram_256x128 ``u_macro``
+     - ``clock_gate`` ``u_clock_gate`` and fakeram_256x128 ``u_macro``
    * - ``clock_gate``
      - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
      - ICGx1_ASAP7_75t_R ``u_cell``
@@ -683,8 +688,10 @@ flow scripts rely on.
      - flops ``stage1`` and ``stage2`` with asynchronous clear
 
 The SRAMs write ``wdata`` when ``ce`` and ``we`` are 1 and return the row's
-previous content on ``rdata`` after the clock edge. ``rdata`` is undefined
-after a cycle without ``ce``.
+previous content on ``rdata`` after the clock edge. Each wrapper clocks its
+macro through its own gate, enabled by ``ce``, so the macro sees an edge only
+in a cycle that reads or writes it. ``rdata`` is undefined after a cycle
+without ``ce``, and no unit reads it then.
 
 The ASAP7 library has no 2:1 multiplexer cell, so ``clock_mux`` is the
 and-or cell AO22x2 with ``clk0`` and the inverted ``select`` on one pair of

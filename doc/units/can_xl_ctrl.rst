@@ -42,6 +42,10 @@ Ports
      - in
      - 1
      - core clock, synchronous active-low reset
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the unit's clock gates
    * - ``can_rx``
      - in
      - 1

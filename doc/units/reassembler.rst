@@ -50,6 +50,10 @@ The per-bus CAN and LIN ports are packed arrays indexed by the bus within its ki
      - in
      - 1
      - core clock, synchronous active-low reset
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the unit's clock gates
    * - ``in_data``
      - in
      - 32

@@ -86,7 +86,7 @@ Units and instances
 Scan chain ports are wired as ``scan_in[4g+4+k]`` to ``u_group<g>.scan_in[k]`` and
 ``u_group<g>.scan_out[k]`` to ``scan_out[4g+4+k]``. ``scan_out[3:0]`` is tied to 0 in the RTL,
 because the top's own chains 0 to 3 are stitched in layout. ``scan_en`` goes to every partition and
-to the RX FIFO.
+to every unit of the top that holds a clock gate, as the test enable of each gate.
 
 The CAN and LIN inputs are asynchronous. Each is taken into a register of the top, in the spine
 above its group and on the top's own clock tree, and then passes the two-stage synchronizer in its

@@ -54,6 +54,7 @@ module bus_group #(
   cfg_target u_cfg_target (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .cfg_req_valid   (cfg_req_valid),
     .cfg_req_first   (cfg_req_first),
     .cfg_req_data    (cfg_req_data),
@@ -96,6 +97,7 @@ module bus_group #(
   group_regs u_group_regs (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .reg_write           (reg_write),
     .reg_read            (reg_read),
     .reg_address         (reg_address),
@@ -169,6 +171,7 @@ module bus_group #(
     can_xl_ctrl u_can (
       .clk                    (clk),
       .rst_n                  (rst_n),
+      .scan_en                (scan_en),
       .can_rx                 (can_rx[n]),
       .can_tx                 (can_tx[n]),
       .cfg_ctrl               (can_ctrl[n]),
@@ -241,6 +244,7 @@ module bus_group #(
     lin_commander u_lin (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .lin_rx          (lin_rx[m]),
       .lin_tx          (lin_tx[m]),
       .enable          (lin_enable[m]),
@@ -274,6 +278,7 @@ module bus_group #(
   ) u_classifier (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .enable           (group_enable),
     .reg_write        (window_write),
     .reg_address      (reg_address[7:0]),
@@ -310,6 +315,7 @@ module bus_group #(
   segmenter u_segmenter (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .can_rx_start          (can_rx_start),
     .can_rx_format         (can_rx_format),
     .can_rx_id             (can_rx_id),
@@ -358,6 +364,7 @@ module bus_group #(
 
   sram_256x64 u_seg_ram (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (seg_ce),
     .we    (seg_we),
     .addr  (seg_address),
@@ -368,6 +375,7 @@ module bus_group #(
   up_link_port u_up_link_port (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .fragment_valid        (fragment_valid),
     .fragment_header       (fragment_header),
     .fragment_fields       (fragment_fields),
@@ -394,6 +402,7 @@ module bus_group #(
   down_link_port u_down_link_port (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .dn_data   (dn_data),
     .dn_last   (dn_last),
     .dn_valid  (dn_valid),
@@ -409,6 +418,7 @@ module bus_group #(
   reassembler u_reassembler (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .in_data             (down_data),
     .in_last             (down_last),
     .in_valid            (down_valid),

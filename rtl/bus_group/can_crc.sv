@@ -1,6 +1,7 @@
 module can_crc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        shift,
   input  logic        shift_destuffed,
@@ -43,21 +44,39 @@ module can_crc (
   assign feedback_pcrc = value ^ base_pcrc[12];
   assign feedback_fcrc = value ^ base_fcrc[31];
 
-  always_ff @(posedge clk) begin
+  // each register moves once a bit
+  logic destuffed_clk;
+  logic stuffed_clk;
+
+  clock_gate u_destuffed_gate (
+    .clk         (clk),
+    .enable      (!rst_n || shift_destuffed),
+    .test_enable (scan_en),
+    .gated_clk   (destuffed_clk)
+  );
+
+  clock_gate u_stuffed_gate (
+    .clk         (clk),
+    .enable      (!rst_n || shift),
+    .test_enable (scan_en),
+    .gated_clk   (stuffed_clk)
+  );
+
+  always_ff @(posedge destuffed_clk) begin
     if (!rst_n) begin
       crc15 <= '0;
-    end else if (shift_destuffed) begin
+    end else begin
       crc15 <= {base15[13:0], 1'b0} ^ (feedback15 ? POLY15 : 15'h0000);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stuffed_clk) begin
     if (!rst_n) begin
       crc17 <= '0;
       crc21 <= '0;
       pcrc <= '0;
       fcrc <= '0;
-    end else if (shift) begin
+    end else begin
       crc17 <= {base17[15:0], 1'b0} ^ (feedback17 ? POLY17 : 17'h00000);
       crc21 <= {base21[19:0], 1'b0} ^ (feedback21 ? POLY21 : 21'h000000);
       pcrc <= {base_pcrc[11:0], 1'b0} ^ (feedback_pcrc ? POLY_PCRC : 13'h0000);

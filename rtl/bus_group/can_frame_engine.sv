@@ -1,6 +1,7 @@
 module can_frame_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        fd_enable,
   input  logic        xl_enable,
@@ -625,6 +626,7 @@ module can_frame_engine (
   can_crc u_crc (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (crc_start),
     .shift           (crc_shift),
     .shift_destuffed (crc_shift_destuffed),
@@ -636,8 +638,20 @@ module can_frame_engine (
     .fcrc            (fcrc)
   );
 
-  // protocol state
-  always_ff @(posedge clk) begin
+  // protocol state, which moves once a bit
+  logic protocol_load;
+  logic protocol_clk;
+
+  assign protocol_load = !rst_n || !enable || processing || preparing || (over_limit && state != S_BUS_OFF) || (state == S_BUS_OFF && restart);
+
+  clock_gate u_protocol_gate (
+    .clk         (clk),
+    .enable      (protocol_load),
+    .test_enable (scan_en),
+    .gated_clk   (protocol_clk)
+  );
+
+  always_ff @(posedge protocol_clk) begin
     if (!rst_n || !enable) begin
       state <= S_INTEGRATE;
       count <= '0;
@@ -1199,12 +1213,45 @@ module can_frame_engine (
   end
 
   // receive outputs
+  logic rx_abort;
+  logic header_received;
+  logic byte_received;
+
+  assign rx_abort = !enable || enter_error || (processing && exception);
+  assign header_received = !rx_abort && !rx_frame_ok && processing && frame && !is_tx && kind_normal && count == 6'd0 && (state == S_DLC || state == S_AF);
+  assign byte_received = !rx_abort && !rx_frame_ok && processing && frame && !is_tx && rx_active && kind_normal && state == S_DATA && count == 6'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_active <= 1'b0;
       rx_start <= 1'b0;
       rx_byte_valid <= 1'b0;
       rx_frame_error <= 1'b0;
+    end else begin
+      rx_start <= header_received;
+      rx_byte_valid <= byte_received;
+      rx_frame_error <= rx_abort && rx_active;
+
+      if (rx_abort || rx_frame_ok) begin
+        rx_active <= 1'b0;
+      end else if (header_received) begin
+        rx_active <= 1'b1;
+      end
+    end
+  end
+
+  // received header, once a frame
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (!rst_n || header_received),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    if (!rst_n) begin
       rx_format <= '0;
       rx_id <= '0;
       rx_ide <= 1'b0;
@@ -1216,72 +1263,72 @@ module can_frame_engine (
       rx_sec <= 1'b0;
       rx_af <= '0;
       rx_length <= '0;
+    end else begin
+      rx_format <= format;
+      rx_ide <= ide;
+      rx_brs <= pending_brs;
+      rx_esi <= pending_esi;
+      rx_sdt <= pending_sdt;
+      rx_vcid <= pending_vcid;
+      rx_sec <= pending_sec;
+      if (state == S_AF) begin
+        rx_id <= {18'd0, pending_id[10:0]};
+        rx_rtr <= 1'b0;
+        rx_af <= {field[30:0], value};
+        rx_length <= length;
+      end else begin
+        rx_id <= pending_id;
+        rx_rtr <= rtr_of_frame;
+        rx_af <= '0;
+        if (format == FD) begin
+          rx_length <= fd_length({field[2:0], value});
+        end else if (rtr_of_frame) begin
+          rx_length <= '0;
+        end else begin
+          rx_length <= {field[2:0], value} > 4'd8 ? 12'd8 : {8'd0, field[2:0], value};
+        end
+      end
+    end
+  end
+
+  // received byte, once a byte
+  logic byte_clk;
+
+  clock_gate u_byte_gate (
+    .clk         (clk),
+    .enable      (!rst_n || byte_received),
+    .test_enable (scan_en),
+    .gated_clk   (byte_clk)
+  );
+
+  always_ff @(posedge byte_clk) begin
+    if (!rst_n) begin
       rx_byte <= '0;
     end else begin
-      rx_start <= 1'b0;
-      rx_byte_valid <= 1'b0;
-      rx_frame_error <= 1'b0;
-
-      if (!enable || enter_error || (processing && exception)) begin
-        rx_frame_error <= rx_active;
-        rx_active <= 1'b0;
-      end else if (rx_frame_ok) begin
-        rx_active <= 1'b0;
-      end else if (processing && frame && !is_tx && kind_normal && count == 6'd0 && (state == S_DLC || state == S_AF)) begin
-        rx_start <= 1'b1;
-        rx_active <= 1'b1;
-        rx_format <= format;
-        rx_ide <= ide;
-        rx_brs <= pending_brs;
-        rx_esi <= pending_esi;
-        rx_sdt <= pending_sdt;
-        rx_vcid <= pending_vcid;
-        rx_sec <= pending_sec;
-        if (state == S_AF) begin
-          rx_id <= {18'd0, pending_id[10:0]};
-          rx_rtr <= 1'b0;
-          rx_af <= {field[30:0], value};
-          rx_length <= length;
-        end else begin
-          rx_id <= pending_id;
-          rx_rtr <= rtr_of_frame;
-          rx_af <= '0;
-          if (format == FD) begin
-            rx_length <= fd_length({field[2:0], value});
-          end else if (rtr_of_frame) begin
-            rx_length <= '0;
-          end else begin
-            rx_length <= {field[2:0], value} > 4'd8 ? 12'd8 : {8'd0, field[2:0], value};
-          end
-        end
-      end else if (processing && frame && !is_tx && rx_active && kind_normal && state == S_DATA && count == 6'd0) begin
-        rx_byte_valid <= 1'b1;
-        rx_byte <= {field[6:0], value};
-      end
+      rx_byte <= {field[6:0], value};
     end
   end
 
   // payload words for the frame being sent
   logic word_needed;
+  logic pointer_clear;
+  logic pointer_step;
+  logic word_arrived;
 
   assign word_needed = frame && is_tx && !word_valid && {1'b0, word_pointer, 2'b00} < tx_data_limit;
+  assign pointer_clear = processing && start_of_frame;
+  assign pointer_step = !pointer_clear && preparing && load_pending && state == S_DATA && frame && is_tx && byte_count[1:0] == 2'd3;
+  assign word_arrived = !pointer_clear && !pointer_step && tx_word_valid && request_active && request_index == word_pointer && !word_valid && frame && is_tx;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !enable) begin
-      word <= '0;
       word_valid <= 1'b0;
-      word_pointer <= '0;
       request_active <= 1'b0;
       request_index <= '0;
     end else begin
-      if (processing && start_of_frame) begin
+      if (pointer_clear || pointer_step) begin
         word_valid <= 1'b0;
-        word_pointer <= '0;
-      end else if (preparing && load_pending && state == S_DATA && frame && is_tx && byte_count[1:0] == 2'd3) begin
-        word_valid <= 1'b0;
-        word_pointer <= word_pointer + 9'd1;
-      end else if (tx_word_valid && request_active && request_index == word_pointer && !word_valid && frame && is_tx) begin
-        word <= tx_word;
+      end else if (word_arrived) begin
         word_valid <= 1'b1;
       end
 
@@ -1291,6 +1338,42 @@ module can_frame_engine (
         request_active <= 1'b1;
         request_index <= word_pointer;
       end
+    end
+  end
+
+  // word pointer, once a word
+  logic pointer_clk;
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (!rst_n || !enable || pointer_clear || pointer_step),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    if (!rst_n || !enable || pointer_clear) begin
+      word_pointer <= '0;
+    end else begin
+      word_pointer <= word_pointer + 9'd1;
+    end
+  end
+
+  // payload word, once a word
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (!rst_n || !enable || word_arrived),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (!rst_n || !enable) begin
+      word <= '0;
+    end else begin
+      word <= tx_word;
     end
   end
 

@@ -1,6 +1,7 @@
 module can_tdc (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       rx,
   input  logic       measure_start,
   input  logic       armed,
@@ -68,8 +69,6 @@ module can_tdc (
       elapsed <= '0;
       position <= '0;
       bits <= '0;
-      lag <= '0;
-      ssp_position <= '0;
       history <= '0;
     end else if (!armed) begin
       running <= 1'b0;
@@ -97,9 +96,27 @@ module can_tdc (
 
       if (locate_now) begin
         located <= 1'b1;
-        lag <= bits;
-        ssp_position <= position;
       end
+    end
+  end
+
+  // secondary sample point, found once a frame
+  logic locate_clk;
+
+  clock_gate u_locate_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (armed && locate_now)),
+    .test_enable (scan_en),
+    .gated_clk   (locate_clk)
+  );
+
+  always_ff @(posedge locate_clk) begin
+    if (!rst_n) begin
+      lag <= '0;
+      ssp_position <= '0;
+    end else begin
+      lag <= bits;
+      ssp_position <= position;
     end
   end
 

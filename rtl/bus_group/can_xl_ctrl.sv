@@ -1,6 +1,7 @@
 module can_xl_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        can_rx,
   output logic        can_tx,
   input  logic [7:0]  cfg_ctrl,
@@ -105,6 +106,7 @@ module can_xl_ctrl (
   can_tdc u_tdc (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .rx            (rx),
     .measure_start (tdc_measure),
     .armed         (tdc_armed),
@@ -127,6 +129,7 @@ module can_xl_ctrl (
   can_error_counters u_counters (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .clear               (counters_clear),
     .freeze              (cfg_ctrl[3]),
     .transmit_error      (transmit_error),
@@ -145,6 +148,7 @@ module can_xl_ctrl (
   can_frame_engine u_engine (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .enable                 (enable),
     .fd_enable              (cfg_ctrl[1]),
     .xl_enable              (cfg_ctrl[2]),

@@ -3,6 +3,7 @@ module classifier #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             enable,
 
   // register access
@@ -56,36 +57,84 @@ module classifier #(
       logic [7:0]  sdt;
       logic [7:0]  vcid_min;
       logic [7:0]  vcid_max;
+      logic        selected;
+      logic        low_clk;
+      logic        high_clk;
+      logic        control_clk;
+      logic        vcid_clk;
 
-      always_ff @(posedge clk) begin
+      // a gate for each word of the window
+      assign selected = reg_write && reg_address[7:2] == 6'(w);
+
+      clock_gate u_low_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (selected && reg_address[1:0] == 2'd0)),
+        .test_enable (scan_en),
+        .gated_clk   (low_clk)
+      );
+
+      always_ff @(posedge low_clk) begin
         if (!rst_n) begin
-          low         <= '0;
-          high        <= '0;
+          low <= '0;
+        end else begin
+          low <= reg_wdata;
+        end
+      end
+
+      clock_gate u_high_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (selected && reg_address[1:0] == 2'd1)),
+        .test_enable (scan_en),
+        .gated_clk   (high_clk)
+      );
+
+      always_ff @(posedge high_clk) begin
+        if (!rst_n) begin
+          high <= '0;
+        end else begin
+          high <= reg_wdata;
+        end
+      end
+
+      clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (selected && reg_address[1:0] == 2'd2)),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+      );
+
+      always_ff @(posedge control_clk) begin
+        if (!rst_n) begin
           enabled     <= 1'b0;
           extended_id <= 1'b0;
           sdt_check   <= 1'b0;
           buses       <= '0;
           formats     <= '0;
           sdt         <= '0;
-          vcid_min    <= '0;
-          vcid_max    <= '0;
-        end else if (reg_write && reg_address[7:2] == 6'(w)) begin
-          case (reg_address[1:0])
-            2'd0: low <= reg_wdata;
-            2'd1: high <= reg_wdata;
-            2'd2: begin
-              enabled     <= reg_wdata[0];
-              extended_id <= reg_wdata[1];
-              sdt_check   <= reg_wdata[2];
-              buses       <= reg_wdata[7:4];
-              formats     <= reg_wdata[10:8];
-              sdt         <= reg_wdata[23:16];
-            end
-            default: begin
-              vcid_min <= reg_wdata[7:0];
-              vcid_max <= reg_wdata[15:8];
-            end
-          endcase
+        end else begin
+          enabled     <= reg_wdata[0];
+          extended_id <= reg_wdata[1];
+          sdt_check   <= reg_wdata[2];
+          buses       <= reg_wdata[7:4];
+          formats     <= reg_wdata[10:8];
+          sdt         <= reg_wdata[23:16];
+        end
+      end
+
+      clock_gate u_vcid_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (selected && reg_address[1:0] == 2'd3)),
+        .test_enable (scan_en),
+        .gated_clk   (vcid_clk)
+      );
+
+      always_ff @(posedge vcid_clk) begin
+        if (!rst_n) begin
+          vcid_min <= '0;
+          vcid_max <= '0;
+        end else begin
+          vcid_min <= reg_wdata[7:0];
+          vcid_max <= reg_wdata[15:8];
         end
       end
 
@@ -186,23 +235,50 @@ module classifier #(
   assign load_id     = rx_id[load_bus];
   assign load_format = rx_format[load_bus];
 
-  always_ff @(posedge clk) begin
+  logic phase_clk;
+  logic key_clk;
+
+  // phase state moves only while a key is loaded or tested
+  clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (!rst_n || load || scan_active),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
     if (!rst_n) begin
       scan_active <= 1'b0;
       scan_phase  <= 4'b0001;
-      key_bus     <= '0;
-      key_format  <= '0;
-      key_id      <= '0;
-      key_ide     <= 1'b0;
-      key_sdt     <= '0;
-      key_vcid    <= '0;
     end else if (load) begin
       scan_active <= 1'b1;
       scan_phase  <= 4'b0001;
-      key_bus     <= load_bus;
-      key_format  <= load_format;
-      key_sdt     <= rx_sdt[load_bus];
-      key_vcid    <= rx_vcid[load_bus];
+    end else begin
+      scan_phase  <= {scan_phase[2:0], scan_phase[3]};
+      scan_active <= !scan_phase[3];
+    end
+  end
+
+  clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (!rst_n || load),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    if (!rst_n) begin
+      key_bus    <= '0;
+      key_format <= '0;
+      key_id     <= '0;
+      key_ide    <= 1'b0;
+      key_sdt    <= '0;
+      key_vcid   <= '0;
+    end else begin
+      key_bus    <= load_bus;
+      key_format <= load_format;
+      key_sdt    <= rx_sdt[load_bus];
+      key_vcid   <= rx_vcid[load_bus];
 
       // xl priority identifiers and base identifiers use bits 10:0 only
       if (load_format == FORMAT_XL || !rx_ide[load_bus]) begin
@@ -212,9 +288,6 @@ module classifier #(
         key_id  <= load_id;
         key_ide <= 1'b1;
       end
-    end else if (scan_active) begin
-      scan_phase  <= {scan_phase[2:0], scan_phase[3]};
-      scan_active <= !scan_phase[3];
     end
   end
 

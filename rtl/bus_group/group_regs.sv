@@ -1,6 +1,7 @@
 module group_regs (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // register access from the configuration target
   input  logic                  reg_write,
@@ -74,83 +75,275 @@ module group_regs (
 
   assign window_write = reg_write && region_window;
 
-  // group and bus registers
+  // write strobes
+  logic group_write;
+  logic status_write;
+  logic irq_enable_write;
+  logic age_limit_write;
+  logic page_quota_write;
+
+  always_comb begin
+    group_write      = reg_write && region_group;
+    status_write     = group_write && reg_address[5:0] == 6'd1;
+    irq_enable_write = group_write && reg_address[5:0] == 6'd2;
+    age_limit_write  = group_write && reg_address[5:0] == 6'd3;
+    page_quota_write = group_write && reg_address[5:0] == 6'd4;
+  end
+
+  // group registers
   logic [13:0] irq_status;
   logic [13:0] irq_enable;
   logic [13:0] irq_set;
+  logic        irq_enable_clk;
+  logic        age_limit_clk;
+  logic        page_quota_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_enable <= 1'b0;
-      irq_enable   <= '0;
-      age_limit    <= 16'hFFFF;
-      page_quota   <= {4{6'd8}};
-      can_ctrl     <= '0;
-      can_nbt      <= '0;
-      can_dbt      <= '0;
-      can_xbt      <= '0;
-    end else begin
-      // restart is a one-cycle pulse to the controller
-      can_ctrl[0][4] <= 1'b0;
-      can_ctrl[1][4] <= 1'b0;
-      can_ctrl[2][4] <= 1'b0;
-      can_ctrl[3][4] <= 1'b0;
-
-      if (reg_write && region_group) begin
-        case (reg_address[5:0])
-          6'd0: group_enable <= reg_wdata[0];
-          6'd2: irq_enable   <= reg_wdata[13:0];
-          6'd3: age_limit    <= reg_wdata[15:0];
-          6'd4: begin
-            for (int n = 0; n < 4; n++) begin
-              page_quota[n] <= reg_wdata[8*n +: 6];
-            end
-          end
-          default: ;
-        endcase
-      end
-
-      if (reg_write && region_can) begin
-        case (can_word)
-          3'd0: can_ctrl[can_bus] <= reg_wdata[7:0];
-          3'd1: can_nbt[can_bus]  <= reg_wdata;
-          3'd2: can_dbt[can_bus]  <= reg_wdata;
-          3'd3: can_xbt[can_bus]  <= reg_wdata;
-          default: ;
-        endcase
-      end
-
+    end else if (group_write && reg_address[5:0] == 6'd0) begin
+      group_enable <= reg_wdata[0];
     end
+  end
+
+  clock_gate u_irq_enable_gate (
+    .clk         (clk),
+    .enable      (!rst_n || irq_enable_write),
+    .test_enable (scan_en),
+    .gated_clk   (irq_enable_clk)
+  );
+
+  always_ff @(posedge irq_enable_clk) begin
+    if (!rst_n) begin
+      irq_enable <= '0;
+    end else begin
+      irq_enable <= reg_wdata[13:0];
+    end
+  end
+
+  clock_gate u_age_limit_gate (
+    .clk         (clk),
+    .enable      (!rst_n || age_limit_write),
+    .test_enable (scan_en),
+    .gated_clk   (age_limit_clk)
+  );
+
+  always_ff @(posedge age_limit_clk) begin
+    if (!rst_n) begin
+      age_limit <= 16'hFFFF;
+    end else begin
+      age_limit <= reg_wdata[15:0];
+    end
+  end
+
+  clock_gate u_page_quota_gate (
+    .clk         (clk),
+    .enable      (!rst_n || page_quota_write),
+    .test_enable (scan_en),
+    .gated_clk   (page_quota_clk)
+  );
+
+  always_ff @(posedge page_quota_clk) begin
+    if (!rst_n) begin
+      page_quota <= {4{6'd8}};
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        page_quota[n] <= reg_wdata[8*n +: 6];
+      end
+    end
+  end
+
+  // can registers, a gate for each word of each bus
+  for (genvar n = 0; n < 4; n++) begin : g_can
+    logic        selected;
+    logic        ctrl_write;
+    logic        nbt_write;
+    logic        dbt_write;
+    logic        xbt_write;
+    logic        ctrl_clk;
+    logic        nbt_clk;
+    logic        dbt_clk;
+    logic        xbt_clk;
+    logic [6:0]  control;
+    logic        restart;
+    logic [31:0] nbt;
+    logic [31:0] dbt;
+    logic [31:0] xbt;
+
+    always_comb begin
+      selected   = reg_write && region_can && can_bus == 2'(n);
+      ctrl_write = selected && can_word == 3'd0;
+      nbt_write  = selected && can_word == 3'd1;
+      dbt_write  = selected && can_word == 3'd2;
+      xbt_write  = selected && can_word == 3'd3;
+    end
+
+    // restart is a one-cycle pulse to the controller
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        restart <= 1'b0;
+      end else begin
+        restart <= ctrl_write && reg_wdata[4];
+      end
+    end
+
+    clock_gate u_ctrl_gate (
+      .clk         (clk),
+      .enable      (!rst_n || ctrl_write),
+      .test_enable (scan_en),
+      .gated_clk   (ctrl_clk)
+    );
+
+    always_ff @(posedge ctrl_clk) begin
+      if (!rst_n) begin
+        control <= '0;
+      end else begin
+        control <= {reg_wdata[7:5], reg_wdata[3:0]};
+      end
+    end
+
+    clock_gate u_nbt_gate (
+      .clk         (clk),
+      .enable      (!rst_n || nbt_write),
+      .test_enable (scan_en),
+      .gated_clk   (nbt_clk)
+    );
+
+    always_ff @(posedge nbt_clk) begin
+      if (!rst_n) begin
+        nbt <= '0;
+      end else begin
+        nbt <= reg_wdata;
+      end
+    end
+
+    clock_gate u_dbt_gate (
+      .clk         (clk),
+      .enable      (!rst_n || dbt_write),
+      .test_enable (scan_en),
+      .gated_clk   (dbt_clk)
+    );
+
+    always_ff @(posedge dbt_clk) begin
+      if (!rst_n) begin
+        dbt <= '0;
+      end else begin
+        dbt <= reg_wdata;
+      end
+    end
+
+    clock_gate u_xbt_gate (
+      .clk         (clk),
+      .enable      (!rst_n || xbt_write),
+      .test_enable (scan_en),
+      .gated_clk   (xbt_clk)
+    );
+
+    always_ff @(posedge xbt_clk) begin
+      if (!rst_n) begin
+        xbt <= '0;
+      end else begin
+        xbt <= reg_wdata;
+      end
+    end
+
+    assign can_ctrl[n] = {control[6:4], restart, control[3:0]};
+    assign can_nbt[n]  = nbt;
+    assign can_dbt[n]  = dbt;
+    assign can_xbt[n]  = xbt;
   end
 
   // lin registers, 19.2 kbit/s out of reset
   for (genvar m = 0; m < 2; m++) begin : g_lin
-    always_ff @(posedge clk) begin
+    logic             selected;
+    logic             ctrl_write;
+    logic             baud_write;
+    logic             schedule_a_write;
+    logic             schedule_b_write;
+    logic             ctrl_clk;
+    logic             baud_clk;
+    logic             schedule_a_clk;
+    logic             schedule_b_clk;
+    logic [17:0]      control;
+    logic [19:0]      baud;
+    logic [1:0][11:0] schedule_a;
+    logic [1:0][11:0] schedule_b;
+
+    always_comb begin
+      selected         = reg_write && region_lin && lin_bus == 1'(m);
+      ctrl_write       = selected && lin_word == 2'd0;
+      baud_write       = selected && lin_word == 2'd1;
+      schedule_a_write = selected && lin_word == 2'd2;
+      schedule_b_write = selected && lin_word == 2'd3;
+    end
+
+    clock_gate u_ctrl_gate (
+      .clk         (clk),
+      .enable      (!rst_n || ctrl_write),
+      .test_enable (scan_en),
+      .gated_clk   (ctrl_clk)
+    );
+
+    always_ff @(posedge ctrl_clk) begin
       if (!rst_n) begin
-        lin_enable[m]          <= 1'b0;
-        lin_schedule_enable[m] <= 1'b0;
-        lin_slot_bits[m]       <= '0;
-        lin_bit_cycles[m]      <= 20'd41961;
-        lin_schedule[m]        <= '0;
-      end else if (reg_write && region_lin && lin_bus == 1'(m)) begin
-        case (lin_word)
-          2'd0: begin
-            lin_enable[m]          <= reg_wdata[0];
-            lin_schedule_enable[m] <= reg_wdata[1];
-            lin_slot_bits[m]       <= reg_wdata[31:16];
-          end
-          2'd1: lin_bit_cycles[m] <= reg_wdata[19:0];
-          2'd2: begin
-            lin_schedule[m][0] <= reg_wdata[11:0];
-            lin_schedule[m][1] <= reg_wdata[27:16];
-          end
-          default: begin
-            lin_schedule[m][2] <= reg_wdata[11:0];
-            lin_schedule[m][3] <= reg_wdata[27:16];
-          end
-        endcase
+        control <= '0;
+      end else begin
+        control <= {reg_wdata[31:16], reg_wdata[1:0]};
       end
     end
+
+    clock_gate u_baud_gate (
+      .clk         (clk),
+      .enable      (!rst_n || baud_write),
+      .test_enable (scan_en),
+      .gated_clk   (baud_clk)
+    );
+
+    always_ff @(posedge baud_clk) begin
+      if (!rst_n) begin
+        baud <= 20'd41961;
+      end else begin
+        baud <= reg_wdata[19:0];
+      end
+    end
+
+    clock_gate u_schedule_a_gate (
+      .clk         (clk),
+      .enable      (!rst_n || schedule_a_write),
+      .test_enable (scan_en),
+      .gated_clk   (schedule_a_clk)
+    );
+
+    always_ff @(posedge schedule_a_clk) begin
+      if (!rst_n) begin
+        schedule_a <= '0;
+      end else begin
+        schedule_a[0] <= reg_wdata[11:0];
+        schedule_a[1] <= reg_wdata[27:16];
+      end
+    end
+
+    clock_gate u_schedule_b_gate (
+      .clk         (clk),
+      .enable      (!rst_n || schedule_b_write),
+      .test_enable (scan_en),
+      .gated_clk   (schedule_b_clk)
+    );
+
+    always_ff @(posedge schedule_b_clk) begin
+      if (!rst_n) begin
+        schedule_b <= '0;
+      end else begin
+        schedule_b[0] <= reg_wdata[11:0];
+        schedule_b[1] <= reg_wdata[27:16];
+      end
+    end
+
+    assign lin_enable[m]          = control[0];
+    assign lin_schedule_enable[m] = control[1];
+    assign lin_slot_bits[m]       = control[17:2];
+    assign lin_bit_cycles[m]      = baud;
+    assign lin_schedule[m]        = {schedule_b, schedule_a};
   end
 
   // interrupt sources
@@ -171,17 +364,31 @@ module group_regs (
     if (!rst_n) begin
       bus_off_before <= '0;
       passive_before <= '0;
-      irq_status     <= '0;
       irq            <= 1'b0;
     end else begin
       bus_off_before <= can_bus_off;
       passive_before <= can_error_passive;
-      if (reg_write && region_group && reg_address[5:0] == 6'd1) begin
-        irq_status <= (irq_status & ~reg_wdata[13:0]) | irq_set;
-      end else begin
-        irq_status <= irq_status | irq_set;
-      end
-      irq <= |(irq_status & irq_enable);
+      irq            <= |(irq_status & irq_enable);
+    end
+  end
+
+  // status changes only on a write or a new event
+  logic irq_status_clk;
+
+  clock_gate u_irq_status_gate (
+    .clk         (clk),
+    .enable      (!rst_n || status_write || irq_set != '0),
+    .test_enable (scan_en),
+    .gated_clk   (irq_status_clk)
+  );
+
+  always_ff @(posedge irq_status_clk) begin
+    if (!rst_n) begin
+      irq_status <= '0;
+    end else if (status_write) begin
+      irq_status <= (irq_status & ~reg_wdata[13:0]) | irq_set;
+    end else begin
+      irq_status <= irq_status | irq_set;
     end
   end
 
@@ -245,24 +452,43 @@ module group_regs (
     increment_next[21] = {2'b0, down_held[14]};
   end
 
-  // a carry out freezes the counter and makes it read as all ones, so no
-  // saturation select sits behind the adder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       increment <= '0;
-      counter   <= '0;
-      saturated <= '0;
     end else begin
       increment <= increment_next;
-      for (int i = 0; i < COUNTERS; i++) begin
-        logic [32:0] sum;
-        sum = {1'b0, counter[i]} + 33'(increment[i]);
-        if (!saturated[i]) begin
-          counter[i]   <= sum[31:0];
-          saturated[i] <= sum[32];
-        end
+    end
+  end
+
+  // a carry out freezes the counter and makes it read as all ones, so no
+  // saturation select sits behind the adder
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic        counter_clk;
+    logic [31:0] count;
+    logic        stopped;
+    logic [32:0] sum;
+
+    assign sum = {1'b0, count} + 33'(increment[i]);
+
+    clock_gate u_counter_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (increment[i] != 3'd0 && !stopped)),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (!rst_n) begin
+        count   <= '0;
+        stopped <= 1'b0;
+      end else begin
+        count   <= sum[31:0];
+        stopped <= sum[32];
       end
     end
+
+    assign counter[i]   = count;
+    assign saturated[i] = stopped;
   end
 
   // read, stage 1: within each region
@@ -315,22 +541,36 @@ module group_regs (
   localparam logic [2:0] READ_LOCAL  = 3'd1;
   localparam logic [2:0] READ_WINDOW = 3'd2;
 
+  logic        read_clk;
+  logic        rdata_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_stage  <= 1'b0;
+      read_stage <= 1'b0;
+    end else begin
+      read_stage <= reg_read;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (!rst_n || reg_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_n) begin
       read_region <= READ_NONE;
       local_word  <= '0;
     end else begin
-      read_stage <= reg_read;
-      if (reg_read) begin
-        read_region <= region_window ? READ_WINDOW
-                     : (region_group || region_can || region_lin || region_counter) ? READ_LOCAL
-                     : READ_NONE;
-        local_word  <= region_group ? group_word
-                     : region_can ? can_word_data
-                     : region_lin ? lin_word_data
-                     : counter_word;
-      end
+      read_region <= region_window ? READ_WINDOW
+                   : (region_group || region_can || region_lin || region_counter) ? READ_LOCAL
+                   : READ_NONE;
+      local_word  <= region_group ? group_word
+                   : region_can ? can_word_data
+                   : region_lin ? lin_word_data
+                   : counter_word;
     end
   end
 
@@ -338,16 +578,27 @@ module group_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_rdata_valid <= 1'b0;
-      reg_rdata       <= '0;
     end else begin
       reg_rdata_valid <= read_stage;
-      if (read_stage) begin
-        case (read_region)
-          READ_LOCAL:  reg_rdata <= local_word;
-          READ_WINDOW: reg_rdata <= window_rdata;
-          default:     reg_rdata <= '0;
-        endcase
-      end
+    end
+  end
+
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (!rst_n || read_stage),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else begin
+      case (read_region)
+        READ_LOCAL:  reg_rdata <= local_word;
+        READ_WINDOW: reg_rdata <= window_rdata;
+        default:     reg_rdata <= '0;
+      endcase
     end
   end
 

@@ -1,6 +1,7 @@
 module lin_commander (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             lin_rx,
   output logic             lin_tx,
 
@@ -138,7 +139,108 @@ module lin_commander (
   logic [8:0] send_sum;
   assign send_sum = {1'b0, checksum} + {1'b0, next_byte};
 
+  // frame events
+  logic receiving;
+  logic send_tick;
+  logic send_end;
+  logic receive_edge;
+  logic receive_sample;
+  logic response_begin;
+  logic byte_end;
+  logic byte_received;
+  logic frame_end;
+  logic timeout_reached;
+  logic timeout_exit;
+  logic slot_clear;
+
+  assign receiving       = state >= STATE_RECEIVE;
+  assign send_tick       = state == STATE_SEND && !(mid_bit && line != shift[0]) && bit_tick;
+  assign send_end        = send_tick && bits_left == 4'd0 && !(byte_index == 4'd1 && !sending_response) && byte_index == frame_length + 4'd2;
+  assign receive_edge    = receiving && !start_seen && line_before && !line;
+  assign receive_sample  = receiving && start_seen && mid_bit;
+  assign response_begin  = receive_sample && bits_left == 4'd0 && !line && !response_started && enable;
+  assign byte_end        = receive_sample && bits_left == 4'd9;
+  assign byte_received   = byte_end && line && byte_index != frame_length;
+  assign frame_end       = byte_end && line && byte_index == frame_length;
+  assign timeout_reached = receiving && timeout >= response_limit;
+  assign timeout_exit    = timeout_reached && !byte_end;
+  assign slot_clear      = state == STATE_IDLE && enable && slot_count >= slot_bits && (tx_request || schedule_enable);
+
+  // strobes
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      realign        <= 1'b0;
+      rx_start       <= 1'b0;
+      rx_byte_valid  <= 1'b0;
+      rx_frame_ok    <= 1'b0;
+      rx_frame_error <= 1'b0;
+      tx_done        <= 1'b0;
+    end else begin
+      realign       <= receive_edge;
+      rx_start      <= response_begin;
+      rx_byte_valid <= byte_received;
+      rx_frame_ok   <= frame_end && receive_shift == ~checksum;
+      tx_done       <= send_end;
+      if (!enable) begin
+        rx_frame_error <= state == STATE_RECEIVE && response_started;
+      end else begin
+        rx_frame_error <= (byte_end && !line) || (frame_end && receive_shift != ~checksum) || (timeout_exit && response_started);
+      end
+    end
+  end
+
+  // slot counter, once a bit. a full count is never below slot_bits, so the
+  // gate takes the clear condition without the compare.
+  logic slot_load;
+  logic slot_clk;
+
+  assign slot_load = !rst_n || (bit_tick && (slot_count != 16'hFFFF || (state == STATE_IDLE && enable && (tx_request || schedule_enable))));
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_load),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (!rst_n || slot_clear) begin
+      slot_count <= '0;
+    end else begin
+      slot_count <= slot_count + 16'd1;
+    end
+  end
+
+  // received byte, once a byte
+  logic byte_clk;
+
+  clock_gate u_byte_gate (
+    .clk         (clk),
+    .enable      (!rst_n || byte_received),
+    .test_enable (scan_en),
+    .gated_clk   (byte_clk)
+  );
+
+  always_ff @(posedge byte_clk) begin
+    if (!rst_n) begin
+      rx_byte <= '0;
+    end else begin
+      rx_byte <= receive_shift;
+    end
+  end
+
+  // sequencer, which moves on the bit grid, a start edge or a timeout.
+  // lin_tx is already recessive in every idle cycle, so idle needs no other edge.
+  logic sequencer_clk;
+
+  clock_gate u_sequencer_gate (
+    .clk         (clk),
+    .enable      (!rst_n || !enable || bit_tick || mid_bit || receive_edge || timeout_reached),
+    .test_enable (scan_en),
+    .gated_clk   (sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk) begin
     if (!rst_n) begin
       state            <= STATE_IDLE;
       lin_tx           <= 1'b1;
@@ -147,7 +249,6 @@ module lin_commander (
       frame_enhanced   <= 1'b0;
       frame_length     <= '0;
       entry            <= '0;
-      slot_count       <= '0;
       bits_left        <= '0;
       shift            <= '1;
       byte_index       <= '0;
@@ -156,25 +257,7 @@ module lin_commander (
       response_started <= 1'b0;
       start_seen       <= 1'b0;
       receive_shift    <= '0;
-      realign          <= 1'b0;
-      rx_start         <= 1'b0;
-      rx_byte_valid    <= 1'b0;
-      rx_byte          <= '0;
-      rx_frame_ok      <= 1'b0;
-      rx_frame_error   <= 1'b0;
-      tx_done          <= 1'b0;
     end else begin
-      rx_start       <= 1'b0;
-      rx_byte_valid  <= 1'b0;
-      rx_frame_ok    <= 1'b0;
-      rx_frame_error <= 1'b0;
-      tx_done        <= 1'b0;
-      realign        <= 1'b0;
-
-      if (bit_tick && slot_count != 16'hFFFF) begin
-        slot_count <= slot_count + 16'd1;
-      end
-
       case (state)
         STATE_IDLE: begin
           lin_tx <= 1'b1;
@@ -187,10 +270,8 @@ module lin_commander (
               frame_length     <= tx_length;
               bits_left        <= 4'd12;
               lin_tx           <= 1'b0;
-              slot_count       <= '0;
             end else if (schedule_enable) begin
-              entry      <= entry + 2'd1;
-              slot_count <= '0;
+              entry <= entry + 2'd1;
               if (schedule_entry[7]) begin
                 state            <= STATE_BREAK;
                 sending_response <= 1'b0;
@@ -245,8 +326,7 @@ module lin_commander (
               response_started <= 1'b0;
               start_seen       <= 1'b0;
             end else if (byte_index == frame_length + 4'd2) begin
-              state   <= STATE_IDLE;
-              tx_done <= 1'b1;
+              state <= STATE_IDLE;
             end else begin
               shift      <= {1'b1, next_byte, 1'b0};
               lin_tx     <= 1'b0;
@@ -269,7 +349,6 @@ module lin_commander (
 
           if (!start_seen && line_before && !line) begin
             start_seen <= 1'b1;
-            realign    <= 1'b1;
             bits_left  <= '0;
           end else if (start_seen && mid_bit) begin
             receive_shift <= {line, receive_shift[7:1]};
@@ -278,37 +357,29 @@ module lin_commander (
               start_seen <= 1'b0;
             end else if (bits_left == 4'd0 && !response_started && enable) begin
               response_started <= 1'b1;
-              rx_start         <= 1'b1;
             end else if (bits_left == 4'd9) begin
               start_seen <= 1'b0;
               if (!line) begin
-                state          <= STATE_IDLE;
-                rx_frame_error <= 1'b1;
+                state <= STATE_IDLE;
               end else if (byte_index != frame_length) begin
-                rx_byte_valid <= 1'b1;
-                rx_byte       <= receive_shift;
-                byte_index    <= byte_index + 4'd1;
-                checksum      <= sum[7:0] + 8'(sum[8]);
+                byte_index <= byte_index + 4'd1;
+                checksum   <= sum[7:0] + 8'(sum[8]);
               end else begin
-                state          <= STATE_IDLE;
-                rx_frame_ok    <= receive_shift == ~checksum;
-                rx_frame_error <= receive_shift != ~checksum;
+                state <= STATE_IDLE;
               end
             end
           end
 
           // a header without a response is not reported
           if (timeout >= response_limit && !(start_seen && mid_bit && bits_left == 4'd9)) begin
-            state          <= STATE_IDLE;
-            rx_frame_error <= response_started;
+            state <= STATE_IDLE;
           end
         end
       endcase
 
       if (!enable) begin
-        state          <= STATE_IDLE;
-        lin_tx         <= 1'b1;
-        rx_frame_error <= state == STATE_RECEIVE && response_started;
+        state  <= STATE_IDLE;
+        lin_tx <= 1'b1;
       end
     end
   end

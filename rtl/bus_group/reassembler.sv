@@ -3,6 +3,7 @@ module reassembler #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic [31:0]       in_data,
   input  logic              in_last,
@@ -109,6 +110,7 @@ module reassembler #(
 
   sram_128x64 u_ctx_ram (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (ctx_ce),
     .we    (ctx_we),
     .addr  (ctx_addr),
@@ -118,6 +120,7 @@ module reassembler #(
 
   sram_256x128 u_pay_ram0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (pay0_ce),
     .we    (pay0_we),
     .addr  (pay0_addr),
@@ -127,6 +130,7 @@ module reassembler #(
 
   sram_256x128 u_pay_ram1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (pay1_ce),
     .we    (pay1_we),
     .addr  (pay1_addr),
@@ -175,6 +179,7 @@ module reassembler #(
   ) u_context (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .running           (running),
     .header_accept     (header_accept),
     .header_valid      (header_valid),
@@ -219,6 +224,7 @@ module reassembler #(
   reassembler_page_table u_page_table (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .query_bus       (query_bus),
     .page_quota      (page_quota),
     .quota_ok        (quota_ok),
@@ -255,6 +261,7 @@ module reassembler #(
   reassembler_payload u_payload (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .word_valid        (line_valid[2]),
     .word_last         (line_last[2]),
     .word_data         (line_data[2]),
@@ -298,6 +305,7 @@ module reassembler #(
   reassembler_transmit u_transmit (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .push_valid      (push_valid),
     .push_index      (push_index),
     .load_request    (load_request),
@@ -339,6 +347,7 @@ module reassembler #(
   reassembler_lin u_lin (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .claim_valid  (decision_new && decision_store && decision_lin),
     .claim_bus    (decision_index[0]),
     .claim_length (decision_length[3:0]),

@@ -3,6 +3,7 @@ module reassembler_context #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        running,
 
   // fragment headers from the framer
@@ -122,12 +123,25 @@ module reassembler_context #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_count <= '0;
-      now <= '0;
     end else begin
       tick_count <= tick_count + 1'b1;
-      if (tick) begin
-        now <= now + 1'b1;
-      end
+    end
+  end
+
+  logic now_clk;
+
+  clock_gate u_now_gate (
+    .clk         (clk),
+    .enable      (!rst_n || tick),
+    .test_enable (scan_en),
+    .gated_clk   (now_clk)
+  );
+
+  always_ff @(posedge now_clk) begin
+    if (!rst_n) begin
+      now <= '0;
+    end else begin
+      now <= now + 1'b1;
     end
   end
 
@@ -527,15 +541,30 @@ module reassembler_context #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lin_seen <= '0;
-      lin_last_seq[0] <= '0;
-      lin_last_seq[1] <= '0;
-    end else if (lin_store_next) begin
-      lin_seen[lin_bus] <= 1'b1;
-      lin_last_seq[lin_bus] <= seq;
+  for (genvar lin = 0; lin < 2; lin++) begin : g_lin_sequence
+    logic       sequence_clk;
+    logic       seen;
+    logic [7:0] last_seq;
+
+    clock_gate u_sequence_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (lin_store_next && lin_bus == 1'(lin))),
+      .test_enable (scan_en),
+      .gated_clk   (sequence_clk)
+    );
+
+    always_ff @(posedge sequence_clk) begin
+      if (!rst_n) begin
+        seen <= 1'b0;
+        last_seq <= '0;
+      end else begin
+        seen <= 1'b1;
+        last_seq <= seq;
+      end
     end
+
+    assign lin_seen[lin] = seen;
+    assign lin_last_seq[lin] = last_seq;
   end
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 module reassembler_lin (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // claim at the fragment's decision
   input  logic             claim_valid,
@@ -33,7 +34,6 @@ module reassembler_lin (
       tx_id <= '0;
       tx_enhanced <= '0;
       tx_length <= '0;
-      tx_data <= '0;
       sent <= 1'b0;
     end else begin
       sent <= |(send & tx_done);
@@ -45,21 +45,47 @@ module reassembler_lin (
         if (claim_valid && claim_bus == 1'(b)) begin
           held[b] <= 1'b1;
           tx_length[b] <= claim_length;
-          tx_data[b] <= '0;
         end
         if (fields_load && row_bus == 1'(b)) begin
           tx_id[b] <= row[5:0];
           tx_enhanced[b] <= row[29];
-        end
-        // bytes past a short frame are cleared
-        if (data_load && row_bus == 1'(b)) begin
-          tx_data[b] <= {tx_length[b] > 4'd4 ? row[63:32] : 32'd0, row[31:0]};
         end
         if (commit && row_bus == 1'(b)) begin
           send[b] <= 1'b1;
         end
       end
     end
+  end
+
+  // data of each bus, cleared at the claim and loaded from the data row
+  for (genvar b = 0; b < 2; b++) begin : g_data
+    logic        claim_here;
+    logic        data_here;
+    logic        data_clk;
+    logic [63:0] data_value;
+
+    assign claim_here = claim_valid && claim_bus == 1'(b);
+    assign data_here = data_load && row_bus == 1'(b);
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (!rst_n || claim_here || data_here),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    // bytes past a short frame are cleared
+    always_ff @(posedge data_clk) begin
+      if (!rst_n) begin
+        data_value <= '0;
+      end else if (data_here) begin
+        data_value <= {tx_length[b] > 4'd4 ? row[63:32] : 32'd0, row[31:0]};
+      end else begin
+        data_value <= '0;
+      end
+    end
+
+    assign tx_data[b] = data_value;
   end
 
   assign tx_request = send;

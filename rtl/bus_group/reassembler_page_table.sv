@@ -3,6 +3,7 @@ module reassembler_page_table #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // select stage of the context pipeline
   input  logic [1:0]  query_bus,
@@ -91,20 +92,31 @@ module reassembler_page_table #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int p = 0; p < PAGES; p++) begin
-        owner[p] <= '0;
-        fragment[p] <= '0;
-      end
-    end else begin
-      for (int p = 0; p < PAGES; p++) begin
-        if (alloc_valid && alloc_page == 5'(p)) begin
-          owner[p] <= alloc_owner;
-          fragment[p] <= alloc_fragment;
-        end
+  // owner of each page, written when the page is allocated
+  for (genvar page = 0; page < PAGES; page++) begin : g_page
+    logic       page_clk;
+    logic [6:0] page_owner;
+    logic [2:0] page_fragment;
+
+    clock_gate u_page_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (alloc_valid && alloc_page == 5'(page))),
+      .test_enable (scan_en),
+      .gated_clk   (page_clk)
+    );
+
+    always_ff @(posedge page_clk) begin
+      if (!rst_n) begin
+        page_owner <= '0;
+        page_fragment <= '0;
+      end else begin
+        page_owner <= alloc_owner;
+        page_fragment <= alloc_fragment;
       end
     end
+
+    assign owner[page] = page_owner;
+    assign fragment[page] = page_fragment;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module reassembler_payload (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // fragment words, three cycles after the link
   input  logic         word_valid,
@@ -91,14 +92,40 @@ module reassembler_payload (
     end
   end
 
+  // hold registers, only the last three are clock-gated because the first one
+  // takes every word of a run of one-word fragments
+  logic [31:0] first_word;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
-        hold[i] <= '0;
-      end
-    end else if (word_valid) begin
-      hold[position_base] <= word_data;
+      first_word <= '0;
+    end else if (word_valid && position_base == 2'd0) begin
+      first_word <= word_data;
     end
+  end
+
+  assign hold[0] = first_word;
+
+  for (genvar entry = 1; entry < 4; entry++) begin : g_hold
+    logic        hold_clk;
+    logic [31:0] hold_word;
+
+    clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (word_valid && position_base == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      if (!rst_n) begin
+        hold_word <= '0;
+      end else begin
+        hold_word <= word_data;
+      end
+    end
+
+    assign hold[entry] = hold_word;
   end
 
   // every row is written in the cycle after its last word, from the hold registers
@@ -174,12 +201,13 @@ module reassembler_payload (
   assign read_issue = read_state == READ_ACCESS && !(read_memory1 ? write1 : write0);
   assign read_addr = read_is_fields ? {1'b1, read_index} : {read_page[3:0], read_word[5:2]};
 
+  logic read_start;
+
+  assign read_start = read_state == READ_IDLE && read_request;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_state <= READ_IDLE;
-      read_is_fields <= 1'b0;
-      read_index <= '0;
-      read_word <= '0;
       read_hit <= 1'b0;
       read_page <= '0;
     end else begin
@@ -187,9 +215,6 @@ module reassembler_payload (
         READ_IDLE: begin
           if (read_request) begin
             read_state <= READ_LOOKUP;
-            read_is_fields <= read_fields;
-            read_index <= read_owner;
-            read_word <= read_word_index;
           end
         end
         READ_LOOKUP: begin
@@ -206,6 +231,28 @@ module reassembler_payload (
           read_state <= READ_IDLE;
         end
       endcase
+    end
+  end
+
+  // request of the transmit side
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (!rst_n || read_start),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (!rst_n) begin
+      read_is_fields <= 1'b0;
+      read_index <= '0;
+      read_word <= '0;
+    end else begin
+      read_is_fields <= read_fields;
+      read_index <= read_owner;
+      read_word <= read_word_index;
     end
   end
 

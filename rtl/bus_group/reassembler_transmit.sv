@@ -1,6 +1,7 @@
 module reassembler_transmit (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // frames complete in memory
   input  logic              push_valid,
@@ -208,16 +209,36 @@ module reassembler_transmit (
     end
   end
 
+  logic word_done;
+  logic fields_done;
+  logic word_clk;
+
+  assign word_done = read_done && head_state[read_bus] == HEAD_ACTIVE;
+  assign fields_done = read_done && head_state[read_bus] == HEAD_FIELDS_WAIT;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_word_valid <= '0;
-      tx_word <= '0;
     end else begin
       tx_word_valid <= '0;
-      if (read_done && head_state[read_bus] == HEAD_ACTIVE) begin
+      if (word_done) begin
         tx_word_valid[read_bus] <= 1'b1;
-        tx_word <= read_word_data;
       end
+    end
+  end
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (!rst_n || word_done),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (!rst_n) begin
+      tx_word <= '0;
+    end else begin
+      tx_word <= read_word_data;
     end
   end
 
@@ -242,15 +263,9 @@ module reassembler_transmit (
       for (int b = 0; b < 4; b++) begin
         head_state[b] <= HEAD_EMPTY;
       end
-      head_slot <= '0;
       head_cause <= '0;
-      head_fields <= '0;
-      head_length <= '0;
-      pointer <= {4{5'd31}};
     end else begin
       if (take_valid) begin
-        head_slot[take_bus] <= take_slot;
-        pointer[take_bus] <= take_slot;
         if (bus_off[take_bus]) begin
           head_state[take_bus] <= HEAD_RELEASE;
           head_cause[take_bus] <= CAUSE_BUS_OFF;
@@ -265,15 +280,13 @@ module reassembler_transmit (
 
       if (load_done) begin
         head_state[load_owner] <= HEAD_FIELDS;
-        head_length[load_owner] <= load_length;
       end
 
       if (read_request && wants_fields[grant_bus]) begin
         head_state[grant_bus] <= HEAD_FIELDS_WAIT;
       end
 
-      if (read_done && head_state[read_bus] == HEAD_FIELDS_WAIT) begin
-        head_fields[read_bus] <= read_data;
+      if (fields_done) begin
         if (bus_off[read_bus]) begin
           head_state[read_bus] <= HEAD_RELEASE;
           head_cause[read_bus] <= CAUSE_BUS_OFF;
@@ -301,6 +314,76 @@ module reassembler_transmit (
         head_state[release_bus] <= HEAD_EMPTY;
       end
     end
+  end
+
+  // slot, length and frame fields of each head, each loaded once per frame
+  for (genvar b = 0; b < 4; b++) begin : g_head
+    logic        take_here;
+    logic        length_here;
+    logic        fields_here;
+    logic        slot_clk;
+    logic        length_clk;
+    logic        fields_clk;
+    logic [4:0]  slot_value;
+    logic [4:0]  pointer_value;
+    logic [11:0] length_value;
+    logic [63:0] fields_value;
+
+    assign take_here = take_valid && take_bus == 2'(b);
+    assign length_here = load_done && load_owner == 2'(b);
+    assign fields_here = fields_done && read_bus == 2'(b);
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (!rst_n || take_here),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (!rst_n) begin
+        slot_value <= '0;
+        pointer_value <= 5'd31;
+      end else begin
+        slot_value <= take_slot;
+        pointer_value <= take_slot;
+      end
+    end
+
+    clock_gate u_length_gate (
+      .clk         (clk),
+      .enable      (!rst_n || length_here),
+      .test_enable (scan_en),
+      .gated_clk   (length_clk)
+    );
+
+    always_ff @(posedge length_clk) begin
+      if (!rst_n) begin
+        length_value <= '0;
+      end else begin
+        length_value <= load_length;
+      end
+    end
+
+    clock_gate u_fields_gate (
+      .clk         (clk),
+      .enable      (!rst_n || fields_here),
+      .test_enable (scan_en),
+      .gated_clk   (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      if (!rst_n) begin
+        fields_value <= '0;
+      end else begin
+        fields_value <= read_data;
+      end
+    end
+
+    assign head_slot[b] = slot_value;
+    assign pointer[b] = pointer_value;
+    assign head_length[b] = length_value;
+    assign head_fields[b] = fields_value;
   end
 
   // frame fields to the controllers

@@ -1,6 +1,7 @@
 module segmenter (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // can controllers
   input  logic [3:0]       can_rx_start,
@@ -137,6 +138,10 @@ module segmenter (
     logic          overflow_event;
     logic          frame_error_event;
     logic          tunnelled_event;
+    logic          verdict_store;
+    logic          byte_store;
+    logic          row_load;
+    logic          buffer_close;
 
     logic [11:0]   frame_length;
 
@@ -168,6 +173,16 @@ module segmenter (
                       && (frame_state == FRAME_CLASSIFY || frame_state == FRAME_STORE)
                       && !frame_ok_now;
 
+      verdict_store = class_valid[b]
+                      && frame_state == FRAME_CLASSIFY
+                      && !can_rx_start[b]
+                      && class_accept[b]
+                      && buffer_state[0] == BUFFER_EMPTY
+                      && buffer_state[1] == BUFFER_EMPTY;
+      byte_store    = byte_accepted && !overflow_now;
+      row_load      = byte_store && !short_frame && (byte_count[2:0] == 3'd7 || last_byte);
+      buffer_close  = byte_store && (buffer_full || last_byte);
+
       // the buffer holding the last byte waits for the crc verdict
       for (int k = 0; k < 2; k++) begin
         queue_now[k] = buffer_state[k] == BUFFER_CLOSED
@@ -182,18 +197,8 @@ module segmenter (
         buffer_state[0]   <= BUFFER_EMPTY;
         buffer_state[1]   <= BUFFER_EMPTY;
         buffer_released   <= '0;
-        buffer_index[0]   <= '0;
-        buffer_index[1]   <= '0;
-        buffer_length[0]  <= '0;
-        buffer_length[1]  <= '0;
-        buffer_last       <= '0;
         fill_buffer       <= 1'b0;
         send_buffer       <= 1'b0;
-        byte_count        <= '0;
-        short_frame       <= 1'b0;
-        frame_sequence    <= 8'hFF;
-        fields            <= '0;
-        assembly          <= '0;
         pending           <= 1'b0;
         row               <= '0;
         reject_event      <= 1'b0;
@@ -260,23 +265,9 @@ module segmenter (
             overflow_event <= 1'b1;
           end else begin
             frame_state        <= FRAME_STORE;
-            frame_sequence     <= frame_sequence + 8'd1;
-            short_frame        <= frame_length <= 12'd8;
-            byte_count         <= '0;
             fill_buffer        <= 1'b0;
             send_buffer        <= 1'b0;
-            assembly           <= '0;
-            buffer_index[0]    <= '0;
-            buffer_length[0]   <= '0;
-            buffer_last[0]     <= 1'b1;
             buffer_released[0] <= 1'b0;
-            if (can_rx_format[b] == FORMAT_XL) begin
-              fields <= {can_rx_af[b],
-                         FORMAT_XL, can_rx_sec[b], can_rx_sdt[b], can_rx_vcid[b], 2'b0, can_rx_id[b][10:0]};
-            end else begin
-              fields <= {29'b0, can_rx_esi[b], can_rx_brs[b], can_rx_rtr[b],
-                         can_rx_format[b], can_rx_ide[b], can_rx_id[b]};
-            end
             if (frame_length == 12'd0) begin
               buffer_state[0] <= BUFFER_CLOSED;
             end else begin
@@ -296,34 +287,136 @@ module segmenter (
             end
           end
         end else if (byte_accepted) begin
-          byte_count <= byte_count + 12'd1;
-          if (byte_count[2:0] == 3'd0) begin
-            assembly <= {56'b0, can_rx_byte[b]};
-          end else begin
-            // a decoded write rather than a variable part-select, which some tools read differently
-            for (int k = 1; k < 8; k++) begin
-              if (byte_count[2:0] == 3'(k)) begin
-                assembly[8*k +: 8] <= can_rx_byte[b];
-              end
-            end
-          end
           if (buffer_start) begin
             buffer_state[fill_buffer] <= BUFFER_FILLING;
           end
-          if (!short_frame && (byte_count[2:0] == 3'd7 || last_byte)) begin
+          if (row_load) begin
             pending <= 1'b1;
             row     <= {fill_buffer, byte_count[7:3]};
           end
-          if (buffer_full || last_byte) begin
+          if (buffer_close) begin
             buffer_state[fill_buffer]    <= BUFFER_CLOSED;
-            buffer_index[fill_buffer]    <= byte_count[10:8];
-            buffer_length[fill_buffer]   <= {1'b0, byte_count[7:0]} + 9'd1;
-            buffer_last[fill_buffer]     <= last_byte;
             buffer_released[fill_buffer] <= !last_byte;
             fill_buffer                  <= !fill_buffer;
           end
         end
       end
+    end
+
+    // frame fields and sequence number, taken at an accepted verdict
+    logic frame_clk;
+
+    clock_gate u_frame_gate (
+      .clk         (clk),
+      .enable      (!rst_n || verdict_store),
+      .test_enable (scan_en),
+      .gated_clk   (frame_clk)
+    );
+
+    always_ff @(posedge frame_clk) begin
+      if (!rst_n) begin
+        short_frame    <= 1'b0;
+        frame_sequence <= 8'hFF;
+        fields         <= '0;
+      end else begin
+        frame_sequence <= frame_sequence + 8'd1;
+        short_frame    <= frame_length <= 12'd8;
+        if (can_rx_format[b] == FORMAT_XL) begin
+          fields <= {can_rx_af[b],
+                     FORMAT_XL, can_rx_sec[b], can_rx_sdt[b], can_rx_vcid[b], 2'b0, can_rx_id[b][10:0]};
+        end else begin
+          fields <= {29'b0, can_rx_esi[b], can_rx_brs[b], can_rx_rtr[b],
+                     can_rx_format[b], can_rx_ide[b], can_rx_id[b]};
+        end
+      end
+    end
+
+    // byte count
+    logic count_clk;
+
+    clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (!rst_n || verdict_store || byte_store),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n) begin
+        byte_count <= '0;
+      end else if (verdict_store) begin
+        byte_count <= '0;
+      end else begin
+        byte_count <= byte_count + 12'd1;
+      end
+    end
+
+    // row assembly by byte lane, the first byte of a row clears the other lanes
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      logic       lane_write;
+      logic       lane_clear;
+      logic       lane_clk;
+      logic [7:0] lane_data;
+
+      assign lane_write = byte_store && byte_count[2:0] == 3'(lane);
+      assign lane_clear = verdict_store || (byte_store && byte_count[2:0] == 3'd0);
+
+      clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (!rst_n || lane_write || lane_clear),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        if (!rst_n) begin
+          lane_data <= '0;
+        end else begin
+          lane_data <= lane_write ? can_rx_byte[b] : 8'd0;
+        end
+      end
+
+      assign assembly[8*lane +: 8] = lane_data;
+    end
+
+    // fragment header of each buffer, opened at the verdict and closed at its last byte
+    for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+      logic       open_now;
+      logic       close_now;
+      logic       buffer_clk;
+      logic [2:0] index_value;
+      logic [8:0] length_value;
+      logic       last_value;
+
+      assign open_now  = buffer == 0 && verdict_store;
+      assign close_now = buffer_close && fill_buffer == 1'(buffer);
+
+      clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (!rst_n || open_now || close_now),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk)
+      );
+
+      always_ff @(posedge buffer_clk) begin
+        if (!rst_n) begin
+          index_value  <= '0;
+          length_value <= '0;
+          last_value   <= 1'b0;
+        end else if (close_now) begin
+          index_value  <= byte_count[10:8];
+          length_value <= {1'b0, byte_count[7:0]} + 9'd1;
+          last_value   <= last_byte;
+        end else begin
+          index_value  <= '0;
+          length_value <= '0;
+          last_value   <= 1'b1;
+        end
+      end
+
+      assign buffer_index[buffer]  = index_value;
+      assign buffer_length[buffer] = length_value;
+      assign buffer_last[buffer]   = last_value;
     end
 
     // fragment offered to the port
@@ -349,6 +442,8 @@ module segmenter (
     logic [7:0]    frame_sequence;
     logic          frame_ok_now;
     logic          frame_end;
+    logic          start_store;
+    logic          byte_store;
     logic          overflow_event;
     logic          frame_error_event;
     logic          tunnelled_event;
@@ -360,17 +455,18 @@ module segmenter (
                           && frame_state == FRAME_STORE
                           && byte_count == frame_length;
     assign frame_end    = lin_rx_frame_ok[m] || lin_rx_frame_error[m];
+    assign start_store  = lin_rx_start[m]
+                          && (buffer_state == BUFFER_EMPTY || buffer_state == BUFFER_FILLING);
+    assign byte_store   = !lin_rx_start[m]
+                          && lin_rx_byte_valid[m]
+                          && frame_state == FRAME_STORE
+                          && byte_count != frame_length;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         frame_state       <= FRAME_IDLE;
         buffer_state      <= BUFFER_EMPTY;
-        frame_id          <= '0;
-        enhanced          <= 1'b0;
-        frame_length      <= '0;
         byte_count        <= '0;
-        data              <= '0;
-        frame_sequence    <= 8'hFF;
         overflow_event    <= 1'b0;
         frame_error_event <= 1'b0;
         tunnelled_event   <= 1'b0;
@@ -386,26 +482,14 @@ module segmenter (
           buffer_state <= BUFFER_EMPTY;
         end
 
-        if (lin_rx_start[m]) begin
-          if (buffer_state == BUFFER_EMPTY || buffer_state == BUFFER_FILLING) begin
-            frame_state    <= FRAME_STORE;
-            buffer_state   <= BUFFER_FILLING;
-            frame_id       <= lin_rx_id[m];
-            enhanced       <= lin_rx_enhanced[m];
-            frame_length   <= lin_rx_length[m];
-            byte_count     <= '0;
-            data           <= '0;
-            frame_sequence <= frame_sequence + 8'd1;
-          end else begin
-            frame_state    <= FRAME_SKIP;
-            overflow_event <= 1'b1;
-          end
-        end else if (lin_rx_byte_valid[m] && frame_state == FRAME_STORE && byte_count != frame_length) begin
-          for (int k = 0; k < 8; k++) begin
-            if (byte_count[2:0] == 3'(k)) begin
-              data[8*k +: 8] <= lin_rx_byte[m];
-            end
-          end
+        if (start_store) begin
+          frame_state  <= FRAME_STORE;
+          buffer_state <= BUFFER_FILLING;
+          byte_count   <= '0;
+        end else if (lin_rx_start[m]) begin
+          frame_state    <= FRAME_SKIP;
+          overflow_event <= 1'b1;
+        end else if (byte_store) begin
           byte_count <= byte_count + 4'd1;
         end else if (frame_ok_now) begin
           frame_state     <= FRAME_IDLE;
@@ -419,6 +503,56 @@ module segmenter (
           frame_state <= FRAME_IDLE;
         end
       end
+    end
+
+    // frame header, taken at the start
+    logic frame_clk;
+
+    clock_gate u_frame_gate (
+      .clk         (clk),
+      .enable      (!rst_n || start_store),
+      .test_enable (scan_en),
+      .gated_clk   (frame_clk)
+    );
+
+    always_ff @(posedge frame_clk) begin
+      if (!rst_n) begin
+        frame_id       <= '0;
+        enhanced       <= 1'b0;
+        frame_length   <= '0;
+        frame_sequence <= 8'hFF;
+      end else begin
+        frame_id       <= lin_rx_id[m];
+        enhanced       <= lin_rx_enhanced[m];
+        frame_length   <= lin_rx_length[m];
+        frame_sequence <= frame_sequence + 8'd1;
+      end
+    end
+
+    // data bytes, one gate per byte lane, cleared at the start
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      logic       lane_write;
+      logic       lane_clk;
+      logic [7:0] lane_data;
+
+      assign lane_write = byte_store && byte_count[2:0] == 3'(lane);
+
+      clock_gate u_lane_gate (
+        .clk         (clk),
+        .enable      (!rst_n || start_store || lane_write),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        if (!rst_n) begin
+          lane_data <= '0;
+        end else begin
+          lane_data <= lane_write ? lin_rx_byte[m] : 8'd0;
+        end
+      end
+
+      assign data[8*lane +: 8] = lane_data;
     end
 
     assign fragment_valid[4+m]        = buffer_state == BUFFER_QUEUED;

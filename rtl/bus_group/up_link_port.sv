@@ -1,6 +1,7 @@
 module up_link_port (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // fragments from the segmenter
   input  logic [5:0]       fragment_valid,
@@ -185,20 +186,13 @@ module up_link_port (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy           <= 1'b0;
-      pointer        <= '0;
-      source         <= '0;
-      source_buffer  <= 1'b0;
-      source_select  <= '0;
       fragment_taken <= '0;
       word_select    <= '0;
-      first_fragment <= 1'b0;
-      from_ram       <= 1'b0;
       words_left     <= '0;
       rows_left      <= '0;
       row            <= '0;
       fragment_done  <= '0;
       read_in_flight <= 1'b0;
-      queue_word     <= '0;
       queue_count    <= '0;
       queue_head     <= '0;
       queue_tail     <= '0;
@@ -210,13 +204,7 @@ module up_link_port (
       if (start) begin
         busy                   <= 1'b1;
         fragment_taken[choice] <= 1'b1;
-        source                 <= choice;
-        source_buffer          <= fragment_buffer[choice[1:0]];
-        source_select          <= 6'b1 << choice;
-        pointer                <= choice == 3'd5 ? 3'd0 : choice + 3'd1;
         word_select            <= 6'b1 << WORD_HEADER;
-        first_fragment         <= header_index[choice] == 3'd0;
-        from_ram               <= !choice[2] && !fragment_in_registers[choice];
         words_left             <= header_words[choice];
         rows_left              <= header_rows[choice];
         row                    <= 5'd0;
@@ -235,9 +223,7 @@ module up_link_port (
       end
 
       if (read_in_flight) begin
-        queue_word[queue_tail]        <= ram_rdata[31:0];
-        queue_word[queue_tail + 2'd1] <= ram_rdata[63:32];
-        queue_tail                    <= queue_tail + 2'd2;
+        queue_tail <= queue_tail + 2'd2;
       end
       if (take_queue) begin
         queue_head <= queue_head + 2'd1;
@@ -252,6 +238,62 @@ module up_link_port (
         queue_tail            <= '0;
       end
     end
+  end
+
+  // source of the fragment, loaded at its start
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    if (!rst_n) begin
+      pointer        <= '0;
+      source         <= '0;
+      source_buffer  <= 1'b0;
+      source_select  <= '0;
+      first_fragment <= 1'b0;
+      from_ram       <= 1'b0;
+    end else begin
+      source         <= choice;
+      source_buffer  <= fragment_buffer[choice[1:0]];
+      source_select  <= 6'b1 << choice;
+      pointer        <= choice == 3'd5 ? 3'd0 : choice + 3'd1;
+      first_fragment <= header_index[choice] == 3'd0;
+      from_ram       <= !choice[2] && !fragment_in_registers[choice];
+    end
+  end
+
+  // queue words, a returned row fills the entry at the tail and the next one
+  for (genvar entry = 0; entry < 4; entry++) begin : g_queue
+    logic        low_half;
+    logic        high_half;
+    logic        entry_clk;
+    logic [31:0] entry_word;
+
+    assign low_half  = queue_tail == 2'(entry);
+    assign high_half = queue_tail + 2'd1 == 2'(entry);
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (read_in_flight && (low_half || high_half))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        entry_word <= '0;
+      end else begin
+        entry_word <= low_half ? ram_rdata[31:0] : ram_rdata[63:32];
+      end
+    end
+
+    assign queue_word[entry] = entry_word;
   end
 
 endmodule

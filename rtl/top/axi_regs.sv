@@ -3,6 +3,7 @@ module axi_regs (
   input  logic        axi_rst_n,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        axi_edge,
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -62,6 +63,9 @@ module axi_regs (
   localparam int COUNTERS = 7;
   localparam logic [2:0] UPLINK_TARGET = 3'd4;
 
+  // the frame-stored and overflow events come late from the ingress row count, so those counters stay ungated
+  localparam logic [COUNTERS-1:0] GATED_COUNTERS = 7'b1101101;
+
   typedef enum logic [1:0] {
     IDLE,
     CONFIG_WAIT,
@@ -115,6 +119,20 @@ module axi_regs (
   logic [7:0]  irq_level;
   logic [COUNTERS-1:0] counter_event;
   logic        irq_clear;
+  logic        read_data_load;
+  logic        config_start;
+  logic        control_write;
+  logic        irq_enable_write;
+
+  // gated clocks
+  logic        write_address_clk;
+  logic        write_data_clk;
+  logic        read_address_clk;
+  logic        read_data_clk;
+  logic        request_control_clk;
+  logic        request_data_clk;
+  logic        control_clk;
+  logic        irq_enable_clk;
 
   // axi_clk is held stopped while the core is in reset, so the outputs that a master acts on are
   // forced low by the asynchronously asserted reset until the first axi_clk edges clear the flops
@@ -172,17 +190,6 @@ module axi_regs (
       w_held <= w_held_next;
       ar_held <= ar_held_next;
 
-      if (aw_fire) begin
-        aw_address <= s_axi_awaddr[15:2];
-      end
-      if (w_fire) begin
-        w_data <= s_axi_wdata;
-        w_strb <= s_axi_wstrb;
-      end
-      if (ar_fire) begin
-        ar_address <= s_axi_araddr[15:2];
-      end
-
       case (state)
         IDLE: begin
           if (start) begin
@@ -193,7 +200,6 @@ module axi_regs (
               state <= RESPOND;
               bvalid_q <= choose_write;
               rvalid_q <= choose_read;
-              s_axi_rdata <= top_target ? top_rdata : 32'd0;
             end
           end
         end
@@ -202,7 +208,6 @@ module axi_regs (
             state <= RESPOND;
             bvalid_q <= request_write;
             rvalid_q <= !request_write;
-            s_axi_rdata <= response_rdata;
           end
         end
         default: begin
@@ -216,52 +221,139 @@ module axi_regs (
     end
   end
 
+  // address and data capture, once per transfer
+  clock_gate u_write_address_gate (
+    .clk         (axi_clk),
+    .enable      (s_axi_aresetn && aw_fire),
+    .test_enable (scan_en),
+    .gated_clk   (write_address_clk)
+  );
+
+  always_ff @(posedge write_address_clk) begin
+    aw_address <= s_axi_awaddr[15:2];
+  end
+
+  clock_gate u_write_data_gate (
+    .clk         (axi_clk),
+    .enable      (s_axi_aresetn && w_fire),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    w_data <= s_axi_wdata;
+    w_strb <= s_axi_wstrb;
+  end
+
+  clock_gate u_read_address_gate (
+    .clk         (axi_clk),
+    .enable      (s_axi_aresetn && ar_fire),
+    .test_enable (scan_en),
+    .gated_clk   (read_address_clk)
+  );
+
+  always_ff @(posedge read_address_clk) begin
+    ar_address <= s_axi_araddr[15:2];
+  end
+
+  // read data, taken when a response is prepared
+  assign read_data_load = (start && !config_target) || (state == CONFIG_WAIT && !config_busy);
+
+  clock_gate u_read_data_gate (
+    .clk         (axi_clk),
+    .enable      (axi_rst_n && s_axi_aresetn && read_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    if (state == CONFIG_WAIT) begin
+      s_axi_rdata <= response_rdata;
+    end else begin
+      s_axi_rdata <= top_target ? top_rdata : 32'd0;
+    end
+  end
+
   // configuration request, kept through s_axi_aresetn
-  always_ff @(posedge axi_clk) begin
+  assign config_start = start && config_target;
+
+  clock_gate u_request_control_gate (
+    .clk         (axi_clk),
+    .enable      (!axi_rst_n || config_start),
+    .test_enable (scan_en),
+    .gated_clk   (request_control_clk)
+  );
+
+  always_ff @(posedge request_control_clk) begin
     if (!axi_rst_n) begin
       request_toggle <= 1'b0;
       request_write <= 1'b0;
       request_target <= 3'd0;
-    end else if (start && config_target) begin
+    end else begin
       request_toggle <= !request_toggle;
       request_write <= choose_write;
       request_target <= uplink_target ? UPLINK_TARGET : 3'(address[15:12] - 4'd1);
-      request_address <= address[11:2];
-      request_strobe <= w_strb;
-      request_wdata <= w_data;
     end
   end
 
+  clock_gate u_request_data_gate (
+    .clk         (axi_clk),
+    .enable      (axi_rst_n && config_start),
+    .test_enable (scan_en),
+    .gated_clk   (request_data_clk)
+  );
+
+  always_ff @(posedge request_data_clk) begin
+    request_address <= address[11:2];
+    request_strobe <= w_strb;
+    request_wdata <= w_data;
+  end
+
   // registers on axi_clk
+  assign control_write = top_write && aw_address[7:2] == 6'h01 && w_strb[0];
+  assign irq_enable_write = top_write && aw_address[7:2] == 6'h04 && w_strb[0];
+
   always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      irq_q <= 1'b0;
+    end else begin
+      irq_q <= |(irq_level & irq_enable);
+    end
+  end
+
+  clock_gate u_control_gate (
+    .clk         (axi_clk),
+    .enable      (!axi_rst_n || control_write),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!axi_rst_n) begin
       ctrl_rx_reset <= 1'b0;
       ctrl_tx_reset <= 1'b0;
       tx_enable <= 1'b1;
       rx_enable <= 1'b1;
-      irq_enable <= 8'h00;
-      irq_q <= 1'b0;
     end else begin
-      irq_q <= |(irq_level & irq_enable);
-      if (top_write) begin
-        case (aw_address[7:2])
-          6'h01: begin
-            if (w_strb[0]) begin
-              ctrl_rx_reset <= w_data[0];
-              ctrl_tx_reset <= w_data[1];
-              tx_enable <= w_data[2];
-              rx_enable <= w_data[3];
-            end
-          end
-          6'h04: begin
-            if (w_strb[0]) begin
-              irq_enable <= {w_data[7:4], 1'b0, w_data[2:0]};
-            end
-          end
-          default: begin
-          end
-        endcase
-      end
+      ctrl_rx_reset <= w_data[0];
+      ctrl_tx_reset <= w_data[1];
+      tx_enable <= w_data[2];
+      rx_enable <= w_data[3];
+    end
+  end
+
+  clock_gate u_irq_enable_gate (
+    .clk         (axi_clk),
+    .enable      (!axi_rst_n || irq_enable_write),
+    .test_enable (scan_en),
+    .gated_clk   (irq_enable_clk)
+  );
+
+  always_ff @(posedge irq_enable_clk) begin
+    if (!axi_rst_n) begin
+      irq_enable <= 8'h00;
+    end else begin
+      irq_enable <= {w_data[7:4], 1'b0, w_data[2:0]};
     end
   end
 
@@ -298,21 +390,47 @@ module axi_regs (
       tx_rst_n <= 1'b0;
       rx_reset_request <= 1'b0;
       irq_status <= 3'b000;
-      for (int index = 0; index < COUNTERS; index++) begin
-        counter[index] <= 32'd0;
-      end
     end else begin
       tx_rst_n <= !ctrl_tx_reset;
       rx_reset_request <= ctrl_rx_reset;
       irq_status <= (irq_clear ? irq_status & ~w_data[2:0] : irq_status)
                   | {block_lock_lost, rx_drop_address || rx_drop_overflow || rx_drop_length, rx_fcs_error};
+    end
+  end
 
-      for (int index = 0; index < COUNTERS; index++) begin
-        if (counter_event[index] && counter[index] != 32'hFFFF_FFFF) begin
-          counter[index] <= counter[index] + 32'd1;
+  // event counters, saturating
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic [31:0] count;
+
+    if (GATED_COUNTERS[index]) begin : g_gated
+      logic counter_clk;
+
+      clock_gate u_counter_gate (
+        .clk         (clk),
+        .enable      (!rst_n || counter_event[index]),
+        .test_enable (scan_en),
+        .gated_clk   (counter_clk)
+      );
+
+      // a saturated counter takes its own value again, which keeps the compare out of the enable
+      always_ff @(posedge counter_clk) begin
+        if (!rst_n) begin
+          count <= 32'd0;
+        end else begin
+          count <= count + {31'd0, count != 32'hFFFF_FFFF};
+        end
+      end
+    end else begin : g_plain
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          count <= 32'd0;
+        end else if (counter_event[index] && count != 32'hFFFF_FFFF) begin
+          count <= count + 32'd1;
         end
       end
     end
+
+    assign counter[index] = count;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module cfg_master (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        axi_edge,
   input  logic        request_toggle,
   input  logic        request_write,
@@ -29,12 +30,27 @@ module cfg_master (
   logic        response_beat;
   logic        beat_done;
   logic [3:0]  first_strobe;
+  logic        request_start;
+  logic        data_beat;
+  logic        request_data_load;
+  logic [15:0] response_low;
+  logic [15:0] response_high;
+
+  // gated clocks
+  logic        request_data_clk;
+  logic        response_low_clk;
+  logic        response_high_clk;
 
   // the request fields stay still on the axi side until the response toggle returns
   assign beat_done = sending && |(cfg_req_valid & cfg_req_ready);
 
   // the partitions take no strobes and keep 0 in those bits
   assign first_strobe = request_target == UPLINK_TARGET ? request_strobe : 4'b0000;
+
+  // the request is sampled only on edges shared with axi_clk
+  assign request_start = axi_edge && !sending && !waiting && request_toggle != request_seen;
+  assign data_beat = request_write && beat != 2'd2;
+  assign request_data_load = request_start || (beat_done && data_beat);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,20 +67,16 @@ module cfg_master (
       response_valid <= cfg_rsp_valid;
       response_data <= cfg_rsp_data;
 
-      // the request is sampled only on edges shared with axi_clk
-      if (axi_edge && !sending && !waiting && request_toggle != request_seen) begin
+      if (request_start) begin
         request_seen <= request_toggle;
         sending <= 1'b1;
         beat <= 2'd0;
         cfg_req_valid <= 5'b00001 << request_target;
         cfg_req_first <= 1'b1;
-        cfg_req_data <= {request_write, 1'b0, first_strobe, request_address};
       end else if (beat_done) begin
         beat <= beat + 2'd1;
         cfg_req_first <= 1'b0;
-        if (request_write && beat != 2'd2) begin
-          cfg_req_data <= beat == 2'd0 ? request_wdata[15:0] : request_wdata[31:16];
-        end else begin
+        if (!data_beat) begin
           sending <= 1'b0;
           waiting <= 1'b1;
           response_beat <= 1'b0;
@@ -75,11 +87,6 @@ module cfg_master (
       // a write has one response beat, a read two
       if (waiting && response_valid) begin
         response_beat <= 1'b1;
-        if (response_beat) begin
-          response_rdata[31:16] <= response_data;
-        end else begin
-          response_rdata[15:0] <= response_data;
-        end
         if (request_write || response_beat) begin
           waiting <= 1'b0;
           response_toggle <= request_seen;
@@ -87,5 +94,46 @@ module cfg_master (
       end
     end
   end
+
+  // request beats, one load per beat
+  clock_gate u_request_data_gate (
+    .clk         (clk),
+    .enable      (rst_n && request_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_data_clk)
+  );
+
+  always_ff @(posedge request_data_clk) begin
+    if (request_start) begin
+      cfg_req_data <= {request_write, 1'b0, first_strobe, request_address};
+    end else begin
+      cfg_req_data <= beat == 2'd0 ? request_wdata[15:0] : request_wdata[31:16];
+    end
+  end
+
+  // response halves
+  clock_gate u_response_low_gate (
+    .clk         (clk),
+    .enable      (rst_n && waiting && response_valid && !response_beat),
+    .test_enable (scan_en),
+    .gated_clk   (response_low_clk)
+  );
+
+  always_ff @(posedge response_low_clk) begin
+    response_low <= response_data;
+  end
+
+  clock_gate u_response_high_gate (
+    .clk         (clk),
+    .enable      (rst_n && waiting && response_valid && response_beat),
+    .test_enable (scan_en),
+    .gated_clk   (response_high_clk)
+  );
+
+  always_ff @(posedge response_high_clk) begin
+    response_high <= response_data;
+  end
+
+  assign response_rdata = {response_high, response_low};
 
 endmodule

@@ -460,6 +460,7 @@ module chromite_gw (
     .axi_rst_n        (axi_rst_n),
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .axi_edge         (axi_edge),
     .s_axi_awaddr     (s_axi_awaddr),
     .s_axi_awvalid    (s_axi_awvalid),
@@ -510,6 +511,7 @@ module chromite_gw (
   cfg_master u_cfg_master (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .axi_edge        (axi_edge),
     .request_toggle  (request_toggle),
     .request_write   (request_write),
@@ -533,6 +535,7 @@ module chromite_gw (
   uplink_regs u_uplink_regs (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .cfg_req_valid (cfg_req_valid[4]),
     .cfg_req_first (cfg_req_first),
     .cfg_req_data  (cfg_req_data),
@@ -586,6 +589,7 @@ module chromite_gw (
   group_arbiter u_group_arbiter (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .up_data  (spine_up_data),
     .up_last  (spine_up_last),
     .up_valid (spine_up_valid),
@@ -600,6 +604,7 @@ module chromite_gw (
   tunnel_encap u_tunnel_encap (
     .clk           (core_clk),
     .rst_n         (tx_rst_n),
+    .scan_en       (scan_en),
     .local_mac     (local_mac),
     .peer_mac      (peer_mac),
     .ethertype     (ethertype),
@@ -619,6 +624,7 @@ module chromite_gw (
   egress_buffer u_egress_buffer (
     .clk        (core_clk),
     .rst_n      (tx_rst_n),
+    .scan_en    (scan_en),
     .in_data    (encap_data),
     .in_last    (encap_last),
     .in_bytes   (encap_bytes),
@@ -643,6 +649,7 @@ module chromite_gw (
 
   sram_256x128 u_egress_ram0 (
     .clk   (core_clk),
+    .scan_en (scan_en),
     .ce    (egress_ce[0]),
     .we    (egress_we[0]),
     .addr  (egress_addr[0]),
@@ -652,6 +659,7 @@ module chromite_gw (
 
   sram_256x128 u_egress_ram1 (
     .clk   (core_clk),
+    .scan_en (scan_en),
     .ce    (egress_ce[1]),
     .we    (egress_we[1]),
     .addr  (egress_addr[1]),
@@ -763,6 +771,7 @@ module chromite_gw (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .receive_rst_n (core_side_rst_n),
+    .scan_en       (scan_en),
     .local_mac     (local_mac),
     .ethertype     (ethertype),
     .m_data        (m_data),
@@ -792,6 +801,7 @@ module chromite_gw (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .write_rst_n   (core_side_rst_n),
+    .scan_en       (scan_en),
     .store_data    (store_data),
     .store_valid   (store_valid),
     .frame_end     (frame_end),
@@ -816,6 +826,7 @@ module chromite_gw (
 
   sram_256x128 u_ingress_ram0 (
     .clk   (core_clk),
+    .scan_en (scan_en),
     .ce    (ingress_ce[0]),
     .we    (ingress_we[0]),
     .addr  (ingress_addr[0]),
@@ -825,6 +836,7 @@ module chromite_gw (
 
   sram_256x128 u_ingress_ram1 (
     .clk   (core_clk),
+    .scan_en (scan_en),
     .ce    (ingress_ce[1]),
     .we    (ingress_we[1]),
     .addr  (ingress_addr[1]),

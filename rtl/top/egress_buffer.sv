@@ -1,6 +1,7 @@
 module egress_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [31:0]  in_data,
   input  logic         in_last,
   input  logic [1:0]   in_bytes,
@@ -59,6 +60,11 @@ module egress_buffer (
   logic [1:0]  read_count;
   logic [1:0]  push_count;
   logic [9:0]  rows_stored_next;
+  logic        pack_write;
+
+  // gated clocks
+  logic        write_row_clk;
+  logic        read_row_clk;
 
   assign pop = out_valid && out_ready;
   assign out_valid = queue_count != 4'd0;
@@ -101,12 +107,11 @@ module egress_buffer (
   assign read_count = read_data[97:96];
   assign push_count = read_pending ? read_count : (accept && direct ? 2'd1 : 2'd0);
   assign rows_stored_next = rows_stored + (row_complete ? 10'd1 : 10'd0) - (read_issue ? 10'd1 : 10'd0);
+  assign pack_write = rst_n && accept && !direct && !row_complete;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pack_count <= 2'd0;
-      write_row <= 9'd0;
-      read_row <= 9'd0;
       rows_stored <= 10'd0;
       read_pending <= 1'b0;
       in_ready <= 1'b0;
@@ -117,9 +122,7 @@ module egress_buffer (
       if (accept && !direct) begin
         if (row_complete) begin
           pack_count <= 2'd0;
-          write_row <= write_row + 9'd1;
         end else begin
-          pack_data[pack_count[0]] <= in_data;
           pack_count <= pack_count + 2'd1;
         end
       end
@@ -127,31 +130,104 @@ module egress_buffer (
       read_pending <= read_issue;
       if (read_issue) begin
         read_ram <= read_row[0];
-        read_row <= read_row + 9'd1;
       end
     end
   end
 
-  // queue fill, from the ram row or straight from the input
+  // row pointers
+  clock_gate u_write_row_gate (
+    .clk         (clk),
+    .enable      (!rst_n || row_complete),
+    .test_enable (scan_en),
+    .gated_clk   (write_row_clk)
+  );
+
+  always_ff @(posedge write_row_clk) begin
+    if (!rst_n) begin
+      write_row <= 9'd0;
+    end else begin
+      write_row <= write_row + 9'd1;
+    end
+  end
+
+  clock_gate u_read_row_gate (
+    .clk         (clk),
+    .enable      (!rst_n || read_issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_row_clk)
+  );
+
+  always_ff @(posedge read_row_clk) begin
+    if (!rst_n) begin
+      read_row <= 9'd0;
+    end else begin
+      read_row <= read_row + 9'd1;
+    end
+  end
+
+  // packing words, one clock gate per word
+  for (genvar entry = 0; entry < 2; entry++) begin : g_pack
+    logic        pack_clk;
+    logic [31:0] pack_word;
+
+    clock_gate u_pack_gate (
+      .clk         (clk),
+      .enable      (pack_write && pack_count[0] == 1'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (pack_clk)
+    );
+
+    always_ff @(posedge pack_clk) begin
+      pack_word <= in_data;
+    end
+
+    assign pack_data[entry] = pack_word;
+  end
+
+  // queue fill, from the ram row or straight from the input, one clock gate per entry
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic [2:0]  offset;
+    logic        from_row;
+    logic        from_input;
+    logic        entry_clk;
+    logic [31:0] entry_data;
+    logic        entry_last;
+    logic [1:0]  entry_bytes;
+
+    assign offset = 3'(entry) - queue_tail;
+    assign from_row = read_pending && offset < 3'(read_count);
+    assign from_input = accept && direct && offset == 3'd0;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (rst_n && (from_row || from_input)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (from_row) begin
+        entry_data <= read_data[32*offset[1:0] +: 32];
+        entry_last <= read_data[98] && offset[1:0] == read_count - 2'd1;
+        entry_bytes <= read_data[100:99];
+      end else begin
+        entry_data <= in_data;
+        entry_last <= in_last;
+        entry_bytes <= in_bytes;
+      end
+    end
+
+    assign queue_data[entry] = entry_data;
+    assign queue_last[entry] = entry_last;
+    assign queue_bytes[entry] = entry_bytes;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_head <= 3'd0;
       queue_tail <= 3'd0;
       queue_count <= 4'd0;
     end else begin
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        logic [2:0] offset;
-        offset = 3'(entry) - queue_tail;
-        if (read_pending && offset < 3'(read_count)) begin
-          queue_data[entry] <= read_data[32*offset[1:0] +: 32];
-          queue_last[entry] <= read_data[98] && offset[1:0] == read_count - 2'd1;
-          queue_bytes[entry] <= read_data[100:99];
-        end else if (accept && direct && offset == 3'd0) begin
-          queue_data[entry] <= in_data;
-          queue_last[entry] <= in_last;
-          queue_bytes[entry] <= in_bytes;
-        end
-      end
       queue_tail <= queue_tail + 3'(push_count);
       queue_count <= queue_count + 4'(push_count) - (pop ? 4'd1 : 4'd0);
       if (pop) begin

@@ -1,6 +1,7 @@
 module group_arbiter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [31:0] up_data [4],
   input  logic [3:0]  up_last,
   input  logic [3:0]  up_valid,
@@ -20,6 +21,7 @@ module group_arbiter (
   logic [1:0] select;
   logic       load;
   logic       take;
+  logic       word_clk;
 
   // next requesting group after the previous grant
   always_comb begin
@@ -53,11 +55,7 @@ module group_arbiter (
         m_valid <= take;
       end
 
-      // the header word carries the group in its top bits
       if (take) begin
-        m_data <= locked ? up_data[select] : {select, up_data[select][29:0]};
-        m_last <= up_last[select];
-        m_first <= !locked;
         locked <= !up_last[select];
         grant <= select;
         if (!locked) begin
@@ -65,6 +63,20 @@ module group_arbiter (
         end
       end
     end
+  end
+
+  // output word, the header word carries the group in its top bits
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (rst_n && take),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    m_data <= locked ? up_data[select] : {select, up_data[select][29:0]};
+    m_last <= up_last[select];
+    m_first <= !locked;
   end
 
 endmodule

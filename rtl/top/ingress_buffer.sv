@@ -2,6 +2,7 @@ module ingress_buffer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         write_rst_n,
+  input  logic         scan_en,
   input  logic [31:0]  store_data,
   input  logic         store_valid,
   input  logic         frame_end,
@@ -41,6 +42,7 @@ module ingress_buffer (
   logic         commit;
   logic [127:0] row_data;
   logic [8:0]   rows_used;
+  logic         pack_write;
 
   // read side
   logic [8:0]   read_row;
@@ -64,6 +66,7 @@ module ingress_buffer (
   assign row_wanted = full_row || (frame_end && frame_good && !overflow && (word || pack_count != 2'd0));
   assign commit = frame_end && frame_good && !overflow && (space || !row_wanted);
   assign row_complete = row_wanted && space;
+  assign pack_write = rst_n && write_rst_n && !frame_end && word;
 
   always_comb begin
     row_data[31:0] = pack_count == 2'd0 ? store_data : pack_data[0];
@@ -105,11 +108,29 @@ module ingress_buffer (
             write_row <= write_row + 9'd1;
           end
         end else begin
-          pack_data[pack_count] <= store_data;
           pack_count <= pack_count + 2'd1;
         end
       end
     end
+  end
+
+  // packing words, one clock gate per word
+  for (genvar entry = 0; entry < 3; entry++) begin : g_pack
+    logic        pack_clk;
+    logic [31:0] pack_word;
+
+    clock_gate u_pack_gate (
+      .clk         (clk),
+      .enable      (pack_write && pack_count == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (pack_clk)
+    );
+
+    always_ff @(posedge pack_clk) begin
+      pack_word <= store_data;
+    end
+
+    assign pack_data[entry] = pack_word;
   end
 
   // a row is written in the cycle it completes, and a read for the same ram waits a cycle
@@ -151,7 +172,6 @@ module ingress_buffer (
       end
 
       if (read_pending) begin
-        slot_data[slot_tail] <= read_ram ? ram1_rdata : ram0_rdata;
         slot_tail <= !slot_tail;
       end
 
@@ -165,6 +185,25 @@ module ingress_buffer (
 
       slot_count <= slot_count + (read_pending ? 2'd1 : 2'd0) - (pop && (release_last || word_index == 2'd3) ? 2'd1 : 2'd0);
     end
+  end
+
+  // release slots, one clock gate per slot
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic         slot_clk;
+    logic [127:0] slot_row;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (rst_n && read_pending && slot_tail == 1'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_row <= read_ram ? ram1_rdata : ram0_rdata;
+    end
+
+    assign slot_data[slot] = slot_row;
   end
 
 endmodule

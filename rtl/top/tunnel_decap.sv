@@ -2,6 +2,7 @@ module tunnel_decap (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        receive_rst_n,
+  input  logic        scan_en,
   input  logic [47:0] local_mac,
   input  logic [15:0] ethertype,
   input  logic [31:0] m_data,
@@ -47,6 +48,12 @@ module tunnel_decap (
   logic        length_now;
   logic        keep_word;
   logic        fcs_bad;
+  logic        header_word;
+  logic        keep_count;
+
+  // gated clocks
+  logic        header_clk;
+  logic        keep_clk;
 
   // ethernet header check
   assign header_now = word_index == 3'd4;
@@ -73,6 +80,8 @@ module tunnel_decap (
                    && byte_total >= 11'(header_now ? header_required : required_bytes);
   assign keep_word = address_now && (header_now || (header_seen && keep_left != 8'd0));
   assign fcs_bad = !m_fcs_ok || m_error;
+  assign header_word = receive_rst_n && m_valid && !m_last && header_now;
+  assign keep_count = receive_rst_n && m_valid && !m_last && (header_now || (header_seen && keep_left != 8'd0));
 
   always_ff @(posedge clk) begin
     if (!receive_rst_n) begin
@@ -109,15 +118,35 @@ module tunnel_decap (
           byte_count <= byte_total > BYTE_LIMIT - 11'd4 ? BYTE_LIMIT : byte_total;
           if (header_now) begin
             header_seen <= 1'b1;
-            length_ok <= header_length_ok;
-            required_bytes <= header_required;
-            keep_left <= header_keep;
-          end else if (header_seen && keep_left != 8'd0) begin
-            keep_left <= keep_left - 8'd1;
           end
         end
       end
     end
+  end
+
+  // fragment length, once a frame
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_word),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    length_ok <= header_length_ok;
+    required_bytes <= header_required;
+  end
+
+  // payload words still to keep
+  clock_gate u_keep_gate (
+    .clk         (clk),
+    .enable      (keep_count),
+    .test_enable (scan_en),
+    .gated_clk   (keep_clk)
+  );
+
+  always_ff @(posedge keep_clk) begin
+    keep_left <= header_now ? header_keep : keep_left - 8'd1;
   end
 
   // down-link routing by the group in the header

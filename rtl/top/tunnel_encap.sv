@@ -1,6 +1,7 @@
 module tunnel_encap (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [47:0] local_mac,
   input  logic [47:0] peer_mac,
   input  logic [15:0] ethertype,
@@ -26,6 +27,8 @@ module tunnel_encap (
   logic       start;
   logic       seek;
   logic [31:0] ethernet_word [4];
+  logic       word_load;
+  logic       word_clk;
 
   // ethernet header and version in line order
   assign ethernet_word[0] = peer_mac[31:0];
@@ -40,6 +43,7 @@ module tunnel_encap (
   assign seek = running && !prepend && !body && in_valid && !in_first;
 
   assign in_ready = seek || (body && load);
+  assign word_load = start || ((prepend || body) && load);
   assign discard_event = seek && in_last;
 
   always_ff @(posedge clk) begin
@@ -53,17 +57,11 @@ module tunnel_encap (
       running <= 1'b1;
 
       if (start) begin
-        out_data <= ethernet_word[0];
-        out_last <= 1'b0;
-        out_bytes <= 2'd3;
         out_valid <= 1'b1;
         word_index <= 2'd1;
         prepend <= 1'b1;
         last_bytes <= in_data[1:0] - 2'd1;
       end else if (prepend && load) begin
-        out_data <= ethernet_word[word_index];
-        out_last <= 1'b0;
-        out_bytes <= 2'd3;
         out_valid <= 1'b1;
         word_index <= word_index + 2'd1;
         if (word_index == 2'd3) begin
@@ -71,9 +69,6 @@ module tunnel_encap (
           body <= 1'b1;
         end
       end else if (body && load) begin
-        out_data <= in_data;
-        out_last <= in_last;
-        out_bytes <= in_last ? last_bytes : 2'd3;
         out_valid <= in_valid;
         if (in_valid && in_last) begin
           body <= 1'b0;
@@ -81,6 +76,30 @@ module tunnel_encap (
       end else if (load) begin
         out_valid <= 1'b0;
       end
+    end
+  end
+
+  // output word, loaded only within a frame
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (rst_n && word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (start) begin
+      out_data <= ethernet_word[0];
+      out_last <= 1'b0;
+      out_bytes <= 2'd3;
+    end else if (prepend) begin
+      out_data <= ethernet_word[word_index];
+      out_last <= 1'b0;
+      out_bytes <= 2'd3;
+    end else begin
+      out_data <= in_data;
+      out_last <= in_last;
+      out_bytes <= in_last ? last_bytes : 2'd3;
     end
   end
 

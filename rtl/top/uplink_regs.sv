@@ -1,6 +1,7 @@
 module uplink_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // configuration beats
   input  logic        cfg_req_valid,
@@ -21,6 +22,7 @@ module uplink_regs (
   localparam logic [9:0] PEER_MAC_LO_WORD  = 10'h007;
   localparam logic [9:0] PEER_MAC_HI_WORD  = 10'h008;
   localparam logic [9:0] ETHERTYPE_WORD    = 10'h009;
+  localparam logic [15:0] ETHERTYPE_RESET  = 16'h88B5;
 
   localparam logic [1:0] EXPECT_FIRST = 2'd0;
   localparam logic [1:0] EXPECT_LOW   = 2'd1;
@@ -37,10 +39,21 @@ module uplink_regs (
   logic [31:0] read_data;
   logic        high_pending;
   logic [15:0] high_half;
+  logic        first_beat;
+  logic        low_beat;
+  logic        high_load;
+
+  // gated clocks
+  logic        request_clk;
+  logic        low_half_clk;
+  logic        high_half_clk;
 
   assign beat = cfg_req_valid && cfg_req_ready;
   assign write_beat = beat && !cfg_req_first && expect_beat == EXPECT_HIGH;
   assign write_data = {cfg_req_data, low_half};
+  assign first_beat = beat && cfg_req_first;
+  assign low_beat = beat && !cfg_req_first && expect_beat == EXPECT_LOW;
+  assign high_load = read_pending && !high_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,14 +69,11 @@ module uplink_regs (
       expect_beat <= EXPECT_FIRST;
       read_pending <= 1'b0;
     end else begin
-      read_pending <= beat && cfg_req_first && !cfg_req_data[15];
+      read_pending <= first_beat && !cfg_req_data[15];
 
-      if (beat && cfg_req_first) begin
-        address <= cfg_req_data[9:0];
-        strobe <= cfg_req_data[13:10];
+      if (first_beat) begin
         expect_beat <= cfg_req_data[15] ? EXPECT_LOW : EXPECT_FIRST;
-      end else if (beat && expect_beat == EXPECT_LOW) begin
-        low_half <= cfg_req_data;
+      end else if (low_beat) begin
         expect_beat <= EXPECT_HIGH;
       end else if (write_beat) begin
         expect_beat <= EXPECT_FIRST;
@@ -71,53 +81,107 @@ module uplink_regs (
     end
   end
 
-  // registers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      local_mac <= 48'd0;
-      peer_mac <= 48'd0;
-      ethertype <= 16'h88B5;
-    end else if (write_beat) begin
-      case (address)
-        LOCAL_MAC_LO_WORD: begin
-          for (int lane = 0; lane < 4; lane++) begin
-            if (strobe[lane]) begin
-              local_mac[8*lane +: 8] <= write_data[8*lane +: 8];
-            end
-          end
-        end
-        LOCAL_MAC_HI_WORD: begin
-          for (int lane = 0; lane < 2; lane++) begin
-            if (strobe[lane]) begin
-              local_mac[32 + 8*lane +: 8] <= write_data[8*lane +: 8];
-            end
-          end
-        end
-        PEER_MAC_LO_WORD: begin
-          for (int lane = 0; lane < 4; lane++) begin
-            if (strobe[lane]) begin
-              peer_mac[8*lane +: 8] <= write_data[8*lane +: 8];
-            end
-          end
-        end
-        PEER_MAC_HI_WORD: begin
-          for (int lane = 0; lane < 2; lane++) begin
-            if (strobe[lane]) begin
-              peer_mac[32 + 8*lane +: 8] <= write_data[8*lane +: 8];
-            end
-          end
-        end
-        ETHERTYPE_WORD: begin
-          for (int lane = 0; lane < 2; lane++) begin
-            if (strobe[lane]) begin
-              ethertype[8*lane +: 8] <= write_data[8*lane +: 8];
-            end
-          end
-        end
-        default: begin
-        end
-      endcase
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (rst_n && first_beat),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    address <= cfg_req_data[9:0];
+    strobe <= cfg_req_data[13:10];
+  end
+
+  clock_gate u_low_half_gate (
+    .clk         (clk),
+    .enable      (rst_n && low_beat),
+    .test_enable (scan_en),
+    .gated_clk   (low_half_clk)
+  );
+
+  always_ff @(posedge low_half_clk) begin
+    low_half <= cfg_req_data;
+  end
+
+  // registers, one clock gate per byte lane
+  for (genvar lane = 0; lane < 6; lane++) begin : g_local_mac
+    logic       lane_clk;
+    logic       lane_write;
+    logic [7:0] lane_value;
+
+    assign lane_write = write_beat
+                     && address == (lane < 4 ? LOCAL_MAC_LO_WORD : LOCAL_MAC_HI_WORD)
+                     && strobe[lane % 4];
+
+    clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (!rst_n || lane_write),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (!rst_n) begin
+        lane_value <= 8'h00;
+      end else begin
+        lane_value <= write_data[8*(lane % 4) +: 8];
+      end
     end
+
+    assign local_mac[8*lane +: 8] = lane_value;
+  end
+
+  for (genvar lane = 0; lane < 6; lane++) begin : g_peer_mac
+    logic       lane_clk;
+    logic       lane_write;
+    logic [7:0] lane_value;
+
+    assign lane_write = write_beat
+                     && address == (lane < 4 ? PEER_MAC_LO_WORD : PEER_MAC_HI_WORD)
+                     && strobe[lane % 4];
+
+    clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (!rst_n || lane_write),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (!rst_n) begin
+        lane_value <= 8'h00;
+      end else begin
+        lane_value <= write_data[8*(lane % 4) +: 8];
+      end
+    end
+
+    assign peer_mac[8*lane +: 8] = lane_value;
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_ethertype
+    logic       lane_clk;
+    logic       lane_write;
+    logic [7:0] lane_value;
+
+    assign lane_write = write_beat && address == ETHERTYPE_WORD && strobe[lane];
+
+    clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (!rst_n || lane_write),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (!rst_n) begin
+        lane_value <= ETHERTYPE_RESET[8*lane +: 8];
+      end else begin
+        lane_value <= write_data[8*lane +: 8];
+      end
+    end
+
+    assign ethertype[8*lane +: 8] = lane_value;
   end
 
   // register read
@@ -149,12 +213,22 @@ module uplink_regs (
       end else if (read_pending) begin
         cfg_rsp_valid <= 1'b1;
         cfg_rsp_data <= read_data[15:0];
-        high_half <= read_data[31:16];
         high_pending <= 1'b1;
       end else if (write_beat) begin
         cfg_rsp_valid <= 1'b1;
       end
     end
+  end
+
+  clock_gate u_high_half_gate (
+    .clk         (clk),
+    .enable      (rst_n && high_load),
+    .test_enable (scan_en),
+    .gated_clk   (high_half_clk)
+  );
+
+  always_ff @(posedge high_half_clk) begin
+    high_half <= read_data[31:16];
   end
 
 endmodule
