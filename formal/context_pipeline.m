@@ -116,8 +116,9 @@ var
 
 
 -- two frame numbers on slot 0 and one on slot 1 reach a wrap eviction, a late
--- fragment and both outcomes of the index compare; a frame is one fragment with or
--- without payload, or two with the second one with or without payload
+-- fragment and both outcomes of the index compare; frames 0 and 2 are one fragment
+-- with payload, or two with the second one with or without payload, and frame 1 is
+-- one fragment with payload to keep the run within its time
 function allowed_header(code: 0..(SEQS * FRAGS * 3) - 1): boolean;
 var seq: seq_t;
 var index: frag_t;
@@ -128,6 +129,9 @@ begin
   kind := code % 3;
   if !(seq = 0 | seq = 2 | seq = 1) then
     return false;
+  endif;
+  if seq = 1 then
+    return index = 0 & kind = 1;
   endif;
   return !(index = 1 & kind = 0) & !(index = 0 & kind = 2);
 end;

@@ -472,7 +472,8 @@ Model checking
 Two Murphi models are checked with rumur by ``make model`` before the RTL.
 Each run has five minutes. Both use one CAN bus with two contexts, sequence numbers modulo
 8 (so the high part has four values, as bits 7:5 have eight), frames of one or two
-fragments, and a last fragment with or without payload.
+fragments, and a last fragment with or without payload. In the pipeline model only the
+frames of slot 0 have two fragments.
 
 .. list-table::
    :header-rows: 1
@@ -486,18 +487,33 @@ fragments, and a last fragment with or without payload.
    * - protocol, quota bound
      - 2 pages, quota 1, 2 fragments in the network
      - 3,267,744
-     - 25 s
+     - 51 s
      - no error
    * - protocol, pool bound
      - 2 pages, quota 3
      - 5,846,240
-     - 55 s
+     - 102 s
      - no error
    * - pipeline
-     - 2 pages, quota 2, delay line of 3
-     - 5,513,100
-     - 157 s
+     - 2 pages, quota 2, delay line of 3, slot 1 frame of one fragment
+     - 959,178
+     - 83 s
      - no error
+
+The figures are from ``make model`` on 28 December 2026, on a shared 15-core machine with
+the verifiers generated for four threads (``rumur --threads 4``). The make rule leaves the
+thread count to rumur, which then uses every hardware thread of the machine.
+
+The pipeline model was cut down after a run on a busy machine took 293 s of its five
+minutes. In that version the frame of slot 1 (sequence number 1) could also be sent as two
+fragments, and under the conditions above it explored 5,513,100 states in 453 s. That frame
+is now one fragment with payload, which leaves a sixth of the states. The collisions that
+the model exists for all happen on slot 0, where frames 0 and 2 keep both fragments: two
+fragments of one frame two cycles apart, a fragment meeting the scanner's eviction of its
+context, frame 2 evicting an open frame 0, a late fragment of frame 0 against an open
+frame 2, and frame 2 refused while frame 0 waits for the controller. The frame of slot 1
+still gives both outcomes of the slot compare in the select stage, fills the page pool
+while frame 0 is open, and is ready beside a frame of slot 0 at the transmit head.
 
 The protocol model handles one message per step: a frame sent,
 a fragment delivered (leaving a duplicate behind or not) or lost, an age eviction of any
@@ -524,15 +540,20 @@ What the models leave out:
   the scanner's eviction be chosen freely instead of counting age;
 * neither model has more than one bus, the LIN path, malformed headers or the event
   outputs, and the pipeline model sends frames only with sequence numbers 0, 1 and 2;
+* in the pipeline model slot 1 never holds an open, incomplete frame, since its frame is
+  opened and completed by one decision, so open frames on both contexts at once and a
+  scanner eviction on slot 1 are not explored;
 * the protocol model's sender never runs more than half the sequence space ahead of an
   open or complete frame, which is the age limit's rule above;
 * payload contents are represented by the writing frame and fragment, not by data.
 
 Each run was also made with one rule removed to show that its checks bite: without the
-compare-and-select the pipeline model fails after 531 states, and without the busy rule the
-protocol model fails on a released frame that was not complete. The counterexamples are
-described in Reassembler model counterexamples, and each is a test of the partition
-testbench.
+compare-and-select the pipeline model fails after 257 states, and without the busy rule the
+protocol model fails on a released frame that was not complete. At its present size the
+pipeline model also fails when the row write follows the next fragment's decision (271
+states) and when a newer frame reopens a complete context (368 states). The state counts of
+these three pipeline runs are from one thread. The counterexamples are described in
+Reassembler model counterexamples, and each is a test of the partition testbench.
 
 Decisions
 ---------
