@@ -39,7 +39,7 @@ floorplan_files = $(call early_config,$(1)) $(filter-out $(addprefix flow/$(1)/,
 place_files = $(call early_config,$(1)) $(wildcard flow/$(1)/grid_check.tcl flow/$(1)/post_global_place.tcl) \
   $(addprefix flow/common/,scan.tcl scan_stitch.tcl place_report.tcl timing_report.tcl cell_report.tcl setup.tcl)
 late_config = flow/common/route.mk flow/common/setup.tcl flow/common/timing_report.tcl flow/common/clock_report.tcl
-cts_files = $(late_config) $(addprefix flow/common/,pre_cts.tcl cts.tcl) \
+cts_files = $(late_config) $(addprefix flow/common/,pre_cts.tcl cts.tcl clock_taps.tcl) \
   $(wildcard flow/$(1)/clock_trunks.tcl flow/$(1)/clock_balance.tcl flow/$(1)/clock_procs.tcl flow/$(1)/hold.tcl flow/$(1)/legalize.tcl)
 route_files = $(late_config) flow/common/route_margins.mk flow/common/global_route_report.tcl flow/common/cell_report.tcl \
   $(wildcard flow/$(1)/legalize.tcl flow/$(1)/stages.mk flow/$(1)/global_route.tcl)
@@ -107,7 +107,7 @@ $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_rules,$(block))))
 eco_steps := clock:slow hold:fast hold:slow shift_hold:fast shift_hold:slow route:slow swap:slow \
   twin:fast shift_twin:fast twin:slow twin_check:slow
 eco_files = $(late_config) constraints/chromite_gw_func.sdc constraints/chromite_gw_shift.sdc \
-  $(addprefix flow/chromite_gw/,eco.tcl eco_clock.tcl clock_balance.tcl clock_procs.tcl legalize.tcl)
+  flow/common/clock_taps.tcl $(addprefix flow/chromite_gw/,eco.tcl eco_clock.tcl clock_balance.tcl clock_procs.tcl legalize.tcl)
 .PHONY: eco-chromite_gw
 eco-chromite_gw: route-chromite_gw
 	$(call stage,chromite_gw,eco,$(FLOW_BUILD)/chromite_gw/stamps/route $(eco_files),\
@@ -140,11 +140,17 @@ abstract-bus_group: gds-bus_group
 	  test -s $(FLOW_BUILD)/bus_group/views/bus_group_tt.lib && \
 	  test -s $(FLOW_BUILD)/bus_group/views/bus_group_ff.lib)
 
-# pictures of the routed levels for the run records
+# pictures of the routed levels for the run records: a small one, one wide enough to read the
+# spine, the gates' places and the east end, and the clock nets alone at the same width
+IMAGE_NAME ?= route
 $(foreach block,$(FLOW_BLOCKS),route-image-$(block)): route-image-%: gds-%
-	LAYOUT_DB=$(call results,$*)/6_final.odb LAYOUT_PNG=runs/$*_route.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/common/layout_image.tcl
-	test -s runs/$*_route.png
+	LAYOUT_DB=$(call results,$*)/6_final.odb LAYOUT_PNG=runs/$*_$(IMAGE_NAME).png LAYOUT_WIDTH=300 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/layout_image.tcl
+	LAYOUT_DB=$(call results,$*)/6_final.odb LAYOUT_PNG=runs/$*_$(IMAGE_NAME)_wide.png LAYOUT_WIDTH=1600 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/layout_image.tcl
+	LAYOUT_DB=$(call results,$*)/6_final.odb LAYOUT_PNG=runs/$*_$(IMAGE_NAME)_clock.png LAYOUT_WIDTH=1600 LAYOUT_CLOCK=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/layout_image.tcl
+	test -s runs/$*_$(IMAGE_NAME).png && test -s runs/$*_$(IMAGE_NAME)_wide.png && test -s runs/$*_$(IMAGE_NAME)_clock.png
 .PHONY: $(foreach block,$(FLOW_BLOCKS),route-image-$(block))
 
 # CI: bus_group through global placement, then the floorplan and scan check

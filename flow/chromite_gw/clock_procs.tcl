@@ -1,8 +1,4 @@
-# centre of a box in um
-proc center { box } {
-  set dbu [[ord::get_db_block] getDefUnits]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
+source $::env(FLOW_LIB)/common/clock_taps.tcl
 
 # A placed clock buffer and the net it drives. The net's name differs from
 # the buffer's, since a SPEF node of a net that shares an instance's name

@@ -47,7 +47,7 @@ foreach item $::sram_clock_pins {
     }
   }
   $iterm connect $best
-  utl::info FLW 952 [format "%s/clk on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+  utl::info FLW 952 [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$best getName] [expr {$best_distance / double([[ord::get_db_block] getDefUnits])}]]
 }
 
@@ -61,6 +61,33 @@ read_sdc $::env(FLOW_SDC_FILE)
 source $::env(FLOW_LIB)/common/setup.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# An sram behind its own gate is clocked the gate's delay after the tap, so
+# the gate moves to the tree net whose arrival brings the sram's clock pin
+# level with the mean of the registers at the slow corner.
+source $::env(FLOW_LIB)/common/clock_taps.tcl
+set register_arrival [register_mean core_clk]
+foreach item $::sram_clock_pins {
+  lassign $item iterm root
+  if { [[$iterm getMTerm] getName] != "CLK" } {
+    continue
+  }
+  set gate [[$iterm getInst] getName]
+  set sram_pin ""
+  foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+    if { [string match fakeram* [[[$load getInst] getMaster] getName]] } {
+      set sram_pin [[$load getInst] getName]/[[$load getMTerm] getName]
+    }
+  }
+  set delay [expr {[slow_arrival $sram_pin core_clk] - [slow_arrival $gate/CLK core_clk]}]
+  set best [nearest_arrival [[ord::get_db_block] findNet $root] [expr {$register_arrival - $delay}] $iterm 60.0]
+  if { $best == {} } {
+    utl::error FLW 953 "no tree net within 60 um of $gate"
+  }
+  tree_tap $iterm [lindex $best 0]
+  utl::info FLW 954 [format "%s on %s: sram clock %.1f ps, registers %.1f ps" $gate [[lindex $best 0] getName] \
+    [slow_arrival $sram_pin core_clk] $register_arrival]
+}
 
 # a level's own joins to the tree
 set balance $::env(FLOW_LIB)/$::env(DESIGN_NICKNAME)/clock_balance.tcl

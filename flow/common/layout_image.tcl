@@ -1,3 +1,7 @@
-# supplies hidden, so that the signal wiring shows
+# supplies hidden, so that the signal wiring shows; the clock picture shows the clock nets alone
 read_db $::env(LAYOUT_DB)
-save_image -width 300 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LAYOUT_PNG)
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if { [info exists ::env(LAYOUT_CLOCK)] && $::env(LAYOUT_CLOCK) } {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock true}
+}
+save_image -width $::env(LAYOUT_WIDTH) {*}$options $::env(LAYOUT_PNG)

@@ -61,14 +61,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# nets that reach only the next mux, gate or trunk buffer get no tree
+# Nets that reach only the next mux, gate or trunk buffer get no tree, and
+# neither does the net from an sram's own gate to its clock pin.
 set clock_nets {}
 foreach name [clock_tree_nets] {
   set registers 0
   foreach iterm [[$block findNet $name] getITerms] {
     set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
     if { [$iterm isInputSignal] && ![string match {*clock_mux/u_cell} [$inst getName]]
-         && ![string match BUF* [[$inst getMaster] getName]] } {
+         && ![string match BUF* $master] && ![string match fakeram* $master] } {
       incr registers
     }
   }
@@ -76,13 +78,27 @@ foreach name [clock_tree_nets] {
     lappend clock_nets $name
   }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay \
-  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $clock_nets]]
-utl::info FLW 950 "tree on [join $clock_nets {, }]"
+# A level with trunks of its own names its tree nets. Elsewhere the tree
+# builder finds them itself, and then levels the branches behind the clock
+# gates against the rest with delay buffers. It takes one clock at a pin
+# (CTS-0114), so the scan clock and the delays that refer to it leave until
+# the tree is built.
+if { [file exists $trunks] } {
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay \
+    -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $clock_nets]]
+  utl::info FLW 950 "tree on [join $clock_nets {, }]"
+} else {
+  unset_input_delay -clock scan_clk [all_inputs]
+  unset_output_delay -clock scan_clk [all_outputs]
+  delete_clock [get_clocks scan_clk]
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list $::env(CTS_BUF_LIST)]
+  utl::info FLW 950 "tree from the clock ports through [llength $clock_nets] nets"
+}
 
 # The tree builder gives macros a tree of their own, which clocks the srams
 # well ahead of the registers. Their clock pins are taken off here and hung
-# on the register tree once it is built.
+# on the register tree once it is built. An sram behind its own clock gate
+# is taken off at the gate's clock pin.
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if { ![string match fakeram* [[$inst getMaster] getName]] } {
@@ -92,6 +108,15 @@ foreach inst [$block getInsts] {
   set net [$iterm getNet]
   if { $net == "NULL" } {
     continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+    # an sram's clock pin is a large load, so its gate is sized up, and the
+    # larger cell is left free to the legalizer
+    [$driver getInst] swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+    [$driver getInst] setPlacementStatus PLACED
+    set iterm [[$driver getInst] findITerm CLK]
+    set net [$iterm getNet]
   }
   lappend ::sram_clock_pins [list $iterm [$net getName]]
   $iterm disconnect

@@ -138,6 +138,31 @@ proc serpentine_order { band stripe } {
   return [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $item 0 }]
 }
 
+# The flops behind one clock gate follow each other in the chain, where the
+# walk meets the first of them, so that the chain steps between the gated
+# branches and the rest of the tree, whose clocks arrive apart, only on
+# entering and leaving each bank. Stepping at random between them wanted
+# more hold buffers than repair may add (RSZ-0060).
+proc group_gated { order } {
+  set groups [dict create]
+  foreach inst $order {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set root [lindex [lsort -integer -stride 2 -index 1 -decreasing [dict map {net insts} $groups { llength $insts }]] 0]
+  set grouped {}
+  set done [dict create]
+  foreach inst $order {
+    set net [[[$inst findITerm CLK] getNet] getName]
+    if { $net == $root } {
+      lappend grouped $inst
+    } elseif { ![dict exists $done $net] } {
+      lappend grouped {*}[dict get $groups $net]
+      dict set done $net 1
+    }
+  }
+  return $grouped
+}
+
 proc scan_stitch { chain_in chain_out chains {stripe 0} } {
   set block [ord::get_db_block]
   set flops {}
@@ -163,7 +188,7 @@ proc scan_stitch { chain_in chain_out chains {stripe 0} } {
       set half [expr {[llength $band] / 2}]
       set down [lsort -integer -decreasing -index 2 [lrange $band 0 [expr {$half - 1}]]]
       set up [lsort -integer -index 2 [lrange $band $half end]]
-      set order [lmap item [concat $down $up] { lindex $item 0 }]
+      set order [group_gated [lmap item [concat $down $up] { lindex $item 0 }]]
     }
 
     # a synchronizer's first stage never ends a chain
