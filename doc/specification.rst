@@ -1675,6 +1675,22 @@ sees no clock edge in any other cycle. Its read data then holds the last
 read instead of going unknown as in the kit's model, and the design uses
 read data only in the cycle after a read, as before.
 
+The partition's tree is built by the tree builder from the clock port through
+every gate. It levels the gated branches against the rest by delay buffers
+ahead of the shorter branches, which it does only across the nets that it
+finds itself, so the flow names none to it. On the layout of release 1.2 the
+tree stage spreads the registers over 72.8 ps at SS (39.2 ps without gates)
+around a mean insertion of 468 ps (355 ps), and the gates' own clock pins
+arrive 93 ps ahead of that mean. An enable is checked at its gate's clock
+pin, so it has that much less time than a path between two registers, less
+the latch's setup, which is about that of a flop: an enable must arrive by
+about 1,241 - 37 - 93 - 30 = 1,080 ps after its launching edge at SS. Each
+SRAM's gate is an ICGx4, since the SRAM's clock pin is a large load, and it
+joins the tree net whose arrival brings the SRAM's clock within 15 ps of the
+registers' mean at SS. The scan chains keep the flops behind each gate
+together, so that a chain steps between gated and ungated registers only on
+entering and leaving a bank.
+
 Every gate's test enable is ``scan_en``, so in shift every gate is open and
 every flop shifts on scan_clk. The shift mode's case analysis holds
 ``scan_en`` at 1, and ``shift_capture.py`` proves that the gates' ``SE``

@@ -53,6 +53,10 @@ record                               level       stage     WNS (ps)      TNS (ps
 `chromite_gw_clock_split`_           chromite_gw sign-off  +31.5         0            +8.3      0, 0          3,651
 `chromite_gw_release_1_1_budgets`_   chromite_gw placement n/a           n/a          n/a       n/a           n/a
 `release_1_1`_                       chromite_gw clean run +31.5         0            +8.3      0, 0          3,651
+`release_1_2_power`_                 both        power     n/a           n/a          n/a       n/a           n/a
+`bus_group_release_1_2`_             bus_group   CTS       -189.9 (tree) n/a          -99.8     n/a           n/a
+`bus_group_release_1_2`_             bus_group   CTS       stopped       n/a          n/a       n/a           n/a
+`bus_group_release_1_2`_             bus_group   GRT       +2.9          0            +16.0     0, n/a        n/a
 ==================================== =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst
@@ -90,6 +94,8 @@ record                               level       stage     WNS (ps)      TNS (ps
 .. _chromite_gw_release_1_1: chromite_gw_release_1_1.rst
 .. _chromite_gw_release_1_1_budgets: chromite_gw_release_1_1_budgets.rst
 .. _release_1_1: release_1_1.rst
+.. _release_1_2_power: release_1_2_power.rst
+.. _bus_group_release_1_2: bus_group_release_1_2.rst
 
 The two top runs with a failure used a provisional view of bus_group while
 the partition's RTL was incomplete. Their figures show the flow fault and

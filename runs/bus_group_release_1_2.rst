@@ -1,0 +1,81 @@
+bus_group with clock gates (release 1.2)
+========================================
+
+The partition of release 1.2 takes 255 register banks and its four SRAMs through clock gates
+(specification, *Clock gating*). Its outline is sized again from the synthesized area at 56%
+(``flow/bus_group/outline.tcl``): the gates take out the banks' feedback muxes, so the cells fell
+from 7,670 to 6,899 um2 synthesized and the core from 104.3 to 97.4 um wide at the same
+197.64 um height.
+
+First tree: the nets listed, gated branches unbalanced
+------------------------------------------------------
+
+The flow's tree was built on the clock nets that it listed (``-clk_nets``), as in release 1.1,
+now 256 of them, one behind each gate. The tree builder then balances each net on its own, and
+the gated branches came out up to one gate and one buffer level later than the rest, while the
+SRAM gates, hung on the nearest leaf, clocked the SRAMs later still::
+
+    clock core_clk corner slow sinks 8247 insertion min 305.2 mean 399.7 max 501.4 spread 196.3 ps
+    wns_ss -189.9  whs_ff -99.8
+
+Three trees were then built on the same placement, each as the tree stage alone:
+
+======================================== ============ ========= ========= ============
+tree                                      spread, SS   mean, SS  WNS, SS   hold, FF
+======================================== ============ ========= ========= ============
+nets listed (release 1.1's way)          196.3 ps     399.7 ps  -189.9    -99.8
+nets listed, insertion delay balanced    130.0 ps     405.2 ps  -138.9    -121.1
+tree builder finds the nets itself       76.5 ps      469.5 ps  -11.3     -131.6
+======================================== ============ ========= ========= ============
+
+Left to find the nets itself, the tree builder levels the gated branches against the rest by
+putting delay buffers on the shorter ones (``CTS-0033 Balancing latency``), which it does not
+do across nets that it is given. It takes one clock at a pin (``CTS-0114 Clock scan_clk overlaps
+a previous clock``), so the flow now drops the scan clock and the delays that refer to it before
+the tree and reads the constraints again after it. The SRAM gates were still late: the worst
+hold path at FF ran from a segment lane register at 228 ps to the segment SRAM's clock at 359
+ps, through an ICGx1 that took 80 ps to drive the SRAM's clock pin. Each SRAM gate is now an
+ICGx4 and joins the tree net whose arrival brings the SRAM's clock level with the registers'
+mean at SS (``FLW-0954``, 478.5 to 481.7 ps against 467.9 ps).
+
+Hold repair over its limit
+--------------------------
+
+With that tree, hold repair found 5,906 endpoints short and stopped at its buffer limit::
+
+    [INFO RSZ-0046] Found 5906 endpoints with hold violations.
+    ... 9344 inserted, +6.1% area, worst -30.851 at u_down_link_port/out_data[20]$_SDFFE_PN0P_/SI
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Most of the short paths were scan paths. The chains were stitched by location alone, so they
+stepped between gated and ungated flops at almost every link, and the two sides' clocks arrive
+up to 47 ps apart at FF. The stitch now keeps the flops behind each gate together, where the
+walk meets the first of them, so a chain crosses between the two sides only on entering and
+leaving each bank (``flow/common/scan.tcl``, as the top already kept each clock net together).
+The tree stage then had 3,111 short endpoints, and repair closed them with 5,192 buffers
+(release 1.1: 3,327 and 4,268)::
+
+    [INFO RSZ-0046] Found 3111 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5192 hold buffers.
+    wns_ss 1.7  whs_ff 15.8
+
+The larger gate cells first overlapped their neighbours, since gates keep the places that
+placement gives them (``DPL-0033``); the SRAM gates, which no tree is built behind, are now left
+to the legalizer.
+
+========================= =============== =================
+figure                    release 1.1     release 1.2
+========================= =============== =================
+cells placed, synthesized 53,840, 7,461   46,743, 6,745 um2
+                          um2
+core                      104.3 x 197.6   97.4 x 197.6 um
+placement WNS, SS         -7.4 ps         +34.6 ps
+tree spread, SS           39.2 ps         72.8 ps
+tree insertion mean, SS   354.9 ps        468.0 ps
+hold endpoints, buffers   3,327, 4,268    3,111, 5,192
+tree stage after repair   +7.1 / +15.9    +1.7 / +15.8
+(WNS SS / hold FF)
+========================= =============== =================
+
+Still to measure on this layout: routing, the sign-off, the power table and the budgets on the
+placed top.

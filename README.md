@@ -16,6 +16,41 @@ SRAMs in a row in the north-east, and the PMA in the south-east corner. Release 
 is `runs/chromite_gw_route.png`. The specification, the interface and the unit chapters are in
 `doc/`, starting at `doc/index.rst`.
 
+## Release 1.2, in progress
+
+Release 1.2 is a power recovery. Release 1.1 clocks every register in every cycle, and at TT its
+partition draws 38.17 mW at the workload (the sign-off's figure), of which 12 mW are the SRAMs'
+fixed estimates, 9.20 mW the SRAMs' own clock pins and the rest clocking for the most part; the
+top's own logic draws 20.11 mW without the estimates, and light traffic saves under 2% and 6%
+(run record *Power of release 1.1, before the clock gates*, specification *Power at the
+workload*). Release 1.2 takes every register bank of 8 bits or more that loads in under half the
+workload's cycles, and every SRAM, through a clock gate whose enable is the bank's load
+condition (specification *Clock gating*): 259 gates in the partition, 54 more in the top. Every
+register holds in every cycle what it held in release 1.1, so the ports behave cycle for cycle
+as before. The targets are the levels' power without the SRAM estimates 20% below release 1.1:
+at most 20.94 mW in the partition and 16.09 mW in the top's own logic.
+
+State of this head:
+
+- Landed: the measurement and its scripts; the gated RTL, frozen again, with the review's
+  finding G1 fixed (*Clock gates of release 1.2* in the design review); both benches pass
+  (uplink_rx_pct 100, eof_to_pma_cycles 18, fragment_cycles 2); CI on a clean clone of commit
+  820209b passed (partition mutants 28 of 30 and 19 of 20, coverage 92.8% and 91.1%; top
+  mutants 23 of 30 against the bar of 26, a listed miss on the new draw); the flow for gated
+  trees (run record *bus_group with clock gates (release 1.2)*); the Murphi pipeline model cut
+  from 453 s to 83 s.
+- Open: the partition's routing and sign-off on the gated RTL, its power and its budgets on the
+  placed top; the whole top on the gated RTL (floorplan, trees through 67 gates, routing, ECO,
+  sign-off, flat timing, IR drop, hand-off views) and its power; `make signoff` from a clean
+  checkout of the landing head. Release 1.2 is not signed off.
+- The benches now take longer in Verilator, which runs each gated clock as a clock of its own:
+  the partition's runs 47 s against 9 s, the top's 162 s against 34 s. The sign-off's
+  guideline is 40 s, and gate-level simulation and mutants repeat the runs.
+
+Release 1.1 stays buildable from its commit: in a fresh clone, `git checkout 650cca4`, link
+`build/` to an empty folder and run `make signoff` (362 minutes at 8 threads in the run record
+*Release 1.1*).
+
 ## Release 1.1
 
 Release 1.1 takes the top to its 56% utilization and to 2.5:1 by lowering the spine's demand at
@@ -38,7 +73,7 @@ its cause (run record *The spine's demand at its cause*, specification *Floorpla
   `set_max_transition -clock_path`, derived in the specification from the sign-off's 60 ps at
   TT, and the tree is built to it at SS.
 
-State of this head. Release 1.1 is the layout of commit ef218ed, built by `make signoff` from
+Release 1.1 is the layout of commit ef218ed, built by `make signoff` from
 a clean checkout of commit 2ce3101 (run record *Release 1.1*: 362 minutes at 8 threads, exit 0;
 the commits after it change only documents and records). That run rebuilt both levels to the
 same netlists, DEF and hand-off views as the working tree's build, and gave `SIGNOFF PASS
@@ -204,6 +239,9 @@ ones below unless a row names another run.
 | `make model` | the Murphi models of the reassembly protocol and the context pipeline (outside CI) |
 | `make gds-bus_group`, `make abstract-bus_group`, `make gds-chromite_gw` | each level through synthesis, floorplan, placement, clock tree, routing and GDS, and the partition's views |
 | `make own-checks` | the project's own checks: scan shift, flat timing, Vt share, floorplan, IR drop of the top, the proofs behind the shift mode's hold cut and the mode cuts at the partitions' pins, VDDA as its own net in the layout, and the top's hand-off Liberty against flat timing |
+| `make power-bus_group`, `make power-chromite_gw` | each level's power at TT by group, unit and Vt, at the workload and at light traffic |
+| `make register-banks-bus_group`, `make register-banks-chromite_gw` | each register bank's width and share of loading cycles on the workload |
+| `make port-trace-bus_group`, `make port-trace-chromite_gw` | every bench run's port values compared cycle by cycle against a reference commit |
 | `make spine-cuts-chromite_gw` | the nets across the top's spine at each partition, by function, on the placed top |
 | `make eco-chromite_gw` | the ECO of the routed top, which writes its routed database back as `5_route.odb` ahead of the GDS |
 | `make handoff` | GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC, the PMA's views and the partition's budgets of both levels in `build/handoff/`, with a manifest and a read-back |
