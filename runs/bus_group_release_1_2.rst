@@ -77,5 +77,37 @@ tree stage after repair   +7.1 / +15.9    +1.7 / +15.8
 (WNS SS / hold FF)
 ========================= =============== =================
 
-Still to measure on this layout: routing, the sign-off, the power table and the budgets on the
-placed top.
+Routed and signed off
+---------------------
+
+Global routing found no overflow (M2 41%, M3 41% used) with setup +2.9 ps and hold +16.0 ps, and
+detailed routing ended with no violation after 2,507 s. The flow's final report, on its own
+extraction::
+
+    wns_ss 17.1  tns_ss 0.0  whs_ff 8.0
+    clock core_clk corner slow sinks 8247 insertion min 367.7 mean 417.2 max 452.6 spread 84.9 ps
+    clock core_clk corner slow gated 6141 mean 415.8, ungated 2106 mean 421.3, gate clock pins 259 mean 325.7 ps
+    clock core_clk corner fast gated 6141 mean 232.6, ungated 2106 mean 237.6, gate clock pins 259 mean 185.9 ps
+
+Routed, the gated and the ungated registers see the clock within 6 ps of each other on average,
+and the gates' own clock pins 90 ps ahead of them at SS and 47 ps at FF, which is the enable's
+budget of the specification. ``signoff run signoff/bus_group.toml -j 12 --record`` on this layout
+passed every check that had reported at the time of this record (lock, placement, grid, size,
+structure, design, crossings, equiv, macros, parasitics, electrical, slack, corners, bench,
+coverage, lvs, exceptions, constrained, clocks, sdc, power, routing, ir, drc, gatesim and
+mutants); its power, from the instance table of its power check at TT on ``test=burst``, is
+21.39 mW, of which 12 mW are the SRAM estimates and 1.90 mW the SRAMs' own Liberty power.
+
+========================= =============== =================
+figure, routed            release 1.1     release 1.2
+========================= =============== =================
+die                       106.5 x 199.8   99.6 x 199.8 um
+cells (standard)          59,556          54,126
+cell area                 8,025 um2       7,546 um2
+SLVT share                17.9%           14.5%
+wire length               354,432 um      303,057 um
+power at the workload     38.17 mW        21.39 mW
+without SRAM estimates    26.17 mW        9.39 mW
+========================= =============== =================
+
+Not run on this layout yet: the port budgets on the placed top, flat timing, the top.

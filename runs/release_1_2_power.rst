@@ -68,3 +68,42 @@ the SRAM estimates.
 
 Not measured here: the partition's power inside the top at the top's workload (the top's trace
 leaves the partitions out), and any power at SS or FF.
+
+After the clock gates: the partition
+------------------------------------
+
+The gated partition (run record *bus_group with clock gates (release 1.2)*), at TT. The
+workload's figure is the sign-off's, summed from the instance table of its power check
+(``signoff run signoff/bus_group.toml -j 12 --record``); the group split at the workload and the
+light figures are the project's script on the routed database (``make power-bus_group`` on the
+working tree, own activity from the RTL trace)::
+
+    power of bus_group at TT on test=burst, own script on 6_final with the flow's extraction
+    activity: ... 1351 ns, 8224 of 8247 register outputs, 1198 of 194407 pins capped
+    tool: Sequential 2.740; Combinational 1.460; Clock 4.110; Macro 1.900; Pad 0.000; Total 10.200 (mW)
+    power of bus_group at TT on test=scanner, cycles 200,000 to 300,000, own script on 6_final
+    activity: ... 124100 ns, 8224 of 8247 register outputs, 1725 of 194407 pins capped
+    tool: Sequential 2.530; Combinational 1.140; Clock 3.910; Macro 0.788; Pad 0.000; Total 8.370 (mW)
+
+============================== ============= ============= ============= =============
+mW at TT, partition            1.1 workload  1.2 workload  1.1 light     1.2 light
+============================== ============= ============= ============= =============
+clock network (own script)     7.68          4.11          7.68          3.91
+registers (own script)         8.46          2.74          8.39          2.53
+combinational (own script)     1.60          1.46          1.26          1.14
+SRAMs, Liberty (own script)    9.19          1.90          9.19          0.79
+without SRAM estimates, own    26.94         10.21         26.52         8.37
+without SRAM estimates, sign-  26.17         9.39          n/a           n/a
+off
+============================== ============= ============= ============= =============
+
+The partition's power without the SRAM estimates fell by 64% at the workload on the sign-off's
+figures (26.17 to 9.39 mW, against the target of at most 20.94 mW) and by 68% at light traffic
+on the project's. The SRAM gates took 7.3 mW of it: the segment SRAM is not clocked at all in
+the burst, the payload SRAMs in a few percent of the cycles, and only the context SRAM, which
+the burst reads and writes in every fragment, keeps most of its clock. The register gates and
+the quieter leaves of the tree took the rest. The project's script reads 8.7% above the
+sign-off on the gated layout, against 2.9% above on release 1.1's, so the light figures are
+estimates within about that.
+
+Not measured yet: the top's own logic on the gated RTL, whose layout is not rebuilt.

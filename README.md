@@ -39,13 +39,34 @@ State of this head:
   mutants 23 of 30 against the bar of 26, a listed miss on the new draw); the flow for gated
   trees (run record *bus_group with clock gates (release 1.2)*); the Murphi pipeline model cut
   from 453 s to 83 s.
-- Open: the partition's routing and sign-off on the gated RTL, its power and its budgets on the
-  placed top; the whole top on the gated RTL (floorplan, trees through 67 gates, routing, ECO,
+- The gated partition is routed (99.6 x 199.8 um, no router violation) and its sign-off
+  (`signoff run signoff/bus_group.toml -j 12 --record`) passed every check that had reported
+  when this head was written, mutants and gate-level simulation included (run record *bus_group
+  with clock gates (release 1.2)*). Its power at the workload is 21.39 mW, 9.39 mW without the
+  SRAM estimates: 64% below release 1.1 against the target of 20% (run record *Power of release
+  1.1, before the clock gates*, section *After the clock gates: the partition*).
+- Open: the partition's sign-off verdict, its budgets on the placed top; the whole top on the
+  gated RTL (floorplan, trees through 67 gates, routing, ECO,
   sign-off, flat timing, IR drop, hand-off views) and its power; `make signoff` from a clean
   checkout of the landing head. Release 1.2 is not signed off.
 - The benches now take longer in Verilator, which runs each gated clock as a clock of its own:
   the partition's runs 47 s against 9 s, the top's 162 s against 34 s. The sign-off's
   guideline is 40 s, and gate-level simulation and mutants repeat the runs.
+
+| figure, partition | release 1.1 (layout of ef218ed) | release 1.2 (this head's layout) |
+|---|---|---|
+| power at the workload, TT (sign-off) | 38.17 mW, 26.17 mW without the SRAM estimates | 21.39 mW, 9.39 mW without them |
+| power at light traffic, TT (own script) | 26.52 mW without the SRAM estimates | 8.37 mW |
+| clock network, workload (own script) | 7.68 mW | 4.11 mW |
+| leakage of the cells, TT (own script) | 0.21 mW, SLVT 17.9% of cells | 0.17 mW, SLVT 14.5% of cells |
+| die | 106.5 x 199.8 um | 99.6 x 199.8 um |
+| utilization at the floorplan | 56.0% | 55.9% |
+| setup at SS, hold at FF (flow's final report) | +22.8 ps, +12.7 ps (sign-off) | +17.1 ps, +8.0 ps |
+| cells routed | 59,556 | 54,126 |
+| wire length | 354,432 um | 303,057 um |
+| clock insertion at SS, routed (mean, spread) | 291 ps (sign-off), 39.2 ps at the tree | 417.2 ps, 84.9 ps |
+
+The top's columns follow when its layout is rebuilt on the gated RTL.
 
 Release 1.1 stays buildable from its commit: in a fresh clone, `git checkout 650cca4`, link
 `build/` to an empty folder and run `make signoff` (362 minutes at 8 threads in the run record
