@@ -49,6 +49,12 @@ State of this head:
   gated RTL (floorplan, trees through 67 gates, routing, ECO,
   sign-off, flat timing, IR drop, hand-off views) and its power; `make signoff` from a clean
   checkout of the landing head. Release 1.2 is not signed off.
+- The top's flow on the gated RTL reached its tree stage at the end of this head, not yet
+  recorded in a run record: its outline comes out at 502.4 x 211.4 um (2.38:1, under the
+  2.5:1 aim) with the narrower partitions, and its trees, which the flow builds on listed nets,
+  clock the registers behind the top's gates 114 ps after the rest at SS, with hold at -441.6 ps
+  at FF before the hold step. The top's trees must level the gated branches, as the
+  partition's now do, before it can close.
 - The benches now take longer in Verilator, which runs each gated clock as a clock of its own:
   the partition's runs 47 s against 9 s, the top's 162 s against 34 s. The sign-off's
   guideline is 40 s, and gate-level simulation and mutants repeat the runs.
