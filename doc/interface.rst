@@ -442,7 +442,7 @@ bit is 1 in both GROUP_IRQ_STATUS and GROUP_IRQ_ENABLE.
      - 0x0000_0000
      - [0] enable, [1] FD enable, [2] XL enable, [3] listen only, [4]
        restart. Bit 4 reaches the controller as a one-cycle pulse and reads
-       0.
+       0. [7:5] read back as written and have no effect.
    * - +0x04
      - CAN_NBT
      - RW
@@ -506,9 +506,12 @@ The commander reads ``lin_rx`` back in the middle of every bit that it sends
 from the start bit of the sync byte on. A bit that reads back wrong ends the
 frame at once with ``lin_tx`` recessive, and a tunnelled frame is sent again in
 a later slot and counted in LIN_FRAMES_DOWN once it has gone out whole. The
-break and its delimiter are sent whole and are not compared, so a bus held
-recessive ends every frame in the middle of the sync byte's start bit. A
-response may start in any cycle, since each start bit realigns the
+comparison takes the synchronizer output in cycle BIT_CYCLES - 1 -
+floor(BIT_CYCLES / 2) of the bit, two cycles after the partition's ``lin_rx``
+(three after chromite_gw's pin), and ``lin_tx`` is recessive from the next
+cycle. The break and its delimiter are sent whole and are not compared, so a
+bus held recessive ends every frame in the middle of the sync byte's start bit.
+A response may start in any cycle, since each start bit realigns the
 commander's bit timing. It begins when the commander samples its first start
 bit, half a bit after the falling edge reaches it, while ENABLE is 1. Clearing
 ENABLE stops the commander at once, with ``lin_tx`` recessive from the cycle
@@ -715,15 +718,17 @@ Every port of ``bus_group`` is on core_clk (``clk``) and its north edge.
 
 While ``rst_n`` is 0, ``cfg_req_ready``, ``dn_ready``, ``up_valid``,
 ``cfg_rsp_valid`` and ``irq`` are 0, and ``cfg_req_ready`` and ``dn_ready``
-stay 0 in the first cycle after ``rst_n`` rises. The reassembler then clears
+stay 0 in the first cycle in which ``rst_n`` is 1. The reassembler then clears
 its 128 contexts. The down-link port takes up to two words in that time and
 holds ``dn_ready`` at 0 after them, until the reassembler takes its first word
 128 cycles after the reset ended.
 
 Without contention, the header word of a frame's last fragment is at
-``up_data`` in the third cycle after the controller's ``rx_frame_ok``, and the
-port leaves at least one idle cycle between two fragments. The down-link takes
-one fragment every two cycles, and one word in every cycle within a fragment.
+``up_data`` in the third cycle after the controller's ``rx_frame_ok``. Between
+two fragments the port leaves at least one idle cycle, except after a last word
+that waited for ``up_ready``, which the next header may follow at once. The
+down-link takes one fragment every two cycles, and one word in every cycle
+within a fragment.
 
 The response to a configuration write is one beat of 0 in the third cycle after
 its last request beat. The response to a read is data [15:0] in the fourth
@@ -749,7 +754,9 @@ as below, or the order is free and either outcome is correct.
        brings the next byte.
    * - segment buffer: a new frame on a bus whose buffers have not both left
      - the frame is dropped and counted in DROP_OVERFLOW. A frame that runs
-       into its own unsent buffer is dropped the same way.
+       into its own unsent buffer is dropped the same way. A buffer that
+       leaves between ``rx_start`` and the verdict, or in the cycle of the
+       byte that needs it, may count as full or free.
    * - classifier: four buses starting a frame in one cycle
      - each verdict is ready within 20 cycles of its ``rx_start``, long
        before the first payload byte
@@ -815,10 +822,11 @@ as below, or the order is free and either outcome is correct.
        response: nothing goes up, nothing is counted and no number is used.
    * - group register write while the unit it configures runs
      - CAN_CTRL (except restart), CAN_NBT, CAN_DBT and CAN_XBT must not
-       change while CAN_CTRL.ENABLE is 1, and LIN_BAUD must not change while
-       LIN_CTRL.ENABLE is 1. GROUP_CTRL, AGE_LIMIT, PAGE_QUOTA, the schedule
-       entries and SLOT_BITS may change at any time and act from the cycle
-       after the write.
+       change while CAN_CTRL.ENABLE is 1, except that ENABLE may be cleared
+       alone at any time. LIN_BAUD must not change while LIN_CTRL.ENABLE
+       is 1. GROUP_CTRL, AGE_LIMIT, PAGE_QUOTA, the schedule entries and
+       SLOT_BITS may change at any time and act from the cycle after the
+       write.
    * - counter read and a recent event
      - order free for events of the last three cycles. No event is lost, and
        a counter at 0xFFFF_FFFF stays there.

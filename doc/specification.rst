@@ -432,9 +432,10 @@ any order, and a frame needs no consecutive pages. A page table in flops
 records the owner context and fragment index of each page. When no page is
 free, or the bus already holds its quota of pages (PAGE_QUOTA), the frame
 becomes dropped, its pages are freed at once, and the fragment is counted in
-DROP_NO_PAGE or DROP_QUOTA. Later fragments of a dropped frame take no page.
-Pages freed by an eviction are available from the next fragment on, so a
-fragment that evicts a frame on a full pool or quota is dropped.
+DROP_NO_PAGE or DROP_QUOTA. When both hold, it is counted in DROP_NO_PAGE.
+Later fragments of a dropped frame take no page. Pages freed by an eviction are
+available from the next fragment on, so a fragment that evicts a frame on a
+full pool or quota is dropped.
 
 Pages are kept until the frame is done. The pages, the page table entries and
 the reserved row of a frame stay allocated until the controller reports a

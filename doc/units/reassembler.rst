@@ -312,8 +312,8 @@ of 128 counts as older. The table gives the decision for a fragment of a CAN bus
 
 A frame that is added to or opened takes a page if the fragment has payload. When the bus
 holds its quota of pages, or no page is free, the frame becomes dropped, the pages it held
-are freed, and bit 9 or bit 8 is raised. A fragment whose length fails the checks of bit 5
-is dropped before the context is looked at.
+are freed, and bit 8 is raised when no page is free, and otherwise bit 9. A fragment whose
+length fails the checks of bit 5 is dropped before the context is looked at.
 
 The sequence space works only if a frame never stays open while its bus's sender moves 128
 frames on, so ``age_limit`` must be shorter than the time in which the far end sends 128
@@ -449,9 +449,9 @@ LIN frames
 ----------
 
 Buses 4 and 5 are the two LIN commanders. A LIN frame is one fragment of index 0 with the
-last flag and at most 8 bytes, and it uses no context or page. Each commander has one
-holding register with identifier and checksum type from F0, the length from the header and
-the data words. The register is claimed at the fragment's decision and offered with
+last flag and at most 8 bytes, and it uses no context or page. A LIN fragment must hold
+1 to 8 bytes. Each commander has one holding register with identifier and checksum type
+from F0, the length from the header and the data words. The register is claimed at the fragment's decision and offered with
 ``lin_tx_request`` once the fragment's last word is in, and it is free again after
 ``lin_tx_done``. A LIN fragment that finds the register in use is dropped (bit 7). The last
 stored sequence number of each LIN bus is kept, so a repeated number is a duplicate and an
