@@ -64,7 +64,10 @@
    "+test=late_fragment",
    "+test=counterexamples",
    "+test=buses",
-   "+test=full_slots"
+   "+test=verdict_error",
+   "+test=lin_slots",
+   "+test=full_slots",
+   "+test=resynchronization"
   ]
  },
  "spec": "doc/specification.rst",

@@ -67,7 +67,9 @@ model                   function
                         frame extraction, with the word index of every start block
 ``can_node``            CAN node for the classical, FD and XL formats: sends frames with
                         stuffing and CRCs, receives and acknowledges the controller's frames,
-                        forces a dominant bit, joins a start of frame to win arbitration,
+                        forces a dominant bit, puts a dominant pulse of one cycle into a
+                        recessive bit after its sample point, joins a start of frame to win
+                        arbitration,
                         sends a wrong CRC, a wrong PCRC or a dominant AH2, or holds the bus
                         dominant. After a forced bit it counts a fault when no error flag of
                         five nominal bits or more starts within four nominal bits. It can
@@ -295,6 +297,26 @@ run                    checks                                                 co
                        the burst; while the controllers send those frames, a
                        second burst of eight two-word fragments writes a row
                        every second cycle. Once the first frames have gone
+``verdict_error``      bus 0 with a nominal bit of 7 cycles (TSEG1 3, TSEG2   segmenter,
+                       3, SJW 3) sends a classical frame of DLC 0 whose       counters
+                       stuff bit after the DLC is held dominant, so the
+                       stuff error is sampled in the cycle of the
+                       classifier's verdict. The node sends the frame again
+                       and it arrives whole. When the windows pass the
+                       frame, DROP_FRAME_ERROR and FRAMES_UP move by one
+                       each and the repeat goes up with the bus's first
+                       sequence number. When they refuse it,
+                       DROP_FRAME_ERROR and DROP_CLASSIFIER move by one each
+``lin_slots``          schedules of four valid entries on commander 0 (16     LIN slot
+                       cycles a bit and a slot of 160 bits, then 23 and 177)  timing
+                       and on commander 1 (31 and 199). The responder
+                       answers entries 1 and 3 with 5 bytes, starting at six
+                       phases spread over the bit. A break starts exactly
+                       SLOT_BITS bit times after the previous one when no
+                       response lies between, and otherwise at least that
+                       and less than one bit more, counted in cycles from
+                       the falling edges of ``lin_tx``. Every response goes
+                       up
                        and freed their pages, the second frames are
                        completed. All 16 frames are sent whole and in order
 =====================  =====================================================  ============
@@ -303,6 +325,25 @@ The fragment 0 of the third counterexample holds 256 bytes, since a fragment tha
 last must be full. The chapter Reassembler model counterexamples describes it with 0 bytes,
 which the reassembler drops as malformed.
 
+``resynchronization``  a one-cycle dominant pulse after the sample point of   bit timing,
+                       a recessive bit of a received frame, with r quanta of  delay
+                       the controller's bit left at the edge: r = SJW + 1     compensation
+                       (3) and r = SJW (2) in classical frames (SJW 2, TSEG2
+                       3), and r = SJW + 1 (2) and r = SJW + 2 (3) in the
+                       data phase of CAN FD frames with BRS (SJW 1, TSEG2
+                       3). Every frame goes up whole and is acknowledged,
+                       the node sees no error, CAN_STATUS reads 0 and
+                       DROP_FRAME_ERROR stays 0. Then controller 0 sends two
+                       CAN FD frames with BRS through a loop delay of 30
+                       cycles, with nominal BRP 1, TSEG1 36, TSEG2 34 and
+                       SJW 34, data bits of 12 cycles and an SSP offset of
+                       6. A recessive-to-dominant edge starts the last but
+                       one CRC bit of the first frame and the last CRC bit
+                       of the second, so its echo arrives in the CRC
+                       delimiter after the switch to nominal timing. Each
+                       frame is acknowledged and sent once (one start of
+                       frame each), the node sees no error and CAN_STATUS
+                       reads 0
 Accounting
 ----------
 
@@ -694,10 +735,20 @@ Not covered
 * The PMA is a behavioural model, so the lanes and the RX capture window are covered only by
   timing analysis. The RX clock runs 100 ppm slow; 200 ppm fast is not run.
 * Bus faults other than a forced dominant bit, a wrong CRC or PCRC, a dominant AH2, a missing
-  acknowledge, a receiver's error flag after the ACK delimiter, a held dominant level, a LIN stop
-  bit of 0 and a LIN bus held recessive are not driven, and the node keeps exact bit timing, so
-  resynchronization over a drifting clock, overload frames and the protocol exception are not
-  exercised. The loop delay is run at 2 cycles and, on one bus, at 250 cycles.
+  acknowledge, a receiver's error flag after the ACK delimiter, a held dominant level, a short
+  dominant pulse after the sample point, a LIN stop bit of 0 and a LIN bus held recessive are
+  not driven, and the node keeps exact bit timing, so resynchronization over a drifting clock,
+  overload frames and the protocol exception are not exercised. Late edges are run at BRP 1
+  only. The loop delay is run at 2 cycles, at 30 cycles on one partition bus
+  (``resynchronization``) and, on one bus, at 250 cycles. No run has a loop longer than the
+  rest of the CRC delimiter after the switch to nominal timing, where the echo of the last CRC
+  bits reaches the ACK slot.
+* ``verdict_error`` meets the classifier's verdict with a stuff error at one bit timing only,
+  and checks the position of the stuff bit but not the cycle in which the two meet. A new
+  header or an overflow verdict in that cycle is not run.
+* The LIN responder sends the bytes of a response back to back at the commander's bit time, so
+  only its first start bit moves the commander's bit grid. Responses with gaps between bytes,
+  empty schedule entries in ``lin_slots``, and SLOT_BITS changed during a slot are not run.
 * An error-passive transmitter is run through ACK errors and back to error active
   (``error_passive``), and into bus-off only under a held dominant level. Bus-off recovery is run
   once in the top (``retransmit``).

@@ -125,14 +125,14 @@ acceptance windows. The top instantiates the partition with the default.
 
 While ``rst_n`` is 0, ``cfg_req_ready``, ``dn_ready``, ``up_valid``,
 ``cfg_rsp_valid`` and ``irq`` are 0. ``cfg_req_ready`` and ``dn_ready``
-also stay 0 in the first cycle after ``rst_n`` rises, since both come from
+also stay 0 in the first cycle in which ``rst_n`` is 1, since both come from
 registers.
 
 The reassembler writes all 128 contexts to zero after reset and takes no word
 from the down-link port in the first 128 cycles after ``rst_n`` rises. The
-down-link port raises ``dn_ready`` in the second cycle and holds up to two
-words meanwhile, so ``dn_ready`` falls again once it has taken two words, and
-the link moves at full rate from cycle 128 on.
+down-link port raises ``dn_ready`` in the second cycle in which ``rst_n`` is 1
+and holds up to two words meanwhile, so ``dn_ready`` falls again once it has
+taken two words, and the link moves at full rate from cycle 128 on.
 
 Configuration target
 --------------------
@@ -267,7 +267,8 @@ set in both GROUP_IRQ_STATUS and GROUP_IRQ_ENABLE.
 
 The fields of CAN_CTRL and of the three bit timing registers are those of the
 controller's configuration inputs, given in the chapter CAN XL controller.
-They must not change while CAN_CTRL.ENABLE is 1, except the restart bit.
+They must not change while CAN_CTRL.ENABLE is 1, except the restart bit, and
+ENABLE may be cleared alone at any time.
 
 .. list-table:: LIN bus m, offset 0x180 + 0x10 x m
    :header-rows: 1
@@ -526,7 +527,8 @@ Without contention the header word of the last fragment of a frame is
 presented at ``up_data`` in the third cycle after the cycle in which the
 controller raises ``rx_frame_ok``: one cycle to queue the buffer, one to
 register the choice and one to register the header. Between two fragments
-the port leaves at least one idle cycle.
+the port leaves at least one idle cycle, except after a last word that waited
+for ``up_ready``, which the next header may follow at once.
 
 .. list-table:: Field words of fragment 0
    :header-rows: 1
@@ -618,23 +620,29 @@ The classic checksum covers the data bytes and the enhanced checksum also the
 protected identifier, both as an inverted sum with end-around carry.
 
 A new frame starts on a bit boundary once SLOT_BITS bit times have passed
-since the start of the previous one. A frame waiting on the down side
-(``tx_request``) is sent first, with the commander's own response of
-``tx_length`` bytes and its checksum, and ``tx_done`` follows its stop bit.
-Otherwise, while SCHEDULE_ENABLE is 1, the next of the four schedule entries
-is used in turn. A valid entry sends its header and waits for a responder. An
+since the start of the previous one, and never before the previous response
+has ended or timed out. The realignment on a response's start bits does not
+stretch the slot. A frame waiting on the down side (``tx_request``) is sent
+first, with the commander's own response of ``tx_length`` bytes and its
+checksum, and ``tx_done`` follows its stop bit. Otherwise, while
+SCHEDULE_ENABLE is 1, the next of the four schedule entries is used in turn.
+Entry 0 is used first after reset, and the turn continues across ENABLE and
+SCHEDULE_ENABLE. A valid entry sends its header and waits for a responder. An
 entry with VALID = 0 leaves its slot empty.
 
 The commander samples its own bits in the middle of each bit from the start
 bit of the sync byte on. A bit that reads back wrong ends the frame at once,
-and a tunnelled frame is then sent again in a later slot. The break and its
-delimiter are sent whole and are not compared. LIN does not ask a commander to
-monitor its bits and lets a sender end its transmission as late as the next
-byte border after a bit error, and a fault that lasts through the break still
-ends the frame before the identifier goes out: in the middle of the sync
-byte's start bit on a bus held recessive, in the middle of its first data bit
-on a bus held dominant. A fault confined to the break and its delimiter is not
-seen.
+and a tunnelled frame is then sent again in a later slot. The comparison
+takes the synchronizer output in cycle BIT_CYCLES - 1 - floor(BIT_CYCLES / 2)
+of the bit, two cycles after the partition's ``lin_rx`` (three after
+chromite_gw's pin), and ``lin_tx`` is recessive from the next cycle. The break
+and its delimiter are sent whole and are not compared. LIN does not ask a
+commander to monitor its bits and lets a sender end its transmission as late
+as the next byte border after a bit error, and a fault that lasts through the
+break still ends the frame before the identifier goes out: in the middle of
+the sync byte's start bit on a bus held recessive, in the middle of its first
+data bit on a bus held dominant. A fault confined to the break and its
+delimiter is not seen.
 
 A response is received byte by byte. Each start bit realigns the bit timing
 from its falling edge, whatever the phase of the previous bit, and is sampled

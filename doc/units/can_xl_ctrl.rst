@@ -256,9 +256,11 @@ the sample point of the bit that the edge starts.
 
 Resynchronization is done on the other edges, at most once between two
 sample points, except while the unit itself drives dominant and except
-for a transmitter in a data phase. The phase error e is the index of the
-quantum that holds the edge, counted from 0 at the synchronization
-quantum. An edge in quantum 0 is ignored. An edge before the sample point
+for a transmitter in a data phase and in the rest of the bit in which it
+switches back to nominal timing, because its own data-phase bits still
+return through the loop. The phase error e is the index of the quantum that
+holds the edge, counted from 0 at the synchronization quantum. An edge in
+quantum 0 is ignored. An edge before the sample point
 lengthens TSEG1 of this bit by min(e, SJW) quanta. An edge after the sample
 point, with r quanta of the bit left including the edge's own, ends the bit
 when r <= SJW (the next cycle starts a new bit), and otherwise shortens
@@ -624,7 +626,8 @@ Error handling
 
 An error detected at a sample point starts an error flag in the next bit:
 six dominant bits when error active, six recessive bits when error passive.
-A passive flag is complete when six consecutive bits of equal value have
+The flag follows the error state before this error's counter change. A
+passive flag is complete when six consecutive bits of equal value have
 been sampled, counted from its first bit. The node then sends recessive
 until it samples a recessive bit and after it seven more recessive bits
 (error delimiter). A dominant bit in the first six of those seven is a form

@@ -97,7 +97,11 @@ module can_bit_timing (
   assign phase_error = quantum;
   assign lengthen = phase_error < sjw ? phase_error : sjw;
   assign remaining = end_quantum - quantum + 10'd1;
-  assign restart = hard_sync || (resync && sampled && remaining <= sjw);
+
+  // with one quantum more than SJW left, the shortened bit ends with the
+  // edge's own quantum. when that quantum ends in this cycle the counter
+  // would step past the new end, so the bit restarts here instead.
+  assign restart = hard_sync || (resync && sampled && (remaining <= sjw || (remaining == sjw + 10'd1 && quantum_end)));
 
   assign boundary = enable && !switch_to_nominal && ((at_end && !restart) || (restart && sampled));
 

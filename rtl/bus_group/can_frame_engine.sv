@@ -504,9 +504,26 @@ module can_frame_engine (
 
   assign intermission_third = state == S_INTERMISSION && (count == 6'd2 || (count == 6'd1 && processing && sample_bit));
 
+  // the transmitter's own data-phase bits still come back through the loop
+  // after the switch to nominal timing, so it takes no resynchronization
+  // from the switch to the end of that bit
+  logic tx_switched_back;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_switched_back <= 1'b0;
+    end else if (!enable) begin
+      tx_switched_back <= 1'b0;
+    end else if (switch_to_nominal && is_tx) begin
+      tx_switched_back <= 1'b1;
+    end else if (boundary) begin
+      tx_switched_back <= 1'b0;
+    end
+  end
+
   // timing and compensation controls
   assign hard_sync_enable = state == S_IDLE || state == S_SUSPEND || state == S_INTEGRATE || state == S_BUS_OFF || intermission_third;
-  assign resync_enable = can_tx && !(is_tx && data_phase);
+  assign resync_enable = can_tx && !(is_tx && data_phase) && !tx_switched_back;
   assign data_is_xl = format == XL;
   assign switch_to_data = sample && frame && kind_normal && ((state == S_BRS && (is_tx ? can_tx : rx)) || state == S_ADH);
   assign switch_to_nominal = data_phase && ((sample && frame && kind_normal && (state == S_CRC_DELIM || state == S_DAH)) || enter_error);

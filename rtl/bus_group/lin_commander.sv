@@ -80,6 +80,28 @@ module lin_commander (
     end
   end
 
+  // slot grid, restarted with each frame and never realigned, so that the
+  // start bits of a response do not stretch the slot. the count includes a
+  // slot tick in the same cycle.
+  logic [19:0] slot_phase;
+  logic        slot_tick;
+  logic        slot_over;
+  logic [15:0] slot_count;
+  logic        frame_start;
+
+  assign slot_tick = slot_phase == 20'd0;
+  assign slot_over = {1'b0, slot_count} + {16'd0, slot_tick} >= {1'b0, slot_bits};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_phase <= '0;
+    end else if (frame_start || slot_tick || !enable) begin
+      slot_phase <= bit_reload;
+    end else begin
+      slot_phase <= slot_phase - 20'd1;
+    end
+  end
+
   // frame sequencer
   state_t      state;
   logic        sending_response;
@@ -87,7 +109,6 @@ module lin_commander (
   logic        frame_enhanced;
   logic [3:0]  frame_length;
   logic [1:0]  entry;
-  logic [15:0] slot_count;
   logic [3:0]  bits_left;
   logic [9:0]  shift;
   logic [3:0]  byte_index;
@@ -151,7 +172,6 @@ module lin_commander (
   logic frame_end;
   logic timeout_reached;
   logic timeout_exit;
-  logic slot_clear;
 
   assign receiving       = state >= STATE_RECEIVE;
   assign send_tick       = state == STATE_SEND && !(mid_bit && line != shift[0]) && bit_tick;
@@ -164,7 +184,7 @@ module lin_commander (
   assign frame_end       = byte_end && line && byte_index == frame_length;
   assign timeout_reached = receiving && timeout >= response_limit;
   assign timeout_exit    = timeout_reached && !byte_end;
-  assign slot_clear      = state == STATE_IDLE && enable && slot_count >= slot_bits && (tx_request || schedule_enable);
+  assign frame_start     = state == STATE_IDLE && enable && bit_tick && slot_over && (tx_request || schedule_enable);
 
   // strobes
   always_ff @(posedge clk) begin
@@ -189,12 +209,11 @@ module lin_commander (
     end
   end
 
-  // slot counter, once a bit. a full count is never below slot_bits, so the
-  // gate takes the clear condition without the compare.
+  // slot counter, once a bit of the slot grid
   logic slot_load;
   logic slot_clk;
 
-  assign slot_load = !rst_n || (bit_tick && (slot_count != 16'hFFFF || (state == STATE_IDLE && enable && (tx_request || schedule_enable))));
+  assign slot_load = !rst_n || frame_start || (slot_tick && slot_count != 16'hFFFF);
 
   clock_gate u_slot_gate (
     .clk         (clk),
@@ -204,7 +223,7 @@ module lin_commander (
   );
 
   always_ff @(posedge slot_clk) begin
-    if (!rst_n || slot_clear) begin
+    if (!rst_n || frame_start) begin
       slot_count <= '0;
     end else begin
       slot_count <= slot_count + 16'd1;
@@ -261,7 +280,7 @@ module lin_commander (
       case (state)
         STATE_IDLE: begin
           lin_tx <= 1'b1;
-          if (enable && bit_tick && slot_count >= slot_bits) begin
+          if (frame_start) begin
             if (tx_request) begin
               state            <= STATE_BREAK;
               sending_response <= 1'b1;

@@ -138,6 +138,7 @@ module segmenter (
     logic          overflow_event;
     logic          frame_error_event;
     logic          tunnelled_event;
+    logic          verdict_now;
     logic          verdict_store;
     logic          byte_store;
     logic          row_load;
@@ -173,9 +174,11 @@ module segmenter (
                       && (frame_state == FRAME_CLASSIFY || frame_state == FRAME_STORE)
                       && !frame_ok_now;
 
-      verdict_store = class_valid[b]
+      // an error or a new header in the verdict's cycle ends the frame first
+      verdict_now   = class_valid[b]
                       && frame_state == FRAME_CLASSIFY
-                      && !can_rx_start[b]
+                      && !frame_bad_now;
+      verdict_store = verdict_now
                       && class_accept[b]
                       && buffer_state[0] == BUFFER_EMPTY
                       && buffer_state[1] == BUFFER_EMPTY;
@@ -256,7 +259,7 @@ module segmenter (
         end
 
         // verdict, with the fields still held by the controller
-        if (class_valid[b] && frame_state == FRAME_CLASSIFY && !can_rx_start[b]) begin
+        if (verdict_now) begin
           if (!class_accept[b]) begin
             frame_state  <= FRAME_SKIP;
             reject_event <= 1'b1;
