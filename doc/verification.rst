@@ -291,12 +291,6 @@ run                    checks                                                 co
                        bus, one after acknowledge errors (TEC 8n - 1);
                        FRAMES_UP, the drop counters, GROUP_IRQ_STATUS, its
                        clearing and ``irq``
-``full_slots``         fragment 0 of two frames of 260 bytes on each bus,     C6
-                       then their two-word last fragments back to back, one
-                       every two cycles, so that the heads' loads wait for
-                       the burst; while the controllers send those frames, a
-                       second burst of eight two-word fragments writes a row
-                       every second cycle. Once the first frames have gone
 ``verdict_error``      bus 0 with a nominal bit of 7 cycles (TSEG1 3, TSEG2   segmenter,
                        3, SJW 3) sends a classical frame of DLC 0 whose       counters
                        stuff bit after the DLC is held dominant, so the
@@ -317,14 +311,14 @@ run                    checks                                                 co
                        and less than one bit more, counted in cycles from
                        the falling edges of ``lin_tx``. Every response goes
                        up
+``full_slots``         fragment 0 of two frames of 260 bytes on each bus,     C6
+                       then their two-word last fragments back to back, one
+                       every two cycles, so that the heads' loads wait for
+                       the burst; while the controllers send those frames, a
+                       second burst of eight two-word fragments writes a row
+                       every second cycle. Once the first frames have gone
                        and freed their pages, the second frames are
                        completed. All 16 frames are sent whole and in order
-=====================  =====================================================  ============
-
-The fragment 0 of the third counterexample holds 256 bytes, since a fragment that is not the
-last must be full. The chapter Reassembler model counterexamples describes it with 0 bytes,
-which the reassembler drops as malformed.
-
 ``resynchronization``  a one-cycle dominant pulse after the sample point of   bit timing,
                        a recessive bit of a received frame, with r quanta of  delay
                        the controller's bit left at the edge: r = SJW + 1     compensation
@@ -333,8 +327,8 @@ which the reassembler drops as malformed.
                        data phase of CAN FD frames with BRS (SJW 1, TSEG2
                        3). Every frame goes up whole and is acknowledged,
                        the node sees no error, CAN_STATUS reads 0 and
-                       DROP_FRAME_ERROR stays 0. Then controller 0 sends two
-                       CAN FD frames with BRS through a loop delay of 30
+                       DROP_FRAME_ERROR stays 0. Then every controller sends
+                       two CAN FD frames with BRS through a loop delay of 30
                        cycles, with nominal BRP 1, TSEG1 36, TSEG2 34 and
                        SJW 34, data bits of 12 cycles and an SSP offset of
                        6. A recessive-to-dominant edge starts the last but
@@ -344,6 +338,12 @@ which the reassembler drops as malformed.
                        frame is acknowledged and sent once (one start of
                        frame each), the node sees no error and CAN_STATUS
                        reads 0
+=====================  =====================================================  ============
+
+The fragment 0 of the third counterexample holds 256 bytes, since a fragment that is not the
+last must be full. The chapter Reassembler model counterexamples describes it with 0 bytes,
+which the reassembler drops as malformed.
+
 Accounting
 ----------
 
