@@ -20,6 +20,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 # drivers and loads of the top's side
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# every pin of the clock tree, as the top holds it in flat timing
+set_max_transition -clock_path 85 [all_clocks]
 
 source /opt/signoff/sdc.tcl
 

@@ -34,13 +34,13 @@ endef
 early_config = flow/common/config.mk flow/$(1)/config.mk
 synth_files = $(call early_config,$(1)) flow/common/setup.tcl flow/common/cell_report.tcl flow/$(1)/outline.tcl
 floorplan_files = $(call early_config,$(1)) $(filter-out $(addprefix flow/$(1)/,abstract.tcl grid_check.tcl post_global_place.tcl \
-  outline.tcl global_route.tcl eco.tcl eco_clock.tcl clock_trunks.tcl clock_balance.tcl clock_procs.tcl hold.tcl legalize.tcl),$(wildcard flow/$(1)/*.tcl)) \
+  outline.tcl global_route.tcl eco.tcl eco_clock.tcl clock_trunks.tcl clock_balance.tcl hold.tcl legalize.tcl),$(wildcard flow/$(1)/*.tcl)) \
   $(addprefix flow/common/,macros.tcl pins.tcl scan.tcl grid_check.tcl setup.tcl)
 place_files = $(call early_config,$(1)) $(wildcard flow/$(1)/grid_check.tcl flow/$(1)/post_global_place.tcl) \
   $(addprefix flow/common/,scan.tcl scan_stitch.tcl place_report.tcl timing_report.tcl cell_report.tcl setup.tcl)
 late_config = flow/common/route.mk flow/common/setup.tcl flow/common/timing_report.tcl flow/common/clock_report.tcl
 cts_files = $(late_config) $(addprefix flow/common/,pre_cts.tcl cts.tcl clock_taps.tcl) \
-  $(wildcard flow/$(1)/clock_trunks.tcl flow/$(1)/clock_balance.tcl flow/$(1)/clock_procs.tcl flow/$(1)/hold.tcl flow/$(1)/legalize.tcl)
+  $(wildcard flow/$(1)/clock_trunks.tcl flow/$(1)/clock_balance.tcl flow/$(1)/hold.tcl flow/$(1)/legalize.tcl)
 route_files = $(late_config) flow/common/route_margins.mk flow/common/global_route_report.tcl flow/common/cell_report.tcl \
   $(wildcard flow/$(1)/legalize.tcl flow/$(1)/stages.mk flow/$(1)/global_route.tcl)
 gds_files = $(late_config) flow/common/final_report.tcl flow/common/cell_report.tcl $(wildcard flow/$(1)/pre_final_report.tcl flow/$(1)/stages.mk)
@@ -107,7 +107,7 @@ $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_rules,$(block))))
 eco_steps := clock:slow hold:fast hold:slow shift_hold:fast shift_hold:slow route:slow swap:slow \
   twin:fast shift_twin:fast twin:slow twin_check:slow
 eco_files = $(late_config) constraints/chromite_gw_func.sdc constraints/chromite_gw_shift.sdc \
-  flow/common/clock_taps.tcl $(addprefix flow/chromite_gw/,eco.tcl eco_clock.tcl clock_balance.tcl clock_procs.tcl legalize.tcl)
+  flow/common/clock_taps.tcl $(addprefix flow/chromite_gw/,eco.tcl eco_clock.tcl clock_balance.tcl legalize.tcl)
 .PHONY: eco-chromite_gw
 eco-chromite_gw: route-chromite_gw
 	$(call stage,chromite_gw,eco,$(FLOW_BUILD)/chromite_gw/stamps/route $(eco_files),\

@@ -1,4 +1,4 @@
-source $::env(PROJECT)/flow/chromite_gw/clock_procs.tcl
+source $::env(FLOW_LIB)/common/clock_taps.tcl
 # The partitions' tree is joined to the core tree here, at the point where
 # their registers come out level with the top's own at the slow corner. The
 # partitions' own tree comes from the clock tree path arcs of their timing
@@ -40,193 +40,55 @@ proc balance_gate { tolerance } {
   utl::info FLW 975 [format "%s: axi registers %.1f ps, top registers %.1f ps" $::balance_scene $divided $registers]
 }
 
-# The clock path's transition limit, held at every pin of the trees at the
-# slow corner. A driver over it is sized up one step at a time; a net whose
-# driver is at its largest size, or whose loads lie over 100 um away, has
-# its loads split in two halves by position, each behind a buffer at its
-# centre.
-set ::clock_buffer_sizes {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
-set ::clock_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+# The gates and the other registers of the east, spine and axi trees
+# hang on two buffers at each tree's root (clock_trunks.tcl). The earlier branch
+# gets BUFx2 cells ahead of its buffer, several at a time once the first
+# have shown their delay, until the two means meet at the balance scene.
+proc branch_mean { buffer clock } {
+  set below [cells_below [[[[ord::get_db_block] findInst $buffer] findITerm Y] getNet]]
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    if { [dict exists $below [string map {\\ {}} [get_full_name [$pin instance]]]] } {
+      lappend times [dict get $corners $::balance_scene]
+    }
+  }
+  if { [llength $times] == 0 } {
+    utl::error FLW 980 "no $clock registers below $buffer"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+}
 
-proc clock_tree_nets_all {} {
+proc level_gates { tree clock tolerance } {
   set block [ord::get_db_block]
-  set pending {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      set name [get_full_name $source]
-      set bterm [$block findBTerm $name]
-      if { $bterm != "NULL" } {
-        lappend pending [$bterm getNet]
-      } else {
-        lappend pending [[$block findITerm $name] getNet]
-      }
-    }
-  }
-  set found {}
-  while { [llength $pending] } {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if { $net == "NULL" || [dict exists $found [$net getName]] } {
-      continue
-    }
-    dict set found [$net getName] $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      if { [string match ICG* $master] || [string match BUF* $master] || [string match {*clock_mux/u_cell} [$inst getName]] } {
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
-
-# worst slew at the net's loads, in ps
-proc load_slew { net } {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if { $pin == "" } {
-      continue
-    }
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
-}
-
-proc next_size { master } {
-  if { ![regexp {^((?:BUF|ICG)x[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size flavour] } {
-    return ""
-  }
-  set ladder [expr {[string match ICG* $size] ? $::clock_gate_sizes : $::clock_buffer_sizes}]
-  set index [lsearch -exact $ladder $size]
-  if { $index < 0 || $index == [llength $ladder] - 1 } {
-    return ""
-  }
-  # gates go to LVT when sized up
-  return [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_[expr {$flavour == "R" ? "L" : $flavour}]
-}
-
-proc split_clock_net { net } {
-  set block [ord::get_db_block]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [center [[$iterm getInst] getBBox]] x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  if { [llength $loads] == 0 } {
-    return 0
-  }
-  set xs [lmap load $loads { lindex $load 1 }]
-  set ys [lmap load $loads { lindex $load 2 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set loads [lsort -real -index $axis $loads]
-  set half [expr {[llength $loads] / 2}]
-  if { [llength $loads] > 1 } {
-    set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
-  } else {
-    set groups [list $loads]
-  }
-  lassign [center [[[$net getFirstOutput] getInst] getBBox]] driver_x driver_y
-  set added 0
-  foreach group $groups {
-    set x 0.0
-    set y 0.0
-    foreach load $group {
-      set x [expr {$x + [lindex $load 1] / [llength $group]}]
-      set y [expr {$y + [lindex $load 2] / [llength $group]}]
-    }
-    if { [llength $group] == 1 } {
-      set x [expr {($x + $driver_x) / 2}]
-      set y [expr {($y + $driver_y) / 2}]
-    }
-    # an earlier session's split buffers keep their names
-    incr ::clock_splits
-    while { [$block findInst clock_split_$::clock_splits] != "NULL" } {
-      incr ::clock_splits
-    }
-    set buffer [place_buffer clock_split_$::clock_splits BUFx12_ASAP7_75t_L $x $y]
-    set output [[$buffer findITerm Y] getNet]
-    foreach load $group {
-      [lindex $load 0] disconnect
-      [lindex $load 0] connect $output
-    }
-    [$buffer findITerm A] connect $net
-    incr added
-  }
-  return $added
-}
-
-proc far_load { net } {
-  lassign [center [[[$net getFirstOutput] getInst] getBBox]] x y
-  set far 0.0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [center [[$iterm getInst] getBBox]] load_x load_y
-      set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
-    }
-  }
-  return $far
-}
-
-# With wire_share above 0, a net whose driver's own output slew stays under
-# that share of the limit is split however far its loads stand: its slew
-# comes from the wire, which a larger driver does not shorten. On the
-# release 1.1 layout the spine trunk's net from core_clock_spine_wire_1
-# (BUFx24, 17.6 ps at its output) to core_clock_spine_wire_2 routed 101 um
-# and read 96.1 ps at SS on the extracted wires, 97 um apart by placement.
-proc repair_clock_slew { limit { rounds 6 } { wire_share 0.0 } } {
-  if { ![info exists ::clock_splits] } {
-    set ::clock_splits 0
-  }
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set sized 0
-    set split 0
-    set over 0
-    set worst 0.0
-    foreach net [clock_tree_nets_all] {
-      set driver [$net getFirstOutput]
-      if { $driver == "NULL" } {
-        continue
-      }
-      set slew [load_slew $net]
-      set worst [expr {max($worst, $slew)}]
-      if { $slew <= $limit } {
-        continue
-      }
-      incr over
-      set inst [$driver getInst]
-      set larger [next_size [[$inst getMaster] getName]]
-      set output [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"]
-      set wire_bound [expr {$wire_share > 0.0 && $output != ""
-                            && [get_property $output slew_max] < $wire_share * $limit}]
-      if { $larger != "" && [far_load $net] <= 100.0 && !$wire_bound } {
-        $inst swapMaster [[ord::get_db] findMaster $larger]
-        incr sized
-      } elseif { [string match BUF* [[$inst getMaster] getName]] || [string match ICG* [[$inst getMaster] getName]] } {
-        incr split [split_clock_net $net]
-      }
-    }
-    utl::info FLW 977 [format "clock slew round %d: worst %.1f ps, %d nets over %.0f ps, %d drivers sized up, %d buffers added" \
-      $round $worst $over $limit $sized $split]
-    if { $over == 0 || $sized + $split == 0 || $round == $rounds } {
-      break
+  set gates [branch_mean ${tree}_gates $clock]
+  set registers [branch_mean ${tree}_registers $clock]
+  utl::info FLW 981 [format "%s: gated registers %.1f ps, other registers %.1f ps" $tree $gates $registers]
+  set branch [expr {$gates < $registers ? "gates" : "registers"}]
+  set head [[$block findInst ${tree}_$branch] findITerm A]
+  set root [$head getNet]
+  lassign [center [[$head getInst] getBBox]] x y
+  set chain 0
+  set step 20.0
+  while { abs($gates - $registers) > $tolerance && $chain < 30 } {
+    set before [expr {$branch == "gates" ? $gates : $registers}]
+    set count [expr {max(1, int((abs($gates - $registers) - $tolerance / 2.0) / $step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      incr chain
+      set inst [place_buffer ${tree}_${branch}_delay_$chain BUFx2_ASAP7_75t_L [expr {$x + 1.0}] [expr {$y + 0.27 * $chain}]]
+      $head disconnect
+      $head connect [[$inst findITerm Y] getNet]
+      set head [$inst findITerm A]
+      $head connect $root
     }
     estimate_parasitics -placement
+    set gates [branch_mean ${tree}_gates $clock]
+    set registers [branch_mean ${tree}_registers $clock]
+    set after [expr {$branch == "gates" ? $gates : $registers}]
+    set step [expr {max(5.0, ($after - $before) / $count)}]
   }
+  utl::info FLW 982 [format "%s: %d delay buffers ahead of the %s, gated registers %.1f ps, other registers %.1f ps" \
+    $tree $chain $branch $gates $registers]
 }
 
 # the partitions' own insertion, midway between the two clock tree path
@@ -251,7 +113,7 @@ proc partition_internal {} {
   return [expr {([lindex $internal 0] + [lindex $internal 1]) / 2.0}]
 }
 
-# names of the cells that a tree net clocks, through its buffers
+# names of the cells that a tree net clocks, through its buffers and gates
 proc cells_below { net } {
   set nets [list $net]
   set found {}
@@ -263,7 +125,14 @@ proc cells_below { net } {
         continue
       }
       set inst [$iterm getInst]
-      set output [expr {[string match BUF* [[$inst getMaster] getName]] ? [[$inst findITerm Y] getNet] : "NULL"}]
+      set master [[$inst getMaster] getName]
+      if { [string match BUF* $master] } {
+        set output [[$inst findITerm Y] getNet]
+      } elseif { [string match ICG* $master] } {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        set output "NULL"
+      }
       if { $output != "NULL" } {
         lappend nets $output
       } else {
@@ -367,6 +236,13 @@ if { [info exists ::balance_procs_only] } {
   return
 }
 
+# gates were held in place for the tree builder, and are sized up below
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # the tree and the partitions' feed both hang on the mux
 tree_tap $::partition_clock_root [[[$block findInst u_clk_rst/u_core_clock_mux/u_cell] findITerm Y] getNet]
 
@@ -375,7 +251,9 @@ tree_tap $::partition_clock_root [[[$block findInst u_clk_rst/u_core_clock_mux/u
 # driver sized up makes its branch earlier, and a repair to 75 ps spread the
 # core tree from 41 to 67 ps at SS.
 repair_clock_slew 80.0
-
+level_gates core_clock_east core_clk $tolerance
+level_gates core_clock_spine core_clk $tolerance
+level_gates axi_clock axi_clk $tolerance
 level_groups $tolerance 1
 
 # The divided clock's gate, balanced coarsely at the slow corner here and

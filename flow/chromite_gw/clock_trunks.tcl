@@ -1,4 +1,4 @@
-source $::env(PROJECT)/flow/chromite_gw/clock_procs.tcl
+source $::env(FLOW_LIB)/common/clock_taps.tcl
 
 # Clock wires between the west edge and the east end run up the west
 # channel and along the spine. The tree builder's repair of long clock
@@ -195,6 +195,52 @@ clock_trunk core_clock_spine_wire $spine_net $spine_loads \
 set spine_end_buffer [[[[lindex $spine_loads 0] getNet] getFirstOutput] getInst]
 utl::info FLW 962 [format "core tree split: %d loads east, %d along the spine from x %.1f um" \
   [llength $east_loads] [llength $spine_loads] $spine_x]
+
+# Registers behind a clock gate are clocked a gate and a tree later than
+# the rest. The tree builder levels neither against the other on listed
+# nets, so each tree is split at its root into one net for the
+# gates and one for the other registers, each with a tree of its own, and
+# clock_balance.tcl delays the earlier of the two. Gates of srams are left
+# with the registers, since they take their own tap after the tree, and a
+# trunk's buffer stays on the root.
+proc split_gates { name net } {
+  set gates {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set sram 0
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        set sram [expr {$sram || [string match fakeram* [[[$load getInst] getMaster] getName]]}]
+      }
+      if { !$sram } {
+        lappend gates $iterm
+        continue
+      }
+    }
+    lappend registers $iterm
+  }
+  lassign [center [[[$net getFirstOutput] getInst] getBBox]] x y
+  foreach {branch loads} [list gates $gates registers $registers] {
+    set inst [place_buffer ${name}_$branch BUFx16f_ASAP7_75t_L $x $y]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect [[$inst findITerm Y] getNet]
+    }
+    [$inst findITerm A] connect $net
+  }
+  utl::info FLW 963 [format "%s: %d gates and %d other loads on trees of their own" $name [llength $gates] [llength $registers]]
+}
+
+split_gates core_clock_east [[$east_root findITerm Y] getNet]
+split_gates core_clock_spine [[$spine_end_buffer findITerm Y] getNet]
+split_gates axi_clock [[[$block findInst u_clk_rst/u_axi_clock_gate/u_cell] findITerm GCLK] getNet]
 
 source $::env(PROJECT)/flow/chromite_gw/legalize.tcl
 

@@ -53,7 +53,7 @@ if { $step in {shift_hold shift_twin} } {
 load_design $input 5_4_eco_empty.sdc
 source $::env(FLOW_LIB)/common/setup.tcl
 source $::env(FLOW_LIB)/chromite_gw/legalize.tcl
-source $::env(FLOW_LIB)/chromite_gw/clock_procs.tcl
+source $::env(FLOW_LIB)/common/clock_taps.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]

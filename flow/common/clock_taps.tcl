@@ -79,3 +79,206 @@ proc tree_tap { iterm net } {
   estimate_parasitics -placement
 }
 
+# A placed clock buffer and the net it drives. The net's name differs from
+# the buffer's, since a SPEF node of a net that shares an instance's name
+# reads as that instance's pin, and the net is then left unannotated.
+proc place_buffer { name cell x y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The clock path's transition limit, held at every pin of the trees at the
+# slow corner. A driver over it is sized up one step at a time; a net whose
+# driver is at its largest size, or whose loads lie over 100 um away, has
+# its loads split in two halves by position, each behind a buffer at its
+# centre.
+set ::clock_buffer_sizes {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+set ::clock_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+
+proc clock_tree_nets_all {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set name [get_full_name $source]
+      set bterm [$block findBTerm $name]
+      if { $bterm != "NULL" } {
+        lappend pending [$bterm getNet]
+      } else {
+        lappend pending [[$block findITerm $name] getNet]
+      }
+    }
+  }
+  set found {}
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { $net == "NULL" || [dict exists $found [$net getName]] } {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [string match ICG* $master] || [string match BUF* $master] || [string match {*clock_mux/u_cell} [$inst getName]] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# worst slew at the net's loads, in ps
+proc load_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { $pin == "" } {
+      continue
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc next_size { master } {
+  if { ![regexp {^((?:BUF|ICG)x[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size flavour] } {
+    return ""
+  }
+  set ladder [expr {[string match ICG* $size] ? $::clock_gate_sizes : $::clock_buffer_sizes}]
+  set index [lsearch -exact $ladder $size]
+  if { $index < 0 || $index == [llength $ladder] - 1 } {
+    return ""
+  }
+  # gates go to LVT when sized up
+  return [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_[expr {$flavour == "R" ? "L" : $flavour}]
+}
+
+proc split_clock_net { net } {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [center [[$iterm getInst] getBBox]] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if { [llength $loads] == 0 } {
+    return 0
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  if { [llength $loads] > 1 } {
+    set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+  } else {
+    set groups [list $loads]
+  }
+  lassign [center [[[$net getFirstOutput] getInst] getBBox]] driver_x driver_y
+  set added 0
+  foreach group $groups {
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      set x [expr {$x + [lindex $load 1] / [llength $group]}]
+      set y [expr {$y + [lindex $load 2] / [llength $group]}]
+    }
+    if { [llength $group] == 1 } {
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    # an earlier session's split buffers keep their names
+    incr ::clock_splits
+    while { [$block findInst clock_split_$::clock_splits] != "NULL" } {
+      incr ::clock_splits
+    }
+    set buffer [place_buffer clock_split_$::clock_splits BUFx12_ASAP7_75t_L $x $y]
+    set output [[$buffer findITerm Y] getNet]
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output
+    }
+    [$buffer findITerm A] connect $net
+    incr added
+  }
+  return $added
+}
+
+proc far_load { net } {
+  lassign [center [[[$net getFirstOutput] getInst] getBBox]] x y
+  set far 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [center [[$iterm getInst] getBBox]] load_x load_y
+      set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+  }
+  return $far
+}
+
+# With wire_share above 0, a net whose driver's own output slew stays under
+# that share of the limit is split however far its loads stand: its slew
+# comes from the wire, which a larger driver does not shorten. On the
+# release 1.1 layout the spine trunk's net from core_clock_spine_wire_1
+# (BUFx24, 17.6 ps at its output) to core_clock_spine_wire_2 routed 101 um
+# and read 96.1 ps at SS on the extracted wires, 97 um apart by placement.
+proc repair_clock_slew { limit { rounds 6 } { wire_share 0.0 } } {
+  if { ![info exists ::clock_splits] } {
+    set ::clock_splits 0
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set sized 0
+    set split 0
+    set over 0
+    set worst 0.0
+    foreach net [clock_tree_nets_all] {
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set slew [load_slew $net]
+      set worst [expr {max($worst, $slew)}]
+      if { $slew <= $limit } {
+        continue
+      }
+      incr over
+      set inst [$driver getInst]
+      set larger [next_size [[$inst getMaster] getName]]
+      set output [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"]
+      set wire_bound [expr {$wire_share > 0.0 && $output != ""
+                            && [get_property $output slew_max] < $wire_share * $limit}]
+      if { $larger != "" && [far_load $net] <= 100.0 && !$wire_bound } {
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        incr sized
+      } elseif { [string match BUF* [[$inst getMaster] getName]] || [string match ICG* [[$inst getMaster] getName]] } {
+        incr split [split_clock_net $net]
+      }
+    }
+    utl::info FLW 977 [format "clock slew round %d: worst %.1f ps, %d nets over %.0f ps, %d drivers sized up, %d buffers added" \
+      $round $worst $over $limit $sized $split]
+    if { $over == 0 || $sized + $split == 0 || $round == $rounds } {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}

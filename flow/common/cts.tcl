@@ -89,10 +89,16 @@ foreach item $::sram_clock_pins {
     [slow_arrival $sram_pin core_clk] $register_arrival]
 }
 
-# a level's own joins to the tree
+# A level's own joins to the tree hold its pins to the clock path's
+# transition limit (85 ps). Elsewhere the tree is held to 75 ps here, on
+# placement estimates, since routed clock wires come out longer and no ECO
+# follows. The tree builder's own tree had 112 pins of the partition over
+# 85 ps at SS in flat timing, behind gates that drive their tree's root.
 set balance $::env(FLOW_LIB)/$::env(DESIGN_NICKNAME)/clock_balance.tcl
 if { [file exists $balance] } {
   source $balance
+} else {
+  repair_clock_slew 75.0
 }
 
 source $::env(FLOW_LIB)/common/timing_report.tcl
