@@ -170,13 +170,15 @@ run                checks                                                     co
                    group are read and checked against the frames and
                    fragments that the testbench saw in that group
 ``bus_faults``     with a loop delay of 2 cycles at every controller:         classifier,
-                   windows 0 (identifier 0x100) and 6 (0x200 to 0x2FF) of     CAN and LIN
-                   every group pass frames at 0x100, 0x250 and 0x2FF, and a   errors, delay
-                   frame at 0x180 is never tunnelled; a dominant bit forced   compensation,
-                   into the data phase of a CAN XL frame that each of the 16  LIN bit
-                   controllers sends is answered by an error flag and the     monitoring
-                   frame is sent again; a CAN XL frame with a wrong PCRC and
-                   one with a dominant AH2 from every bus are never
+                   windows 0 (identifier 0x100), 6 (0x200 to 0x2FF) and 7     CAN and LIN
+                   (0x300 to 0x3FF) of every group pass frames at 0x100,      errors, delay
+                   0x250, 0x2FF and 0x3FF, and a frame at 0x180 is never      compensation,
+                   tunnelled; a dominant bit forced into the data phase of    LIN bit
+                   a CAN XL frame that each of the 16 controllers sends is    monitoring
+                   answered by an error flag and the frame is sent again,
+                   after which CAN_STATUS of every bus reads 7 (TEC 8 - 1);
+                   a CAN XL frame with a wrong PCRC and one with a
+                   dominant AH2 from every bus are never
                    tunnelled; on every LIN bus a good response goes up, and
                    responses with a stop bit of 0 in the first data byte and
                    in the checksum never do. LIN bus 5 (group 2, commander
@@ -198,7 +200,11 @@ run                checks                                                     co
                    RX_FCS_ERRORS and the next frame is sent on its bus.
                    Then frames of 700, 64 and 300 bytes (six fragments)
                    go down to every bus back to back, which takes the whole
-                   payload pool, and each bus sends them in order
+                   payload pool, and each bus sends them in order. Six
+                   classical frames of 8 bytes to every bus, from bus 15
+                   down to bus 0, take the pool again with each page held
+                   by a bus of the other half of its group, and are sent
+                   in order
 ``lin_response``   on LIN bus 5 with a slot of 64 bits: responses of one      findings 8,
                    byte that start in each of the 16 cycles of the bit after  9, LIN
                    the header all go up. Then LIN_CTRL.ENABLE is written 0    timing
