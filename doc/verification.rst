@@ -734,6 +734,19 @@ one mutant, which stands in ``signoff/pending``. The survivors of that run:
      - no effect in any run, including stop bits of 0 in the first data byte and in the
        checksum of every commander
 
+The clock gates of release 1.2 changed the expressions of the draw. On that draw the twelve top
+runs caught 23 of 30. ``bus_faults`` now also passes a frame at 0x3FF through window 7 and reads
+CAN_STATUS of all 16 buses after the forced bit errors, and ``long_frames`` fills the payload
+pools a second time with the buses in reverse order. ``signoff run signoff/chromite_gw.toml -j 2
+--only mutants`` then catches 26 of 30 and 19 of 20 in 4,390 s. The survivors over all modules
+are the ``pcs_rx`` 0xCC compare, the reassembler header word held in reset and the payload read
+lookup, for the reasons above, and a segmenter lane left uncleared at a word's first byte: the
+stale byte lies past the fragment's length in its last word, which the MAC masks by the
+header's length, so it never reaches the line. In control logic, an overload condition of the
+frame engine survives, since the CAN node never sends an overload frame. The partition's bench
+catches 27 of 30 and 19 of 20 on its own draw (run record *bus_group with clock gates (release
+1.2)*).
+
 Not covered
 -----------
 
