@@ -1690,7 +1690,21 @@ SRAM's gate is an ICGx4, since the SRAM's clock pin is a large load, and it
 joins the tree net whose arrival brings the SRAM's clock within 15 ps of the
 registers' mean at SS. The scan chains keep the flops behind each gate
 together, so that a chain steps between gated and ungated registers only on
-entering and leaving a bank.
+entering and leaving a bank. After the tree is built, every driver whose
+loads see more than 75 ps on placement estimates is sized up or split, as in
+the top (*Clock tree*), since the partition has no ECO and its tree's pins
+are held to 85 ps in flat timing. The tree builder's own tree had gates
+driving the roots of their trees at up to 132 ps.
+
+The top builds its trees on the nets that it lists, and there the tree
+builder does not level gated branches. The east, spine and divided-clock
+trees are therefore each split at their root into one net for the gates and
+one for the other registers, each with a tree of its own, and the earlier of
+the two gets a chain of BUFx2 cells until their means meet at SS. The gates
+of the SRAMs stay with the registers, since they take their own tap, and the
+rx_clk tree is not split, so that the RX capture registers keep their short
+tree. Its gated registers, the RX FIFO's rows, are clocked about 115 ps
+after the capture registers at SS, which hold repair covers.
 
 Every gate's test enable is ``scan_en``, so in shift every gate is open and
 every flop shifts on scan_clk. The shift mode's case analysis holds

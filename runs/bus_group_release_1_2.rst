@@ -110,4 +110,62 @@ power at the workload     38.17 mW        21.39 mW
 without SRAM estimates    26.17 mW        9.39 mW
 ========================= =============== =================
 
-Not run on this layout yet: the port budgets on the placed top, flat timing, the top.
+The layout above is of commit 9052e89. It was not run on the placed top.
+
+Mended RTL (commit 36a9303)
+---------------------------
+
+The partition was laid out again from synthesis on the RTL with the four mended defects of the
+CAN bit timing, the transmitter's resynchronization after the switch to nominal timing, the
+segmenter's verdict and the LIN slot (commit 36a9303), with the flow of commit 36a9303
+(``make abstract-bus_group FLOW_CORES=8``). The LIN commanders' slot grids and the segmenter's
+verdict add 137 um2 of cells, so the outline grows by one column of sites to 100.872 um::
+
+    # cells 7035.1 um2, macros 3872.4 um2, utilization 55.9%
+    wns_ss 48.7  tns_ss 0.0  whs_ff 5.9
+    clock core_clk corner slow sinks 8291 insertion min 353.3 mean 395.2 max 432.1 spread 78.8 ps
+    clock core_clk corner slow gated 6141 mean 395.7, ungated 2150 mean 393.7, gate clock pins 259 mean 301.7 ps
+
+Global routing had no overflow, and detailed routing ended with no violation after 1,728 s of
+the route stage. ``signoff run signoff/bus_group.toml -j 4 --record`` on this layout gave
+``SIGNOFF FAIL bus_group`` with 27 checks passed and one failed, ``rtl``::
+
+    FAIL  rtl          4 of 6 items passed, 2617 s
+        fail registers: 1395 of 8311 registers' next states differ from the RTL: g_can[0].u_can.u_engine.ack_pending, ...
+        fail macros: 19 of 427 macro inputs differ from the RTL: u_seg_ram.u_macro/addr_in[0], ...
+
+All 60 outputs and every register's clock and reset were proved equal. The registers that
+differ are the frame engines' control registers. Synthesis extracts the engine's state register
+as a state machine and builds only the transitions that reset reaches, so the unused codes 44 to
+63 are left free, and the check's induction starts from them. The registers reported as
+unmatched read registers that synthesis merged or recoded. A simulation of one frame engine's
+RTL against its synthesized netlist from reset (100,000 random cycles, all 375 flops compared in
+each) found no difference, and the gate-level runs of every bench run pass. Release 1.1 had
+the same state machine and passed this check, which is not explained. Synthesis without
+state-machine extraction was not tried. Both items stand in ``signoff/pending``.
+
+The mutants check caught 27 of 30 and 19 of 20 in control logic. Its survivor 1, the
+transmitter's hold on resynchronization stuck open in controller 2, was not reached, since the
+run ``resynchronization`` sent through the loop delay on controller 0 alone. The run now sends
+on all four controllers, and with the hold removed every bus fails (18 to 19 starts of frame for
+2 frames, 16 errors at each node). The sign-off above ran the bench before that change.
+
+========================= =============== ================= =================
+figure, routed            release 1.1     gated, 9052e89    mended, 36a9303
+========================= =============== ================= =================
+die                       106.5 x 199.8   99.6 x 199.8 um   100.9 x 199.8 um
+cells (standard)          59,556          54,126            55,346
+cell area                 8,025 um2       7,546 um2         7,695 um2
+SLVT share                17.9%           14.5%             14.8%
+wire length               354,432 um      303,057 um        311,348 um
+setup SS, hold FF         +22.8, +12.7    +17.1, +8.0 (1)   +48.7, +5.9
+clock insertion SS, mean  291 ps          417.2 ps (1)      395.2 ps
+power at the workload     38.17 mW        21.39 mW          21.48 mW
+without SRAM estimates    26.17 mW        9.39 mW           9.48 mW
+light traffic (2)         26.52 mW        8.37 mW           8.51 mW
+========================= =============== ================= =================
+
+(1) the flow's final report. (2) own script, ``make power-bus_group``, without the SRAM
+estimates. Setup and hold of the last column are the sign-off's. The own scripts pass on this
+layout: ``scan_shift`` (4 chains, 8,291 flops), ``vt_share`` (SLVT 14.8%), ``partition_pins``
+and ``check_floorplan``.

@@ -702,11 +702,13 @@ if { $step == "route" } {
   # The hold steps saw no wire on the nets that earlier steps changed, and
   # two hold buffers of the AXI registers came to drive 110 um of the spine
   # (25.9 fF against 23.04). Every net is checked on placement estimates at
-  # M2's figures, as in the clock step, before it is routed again.
+  # M2's figures, as in the clock step, before it is routed again. Routed,
+  # a BUFx2 net of 12 loads read 352 ps at SS against the 320 ps limit after
+  # a repair at a 30% margin, so this one takes 45%.
   set before [snapshot]
   set_wire_rc -signal -layer M2
   estimate_parasitics -placement
-  repair_design -slew_margin 30 -cap_margin 30
+  repair_design -slew_margin 45 -cap_margin 30
   figures "after the slew repair, on estimated wires"
   legalize $before
   set handle [open $::env(RESULTS_DIR)/5_4_eco_twins.txt w]
