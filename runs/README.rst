@@ -57,6 +57,12 @@ record                               level       stage     WNS (ps)      TNS (ps
 `bus_group_release_1_2`_             bus_group   CTS       -189.9 (tree) n/a          -99.8     n/a           n/a
 `bus_group_release_1_2`_             bus_group   CTS       stopped       n/a          n/a       n/a           n/a
 `bus_group_release_1_2`_             bus_group   GRT       +2.9          0            +16.0     0, n/a        n/a
+`bus_group_release_1_2`_             bus_group   sign-off  +48.7         0            +5.9      0, 0          7,695
+`chromite_gw_release_1_2`_           chromite_gw GRT       -130.3        n/a          n/a       0, n/a        n/a
+`chromite_gw_release_1_2`_           chromite_gw sign-off  +30.1         0            +1.2      0, 0          3,558
+`bus_group_release_1_2`_             bus_group   sign-off  +40.3         0            +5.4      0, 0          7,720
+`chromite_gw_release_1_2`_           chromite_gw GRT       -57.2         -1,121       n/a       0, n/a        n/a
+`chromite_gw_release_1_2`_           chromite_gw sign-off  +20.5         0            -15.0     0, 0          3,622
 ==================================== =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst
@@ -96,6 +102,7 @@ record                               level       stage     WNS (ps)      TNS (ps
 .. _release_1_1: release_1_1.rst
 .. _release_1_2_power: release_1_2_power.rst
 .. _bus_group_release_1_2: bus_group_release_1_2.rst
+.. _chromite_gw_release_1_2: chromite_gw_release_1_2.rst
 
 The two top runs with a failure used a provisional view of bus_group while
 the partition's RTL was incomplete. Their figures show the flow fault and

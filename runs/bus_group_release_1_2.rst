@@ -169,3 +169,37 @@ light traffic (2)         26.52 mW        8.37 mW           8.51 mW
 estimates. Setup and hold of the last column are the sign-off's. The own scripts pass on this
 layout: ``scan_shift`` (4 chains, 8,291 flops), ``vt_share`` (SLVT 14.8%), ``partition_pins``
 and ``check_floorplan``.
+
+Clock slew held after the tree (commit bf70357)
+------------------------------------------------
+
+Flat timing of the top on the layout above read 112 of the partition's clock pins over the
+top's 85 ps at SS, worst 132.4 ps at the root buffer of a gated tree, which its gate drives
+(run record *chromite_gw with clock gates (release 1.2)*). The partition's flow now holds the
+tree to 75 ps on placement estimates once it is built, with the top's sizing and splitting
+procedure, and its sign-off constraints hold every clock pin to 85 ps. The tree stage then
+sized up 30 drivers::
+
+    [INFO FLW-0977] clock slew round 1: worst 167.3 ps, 30 nets over 75 ps, 30 drivers sized up, 0 buffers added
+    [INFO FLW-0977] clock slew round 2: worst 74.5 ps, 0 nets over 75 ps, 0 drivers sized up, 0 buffers added
+    clock core_clk corner slow sinks 8291 insertion min 379.1 mean 453.2 max 497.7 spread 118.6 ps
+
+Each driver sized up makes its branch earlier, so the spread at the tree stage grew from 71.9
+to 118.6 ps. Routed (no router violation, 1,970 s of the route stage), the flow's final report
+reads::
+
+    wns_ss 40.3  tns_ss 0.0  whs_ff 8.2
+    clock core_clk corner slow sinks 8291 insertion min 321.5 mean 400.6 max 445.2 spread 123.7 ps
+
+``signoff run signoff/bus_group.toml -j 6 --record`` on this layout::
+
+    FAIL  clocks       9 of 10 items passed, 457 s
+        fail port_skew/func/SS/core_clk: 0.079019 ns (at most 0.06205), u_reassembler/u_transmit/g_head[0].length_value[1]$_DFF_P_/CLK at 0.3215, mean 0.4006; 24 of 8291 port registers over
+    SIGNOFF FAIL bus_group (not signed off): 26 passed; failed: clocks; open: rtl
+
+The slew is now within the limit at every tree pin in flat timing, but 24 port registers behind
+the sized branches come out up to 79 ps before the mean arrival, against the 62.05 ps of the
+port skew. Setup is +40.3 ps and hold +5.4 ps, mutants 28 of 30 and 19 of 20, coverage 93.4%
+and 91.7%, power 21.49 mW at the workload. The port skew stands in ``signoff/pending``. Not
+done: a repair that sizes the branches of one tree level alike, or levels the port registers
+after the slew repair.

@@ -121,3 +121,40 @@ irq              out    415.7 ps     404.7 ps     525 ps    120.3 ps
 ================ ====== ============ ============ ========= ================
 
 Every share lies within its budget, so the budgets stand unchanged.
+
+Second layout, on the partition with held clock slew
+----------------------------------------------------
+
+The top was placed, built and routed again on the partition of commit bf70357, with the ECO's
+route step repairing slew at a 45% margin. The tree stage spread core_clk over 136.5 ps at SS,
+global routing read -57.2 ps of setup on a path from ``u_ingress_buffer/read_row[0]`` to the AXI
+counters at the west end, and the ECO's threshold voltage swaps and its check of the hold twins
+took the routed top to::
+
+    [INFO FLW-0961] after the threshold voltage swaps, slow: setup 20.4 ps, hold 21.2 ps, 0 slew, 0 capacitance misses
+    [INFO FLW-0961] after the twin_check step, slow: setup 20.5 ps, hold 21.2 ps, 0 slew, 0 capacitance misses
+    clock core_clk corner slow sinks 2921 insertion min 713.4 mean 754.9 max 816.5 spread 103.1 ps
+
+``make flat-timing`` on this layout::
+
+    corner  mode setup_wns hold_wns pma_tx_setup pma_tx_hold pma_rx_setup pma_rx_hold clock_slew
+        SS  func       9.0     21.2        171.4       734.7        857.4        21.2       99.0
+        FF  func     248.2      8.2        579.5       400.5        950.3        17.4       93.7
+    flat_timing func SS: FAIL 4 clock pins over 85 ps of slew, worst 99.0 ps at clkbuf_leaf_32_core_clock_spine_registers_clock/A
+
+The partition's pins are within the limit. The four top pins are over only on the flow's
+extraction: the sign-off's electrical check, on its own, passes every clock pin within 85 ps.
+``signoff run signoff/chromite_gw.toml -j 8 --record`` failed slack on three hold items in
+shift (``axi_clk_o`` by 15.0 ps at SS and 6.0 ps at TT, ``can_rx[15]`` by 1.8 ps at FF) and port
+skew on one CAN input register at TT and FF (63.5 and 69.0 ps against 62.05 ps); each stands
+in ``signoff/pending`` with its cause. The divided clock's gate now hangs on the spine's gated
+branch, behind its delay chain, so the forwarded ``axi_clk_o`` leaves later in shift than in
+release 1.1.
+
+The run's verdict: ``SIGNOFF FAIL chromite_gw (not signed off): 24 passed; failed: slack, clocks,
+levels; open: power, ir``, with setup +20.5 ps at SS, and rtl, DRC, LVS, gate-level runs, mutants
+(26 of 30) and coverage passing. The bump sites of the sign-off configuration were generated
+again for the new outline (``make bump-sources``: 60 VDD, 50 VSS and 6 VDDA bumps), and the own
+IR check (``make ir-chromite_gw``) reads VDD 0.85%, VSS 1.93% and VDDA 0.27%. The top's own logic
+draws 9.79 mW at the workload and 8.00 mW at light traffic at TT without the SRAM estimates
+(``make power-chromite_gw``), against 20.11 and 18.82 mW in release 1.1.

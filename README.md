@@ -8,71 +8,79 @@ and a reassembler each), the 25GBASE-R MAC and PCS, the tunnel encapsulation and
 buffers, an AXI4-Lite register port, four frame-buffer SRAMs and the uplink PMA hard macro.
 Each partition holds four more SRAMs.
 
-![routed top](runs/chromite_gw_release_1_1_eco.png)
+![routed top](runs/chromite_gw_release_1_2.png)
 
-The picture shows the routed top of release 1.1 after its ECO (layout of commit ef218ed, run
-record *The top's core tree in three parts*): the four partitions from the west under the 9.45 um spine, the four frame-buffer
-SRAMs in a row in the north-east, and the PMA in the south-east corner. Release 1.0's routed top
-is `runs/chromite_gw_route.png`. The specification, the interface and the unit chapters are in
-`doc/`, starting at `doc/index.rst`.
+The picture shows the routed top of release 1.2 (this head's layout, run record *chromite_gw
+with clock gates (release 1.2)*): the four partitions from the west under the 9.45 um spine,
+the four frame-buffer SRAMs in a row in the north-east, and the PMA in the south-east corner.
+Release 1.1's routed top is `runs/chromite_gw_release_1_1_eco.png`. The specification, the
+interface and the unit chapters are in `doc/`, starting at `doc/index.rst`.
 
 ## Release 1.2, in progress
 
 Release 1.2 is a power recovery. Release 1.1 clocks every register in every cycle, and at TT its
 partition draws 38.17 mW at the workload (the sign-off's figure), of which 12 mW are the SRAMs'
-fixed estimates, 9.20 mW the SRAMs' own clock pins and the rest clocking for the most part; the
-top's own logic draws 20.11 mW without the estimates, and light traffic saves under 2% and 6%
-(run record *Power of release 1.1, before the clock gates*, specification *Power at the
-workload*). Release 1.2 takes every register bank of 8 bits or more that loads in under half the
-workload's cycles, and every SRAM, through a clock gate whose enable is the bank's load
-condition (specification *Clock gating*): 259 gates in the partition, 54 more in the top. Every
-register holds in every cycle what it held in release 1.1, so the ports behave cycle for cycle
-as before. The targets are the levels' power without the SRAM estimates 20% below release 1.1:
-at most 20.94 mW in the partition and 16.09 mW in the top's own logic.
+fixed estimates and 9.20 mW the SRAMs' own clock pins; the top's own logic draws 20.11 mW
+without the estimates (run record *Power of release 1.1, before the clock gates*, specification
+*Power at the workload*). Release 1.2 takes every register bank of 8 bits or more that loads in
+under half the workload's cycles, and every SRAM, through a clock gate whose enable is the
+bank's load condition (specification *Clock gating*): 259 gates in the partition, 54 more in the
+top. The targets are each level's power without the SRAM estimates 20% below release 1.1: at
+most 20.94 mW in the partition and 16.09 mW in the top's own logic. Release 1.2 also mends four
+defects of the partition's RTL (CAN bit timing at SJW + 1 quanta, the transmitter's
+resynchronization after the switch back to nominal timing, a frame counted twice at the
+segmenter's verdict, and the LIN slot length), each with a partition bench run that fails on
+the RTL before the mend (commit 36a9303).
 
-State of this head:
+This head's layout is built by its own files (`make abstract-bus_group`, `make gds-chromite_gw`
+at 8 threads): the partition on the mended RTL with its tree held to 75 ps of clock slew, and
+the top with its trees split at their roots into gated and other branches (run records
+*bus_group with clock gates (release 1.2)*, section *Mended RTL*, and *chromite_gw with clock
+gates (release 1.2)*). It is **not signed off**:
 
-- Landed: the measurement and its scripts; the gated RTL, frozen again, with the review's
-  finding G1 fixed (*Clock gates of release 1.2* in the design review); both benches pass
-  (uplink_rx_pct 100, eof_to_pma_cycles 18, fragment_cycles 2); CI on a clean clone of commit
-  820209b passed (partition mutants 28 of 30 and 19 of 20, coverage 92.8% and 91.1%; top
-  mutants 23 of 30 against the bar of 26, a listed miss on the new draw); the flow for gated
-  trees (run record *bus_group with clock gates (release 1.2)*); the Murphi pipeline model cut
-  from 453 s to 83 s.
-- The gated partition is routed (99.6 x 199.8 um, no router violation) and its sign-off
-  (`signoff run signoff/bus_group.toml -j 12 --record`) passed every check that had reported
-  when this head was written, mutants and gate-level simulation included (run record *bus_group
-  with clock gates (release 1.2)*). Its power at the workload is 21.39 mW, 9.39 mW without the
-  SRAM estimates: 64% below release 1.1 against the target of 20% (run record *Power of release
-  1.1, before the clock gates*, section *After the clock gates: the partition*).
-- Open: the partition's sign-off verdict, its budgets on the placed top; the whole top on the
-  gated RTL (floorplan, trees through 67 gates, routing, ECO,
-  sign-off, flat timing, IR drop, hand-off views) and its power; `make signoff` from a clean
-  checkout of the landing head. Release 1.2 is not signed off.
-- The top's flow on the gated RTL reached its tree stage at the end of this head, not yet
-  recorded in a run record: its outline comes out at 502.4 x 211.4 um (2.38:1, under the
-  2.5:1 aim) with the narrower partitions, and its trees, which the flow builds on listed nets,
-  clock the registers behind the top's gates 114 ps after the rest at SS, with hold at -441.6 ps
-  at FF before the hold step. The top's trees must level the gated branches, as the
-  partition's now do, before it can close.
-- The benches now take longer in Verilator, which runs each gated clock as a clock of its own:
-  the partition's runs 47 s against 9 s, the top's 162 s against 34 s. The sign-off's
-  guideline is 40 s, and gate-level simulation and mutants repeat the runs.
+- `bus_group` (`signoff run signoff/bus_group.toml -j 6 --record`): `SIGNOFF FAIL`, 26 passed,
+  failed on `clocks` (port skew 79.0 ps at SS against 62.05 ps: the slew repair after the tree
+  makes 30 gated branches up to 80 ps early) and open on `rtl` (1,395 of 8,311 registers not
+  shown equal, where all 60 outputs and every clock and reset are proved equal, with the cause
+  given in `signoff/pending`). Both are listed in `signoff/pending`. Setup +40.3 ps at SS, hold
+  +5.4 ps at FF, mutants 28 of 30 and 19 of 20, coverage 93.4% of lines and 91.7% of branches.
+- `chromite_gw` (`signoff run signoff/chromite_gw.toml -j 8 --record`): `SIGNOFF FAIL`, 24
+  passed, failed on slack, clocks and levels (the partition's verdict), open on power and IR.
+  Setup +20.5 ps at SS; DRC, LVS, rtl, gate-level runs, mutants and coverage pass. Slack misses three hold items in
+  shift by up to 15 ps (the forwarded `axi_clk_o` and one CAN input), and port skew one CAN
+  input register at TT and FF by up to 6.9 ps; these and the two tool rows of earlier releases
+  (power, IR) stand in `signoff/pending`. The own IR check reads VDD 0.85%, VSS 1.93% and
+  VDDA 0.27% against 2% (`make ir-chromite_gw`, bump sites regenerated for the new outline by
+  `make bump-sources`). The top's mutants catch 26 of 30 with the three checks
+  added to the top bench, so that row left `signoff/pending`.
+- Flat timing across both levels (`make flat-timing`): setup +9.0 ps at SS, hold +21.2 ps at SS
+  and +8.2 ps at FF, the PMA's TX setup +171.4 ps and RX hold +21.2 ps at SS (+579.5 ps and
+  +17.4 ps at FF); it fails on 4 tree pins of the top over 85 ps on the flow's extraction
+  (99.0 ps at SS), which the sign-off's electrical check passes. The partition's tree pins,
+  112 of them over 85 ps on the layout before, are within the limit.
+- Power at TT without the SRAM estimates: the partition draws 9.49 mW at the workload (the
+  sign-off's 21.49 mW less 12 mW of estimates), 64% below release 1.1, and the top's own logic
+  9.79 mW (own script, `make power-chromite_gw`, against 20.11 mW), 51% below; both meet the
+  target of 20%. At light traffic the partition draws 8.51 mW (26.52 mW in release 1.1) and the
+  top's own logic 8.00 mW (18.82 mW). The partition's port budgets hold on the placed top (run
+  record *chromite_gw with clock gates (release 1.2)*, section *Port budgets*).
+- Open: the pending rows above; the hand-off views and the integration notes (with their power
+  table by supply), which still give release 1.1; `make signoff` from a clean checkout. The benches take longer in Verilator, which runs each gated clock as a
+  clock of its own: the partition's runs about 47 s, the top's about 160 s, against the
+  sign-off's guideline of 40 s.
 
-| figure, partition | release 1.1 (layout of ef218ed) | release 1.2 (this head's layout) |
+| figure | release 1.1 (layout of ef218ed) | release 1.2 (this head's layout) |
 |---|---|---|
-| power at the workload, TT (sign-off) | 38.17 mW, 26.17 mW without the SRAM estimates | 21.39 mW, 9.39 mW without them |
-| power at light traffic, TT (own script) | 26.52 mW without the SRAM estimates | 8.37 mW |
-| clock network, workload (own script) | 7.68 mW | 4.11 mW |
-| leakage of the cells, TT (own script) | 0.21 mW, SLVT 17.9% of cells | 0.17 mW, SLVT 14.5% of cells |
-| die | 106.5 x 199.8 um | 99.6 x 199.8 um |
-| utilization at the floorplan | 56.0% | 55.9% |
-| setup at SS, hold at FF (flow's final report) | +22.8 ps, +12.7 ps (sign-off) | +17.1 ps, +8.0 ps |
-| cells routed | 59,556 | 54,126 |
-| wire length | 354,432 um | 303,057 um |
-| clock insertion at SS, routed (mean, spread) | 291 ps (sign-off), 39.2 ps at the tree | 417.2 ps, 84.9 ps |
-
-The top's columns follow when its layout is rebuilt on the gated RTL.
+| partition power at the workload, TT (sign-off) | 38.17 mW, 26.17 mW without the SRAM estimates | 21.49 mW, 9.49 mW without them |
+| partition die, cells routed | 106.5 x 199.8 um, 59,556 | 100.9 x 199.8 um, 55,681 |
+| partition setup at SS, hold at FF (sign-off) | +22.8 ps, +12.7 ps | +40.3 ps, +5.4 ps |
+| partition clock insertion at SS, mean, spread | 291 ps, 39.2 ps at the tree | 400.6 ps, 123.7 ps (flow's final report) |
+| top die | 530.1 x 211.4 um (2.51:1) | 507.6 x 211.4 um (2.40:1), 107,311 um2 |
+| top's own cells routed, SLVT share | 26,473, 21.7% | 25,767, 20.8% |
+| top core clock at SS, mean, spread | 48.4 ps spread at the tree | 754.9 ps, 103.1 ps (flow's final report) |
+| top's own power at the workload, TT, without SRAM estimates (own script) | 20.11 mW | 9.79 mW |
+| flat setup at SS, hold at FF | +22.8 ps, +8.1 ps | +9.0 ps, +8.2 ps |
+| PMA TX setup at SS, RX hold at SS and FF (flat) | +164.9 ps, +31.7 and +23.8 ps | +171.4 ps, +21.2 and +17.4 ps |
 
 Release 1.1 stays buildable from its commit: in a fresh clone, `git checkout 650cca4`, link
 `build/` to an empty folder and run `make signoff` (362 minutes at 8 threads in the run record
@@ -218,10 +226,12 @@ freeze* in the specification). Later changes are ECOs.
 ## Targets and measured results
 
 Each figure names the commit whose files made it and the run that printed it (a bench run, or
-a record in `runs/` by its title). Rows marked 1.1 give this head's figures, and the
+a record in `runs/` by its title). This table gives releases 1.1 and 1.0, whose layouts this
+head no longer builds; release 1.2's figures on this head's layout are in the section *Release
+1.2, in progress* above. Rows marked 1.1 give the layout of commit ef218ed, and the
 clean-checkout `make signoff` of commit 2ce3101 (run record *Release 1.1*) gave the same ones for
 every 1.1 figure of the sign-off and the own checks that it runs; every other figure
-is release 1.0's and rests on its layout, which this head no longer builds. Release 1.0's top
+is release 1.0's and rests on its layout. Release 1.0's top
 layout is that of commit 3cd8f19 (floorplan,
 placement, tree and first routing those of commit 57a3cd3, with the grid of e316dcb and the ECO
 of 3cd8f19). The clean-checkout runs of release 1.0 (commit 166c4a5) and of commit bdc89a2
