@@ -18,16 +18,14 @@ gate's net a tree of its own and does not level it against the rest, so the gate
 out a gate and a tree later than the others. Four ways were tried on the same placement, each
 through the tree stage:
 
-======================================== ============ =============== ========== ============
-tree                                      spread, SS   gated, ungated  WNS, SS    WNS, SS at
-                                          (core_clk)   mean, SS        tree stage global route
-======================================== ============ =============== ========== ============
-nets listed, as release 1.1               171.8 ps     +114 ps         (1)        not routed
-each gate moved to an earlier tree net    167.9 ps     +18.0 ps        +60.8 ps   -130.3 ps
-  (two passes, 80 and 100 um reach)       to 182.7 ps  to +12.2 ps     to +22.9
-tree builder finds the nets itself        crashed (2)
-each tree split at its root (this run)    97.4 ps      +6.6 ps         +72.6 ps   -33.4 ps
-======================================== ============ =============== ========== ============
+================================== ================= ===================== ================== ====================
+tree                               spread at SS      gated minus other, SS WNS SS, tree stage WNS SS, global route
+================================== ================= ===================== ================== ====================
+nets listed, as release 1.1        171.8 ps          +114 ps               (1)                not routed
+gates moved to earlier tree nets   167.9 to 182.7 ps +18.0 to +12.2 ps     +60.8 to +22.9 ps  -130.3 ps
+tree builder finds the nets itself crashed (2)
+each tree split at its root        97.4 ps           +6.6 ps               +72.6 ps           -33.4 ps
+================================== ================= ===================== ================== ====================
 
 (1) the flow of commit eba5285, stopped at the tree stage. (2) ``Signal 11`` in
 ``cts::LatencyBalancer::balanceLatencies`` at ``odb::dbBTerm::getBBox``, while balancing
