@@ -283,9 +283,11 @@ run                    checks                                                 co
                        a row write meeting the next decision, a fragment two
                        cycles after one of its context, and a newer frame on
                        a slot that waits for transmission
-``buses``              every window register read back with all field bits    classifier,
-                       set, random and clear, and the window count found (8   segmenter,
-                       to 24); classical, CAN FD (with and without BRS) and   LIN
+``buses``              CAN_CTRL of every bus read in the cycle after a write  classifier,
+                       of restart, then later; every window register read     segmenter,
+                       back with all field bits set, random and clear, and    LIN,
+                       the window count found (8 to 24); classical, CAN FD    registers
+                       (with and without BRS) and
                        CAN XL frames up at both ends of window ranges and
                        just outside them, through the last window alone,
                        with the up-link stalled at random and a nominal

@@ -154,6 +154,8 @@ module group_regs (
   end
 
   // can registers, a gate for each word of each bus
+  logic [3:0][7:0] can_ctrl_read;
+
   for (genvar n = 0; n < 4; n++) begin : g_can
     logic        selected;
     logic        ctrl_write;
@@ -247,7 +249,8 @@ module group_regs (
       end
     end
 
-    assign can_ctrl[n] = {control[6:4], restart, control[3:0]};
+    assign can_ctrl[n]      = {control[6:4], restart, control[3:0]};
+    assign can_ctrl_read[n] = {control[6:4], 1'b0, control[3:0]};
     assign can_nbt[n]  = nbt;
     assign can_dbt[n]  = dbt;
     assign can_xbt[n]  = xbt;
@@ -509,7 +512,7 @@ module group_regs (
     endcase
 
     case (can_word)
-      3'd0: can_word_data = {24'b0, can_ctrl[can_bus]};
+      3'd0: can_word_data = {24'b0, can_ctrl_read[can_bus]};
       3'd1: can_word_data = can_nbt[can_bus];
       3'd2: can_word_data = can_dbt[can_bus];
       3'd3: can_word_data = can_xbt[can_bus];
