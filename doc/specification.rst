@@ -1286,12 +1286,16 @@ buffers and slower twins that made them miss.
    (east) and 698.7 ps (spine). Then the port registers of core_clk (the ends of the top's scan chains
    and the CAN and LIN input registers) are brought within 30 ps of the mean
    clock arrival at all of core_clk's registers, which the port delays count
-   from and the sign-off holds them to within 62 ps. A late one takes the
+   from and the sign-off holds them to within 62 ps. A late one takes a
+   clock buffer of its own beside it, on the leaf net within 40 um that
+   brings it nearest the mean, and moves only where that brings it nearer,
+   as does an early one. A late one that no leaf brings nearer takes the
    faster Vt twin of the clock buffers above it, from its leaf up to four
    levels, which keeps every wire, since the leaves near the input registers
-   above G0 all come some 60 ps after the mean. An early one gets a clock
-   buffer of its own beside it, on the leaf net within 40 um that brings it
-   nearest the mean, and moves only where that brings it nearer. A register
+   above G0 all come some 60 ps after the mean. On the layout of commit
+   b5f443f the faster twins alone left ``u_can_rx_register/sampled[15]``
+   65 ps late, and the sign-off read it 63.5 ps (TT) and 69.0 ps (FF) from
+   the mean. A register
    whose clock pin has more than 60 ps of slew gets such a buffer too. A
    register that its leaf buffer reaches only across an SRAM, the PMA or a
    partition gets a buffer on its own side in the same way, since such a
@@ -1309,7 +1313,13 @@ buffers and slower twins that made them miss.
    The shift sessions read the sequential Liberty without the clock gates'
    ``when`` condition on the clock arc, since the timer passes no edge
    through a gate whose enable is held by case analysis, and the divided
-   clock's registers would go untimed.
+   clock's registers would go untimed. In shift, ``axi_clk_o`` carries
+   scan_clk through the divided clock's gate and is held for hold to the
+   registers' mean arrival, and the repair leaves a port that a clock
+   drives alone. Its gate stands on the spine's gated branch, ahead of the
+   registers, and on the layout of commit b5f443f the port read -15.0 ps at
+   SS in the sign-off. The shift sessions therefore put BUFx2 cells ahead
+   of the port's buffer until it meets the margin.
 3. Every signal wire is taken off, slew and capacitance are repaired once
    more on wires estimated from the placement, and the top is routed again.
    The hold steps see no wire on the nets that the steps before them
@@ -1694,7 +1704,15 @@ entering and leaving a bank. After the tree is built, every driver whose
 loads see more than 75 ps on placement estimates is sized up or split, as in
 the top (*Clock tree*), since the partition has no ECO and its tree's pins
 are held to 85 ps in flat timing. The tree builder's own tree had gates
-driving the roots of their trees at up to 132 ps.
+driving the roots of their trees at up to 132 ps. A gate sized up so comes
+out fast, and the scan enable puts every register of the partition on a
+port path, which the sign-off holds within 62 ps of the mean arrival. So
+each gate whose registers then lie more than 30 ps from the mean at SS
+moves to the tree net within 60 um whose arrival centres them on it, in
+two rounds, since each move shifts the mean. In the run record *Both
+levels after the CAN_CTRL read mend* this took the registers from -86.7 to
++36.8 ps around the mean to a spread of 77.7 ps (-34.1 to +43.6 ps) at the
+tree stage.
 
 The top builds its trees on the nets that it lists, and there the tree
 builder does not level gated branches. The east, spine and divided-clock

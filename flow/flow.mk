@@ -32,7 +32,7 @@ endef
 
 # each stage hashes only the files that it reads
 early_config = flow/common/config.mk flow/$(1)/config.mk
-synth_files = $(call early_config,$(1)) flow/common/setup.tcl flow/common/cell_report.tcl flow/$(1)/outline.tcl
+synth_files = $(call early_config,$(1)) flow/common/setup.tcl flow/common/cell_report.tcl flow/$(1)/outline.tcl $(wildcard flow/$(1)/synth_*.tcl)
 floorplan_files = $(call early_config,$(1)) $(filter-out $(addprefix flow/$(1)/,abstract.tcl grid_check.tcl post_global_place.tcl \
   outline.tcl global_route.tcl eco.tcl eco_clock.tcl clock_trunks.tcl clock_balance.tcl hold.tcl legalize.tcl),$(wildcard flow/$(1)/*.tcl)) \
   $(addprefix flow/common/,macros.tcl pins.tcl scan.tcl grid_check.tcl setup.tcl)

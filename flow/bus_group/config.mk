@@ -3,6 +3,7 @@ export DESIGN_NICKNAME = bus_group
 export SRAM_NAMES = fakeram_256x64 fakeram7_128x64 fakeram_256x128
 
 include $(PROJECT)/flow/common/config.mk
+export SYNTH_CANONICALIZE_TCL = $(PROJECT)/flow/bus_group/synth_states.tcl
 
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(PROJECT)/rtl/bus_group/*.sv))

@@ -252,6 +252,41 @@ if { $step in {shift_hold shift_twin} } {
   utl::info FLW 987 "[llength $scan_captures] registers behind the scan inputs take 38 ps of hold uncertainty"
 }
 
+# In shift the forwarded clock at axi_clk_o is held, for hold, to the mean
+# arrival of scan_clk at the registers, and the hold repair leaves a port
+# that a clock drives alone. The divided clock's gate stands on the spine's
+# gated branch, which the tree sets ahead of the registers, and on the
+# layout of commit b5f443f the port read -15.0 ps at SS in the sign-off. The
+# port's buffer takes BUFx2 cells ahead of it until the port meets the
+# margin.
+proc forwarded_clock_hold { margin } {
+  set block [ord::get_db_block]
+  set buffer [[[$block findBTerm axi_clk_o] getNet] getFirstOutput]
+  set head [[$buffer getInst] findITerm A]
+  lassign [center [[$buffer getInst] getBBox]] x y
+  set added 0
+  set index 0
+  while { 1 } {
+    set slack [expr {[[lindex [find_timing_paths -to [get_ports axi_clk_o] -path_delay min] 0] slack] * 1e12}]
+    if { $slack >= $margin || $added == 8 } {
+      break
+    }
+    incr index
+    while { [$block findInst axi_clk_o_delay_$index] != "NULL" } {
+      incr index
+    }
+    set inst [place_buffer axi_clk_o_delay_$index BUFx2_ASAP7_75t_L $x [expr {$y + 0.27 * $index}]]
+    set root [$head getNet]
+    $head disconnect
+    $head connect [[$inst findITerm Y] getNet]
+    set head [$inst findITerm A]
+    $head connect $root
+    incr added
+    annotate_unrouted
+  }
+  utl::info FLW 917 [format "axi_clk_o: %d delay buffers added, hold %.1f ps" $added $slack]
+}
+
 proc figures { stage } {
   set scene $::env(CORNERS)
   utl::info FLW 961 [format "%s, %s: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance misses" $stage $scene \
@@ -846,6 +881,9 @@ if { $step == "route" } {
     # Most scan inputs stand 16 to 26 ps above the flow's margin, and a margin
     # of 26 ps here took 4,200 buffers at the fast corner.
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    if { $step == "shift_hold" } {
+      forwarded_clock_hold $::env(HOLD_SLACK_MARGIN)
+    }
     figures "after the hold repair"
   } else {
     utl::error FLW 959 "unknown ECO step $step"

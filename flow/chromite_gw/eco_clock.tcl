@@ -93,13 +93,13 @@ proc own_buffer { name target { current "" } } {
   }
   if { $best == {} } {
     utl::warn FLW 967 "no core tree net within reach of $name"
-    return
+    return 0
   }
   # a port register moves only where it comes nearer its target
   if { $current != "" && abs([lindex $best 1] + 20.0 - $target) >= abs($current - $target) - 5.0 } {
     utl::info FLW 965 [format "%s stays at %.1f ps, since no tree net within reach comes nearer %.1f ps" \
       $name $current $target]
-    return
+    return 0
   }
   incr ::own_buffers
   set buffer [place_buffer eco_clock_$::own_buffers BUFx4_ASAP7_75t_L $x $y]
@@ -108,6 +108,7 @@ proc own_buffer { name target { current "" } } {
   [$buffer findITerm A] connect [lindex $best 0]
   utl::info FLW 968 [format "%s on its own buffer from %s (%.1f ps at its driver), now %.1f ps" $name \
     [[lindex $best 0] getName] [lindex $best 1] [slow_arrival $name/[[$iterm getMTerm] getName] core_clk]]
+  return 1
 }
 
 # A late port register takes the faster twin of the clock buffers above it,
@@ -140,11 +141,14 @@ proc faster_clock_path { name target } {
 
 # Sign-off holds each port register within 62 ps of the mean arrival at all
 # the clock's registers, which the port delays count from, and the RX side of
-# the MAC sat 85 ps late. A port register more than 30 ps early gets a clock
-# buffer of its own, on a leaf net that brings it nearer the mean; one more
-# than 30 ps late takes faster clock buffers above it, since the leaves near
-# the input registers above G0 are all late. A clock pin over 60 ps of slew
-# at this corner gets a buffer beside it at its own arrival.
+# the MAC sat 85 ps late. A port register more than 30 ps from the mean gets
+# a clock buffer of its own, on a leaf net that brings it nearer. A late one
+# that no leaf within reach brings nearer takes faster clock buffers above
+# it, as above G0, where the leaves near the input registers are all late.
+# Faster buffers alone left u_can_rx_register/sampled[15] 65 ps late here on
+# the layout of commit b5f443f, and 63.5 ps (TT) and 69.0 ps (FF) late in the
+# sign-off. A clock pin over 60 ps of slew at this corner gets a buffer
+# beside it at its own arrival.
 set ::own_buffers 0
 
 # A chain may end on an rx register, whose path to scan_out is the rx
@@ -175,7 +179,9 @@ foreach name $ports {
   if { [dict exists $slow_pins $name] } {
     own_buffer $name $target
   } elseif { $arrival($name) - $target > 30.0 } {
-    faster_clock_path $name $target
+    if { ![own_buffer $name $target $arrival($name)] } {
+      faster_clock_path $name $target
+    }
   } elseif { $target - $arrival($name) > 30.0 } {
     own_buffer $name $target $arrival($name)
   }

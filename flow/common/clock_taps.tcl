@@ -56,11 +56,15 @@ proc tree_arrivals { root } {
   return $found
 }
 
-# the tree net nearest the target arrival whose driver stands within reach
-proc nearest_arrival { root target iterm reach } {
+# the tree net nearest the target arrival whose driver stands within reach,
+# from the given arrivals or else from the tree below root
+proc nearest_arrival { root target iterm reach { arrivals {} } } {
+  if { $arrivals == {} } {
+    set arrivals [tree_arrivals $root]
+  }
   lassign [center [$iterm getBBox]] x y
   set best {}
-  foreach item [tree_arrivals $root] {
+  foreach item $arrivals {
     lassign $item net time
     lassign [center [[[$net getFirstOutput] getInst] getBBox]] driver_x driver_y
     if { abs($driver_x - $x) + abs($driver_y - $y) > $reach } {
@@ -281,4 +285,85 @@ proc repair_clock_slew { limit { rounds 6 } { wire_share 0.0 } } {
     }
     estimate_parasitics -placement
   }
+}
+
+# the clock gate nearest above a register's clock pin, through buffers
+proc register_gate { pin } {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  for {set depth 0} {$depth < 32 && $net != "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if { [string match ICG* $master] } {
+      return [$driver getInst]
+    }
+    if { ![string match BUF* $master] } {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+proc clock_root { clock } {
+  set block [ord::get_db_block]
+  set name [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  set bterm [$block findBTerm $name]
+  if { $bterm != "NULL" } {
+    return [$bterm getNet]
+  }
+  return [[$block findITerm $name] getNet]
+}
+
+# Sign-off holds every register on a port path within 62 ps of the mean
+# arrival, and in a partition the scan enable makes that every register.
+# Sizing gates up for slew made their branches up to 79 ps early. Each gate
+# whose registers lie more than limit from the mean moves to the tree net
+# whose arrival centres them on it. Arrivals are read once a round.
+proc center_gated_banks { clock limit reach } {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [expr {[dict get $means $::balance_scene] * 1e12}]
+  set groups {}
+  set all {}
+  dict for {pin corners} $pins {
+    set time [expr {[dict get $corners $::balance_scene] * 1e12}]
+    set gate [register_gate [get_pins $pin]]
+    if { $gate != "" } {
+      dict lappend groups [$gate getName] $time
+    }
+    lappend all $time
+  }
+  utl::info FLW 915 [format "%s registers %.1f to %.1f ps from their mean of %.1f ps" $clock \
+    [expr {[tcl::mathfunc::min {*}$all] - $mean}] [expr {[tcl::mathfunc::max {*}$all] - $mean}] $mean]
+
+  set block [ord::get_db_block]
+  set arrivals [tree_arrivals [clock_root $clock]]
+  set moves {}
+  dict for {gate times} $groups {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    if { $low >= $mean - $limit && $high <= $mean + $limit } {
+      continue
+    }
+    set iterm [[$block findInst $gate] findITerm CLK]
+    set net [$iterm getNet]
+    set target [expr {[slow_arrival [driver_pin $net] $clock] + $mean - ($low + $high) / 2.0}]
+    set best [nearest_arrival {} $target $iterm $reach $arrivals]
+    if { $best == {} || [lindex $best 0] == $net } {
+      continue
+    }
+    lappend moves [list $iterm [lindex $best 0]]
+    utl::info FLW 916 [format "%s: registers %.1f to %.1f ps, from %s to %s (%.1f ps)" $gate \
+      [expr {$low - $mean}] [expr {$high - $mean}] [$net getName] [[lindex $best 0] getName] [lindex $best 1]]
+  }
+  foreach move $moves {
+    lassign $move iterm net
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  return [llength $moves]
 }

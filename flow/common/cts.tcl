@@ -99,6 +99,10 @@ if { [file exists $balance] } {
   source $balance
 } else {
   repair_clock_slew 75.0
+
+  # two rounds, since each moved gate shifts the mean
+  center_gated_banks core_clk 30.0 60.0
+  center_gated_banks core_clk 30.0 60.0
 }
 
 source $::env(FLOW_LIB)/common/timing_report.tcl
