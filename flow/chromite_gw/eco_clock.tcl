@@ -59,6 +59,10 @@ proc crosses_macro { x1 y1 x2 y2 } {
 # register lands on another's new buffer. New buffers hang on leaf nets
 # alone, which are short, so that the branch nets keep their wires.
 set tree [tree_arrivals [[[$block findInst u_clk_rst/u_core_clock_mux/u_cell] findITerm Y] getNet]]
+set tree_nets {}
+foreach item $tree {
+  dict set tree_nets [[lindex $item 0] getName] 1
+}
 proc own_buffer { name target { current "" } } {
   set block [ord::get_db_block]
   set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
@@ -75,6 +79,29 @@ proc own_buffer { name target { current "" } } {
     utl::error FLW 949 "no clock pin at $name"
   }
   lassign [center [$inst getBBox]] x y
+
+  # A register behind a clock gate, or on the divided clock, must keep its
+  # net, since a core tree net would clock it in every core cycle. The ECO of
+  # the layout of commit 57e820d hung u_uplink_regs/strobe[0], a late port
+  # register behind its request gate, on a core leaf, and the workload failed
+  # on the netlist with wrong MAC addresses. Such a register with a slow pin
+  # gets its buffer from its own net, and one off the port arrival stays.
+  set own_net [$iterm getNet]
+  if { ![dict exists $::tree_nets [$own_net getName]] } {
+    if { $current != "" } {
+      utl::info FLW 918 [format "%s stays at %.1f ps, since its clock net %s is not on the core tree" \
+        $name $current [$own_net getName]]
+      return 0
+    }
+    incr ::own_buffers
+    set buffer [place_buffer eco_clock_$::own_buffers BUFx4_ASAP7_75t_L $x $y]
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm Y] getNet]
+    [$buffer findITerm A] connect $own_net
+    utl::info FLW 919 [format "%s on its own buffer from its own net %s" $name [$own_net getName]]
+    return 1
+  }
+
   # a new BUFx4 adds some 20 ps to the arrival at its driver
   set best {}
   foreach item $::tree {
