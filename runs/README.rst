@@ -63,6 +63,8 @@ record                               level       stage     WNS (ps)      TNS (ps
 `bus_group_release_1_2`_             bus_group   sign-off  +40.3         0            +5.4      0, 0          7,720
 `chromite_gw_release_1_2`_           chromite_gw GRT       -57.2         -1,121       n/a       0, n/a        n/a
 `chromite_gw_release_1_2`_           chromite_gw sign-off  +20.5         0            -15.0     0, 0          3,622
+`release_1_2_ctrl_read`_             bus_group   sign-off  +35.9         0            +11.8     0, 0          7,704
+`release_1_2_ctrl_read`_             chromite_gw sign-off  -4.7          -4.7         -15.4     0, 0          3,608
 ==================================== =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst
@@ -103,6 +105,7 @@ record                               level       stage     WNS (ps)      TNS (ps
 .. _release_1_2_power: release_1_2_power.rst
 .. _bus_group_release_1_2: bus_group_release_1_2.rst
 .. _chromite_gw_release_1_2: chromite_gw_release_1_2.rst
+.. _release_1_2_ctrl_read: release_1_2_ctrl_read.rst
 
 The two top runs with a failure used a provisional view of bus_group while
 the partition's RTL was incomplete. Their figures show the flow fault and
