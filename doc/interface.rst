@@ -827,6 +827,9 @@ as below, or the order is free and either outcome is correct.
        is 1. GROUP_CTRL, AGE_LIMIT, PAGE_QUOTA, the schedule entries and
        SLOT_BITS may change at any time and act from the cycle after the
        write.
+   * - frames that end on several buses in one cycle
+     - each frame is counted, in FRAMES_DOWN and in CAN_FRAMES_DOWN or
+       LIN_FRAMES_DOWN.
    * - counter read and a recent event
      - order free for events of the last three cycles. No event is lost, and
        a counter at 0xFFFF_FFFF stays there.

@@ -284,9 +284,12 @@ run                    checks                                                 co
                        cycles after one of its context, and a newer frame on
                        a slot that waits for transmission
 ``buses``              CAN_CTRL of every bus read in the cycle after a write  classifier,
-                       of restart, then later; every window register read     segmenter,
-                       back with all field bits set, random and clear, and    LIN,
-                       the window count found (8 to 24); classical, CAN FD    registers
+                       of restart, then later; a LIN frame down on each       segmenter,
+                       commander at 18 cycles a bit, enabled one bit apart,   LIN,
+                       both started in one cycle and LIN_FRAMES_DOWN and      registers
+                       FRAMES_DOWN up by 2; every window register read
+                       back with all field bits set, random and clear, and
+                       the window count found (8 to 24); classical, CAN FD
                        (with and without BRS) and
                        CAN XL frames up at both ends of window ranges and
                        just outside them, through the last window alone,

@@ -160,7 +160,7 @@ The per-bus CAN and LIN ports are packed arrays indexed by the bus within its ki
      - frame sent
    * - ``event_pulse``
      - out
-     - 16
+     - 17
      - one bit per counted event, see below
 
 The parameter ``AGE_TICK_LOG2`` (default 10) sets the tick of the age time base. The
@@ -170,9 +170,10 @@ Events
 ------
 
 Every fragment taken off the link raises exactly one of bits 0 to 9, so the sum of their
-counts equals the fragments received. Bits 10 to 15 count frames. Two bits can be high in
-one cycle (an eviction with the fragment that caused it, or a LIN frame sent together with
-any other event).
+counts equals the fragments received. Bits 10 to 16 count frames. Several bits can be high in
+one cycle (an eviction with the fragment that caused it, and the LIN frames of both commanders
+sent together with any other event). The two LIN commanders have a bit each, so two LIN
+frames that end in one cycle count twice.
 
 .. list-table::
    :header-rows: 1
@@ -226,11 +227,14 @@ any other event).
      - CAN frame sent
      - ``can_tx_done``
    * - 14
-     - LIN frame sent
-     - ``lin_tx_done``
+     - LIN frame sent by commander 0
+     - ``lin_tx_done[0]``
    * - 15
      - frame discarded, bad format
      - F0 of a CAN frame gives format 3
+   * - 16
+     - LIN frame sent by commander 1
+     - ``lin_tx_done[1]``
 
 Contexts
 --------

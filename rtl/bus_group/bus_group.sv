@@ -92,7 +92,7 @@ module bus_group #(
   logic [3:0]  event_reject;
   logic [5:0]  event_overflow;
   logic [5:0]  event_frame_error;
-  logic [15:0] event_down;
+  logic [16:0] event_down;
 
   group_regs u_group_regs (
     .clk                 (clk),

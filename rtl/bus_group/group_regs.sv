@@ -43,7 +43,7 @@ module group_regs (
   input  logic [3:0]            event_reject,
   input  logic [5:0]            event_overflow,
   input  logic [5:0]            event_frame_error,
-  input  logic [15:0]           event_down,
+  input  logic [16:0]           event_down,
 
   output logic                  irq
 );
@@ -400,7 +400,7 @@ module group_regs (
   logic [3:0]                reject_held;
   logic [5:0]                overflow_held;
   logic [5:0]                frame_error_held;
-  logic [15:0]               down_held;
+  logic [16:0]               down_held;
   logic [COUNTERS-1:0][2:0]  increment;
   logic [COUNTERS-1:0][2:0]  increment_next;
   logic [COUNTERS-1:0][31:0] counter;
@@ -432,7 +432,7 @@ module group_regs (
   // the reassembler raises at most one of events 0 to 9 per cycle
   always_comb begin
     increment_next[0]  = ones(tunnelled_held);
-    increment_next[1]  = ones({4'b0, down_held[14:13]});
+    increment_next[1]  = ones({3'b0, down_held[16], down_held[14:13]});
     increment_next[2]  = ones({2'b0, reject_held});
     increment_next[3]  = ones(overflow_held);
     increment_next[4]  = ones(frame_error_held);
@@ -452,7 +452,7 @@ module group_regs (
     increment_next[18] = {2'b0, down_held[7]};
     increment_next[19] = {2'b0, down_held[15]};
     increment_next[20] = {2'b0, down_held[13]};
-    increment_next[21] = {2'b0, down_held[14]};
+    increment_next[21] = ones({4'b0, down_held[16], down_held[14]});
   end
 
   always_ff @(posedge clk) begin

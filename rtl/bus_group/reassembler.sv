@@ -39,7 +39,7 @@ module reassembler #(
   output logic [1:0][63:0]  lin_tx_data,
   input  logic [1:0]        lin_tx_done,
 
-  output logic [15:0]       event_pulse
+  output logic [16:0]       event_pulse
 );
 
   // framer: a header is never taken in the cycle after a one-word fragment, so
@@ -172,7 +172,7 @@ module reassembler #(
   logic [4:0]  decision_page;
   logic        decision_complete;
   logic [15:0] context_events;
-  logic        lin_sent;
+  logic [1:0]  lin_sent;
 
   reassembler_context #(
     .AGE_TICK_LOG2 (AGE_TICK_LOG2)
@@ -367,8 +367,8 @@ module reassembler #(
   );
 
   always_comb begin
-    event_pulse = context_events;
-    event_pulse[14] = lin_sent;
+    event_pulse = {lin_sent[1], context_events};
+    event_pulse[14] = lin_sent[0];
   end
 
 endmodule

@@ -22,7 +22,7 @@ module reassembler_lin (
   output logic [1:0][3:0]  tx_length,
   output logic [1:0][63:0] tx_data,
   input  logic [1:0]       tx_done,
-  output logic             sent
+  output logic [1:0]       sent
 );
 
   logic [1:0] send;
@@ -34,9 +34,9 @@ module reassembler_lin (
       tx_id <= '0;
       tx_enhanced <= '0;
       tx_length <= '0;
-      sent <= 1'b0;
+      sent <= '0;
     end else begin
-      sent <= |(send & tx_done);
+      sent <= send & tx_done;
       for (int b = 0; b < 2; b++) begin
         if (send[b] && tx_done[b]) begin
           held[b] <= 1'b0;
