@@ -252,6 +252,64 @@ if { $step in {shift_hold shift_twin} } {
   utl::info FLW 987 "[llength $scan_captures] registers behind the scan inputs take 38 ps of hold uncertainty"
 }
 
+# registers below the rx clock mux, through buffers and clock gates
+proc rx_tree_registers {} {
+  set block [ord::get_db_block]
+  set nets [list [[[$block findInst u_clk_rst/u_rx_clock_mux/u_cell] findITerm Y] getNet]]
+  set registers {}
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [[$iterm getMTerm] getName] == "CLK" && ![string match ICG* $master] } {
+        lappend registers $inst
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# Chain steps from a register on the short rx tree to one on the core tree
+# take some 420 ps of hold buffers in shift. On the layout of commit e86cdc7
+# three of them read -0.6 ps in the shift_twin session and -15.4 ps at FF
+# in the sign-off, so their capture registers take 38 ps of hold
+# uncertainty in the shift sessions, as the scan inputs' do.
+if { $step in {shift_hold shift_twin} } {
+  set rx_registers [rx_tree_registers]
+  # the database escapes the brackets in names that the timer gives plain
+  set rx_names [lmap inst $rx_registers { string map {\\ ""} [$inst getName] }]
+  set chain_captures {}
+  foreach inst $rx_registers {
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      foreach pin [get_fanout -from [sta::find_pin [$iterm getName]] -endpoints_only -flat] {
+        set capture [get_full_name [$pin instance]]
+        if { [get_property $pin lib_pin_name] == "SI" && $capture ni $rx_names } {
+          lappend chain_captures [sta::find_pin "$capture/CLK"]
+        }
+      }
+    }
+  }
+  if { [llength $rx_registers] == 0 || [llength $chain_captures] == 0 } {
+    utl::error FLW 921 "no chain step found from the rx tree to the core tree"
+  }
+  pin_hold_uncertainty 38.0 [lsort -unique $chain_captures]
+  utl::info FLW 922 "[llength [lsort -unique $chain_captures]] chain steps from [llength $rx_registers] rx tree registers take 38 ps of hold uncertainty"
+}
+
 # In shift the forwarded clock at axi_clk_o is held, for hold, to the mean
 # arrival of scan_clk at the registers, and the hold repair leaves a port
 # that a clock drives alone. The divided clock's gate stands on the spine's
