@@ -273,6 +273,10 @@ proc repair_clock_slew { limit { rounds 6 } { wire_share 0.0 } } {
                             && [get_property $output slew_max] < $wire_share * $limit}]
       if { $larger != "" && [far_load $net] <= 100.0 && !$wire_bound } {
         $inst swapMaster [[ord::get_db] findMaster $larger]
+        # a wider gate may now overlap its neighbour, and a firm one would stay there
+        if { [$inst getPlacementStatus] == "FIRM" } {
+          $inst setPlacementStatus PLACED
+        }
         incr sized
       } elseif { [string match BUF* [[$inst getMaster] getName]] || [string match ICG* [[$inst getMaster] getName]] } {
         incr split [split_clock_net $net]

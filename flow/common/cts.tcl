@@ -112,7 +112,7 @@ clock_report 4_0_tree
 
 repair_timing_helper
 detailed_placement
-check_placement
+check_placement -verbose
 estimate_parasitics -placement
 
 timing_report 4_1_cts
