@@ -435,6 +435,86 @@ proc legalize { before } {
   check_placement
 }
 
+# The CAN and LIN inputs need their hold buffers in shift at FF and their
+# setup in func at SS, and the capture registers sit on the spine, whose
+# wires make them early at SS and late at FF against the mean. On the
+# layout of commit e86cdc7 can_rx[7] took six HB4xp67 in the shift_hold
+# step and missed setup by 4.7 ps at SS in the sign-off, where its shift
+# hold stood at +47.0 ps. So the func session at the slow corner records
+# each input's setup slack, and the shift session at the fast corner takes
+# back its own new buffers on an input whose buffers, at 2.5 times their
+# delay at FF, exceed that slack less the margin. A buffer goes only while
+# the path keeps its hold above the input's extra hold uncertainty less the
+# flow's hold margin, so the estimate keeps 16 ps over the clock's own.
+proc input_setup_file {} {
+  return $::env(RESULTS_DIR)/5_4_eco_input_setup.txt
+}
+
+proc record_input_setup {} {
+  set handle [open [input_setup_file] w]
+  foreach port [get_ports {can_rx[*] lin_rx[*]}] {
+    set path [lindex [find_timing_paths -from $port -path_delay max] 0]
+    if { $path == "" } {
+      utl::error FLW 923 "no setup path from [get_full_name $port]"
+    }
+    puts $handle [list [get_full_name $port] [expr {[$path slack] * 1e12}]]
+  }
+  close $handle
+}
+
+proc trim_input_buffers { before margin hold_floor } {
+  set handle [open [input_setup_file]]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set block [ord::get_db_block]
+  set removed 0
+  foreach line $lines {
+    lassign $line name setup
+    set path [lindex [find_timing_paths -from [get_ports $name] -path_delay min] 0]
+    if { $path == "" } {
+      utl::error FLW 924 "no hold path from $name"
+    }
+    set hold [expr {[$path slack] * 1e12}]
+    # this session's own buffers on the path, with their delay at this corner
+    set buffers {}
+    set slow_delay 0.0
+    foreach pin [[$path path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { $inst == "NULL" || [dict exists $before inst [$inst getName]]
+           || ![string match HB* [[$inst getMaster] getName]] || [get_property $pin direction] != "output" } {
+        continue
+      }
+      set input [get_pins -of_objects [$pin instance] -filter "direction == input"]
+      set delay [expr {[sta::time_ui_sta [expr {[get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise]}]] * 1e12}]
+      lappend buffers [list $inst $delay]
+      set slow_delay [expr {$slow_delay + 2.5 * $delay}]
+    }
+    foreach item [lsort -real -decreasing -index 1 $buffers] {
+      lassign $item inst delay
+      if { $slow_delay <= $setup - $margin || $hold - $delay < $hold_floor } {
+        continue
+      }
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm Y] getNet]
+      foreach iterm [$output_net getITerms] {
+        if { [$iterm getInst] != $inst } {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      foreach bterm [$output_net getBTerms] {
+        $bterm connect $input_net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      set hold [expr {$hold - $delay}]
+      set slow_delay [expr {$slow_delay - 2.5 * $delay}]
+      incr removed
+    }
+  }
+  utl::info FLW 925 "$removed hold buffers taken back from the CAN and LIN inputs for their setup"
+}
+
 # Cells on setup paths below the margin, and drivers of pins over the slew
 # limit, take their faster twin (RVT to LVT, LVT to SLVT), which has the same
 # footprint and pins, so no wire moves. The repairer's own moves resize as
@@ -939,7 +1019,14 @@ if { $step == "route" } {
     # Most scan inputs stand 16 to 26 ps above the flow's margin, and a margin
     # of 26 ps here took 4,200 buffers at the fast corner.
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    if { $step == "hold" && $::env(CORNERS) == "slow" } {
+      record_input_setup
+    }
     if { $step == "shift_hold" } {
+      if { $::env(CORNERS) == "fast" } {
+        trim_input_buffers $before 20.0 [expr {$::env(HOLD_SLACK_MARGIN) - 30.0}]
+        annotate_unrouted
+      }
       forwarded_clock_hold $::env(HOLD_SLACK_MARGIN)
     }
     figures "after the hold repair"
