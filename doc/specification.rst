@@ -1257,8 +1257,23 @@ between its hold step and the sign-off on an earlier layout, and in the
 shift sessions so do the four registers that take ``scan_in[0]`` to
 ``scan_in[3]`` at the top, since ``scan_in[0]``'s path, with its four hold
 buffers at RVT, lost 16 ps between its hold step and the sign-off (the
-other scan inputs end at the partitions' pins). A hold
-uncertainty set on a clock pin replaces the clock's setup uncertainty
+other scan inputs end at the partitions' pins). In the shift sessions the
+registers of the core tree that take a chain step from a register of the
+short RX tree take 38 ps too, since such a step read -0.6 ps in the ECO and
+-15.4 ps in the sign-off on the layout of commit e86cdc7.
+
+The CAN and LIN inputs need about 150 ps of hold delay in shift at FF, while
+their setup at SS leaves little room for the same buffers, because the
+spine's wire-bound tree clocks their registers early at SS and late at FF
+against the mean. The func session at SS records each input's setup slack,
+and the shift session at FF then takes back its own new hold buffers from an
+input whose buffers, at 2.5 times their FF delay, would leave less than
+20 ps of that slack, as long as the path keeps 16 ps of hold over the
+clock's own uncertainty on the ECO's wire estimates. That floor is below the
+route step's loss on these inputs, and one of them missed shift hold by
+1.0 ps on the layout of commit 0d55a47.
+
+A hold uncertainty set on a clock pin replaces the clock's setup uncertainty
 there too, so each such pin also takes the constraints' 37 ps for setup.
 Without it the ECO of commit 1bfd710 read the CAN and LIN input paths 37 ps
 better at SS than the sign-off (+30.3 against -6.7 ps) and kept the hold

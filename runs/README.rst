@@ -65,6 +65,8 @@ record                               level       stage     WNS (ps)      TNS (ps
 `chromite_gw_release_1_2`_           chromite_gw sign-off  +20.5         0            -15.0     0, 0          3,622
 `release_1_2_ctrl_read`_             bus_group   sign-off  +35.9         0            +11.8     0, 0          7,704
 `release_1_2_ctrl_read`_             chromite_gw sign-off  -4.7          -4.7         -15.4     0, 0          3,608
+`release_1_2_lin_counts`_            bus_group   sign-off  +11.3         0            +10.4     0, 0          7,707
+`release_1_2_lin_counts`_            chromite_gw sign-off  +33.9         0            -1.0      0, 0          3,630
 ==================================== =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst
@@ -106,6 +108,7 @@ record                               level       stage     WNS (ps)      TNS (ps
 .. _bus_group_release_1_2: bus_group_release_1_2.rst
 .. _chromite_gw_release_1_2: chromite_gw_release_1_2.rst
 .. _release_1_2_ctrl_read: release_1_2_ctrl_read.rst
+.. _release_1_2_lin_counts: release_1_2_lin_counts.rst
 
 The two top runs with a failure used a provisional view of bus_group while
 the partition's RTL was incomplete. Their figures show the flow fault and

@@ -1,17 +1,17 @@
 name,figure,value
 bus_group,bench_fragment_cycles,2
-bus_group,cell_area_um2,7703.88
+bus_group,cell_area_um2,7707.15
 bus_group,core_area_um2,19509.4
 bus_group,die_area_um2,20154.2
 bus_group,excepted_endpoints,0
 bus_group,exceptions,2
-bus_group,hold_slack_ns,0.011832
+bus_group,hold_slack_ns,0.010421
 bus_group,period_ns,1.241
-bus_group,power_mw,21.6597
-bus_group,setup_slack_ns,0.035897
-bus_group,synth_cells,50022
-bus_group,timed_endpoints,34600
-bus_group,wire_length_um,309802
+bus_group,power_mw,21.5091
+bus_group,setup_slack_ns,0.011266
+bus_group,synth_cells,49932
+bus_group,timed_endpoints,34612
+bus_group,wire_length_um,309311
 chromite_gw,bench_eof_to_pma_cycles,18
 chromite_gw,bench_uplink_rx_pct,100
 chromite_gw,cell_area_um2,3608.43

@@ -10,8 +10,8 @@ Each partition holds four more SRAMs.
 
 ![routed top](runs/chromite_gw_release_1_2.png)
 
-The picture shows the routed top of release 1.2 (this head's layout, run record *Both levels
-after the CAN_CTRL read mend*): the four partitions from the west under the 9.45 um spine,
+The picture shows the routed top of release 1.2 as laid out before the LIN frame count mend
+(layout of commit e86cdc7, run record *Both levels after the CAN_CTRL read mend*): the four partitions from the west under the 9.45 um spine,
 the four frame-buffer SRAMs in a row in the north-east, and the PMA in the south-east corner.
 Release 1.1's routed top is `runs/chromite_gw_release_1_1_eco.png`. The specification, the
 interface and the unit chapters are in `doc/`, starting at `doc/index.rst`.
@@ -30,37 +30,39 @@ most 20.94 mW in the partition and 16.09 mW in the top's own logic. Release 1.2 
 defects of the partition's RTL (CAN bit timing at SJW + 1 quanta, the transmitter's
 resynchronization after the switch back to nominal timing, a frame counted twice at the
 segmenter's verdict, and the LIN slot length, commit 36a9303), and a fifth (a CAN_CTRL read in
-the cycle after a write that sets restart returned bit 4 as 1, commit dd5d938), each with a
-partition bench run that fails on the RTL before the mend.
+the cycle after a write that sets restart returned bit 4 as 1, commit dd5d938), and a sixth
+(two LIN frames that ended in one cycle were counted once in LIN_FRAMES_DOWN and FRAMES_DOWN,
+commit c0c9028), each with a partition bench run that fails on the RTL before the mend.
 
 This head's layout is built by its own files (`make abstract-bus_group`, `make gds-chromite_gw`
-at 8 threads, flow of commit 20dbfc9): the partition keeps the RTL's state codes in synthesis,
+at 8 threads, flow of commit 0d55a47): the partition keeps the RTL's state codes in synthesis,
 holds its tree to 75 ps of clock slew and centres its gated branches on the mean arrival; the
 top splits its trees at their roots into gated and other branches, and its ECO delays the
-forwarded `axi_clk_o` in shift (run record *Both levels after the CAN_CTRL read mend*):
+forwarded `axi_clk_o` in shift, gives the rx to core chain steps more hold margin and takes
+hold buffers back from the CAN and LIN inputs for their setup (run record *Both levels after the
+LIN frame count mend*):
 
 - `bus_group` is **signed off**: `signoff run signoff/bus_group.toml -j 6 --record` gives
-  `SIGNOFF PASS bus_group`, 28 passed, with rtl proved, port skew 38.5 ps against 62.05 ps,
-  setup +35.9 ps at SS, hold +11.8 ps, mutants 28 of 30 and 19 of 20, coverage 93.4% of lines
-  and 91.7% of branches, 21.66 mW at the workload.
+  `SIGNOFF PASS bus_group`, 28 passed, with rtl proved, port skew 32.3 ps against 62.05 ps,
+  setup +11.3 ps at SS, hold +10.4 ps, mutants 28 of 30 and 19 of 20, coverage 93.4% of lines
+  and 91.7% of branches, 21.51 mW at the workload.
 - `chromite_gw` is **open, not signed off**: `signoff run signoff/chromite_gw.toml -j 12 --record`
-  gives `SIGNOFF OPEN chromite_gw`, 26 passed, open on slack, power and ir. Slack misses setup at
-  SS by 4.7 ps at one CAN input (`can_rx[7]`, six hold buffers on its path) and shift hold at FF
-  by up to 15.4 ps on three scan chain steps from the rx_clk tree to the core tree; power and
-  ir are the tool rows of earlier releases. Levels, clocks (port skew), mutants (bar met), rtl,
-  gate-level runs, DRC and LVS pass. Each miss stands in `signoff/pending` with its cause.
-- Flat timing across both levels (`make flat-timing`): setup +12.1 ps at SS, hold +7.4 ps at SS
-  and +5.5 ps at FF, +9.6 ps in shift at FF, the PMA's TX setup +114.6 ps and RX hold +16.6 ps at
-  SS (+545.4 ps and +13.2 ps at FF). It fails on 9 clock tree pins over 85 ps at SS on the flow's
-  extraction, worst 89.5 ps at a gated tree's root buffer inside a partition, which the
+  is open on slack (shift hold at FF misses by 1.0 ps at `can_rx[13]`, whose hold buffers the
+  ECO trimmed for setup), on mutants (the run `test=resets` from a random start state fails on
+  the RTL as Yosys reads it, before any mutant, cause not found), and on the tool rows power and
+  ir. Setup at SS is +33.9 ps and func hold at FF +12.3 ps. Each miss stands in
+  `signoff/pending` with its cause. Its remaining checks (drc among them) were still running
+  when this was written and are not counted here.
+- Flat timing across both levels (`make flat-timing`): setup +15.4 ps at SS, hold +12.3 ps at SS
+  and +8.2 ps at FF, +8.2 ps in shift at FF, the PMA's TX setup +141.7 ps and RX hold +19.5 ps at
+  SS (+558.9 ps and +14.2 ps at FF). It fails on 4 clock tree pins over 85 ps at SS on the
+  flow's extraction, worst 88.2 ps at an SRAM's clock gate inside a partition, which the
   partition's sign-off passes on its own extraction (pending row `flat-timing-clock-slew`).
-- Own checks pass on this layout: scan shift (4 chains, 8,287 flops; 20 chains, 36,967 flops),
-  Vt share (SLVT 13.9% and 21.3%), the floorplan checks, `partition_pins`, `shift_capture`, IR
-  drop (VDD 0.85%, VSS 1.93%, VDDA 0.27%), the VDDA check, 31 of 31 hand-off views read back
-  (`make handoff`), and the views' model check within 8 ps.
-- Power at TT without the SRAM estimates: the partition 9.66 mW at the workload (sign-off's
-  21.66 mW less 12 mW), 63% below release 1.1, and the top's own logic 9.73 mW (`make
-  power-chromite_gw`, against 20.11 mW), 52% below; at light traffic 8.73 mW and 7.94 mW.
+- Own checks run on this layout: the partition's scan shift (4 chains, 8,290 flops), Vt share
+  (SLVT 13.9%) and floorplan check pass. The top's own checks (scan shift, IR drop, VDDA, Vt
+  share, floorplan, `partition_pins`, `shift_capture`, the hand-off read-back and the model
+  check) and the own power scripts were not run on this layout; their last figures are those of
+  the layout of e86cdc7 in its run record.
 - Open: the pending rows above; the integration notes, which still give release 1.1 with
   their power table by supply; `make signoff` from a clean checkout, not run on this head. The
   benches take longer in Verilator, which runs each gated clock as a clock of its own: the
@@ -68,16 +70,17 @@ forwarded `axi_clk_o` in shift (run record *Both levels after the CAN_CTRL read 
 
 | figure | release 1.1 (layout of ef218ed) | release 1.2 (this head's layout) |
 |---|---|---|
-| partition power at the workload, TT (sign-off) | 38.17 mW, 26.17 mW without the SRAM estimates | 21.66 mW, 9.66 mW without them |
-| partition die, cells routed | 106.5 x 199.8 um, 59,556 | 100.9 x 199.8 um, 55,449 |
-| partition setup at SS, hold at FF (sign-off) | +22.8 ps, +12.7 ps | +35.9 ps, +11.8 ps |
-| partition clock insertion at SS, mean, spread | 291 ps, 39.2 ps at the tree | 423.4 ps, 73.7 ps (flow's final report) |
+| partition power at the workload, TT (sign-off) | 38.17 mW, 26.17 mW without the SRAM estimates | 21.51 mW, 9.51 mW without them |
+| partition die, cells routed | 106.5 x 199.8 um, 59,556 | 100.9 x 199.8 um, 55,468 |
+| partition setup at SS, hold at FF (sign-off) | +22.8 ps, +12.7 ps | +11.3 ps, +10.4 ps |
+| partition clock insertion at SS, mean, spread | 291 ps, 39.2 ps at the tree | 407.2 ps, 60.7 ps (flow's final report) |
 | top die | 530.1 x 211.4 um (2.51:1) | 507.6 x 211.4 um (2.40:1), 107,311 um2 |
-| top's own cells routed, SLVT share | 26,473, 21.7% | 25,669, 21.3% |
-| top core clock at SS, mean, spread | 48.4 ps spread at the tree | 818.2 ps, 119.6 ps (flow's final report) |
-| top's own power at the workload, TT, without SRAM estimates (own script) | 20.11 mW | 9.73 mW |
-| flat setup at SS, hold at FF | +22.8 ps, +8.1 ps | +12.1 ps, +5.5 ps |
-| PMA TX setup at SS, RX hold at SS and FF (flat) | +164.9 ps, +31.7 and +23.8 ps | +114.6 ps, +16.6 and +13.2 ps |
+| top's own cells routed, SLVT share | 26,473, 21.7% | 25,869, 20.4% (flow's final report) |
+| top core clock at SS, mean, spread | 48.4 ps spread at the tree | 779.9 ps, 103.8 ps (flow's final report) |
+| top setup at SS, hold at FF in func and shift (sign-off) | +31.5 ps, +8.3 ps | +33.9 ps, +12.3 ps and -1.0 ps |
+| top's own power at the workload, TT, without SRAM estimates (own script) | 20.11 mW | 9.73 mW on the layout of e86cdc7, not run on this one |
+| flat setup at SS, hold at FF | +22.8 ps, +8.1 ps | +15.4 ps, +8.2 ps |
+| PMA TX setup at SS, RX hold at SS and FF (flat) | +164.9 ps, +31.7 and +23.8 ps | +141.7 ps, +19.5 and +14.2 ps |
 
 Release 1.1 stays buildable from its commit: in a fresh clone, `git checkout 650cca4`, link
 `build/` to an empty folder and run `make signoff` (362 minutes at 8 threads in the run record
