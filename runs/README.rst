@@ -66,7 +66,7 @@ record                               level       stage     WNS (ps)      TNS (ps
 `release_1_2_ctrl_read`_             bus_group   sign-off  +35.9         0            +11.8     0, 0          7,704
 `release_1_2_ctrl_read`_             chromite_gw sign-off  -4.7          -4.7         -15.4     0, 0          3,608
 `release_1_2_lin_counts`_            bus_group   sign-off  +11.3         0            +10.4     0, 0          7,707
-`release_1_2_lin_counts`_            chromite_gw sign-off  +33.9         0            -1.0      0, 0          3,630
+`release_1_2_lin_counts`_            chromite_gw sign-off  +30.5         0            -1.0      0, 0          3,630
 ==================================== =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst

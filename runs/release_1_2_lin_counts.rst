@@ -94,8 +94,11 @@ estimated wires (commit 0d55a47)::
     OPEN  power        2 of 3 items passed, 447 s
     ERROR mutants      0 of 1 items passed, 725 s
         error run: with no mutant on, run test=resets,verilator+rand+reset+2,verilator+seed+7 of chromite_gw_tb does not pass on the RTL as Yosys reads it: BENCH FAIL watchdog, after: BENCH ERROR 9976000: AXI write 0014 timed out
+    SIGNOFF FAIL chromite_gw (not signed off): 25 passed; failed: mutants, slack; open: power, ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-Setup now meets at SS (+33.9 ps), and the rx to core chain steps meet their hold. The trim took
+Setup now meets at SS (+30.5 ps, at can_rx[6]), so its pending row is removed, and the rx to core
+chain steps meet their hold. Func hold at FF is +8.2 ps, and DRC, LVS, rtl and the gate-level runs
+pass. The trim took
 one buffer from most inputs, and can_rx[13] lost 17 ps more in the route step than its floor
 left, so shift hold at FF misses there by 1.0 ps. On the layout before, the CAN and LIN inputs
 lost up to 31 ps between the ECO's estimate and the sign-off, so a floor that covers the route

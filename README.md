@@ -46,13 +46,15 @@ LIN frame count mend*):
   `SIGNOFF PASS bus_group`, 28 passed, with rtl proved, port skew 32.3 ps against 62.05 ps,
   setup +11.3 ps at SS, hold +10.4 ps, mutants 28 of 30 and 19 of 20, coverage 93.4% of lines
   and 91.7% of branches, 21.51 mW at the workload.
-- `chromite_gw` is **open, not signed off**: `signoff run signoff/chromite_gw.toml -j 12 --record`
-  is open on slack (shift hold at FF misses by 1.0 ps at `can_rx[13]`, whose hold buffers the
-  ECO trimmed for setup), on mutants (the run `test=resets` from a random start state fails on
-  the RTL as Yosys reads it, before any mutant, cause not found), and on the tool rows power and
-  ir. Setup at SS is +33.9 ps and func hold at FF +12.3 ps. Each miss stands in
-  `signoff/pending` with its cause. Its remaining checks (drc among them) were still running
-  when this was written and are not counted here.
+- `chromite_gw` is **not signed off**: `signoff run signoff/chromite_gw.toml -j 12 --record`
+  gives `SIGNOFF FAIL chromite_gw`, 25 passed, failed on slack and mutants, open on the tool rows
+  power and ir. Slack failed on a pending row that nothing failed under any more (setup at SS,
+  now +30.5 ps at `can_rx[6]`) and on shift hold at FF, which misses by 1.0 ps at `can_rx[13]`,
+  whose hold buffers the ECO trimmed for setup. Mutants stops before its first mutant, since the
+  run `test=resets` from a random start state fails on the RTL as Yosys reads it (cause not
+  found). Func hold at FF is +8.2 ps; levels, clocks (port skew), rtl, gate-level runs, DRC and
+  LVS pass. The setup row is removed, and the shift hold and mutants misses stand in
+  `signoff/pending` with their causes.
 - Flat timing across both levels (`make flat-timing`): setup +15.4 ps at SS, hold +12.3 ps at SS
   and +8.2 ps at FF, +8.2 ps in shift at FF, the PMA's TX setup +141.7 ps and RX hold +19.5 ps at
   SS (+558.9 ps and +14.2 ps at FF). It fails on 4 clock tree pins over 85 ps at SS on the
@@ -77,7 +79,7 @@ LIN frame count mend*):
 | top die | 530.1 x 211.4 um (2.51:1) | 507.6 x 211.4 um (2.40:1), 107,311 um2 |
 | top's own cells routed, SLVT share | 26,473, 21.7% | 25,869, 20.4% (flow's final report) |
 | top core clock at SS, mean, spread | 48.4 ps spread at the tree | 779.9 ps, 103.8 ps (flow's final report) |
-| top setup at SS, hold at FF in func and shift (sign-off) | +31.5 ps, +8.3 ps | +33.9 ps, +12.3 ps and -1.0 ps |
+| top setup at SS, hold at FF in func and shift (sign-off) | +31.5 ps, +8.3 ps | +30.5 ps, +8.2 ps and -1.0 ps |
 | top's own power at the workload, TT, without SRAM estimates (own script) | 20.11 mW | 9.73 mW on the layout of e86cdc7, not run on this one |
 | flat setup at SS, hold at FF | +22.8 ps, +8.1 ps | +15.4 ps, +8.2 ps |
 | PMA TX setup at SS, RX hold at SS and FF (flat) | +164.9 ps, +31.7 and +23.8 ps | +141.7 ps, +19.5 and +14.2 ps |
