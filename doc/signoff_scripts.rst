@@ -2,9 +2,9 @@ Own sign-off scripts
 ====================
 
 The ``signoff`` command judges each level on its own and does not trace scan chains, time the
-levels flat or count the Vt mix, and its IR check cannot run on the top. Five scripts of the
-project cover these checks, and two more prove that the top's mode exceptions on scan flops are
-true. Each one reads the database or netlist of the stage named by
+levels flat, read every clock tree pin against the constraints' clock path limit at each corner
+or count the Vt mix, and its IR check cannot run on the top. Six scripts of the project cover
+these checks, and two more prove that the top's mode exceptions on scan flops are true. Each one reads the database or netlist of the stage named by
 ``OWN_STAGE`` (``6_final`` unless given), writes its reports under ``build/own_checks/`` and
 exits non-zero on a miss, and also when it cannot run (a missing file, tool or report section,
 an unparsed line, a simulator error or a time-out).
@@ -15,8 +15,13 @@ make target                 script                          bound
 ``scan-shift-bus_group``    ``scripts/scan_shift.py``       4 chains, each returns its pattern
 ``scan-shift-chromite_gw``  ``scripts/scan_shift.py``       20 chains, each returns its pattern
 ``flat-timing``             ``scripts/flat_timing.py``      no negative setup or hold slack, PMA pins
-                                                            included, and no clock pin over 320 ps of
+                                                            included, and no clock pin over 85 ps of
                                                             slew, at SS and FF in func and shift
+``clock-slew-bus_group``    ``scripts/flat_timing.py``      no clock pin of the level alone over its
+                                                            constraints' clock path limit, at SS, TT
+                                                            and FF in func and shift
+``clock-slew-chromite_gw``  ``scripts/flat_timing.py``      as above, for the top with the partition's
+                                                            timing views
 ``vt-share-bus_group``      ``scripts/vt_share.py``         SLVT at most 35% of standard cells
 ``vt-share-chromite_gw``    ``scripts/vt_share.py``         SLVT at most 35% of standard cells
 ``ir-chromite_gw``          ``scripts/ir_drop.py``          static drop of the top on VDD, VSS and VDDA
@@ -136,10 +141,18 @@ at SS.
 
 Each session also reads the slew at every leaf pin that a clock reaches in both levels: the
 buffers, gates and muxes of the trees and the clock pins of registers and macros. The bound is the
-top's clock path limit of 85 ps (``set_max_transition -clock_path``, derived in the specification
-under Clock tree), and ``--clock-slew-limit`` can change it. It holds the partitions' trees too,
-whose own constraints set no such limit. The summary gives the worst pin of the trees and the
-worst clock pin of a register or macro. A session that finds no clock pin fails.
+clock path limit of the mode's constraints (``set_max_transition -clock_path``, 85 ps, derived in
+the specification under Clock tree), and ``--clock-slew-limit`` can only lower it. Constraints
+that set no such limit, or two different ones, stop the session. The summary gives the worst pin
+of the trees and the worst clock pin of a register or macro, and ``clock_slew_over.rpt`` lists
+every pin over the bound. A session that finds no clock pin fails.
+
+With ``--level bus_group`` or ``--level chromite_gw`` the script reads one level alone, with its
+own netlist, SPEF and constraints of each mode, at SS, TT and FF. At the top, the partition is
+read through its timing view of the corner. These sessions make only the annotation and clock
+pin checks. They read what the flat run does not: the partition's clock port driven by the
+constraints' driving cell (``BUFx2``, RVT), and the typical corner. ``make clock-slew-bus_group``
+and ``make clock-slew-chromite_gw`` run them.
 
 The stage is an argument. Routed stages need the flow's extracted SPEF (an extraction by
 ``signoff`` can be given instead with ``--spef BLOCK=FILE``). Placed stages have no SPEF, so the
@@ -298,6 +311,10 @@ partition's output net
 the flat netlist does not have
 ``flat_timing`` on the routed levels with a clock   fails, 240 clock pins over 30 ps at FF
 slew bound of 30 ps
+``flat_timing --level bus_group`` on the routed     fails, clock pins over 30 ps at FF
+partition with a clock slew bound of 30 ps
+``clock_slew/bus_group_func.sdc``, a clock without  fails, the constraints set no clock path
+a clock path transition limit                       transition limit
 ``chromite_gw.toml`` without ``sources``            fails, no ``[power]`` sources
 ``shift/plain_case.v``, ``SE`` behind a buffer      passes
 ``shift/shift_case.v``, ``SE`` behind two           fails, an inverter drives ``SE``

@@ -26,6 +26,9 @@ BAD_LINE = re.compile(r"^(Error|\[ERROR|.*\bnot found\b|.*\bno .* matched\b|Warn
                       r"does not match|could not|no (pins|ports|cells|nets|clocks|instances)|"
                       r"SPEF|spef|parasitic|black box|unannotated))", re.I)
 
+# the constraints' own limit on clock pins
+CLOCK_LIMIT = re.compile(r"^\s*set_max_transition\s+-clock_path\s+(\S+)\s+\[all_clocks\]", re.M)
+
 # cells without logic, which write_verilog keeps and no Liberty describes
 PHYSICAL_ONLY = re.compile(r"module (TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+ not found")
 
@@ -44,6 +47,20 @@ def openroad(script, log, timeout=3600):
         result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "4", str(script)],
                                 stdout=handle, stderr=subprocess.STDOUT, timeout=timeout, env=environment)
     return result.returncode
+
+
+def clock_path_limit(sdc, cap):
+    """The SDC's set_max_transition -clock_path, in ps, or the cap if that is lower."""
+    text = Path(sdc).read_text()
+    # a case's constraints source the project's, by a relative path
+    for name in re.findall(r"^\s*source\s+(\S+)", text, re.M):
+        if not Path(name).is_absolute() and Path(name).is_file():
+            text += Path(name).read_text()
+    found = {float(value) for value in CLOCK_LIMIT.findall(text)}
+    if len(found) != 1:
+        raise FlatError(f"{sdc} sets {len(found)} different clock path transition limits, not one")
+    limit = found.pop()
+    return limit if cap is None else min(limit, cap)
 
 
 def kit_liberty(corner):
@@ -120,28 +137,39 @@ def tcl_list(items):
     return "{" + " ".join("{" + str(item) + "}" for item in items) + "}"
 
 
-def session(corner, mode, design, out, timeout, clock_slew_limit):
+def session(corner, mode, design, out, timeout, clock_slew_cap):
     folder = out / f"{mode}_{corner.lower()}"
     folder.mkdir(parents=True, exist_ok=True)
-    sections = SECTIONS[:SECTIONS.index(design["last_section"]) + 1]
+    sections = design["sections"]
     sdc = Path(design["constraints"]) / f"{design['top']}_{mode}.sdc"
-    if "constraints" in sections and not sdc.is_file():
-        return corner, mode, None, [f"missing {sdc}"]
+    clock_slew_limit = clock_slew_cap
+    if "constraints" in sections:
+        if not sdc.is_file():
+            return corner, mode, None, [f"missing {sdc}"]
+        try:
+            clock_slew_limit = clock_path_limit(sdc, clock_slew_cap)
+        except FlatError as error:
+            return corner, mode, None, [str(error)]
+    liberty = kit_liberty(corner) + [Path(str(file).format(corner=corner.lower())) for file in design["liberty"]]
+    for file in liberty:
+        if not file.is_file():
+            return corner, mode, None, [f"missing Liberty {file}"]
     spef = []
     for path, file in design["spef"]:
         spef += [path, file.resolve()]
     settings = folder / "run.tcl"
     settings.write_text("\n".join([
         f"set flat(top) {design['top']}",
-        f"set flat(liberty) {tcl_list(file.resolve() for file in kit_liberty(corner))}",
+        f"set flat(liberty) {tcl_list(file.resolve() for file in liberty)}",
         f"set flat(netlists) {tcl_list(file.resolve() for file in design['netlists'])}",
         f"set flat(spef) {tcl_list(spef)}",
         f"set flat(parasitics) {{{design['parasitics']}}}",
         f"set flat(sdc) {sdc}",
         f"set flat(ideal_clocks) {design['ideal_clocks']}",
         f"set flat(out) {folder.resolve()}",
-        f"set flat(clock_slew_limit) {clock_slew_limit}",
-        f"set flat(last_section) {design['last_section']}",
+        f"set flat(clock_slew_limit) {clock_slew_limit or 0}",
+        f"set flat(last_section) {sections[-1]}",
+        f"set flat(timing) {int('slack' in sections)}",
         f"source {Path('scripts/flat_timing.tcl').resolve()}",
         ""]))
     log = folder / "sta.log"
@@ -153,9 +181,9 @@ def session(corner, mode, design, out, timeout, clock_slew_limit):
         return corner, mode, None, [f"sta timed out after {timeout} s"]
     except FileNotFoundError:
         return corner, mode, None, ["sta not found"]
+    figures = {"clock_slew_limit": f"{clock_slew_limit:g}" if clock_slew_limit is not None else "-"}
 
     problems = []
-    figures = {}
     found = set()
     for line in log.read_text(errors="replace").splitlines():
         fields = line.split(None, 2)
@@ -205,8 +233,9 @@ def annotation_problems(figures):
     return problems
 
 
-def slack_problems(corner, mode, figures, clock_slew_limit):
+def slack_problems(corner, mode, figures, timing=True):
     problems = []
+    clock_slew_limit = float(figures["clock_slew_limit"])
 
     # every pin that a clock reaches, buffers, gates and clock pins alike, against the slew limit
     try:
@@ -226,6 +255,8 @@ def slack_problems(corner, mode, figures, clock_slew_limit):
                             f"at {worst_pin[1]}")
 
     problems += annotation_problems(figures)
+    if not timing:
+        return problems
     for key in FIGURES:
         value = figures.get(key)
         if value == "none":
@@ -244,9 +275,14 @@ def slack_problems(corner, mode, figures, clock_slew_limit):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="flat timing of the top with every partition copy")
+    parser = argparse.ArgumentParser(description="flat timing of the top with every partition copy, "
+                                                 "or the clock tree of one level alone")
     parser.add_argument("--stage", default="6_final", choices=STAGE_ORDER)
-    parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=["SS", "FF"])
+    parser.add_argument("--level", choices=[PARTITION, TOP],
+                        help="only the clock pins' slew of this level, with its own constraints and the "
+                             "partition's timing views at the top")
+    parser.add_argument("--corners", nargs="+", choices=["SS", "TT", "FF"],
+                        help="default SS and FF, and TT too for a level alone")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--flow", default="build/flow", help="folder of the flow's block results")
     parser.add_argument("--constraints", default="constraints", help="folder of the top's SDC by mode")
@@ -254,22 +290,23 @@ def main():
     parser.add_argument("--out", default="build/own_checks/flat_timing")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
-    parser.add_argument("--clock-slew-limit", type=float, default=85.0,
-                        help="ps at every clock pin; the top's set_max_transition -clock_path")
+    parser.add_argument("--clock-slew-limit", type=float,
+                        help="ps at every clock pin, where lower than the constraints' set_max_transition -clock_path")
     parser.add_argument("--case", nargs=3, metavar=("TOP", "NETLIST", "SPEF"),
                         help="only the parasitic annotation of a small netlist at SS, in place of the levels")
     arguments = parser.parse_args()
 
+    label = f"clock_slew {arguments.level}" if arguments.level else "flat_timing"
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     if "FLOW_HOME" not in os.environ:
-        print("flat_timing: FAIL FLOW_HOME is not set")
+        print(f"{label}: FAIL FLOW_HOME is not set")
         return 1
     if arguments.case:
         top, case_netlist, case_spef = arguments.case
         for file in (case_netlist, case_spef):
             if not Path(file).is_file():
-                print(f"flat_timing: FAIL missing {file}")
+                print(f"{label}: FAIL missing {file}")
                 return 1
         design = {
             "top": top,
@@ -278,12 +315,39 @@ def main():
             "parasitics": "of the case",
             "constraints": arguments.constraints,
             "ideal_clocks": 1,
-            "last_section": "parasitics",
+            "sections": SECTIONS[:SECTIONS.index("parasitics") + 1],
+            "liberty": [],
             "figures": ANNOTATION + ANNOTATION_DETAILS,
         }
         runs = [("SS", "case")]
         columns = ANNOTATION
         summary = [f"case {top}, {case_netlist} with {case_spef}, parasitic annotation only"]
+    elif arguments.level:
+        try:
+            level_netlist = netlist(arguments.level, arguments.stage, arguments.flow, out)
+            level_spef, kind = parasitics(arguments.level, arguments.stage, arguments.flow, out, dict(
+                item.split("=", 1) for item in arguments.spef))
+        except (FlatError, subprocess.TimeoutExpired) as error:
+            print(f"{label}: FAIL {error}")
+            return 1
+        views = [] if arguments.level == PARTITION else [Path(arguments.flow) / PARTITION / "views" / f"{PARTITION}_{{corner}}.lib"]
+        design = {
+            "top": arguments.level,
+            "netlists": [level_netlist],
+            "spef": [("", level_spef)],
+            "parasitics": kind,
+            "constraints": arguments.constraints,
+            "ideal_clocks": int(STAGE_ORDER.index(arguments.stage) < STAGE_ORDER.index("4_cts")),
+            "sections": [section for section in SECTIONS if section not in ("slack", "pma")],
+            "liberty": views,
+            "figures": ANNOTATION + ANNOTATION_DETAILS + CLOCK_FIGURES + CLOCK_DETAILS,
+        }
+        runs = [(corner, mode) for corner in arguments.corners or ["SS", "TT", "FF"] for mode in arguments.modes]
+        columns = ("clock_pins", "clock_slew_limit") + CLOCK_FIGURES + ("clock_slew_over",)
+        summary = [f"{arguments.level} alone, stage {arguments.stage}, parasitics {kind}",
+                   "slew in ps at every pin that a clock reaches; clock_slew is the worst at a tree pin, "
+                   "register_clock_slew at a register's or macro's clock pin, each held to the constraints' "
+                   "clock path limit" + (f" or {arguments.clock_slew_limit:g} ps" if arguments.clock_slew_limit else "")]
     else:
         overrides = dict(item.split("=", 1) for item in arguments.spef)
         try:
@@ -293,7 +357,7 @@ def main():
             top_spef, kind = parasitics(TOP, arguments.stage, arguments.flow, out, overrides)
             partition_spef, partition_kind = parasitics(PARTITION, arguments.stage, arguments.flow, out, overrides)
         except (FlatError, subprocess.TimeoutExpired) as error:
-            print(f"flat_timing: FAIL {error}")
+            print(f"{label}: FAIL {error}")
             return 1
         design = {
             "top": TOP,
@@ -302,16 +366,18 @@ def main():
             "parasitics": kind if kind == partition_kind else f"{kind} (top), {partition_kind} ({PARTITION})",
             "constraints": arguments.constraints,
             "ideal_clocks": int(STAGE_ORDER.index(arguments.stage) < STAGE_ORDER.index("4_cts")),
-            "last_section": SECTIONS[-1],
+            "sections": SECTIONS,
+            "liberty": [],
             "figures": FIGURES + ANNOTATION + ANNOTATION_DETAILS + CLOCK_FIGURES + CLOCK_DETAILS,
         }
-        runs = [(corner, mode) for corner in arguments.corners for mode in arguments.modes]
+        runs = [(corner, mode) for corner in arguments.corners or ["SS", "FF"] for mode in arguments.modes]
         columns = FIGURES + ANNOTATION + CLOCK_FIGURES
         summary = [f"stage {arguments.stage}, {len(copies)} copies of {PARTITION} ({' '.join(copies)})",
                    f"parasitics {design['parasitics']}",
                    f"clocks {'ideal, the tree is not built' if design['ideal_clocks'] else 'propagated'}",
                    "slack and slew in ps; clock_slew is the worst at a tree pin, register_clock_slew at a "
-                   f"register's or macro's clock pin, each held to {arguments.clock_slew_limit:g} ps"]
+                   "register's or macro's clock pin, each held to the constraints' clock path limit"
+                   + (f" or {arguments.clock_slew_limit:g} ps" if arguments.clock_slew_limit else "")]
     summary.append("unannotated drivers split into no_net, no_load and with_load, of which only the first two pass")
 
     with ThreadPoolExecutor(max_workers=max(1, min(arguments.jobs, 4))) as pool:
@@ -326,17 +392,17 @@ def main():
             if arguments.case:
                 problems = annotation_problems(figures)
             else:
-                problems = slack_problems(corner, mode, figures, arguments.clock_slew_limit)
+                problems = slack_problems(corner, mode, figures, timing=not arguments.level)
         rows.append([corner, mode] + [figures.get(key, "-") for key in columns])
         for problem in problems:
             failed = True
-            print(f"flat_timing {mode} {corner}: FAIL {problem}")
+            print(f"{label} {mode} {corner}: FAIL {problem}")
 
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
     summary += [" ".join(str(cell).rjust(width) for cell, width in zip(row, widths)) for row in [header] + rows]
     (out / "summary.txt").write_text("\n".join(summary) + "\n")
     print("\n".join(summary))
-    print(f"flat_timing: {'FAIL' if failed else 'PASS'}, reports under {out}")
+    print(f"{label}: {'FAIL' if failed else 'PASS'}, reports under {out}")
     return 1 if failed else 0
 
 

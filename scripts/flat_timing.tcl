@@ -148,37 +148,51 @@ if {$flat(ideal_clocks)} {
 figure clocks [expr {$flat(ideal_clocks) ? "ideal" : "propagated"}]
 figure section constraints
 
-# whole design
-figure setup_wns [ui [sta::worst_slack_cmd max]]
-figure setup_tns [ui [sta::total_negative_slack_cmd max]]
-figure hold_wns [ui [sta::worst_slack_cmd min]]
-figure hold_tns [ui [sta::total_negative_slack_cmd min]]
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $flat(out)/setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $flat(out)/hold.rpt
-report_check_types -violators -max_delay -min_delay -recovery -removal > $flat(out)/violators.rpt
-figure section slack
+# a level alone is read for its clock tree only
+if {$flat(timing)} {
+  # whole design
+  figure setup_wns [ui [sta::worst_slack_cmd max]]
+  figure setup_tns [ui [sta::total_negative_slack_cmd max]]
+  figure hold_wns [ui [sta::worst_slack_cmd min]]
+  figure hold_tns [ui [sta::total_negative_slack_cmd min]]
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $flat(out)/setup.rpt
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $flat(out)/hold.rpt
+  report_check_types -violators -max_delay -min_delay -recovery -removal > $flat(out)/violators.rpt
+  figure section slack
 
-# pma pins
-set tx_pins [get_pins u_pma/tx_data*]
-set rx_pins [get_pins u_pma/rx_data*]
-figure pma_tx_pins [llength $tx_pins]
-figure pma_rx_pins [llength $rx_pins]
-foreach {key delay option pins} [list tx_setup max -to $tx_pins tx_hold min -to $tx_pins \
-                                      rx_setup max -from $rx_pins rx_hold min -from $rx_pins] {
-  set slack [worst_path $delay $option $pins]
-  figure pma_$key [expr {$slack eq "" ? "none" : [ui $slack]}]
+  # pma pins
+  set tx_pins [get_pins u_pma/tx_data*]
+  set rx_pins [get_pins u_pma/rx_data*]
+  figure pma_tx_pins [llength $tx_pins]
+  figure pma_rx_pins [llength $rx_pins]
+  foreach {key delay option pins} [list tx_setup max -to $tx_pins tx_hold min -to $tx_pins \
+                                        rx_setup max -from $rx_pins rx_hold min -from $rx_pins] {
+    set slack [worst_path $delay $option $pins]
+    figure pma_$key [expr {$slack eq "" ? "none" : [ui $slack]}]
+  }
+  report_checks -to $tx_pins -path_delay min_max -format full_clock_expanded -digits 1 > $flat(out)/pma_tx.rpt
+  report_checks -from $rx_pins -path_delay min_max -format full_clock_expanded -digits 1 > $flat(out)/pma_rx.rpt
+  figure section pma
 }
-report_checks -to $tx_pins -path_delay min_max -format full_clock_expanded -digits 1 > $flat(out)/pma_tx.rpt
-report_checks -from $rx_pins -path_delay min_max -format full_clock_expanded -digits 1 > $flat(out)/pma_rx.rpt
-figure section pma
 
-# clock tree pins, both levels
+# clock tree pins
 set clock_pins 0
 set clock_over 0
 set worst(tree) {0 none}
 set worst(register) {0 none}
-foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin is_hierarchical] || [llength [get_property $pin clocks]] == 0} {
+set over_stream [open $flat(out)/clock_slew_over.rpt w]
+# the clock input ports too, which carry the constraints' driving cell
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[$source is_top_level_port] && [lsearch -exact $clock_ports $source] < 0} {
+      lappend clock_ports $source
+    }
+  }
+}
+foreach pin [concat $clock_ports [get_pins -hierarchical *]] {
+  if {[lsearch -exact $clock_ports $pin] < 0
+      && ([get_property $pin is_hierarchical] || [llength [get_property $pin clocks]] == 0)} {
     continue
   }
   incr clock_pins
@@ -189,8 +203,10 @@ foreach pin [get_pins -hierarchical *] {
   }
   if {$slew > $flat(clock_slew_limit)} {
     incr clock_over
+    puts $over_stream [format "%.1f %s %s" $slew $kind [get_full_name $pin]]
   }
 }
+close $over_stream
 figure clock_pins $clock_pins
 figure clock_slew [format %.1f [lindex $worst(tree) 0]]
 figure clock_slew_pin [lindex $worst(tree) 1]

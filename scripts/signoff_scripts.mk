@@ -7,7 +7,8 @@ own_design = $(or $(wildcard $(call own_results,$(1))/$(OWN_STAGE).v),$(call own
 own_srams := fakeram_256x64 fakeram7_128x64 fakeram_256x128
 own_sram_libs := $(foreach name,$(own_srams),--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
 
-.PHONY: own-checks own-checks-cases flat-timing shift-capture partition-pins $(foreach block,$(OWN_BLOCKS),scan-shift-$(block) vt-share-$(block))
+.PHONY: own-checks own-checks-cases flat-timing shift-capture partition-pins \
+  $(foreach block,$(OWN_BLOCKS),scan-shift-$(block) vt-share-$(block) clock-slew-$(block))
 
 scan-shift-bus_group:
 	python3 scripts/scan_shift.py bus_group --netlist $(call own_design,bus_group) \
@@ -37,14 +38,18 @@ partition-pins:
 flat-timing:
 	python3 scripts/flat_timing.py --stage $(OWN_STAGE) --jobs 4 --out $(OWN_BUILD)/flat_timing
 
+# each level's clock pins against its own constraints' clock path limit, in every mode at SS, TT and FF
+$(addprefix clock-slew-,$(OWN_BLOCKS)): clock-slew-%:
+	python3 scripts/flat_timing.py --level $* --stage $(OWN_STAGE) --jobs 3 --out $(OWN_BUILD)/clock_slew_$*
+
 $(addprefix vt-share-,$(OWN_BLOCKS)): vt-share-%:
 	python3 scripts/vt_share.py $* $(call own_results,$*)/$(OWN_STAGE).odb
 
 # every script runs, and the target fails if any of them failed
 own-checks:
 	@status=0; \
-	for target in $(foreach block,$(OWN_BLOCKS),scan-shift-$(block) vt-share-$(block) check-floorplan-$(block)) flat-timing \
-	  shift-capture partition-pins ir-chromite_gw vdda-check model-check; do \
+	for target in $(foreach block,$(OWN_BLOCKS),scan-shift-$(block) vt-share-$(block) check-floorplan-$(block) clock-slew-$(block)) \
+	  flat-timing shift-capture partition-pins ir-chromite_gw vdda-check model-check; do \
 	  $(MAKE) --no-print-directory $$target OWN_STAGE=$(OWN_STAGE) || { echo "own-checks: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -95,6 +100,11 @@ own-checks-cases:
 	  --flow $(OWN_CASE_FLOW) --constraints tests/cases/flat_timing --out $(OWN_BUILD)/cases/flat_unmatched; \
 	expect_fail "clock pins over 30 ps of slew" python3 scripts/flat_timing.py --stage 6_final --corners FF --modes func \
 	  --flow $(OWN_CASE_FLOW) --clock-slew-limit 30 --out $(OWN_BUILD)/cases/flat_clock_slew; \
+	expect_fail "clock pins over 30 ps of slew" python3 scripts/flat_timing.py --level bus_group --stage 6_final \
+	  --corners FF --modes func --flow $(OWN_CASE_FLOW) --clock-slew-limit 30 --out $(OWN_BUILD)/cases/level_clock_slew; \
+	expect_fail "sets 0 different clock path transition limits" python3 scripts/flat_timing.py --level bus_group \
+	  --stage 6_final --corners FF --modes func --flow $(OWN_CASE_FLOW) --constraints tests/cases/clock_slew \
+	  --out $(OWN_BUILD)/cases/level_no_limit; \
 	$(MAKE) --no-print-directory ir-case-chromite_gw || status=1; \
 	exit $$status
 
