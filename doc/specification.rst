@@ -1715,19 +1715,33 @@ SRAM's gate is an ICGx4, since the SRAM's clock pin is a large load, and it
 joins the tree net whose arrival brings the SRAM's clock within 15 ps of the
 registers' mean at SS. The scan chains keep the flops behind each gate
 together, so that a chain steps between gated and ungated registers only on
-entering and leaving a bank. After the tree is built, every driver whose
-loads see more than 75 ps on placement estimates is sized up or split, as in
-the top (*Clock tree*), since the partition has no ECO and its tree's pins
-are held to 85 ps in flat timing. The tree builder's own tree had gates
-driving the roots of their trees at up to 132 ps. A gate sized up so comes
-out fast, and the scan enable puts every register of the partition on a
-port path, which the sign-off holds within 62 ps of the mean arrival. So
-each gate whose registers then lie more than 30 ps from the mean at SS
-moves to the tree net within 60 um whose arrival centres them on it, in
-two rounds, since each move shifts the mean. In the run record *Both
-levels after the CAN_CTRL read mend* this took the registers from -86.7 to
-+36.8 ps around the mean to a spread of 77.7 ps (-34.1 to +43.6 ps) at the
-tree stage.
+entering and leaving a bank.
+
+The partition's constraints drive the clock port from a BUFx2 (RVT), and the
+tree builder puts its root buffer at the centre of the registers, about 130
+um from the pin, so the port takes a BUFx8 beside its pin once the tree is
+built. Without it the port's own net read 149.4 ps at the pin and 167.4 ps
+at the root buffer's input at SS on the flow's extraction. After the tree is
+built, every driver whose own output or loads see more than 75 ps on
+placement estimates is sized up or split, as in the top (*Clock tree*),
+since the partition has no ECO and its constraints hold every clock pin to
+85 ps at every corner. A driver's output counts as well as its loads, since
+an SRAM's gate (ICGx4) read 87.6 ps at its output against 66.7 ps at the
+SRAM's clock pin, and the SRAMs' gates become ICGx5. A split places its
+buffers by the loads' pins, which on an SRAM lie at its edge. The tree
+builder's own tree had gates driving the roots of their trees at up to 132
+ps. A gate sized up so comes out fast, and the scan enable puts every
+register of the partition on a port path, which the sign-off holds within 62
+ps of the mean arrival. So each gate whose registers then lie more than 30
+ps from the mean at SS moves to the tree net within 60 um whose arrival
+centres them on it, in two rounds, since each move shifts the mean. The slew
+repair then runs again, because a moved gate loads its new net, a delay
+buffer's among them. In the run record *Both levels after the CAN_CTRL read
+mend* this took the registers from -86.7 to +36.8 ps around the mean to a
+spread of 77.7 ps (-34.1 to +43.6 ps) at the tree stage. With the port's
+buffer and the second repair, the routed partition's worst clock pin reads
+82.8 ps at SS, 52.9 ps at TT and 39.0 ps at FF (run record *The partition's
+clock port and SRAM gates*).
 
 The top builds its trees on the nets that it lists, and there the tree
 builder does not level gated branches. The east, spine and divided-clock

@@ -643,38 +643,6 @@ proc drives_clock { inst } {
 # clock's source: a swap then stayed only if it raised the worst hold of the
 # whole block. The paths are read whole before any other timing query, since
 # a query can free them.
-# A clock input port over the limit at its first load gets a BUFx8 beside
-# its pin, which takes the net's loads: the scan clock's trunk starts 58 um
-# from its pin, and the port's driving cell (BUFx2, RVT) read 97.8 ps there
-# at SS on the layout of commit fe7ca0e.
-proc port_clock_buffers { limit } {
-  set block [ord::get_db_block]
-  set added 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] != "CLOCK" } {
-      continue
-    }
-    set slew [load_slew $net]
-    if { $slew <= $limit } {
-      continue
-    }
-    lassign [center [[lindex [$bterm getBPins] 0] getBBox]] x y
-    set buffer [place_buffer [$bterm getName]_port_buffer BUFx8_ASAP7_75t_L $x $y]
-    set output [[$buffer findITerm Y] getNet]
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        $iterm disconnect
-        $iterm connect $output
-      }
-    }
-    [$buffer findITerm A] connect $net
-    utl::info FLW 990 [format "%s: %.1f ps at its loads, a BUFx8 beside its pin" [$bterm getName] $slew]
-    incr added
-  }
-  return $added
-}
-
 proc slower_twins { target setup_guard } {
   set db [ord::get_db]
   set swaps {}

@@ -98,6 +98,49 @@ proc place_buffer { name cell x y } {
   return $inst
 }
 
+# A clock input port over the limit at its first load gets a BUFx8 beside
+# its pin, which takes the net's loads. The constraints drive every input
+# from a BUFx2 (RVT): the top's scan clock trunk starts 58 um from its pin
+# and read 97.8 ps there at SS on the layout of commit fe7ca0e, and the
+# partition's root buffer, placed at the centre of its registers, read
+# 167.4 ps at SS on the layout of commit 0d55a47.
+proc port_clock_buffers { limit } {
+  set block [ord::get_db_block]
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] != "INPUT" || $net == "NULL" } {
+      continue
+    }
+    if { [$net getSigType] != "CLOCK" && [$bterm getName] ni $sources } {
+      continue
+    }
+    set slew [load_slew $net]
+    if { $slew <= $limit } {
+      continue
+    }
+    lassign [center [[lindex [$bterm getBPins] 0] getBBox]] x y
+    set buffer [place_buffer [$bterm getName]_port_buffer BUFx8_ASAP7_75t_L $x $y]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    utl::info FLW 926 [format "%s: %.1f ps at its loads, a BUFx8 beside its pin" [$bterm getName] $slew]
+    incr added
+  }
+  return $added
+}
+
 # The clock path's transition limit, held at every pin of the trees at the
 # slow corner. A driver over it is sized up one step at a time; a net whose
 # driver is at its largest size, or whose loads lie over 100 um away, has
@@ -146,11 +189,13 @@ proc clock_tree_nets_all {} {
   return [dict values $found]
 }
 
-# worst slew at the net's loads, in ps
+# worst slew at the net's driver and loads, in ps; a driver's own pin can
+# read over its loads (an sram's gate at SS: 87.6 ps at GCLK, 66.7 ps at
+# the sram's clock pin)
 proc load_slew { net } {
   set worst 0.0
   foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
+    if { ![$iterm isInputSignal] && ![$iterm isOutputSignal] } {
       continue
     }
     set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -175,12 +220,14 @@ proc next_size { master } {
   return [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_[expr {$flavour == "R" ? "L" : $flavour}]
 }
 
+# loads are placed by their pins, since an sram's clock pin lies at its
+# edge, tens of um from its centre
 proc split_clock_net { net } {
   set block [ord::get_db_block]
   set loads {}
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] } {
-      lassign [center [[$iterm getInst] getBBox]] x y
+      lassign [center [$iterm getBBox]] x y
       lappend loads [list $iterm $x $y]
     }
   }
@@ -233,7 +280,7 @@ proc far_load { net } {
   set far 0.0
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] } {
-      lassign [center [[$iterm getInst] getBBox]] load_x load_y
+      lassign [center [$iterm getBBox]] load_x load_y
       set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
     }
   }
@@ -255,6 +302,11 @@ proc repair_clock_slew { limit { rounds 6 } { wire_share 0.0 } } {
     set split 0
     set over 0
     set worst 0.0
+    # A pin's slew alone is not brought up to date after the last round's
+    # edits: an sram's gate sized from ICGx4 to ICGx5 read its old 87.6 ps
+    # in two more rounds, each of which split its net again. A full timing
+    # update first.
+    sta::worst_slack_cmd max
     foreach net [clock_tree_nets_all] {
       set driver [$net getFirstOutput]
       if { $driver == "NULL" } {
@@ -271,6 +323,7 @@ proc repair_clock_slew { limit { rounds 6 } { wire_share 0.0 } } {
       set output [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"]
       set wire_bound [expr {$wire_share > 0.0 && $output != ""
                             && [get_property $output slew_max] < $wire_share * $limit}]
+      set master [[$inst getMaster] getName]
       if { $larger != "" && [far_load $net] <= 100.0 && !$wire_bound } {
         $inst swapMaster [[ord::get_db] findMaster $larger]
         # a wider gate may now overlap its neighbour, and a firm one would stay there
@@ -278,8 +331,10 @@ proc repair_clock_slew { limit { rounds 6 } { wire_share 0.0 } } {
           $inst setPlacementStatus PLACED
         }
         incr sized
-      } elseif { [string match BUF* [[$inst getMaster] getName]] || [string match ICG* [[$inst getMaster] getName]] } {
+        utl::info FLW 927 [format "%s: %.1f ps, %s sized from %s to %s" [$net getName] $slew [$inst getName] $master $larger]
+      } elseif { [string match BUF* $master] || [string match ICG* $master] } {
         incr split [split_clock_net $net]
+        utl::info FLW 927 [format "%s: %.1f ps, split behind %s (%s)" [$net getName] $slew [$inst getName] $master]
       }
     }
     utl::info FLW 977 [format "clock slew round %d: worst %.1f ps, %d nets over %.0f ps, %d drivers sized up, %d buffers added" \

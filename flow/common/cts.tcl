@@ -62,10 +62,16 @@ source $::env(FLOW_LIB)/common/setup.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+set balance $::env(FLOW_LIB)/$::env(DESIGN_NICKNAME)/clock_balance.tcl
+source $::env(FLOW_LIB)/common/clock_taps.tcl
+if { ![file exists $balance] } {
+  port_clock_buffers 75.0
+  estimate_parasitics -placement
+}
+
 # An sram behind its own gate is clocked the gate's delay after the tap, so
 # the gate moves to the tree net whose arrival brings the sram's clock pin
 # level with the mean of the registers at the slow corner.
-source $::env(FLOW_LIB)/common/clock_taps.tcl
 set register_arrival [register_mean core_clk]
 foreach item $::sram_clock_pins {
   lassign $item iterm root
@@ -94,7 +100,6 @@ foreach item $::sram_clock_pins {
 # placement estimates, since routed clock wires come out longer and no ECO
 # follows. The tree builder's own tree had 112 pins of the partition over
 # 85 ps at SS in flat timing, behind gates that drive their tree's root.
-set balance $::env(FLOW_LIB)/$::env(DESIGN_NICKNAME)/clock_balance.tcl
 if { [file exists $balance] } {
   source $balance
 } else {
@@ -103,6 +108,9 @@ if { [file exists $balance] } {
   # two rounds, since each moved gate shifts the mean
   center_gated_banks core_clk 30.0 60.0
   center_gated_banks core_clk 30.0 60.0
+
+  # the moved gates load their new nets, delay buffers' among them
+  repair_clock_slew 75.0
 }
 
 source $::env(FLOW_LIB)/common/timing_report.tcl
