@@ -67,6 +67,8 @@ record                               level       stage     WNS (ps)      TNS (ps
 `release_1_2_ctrl_read`_             chromite_gw sign-off  -4.7          -4.7         -15.4     0, 0          3,608
 `release_1_2_lin_counts`_            bus_group   sign-off  +11.3         0            +10.4     0, 0          7,707
 `release_1_2_lin_counts`_            chromite_gw sign-off  +30.5         0            -1.0      0, 0          3,630
+`bus_group_clock_port`_              bus_group   sign-off  +35.9         0            +7.7      0, 0          7,676
+`bus_group_clock_port`_              chromite_gw sign-off  +30.5         0            -5.6      0, 14 shorts  3,638
 ==================================== =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst
@@ -109,6 +111,7 @@ record                               level       stage     WNS (ps)      TNS (ps
 .. _chromite_gw_release_1_2: chromite_gw_release_1_2.rst
 .. _release_1_2_ctrl_read: release_1_2_ctrl_read.rst
 .. _release_1_2_lin_counts: release_1_2_lin_counts.rst
+.. _bus_group_clock_port: bus_group_clock_port.rst
 
 The two top runs with a failure used a provisional view of bus_group while
 the partition's RTL was incomplete. Their figures show the flow fault and

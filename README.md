@@ -34,48 +34,41 @@ the cycle after a write that sets restart returned bit 4 as 1, commit dd5d938), 
 (two LIN frames that ended in one cycle were counted once in LIN_FRAMES_DOWN and FRAMES_DOWN,
 commit c0c9028), each with a partition bench run that fails on the RTL before the mend.
 
-This head's layout is built by its own files (`make abstract-bus_group`, `make gds-chromite_gw`
-at 8 threads, flow of commit 0d55a47): the partition keeps the RTL's state codes in synthesis,
-holds its tree to 75 ps of clock slew and centres its gated branches on the mean arrival; the
-top splits its trees at their roots into gated and other branches, and its ECO delays the
-forwarded `axi_clk_o` in shift, gives the rx to core chain steps more hold margin and takes
-hold buffers back from the CAN and LIN inputs for their setup (run record *Both levels after the
-LIN frame count mend*):
+This head's layouts are built by its own files (`make abstract-bus_group`, `make gds-chromite_gw`
+at 8 threads, flow of commit 0566bb7, run record *The partition's clock port and SRAM gates*).
+The partition's clock port takes a BUFx8 beside its pin, and its tree's slew repair reads
+drivers' outputs as well as loads, so that every clock pin meets the constraints' 85 ps clock
+path limit at every corner:
 
 - `bus_group` is **signed off**: `signoff run signoff/bus_group.toml -j 6 --record` gives
-  `SIGNOFF PASS bus_group`, 28 passed, with rtl proved, port skew 32.3 ps against 62.05 ps,
-  setup +11.3 ps at SS, hold +10.4 ps, mutants 28 of 30 and 19 of 20, coverage 93.4% of lines
-  and 91.7% of branches, 21.51 mW at the workload.
-- `chromite_gw` is **not signed off**: `signoff run signoff/chromite_gw.toml -j 12 --record`
-  gives `SIGNOFF FAIL chromite_gw`, 25 passed, failed on slack and mutants, open on the tool rows
-  power and ir. Slack failed on a pending row that nothing failed under any more (setup at SS,
-  now +30.5 ps at `can_rx[6]`) and on shift hold at FF, which misses by 1.0 ps at `can_rx[13]`,
-  whose hold buffers the ECO trimmed for setup. Mutants stops before its first mutant, since the
-  run `test=resets` from a random start state fails on the RTL as Yosys reads it (cause not
-  found). Func hold at FF is +8.2 ps; levels, clocks (port skew), rtl, gate-level runs, DRC and
-  LVS pass. The setup row is removed, and the shift hold and mutants misses stand in
-  `signoff/pending` with their causes.
-- Flat timing across both levels (`make flat-timing`): setup +15.4 ps at SS, hold +12.3 ps at SS
-  and +8.2 ps at FF, +8.2 ps in shift at FF, the PMA's TX setup +141.7 ps and RX hold +19.5 ps at
-  SS (+558.9 ps and +14.2 ps at FF). It fails on 4 clock tree pins over 85 ps at SS on the
-  flow's extraction, worst 88.2 ps at an SRAM's clock gate inside a partition, which the
-  partition's sign-off passes on its own extraction (pending row `flat-timing-clock-slew`).
-- Own checks run on this layout: the partition's scan shift (4 chains, 8,290 flops), Vt share
-  (SLVT 13.9%) and floorplan check pass. The top's own checks (scan shift, IR drop, VDDA, Vt
-  share, floorplan, `partition_pins`, `shift_capture`, the hand-off read-back and the model
-  check) and the own power scripts were not run on this layout; their last figures are those of
-  the layout of e86cdc7 in its run record.
-- Open: the pending rows above; the integration notes, which still give release 1.1 with
-  their power table by supply; `make signoff` from a clean checkout, not run on this head. The
-  benches take longer in Verilator, which runs each gated clock as a clock of its own: the
-  partition's runs about 47 s, the top's about 160 s, against the sign-off's guideline of 40 s.
+  `SIGNOFF PASS bus_group`, 28 passed, with rtl proved, port skew 32.5 ps against 62.05 ps,
+  setup +35.9 ps at SS, hold +7.7 ps at FF, mutants 28 of 30 and 19 of 20, coverage 93.4% of
+  lines and 91.7% of branches, 21.52 mW at the workload. The own check `make
+  clock-slew-bus_group` passes: worst clock pin 82.8 ps at SS, 52.9 ps at TT and 39.0 ps at FF
+  in both modes (on the flow of commit 0d55a47 it read 167.4, 121.8 and 100.7 ps at
+  `clkbuf_0_clk/A`, with 4, 3 and 1 pins over). The partition's scan shift, Vt share and
+  floorplan checks were not run on this layout.
+- `chromite_gw` is **not signed off**, and its layout from this head is worse than the one
+  before. `signoff run signoff/chromite_gw.toml -j 12 --record` gives `SIGNOFF FAIL
+  chromite_gw`, 20 passed, failed on routing and LVS (14 shorts to VDD and VSS on M6 at the west
+  edge near the scan clock's pin), DRC (4 M6 bends there), electrical (6 data pins up to 405 ps
+  against 320 ps), clocks (one register clock pin at 60.07 ps against 60 ps at TT) and slack
+  (func hold at FF -0.2 ps, shift hold at FF -5.6 ps at `can_rx[2]`), open on mutants, power
+  and ir. Setup at SS is +30.5 ps. The causes of the shorts were not found. Flat timing, `make
+  clock-slew-chromite_gw`, the top's other own checks and the hand-off were not run on this
+  layout.
+- Open: the top's misses above and the pending rows; the integration notes, which still give
+  release 1.1; `make signoff` from a clean checkout, not run on this head. The benches take
+  longer in Verilator, which runs each gated clock as a clock of its own: the partition's runs
+  about 47 s, the top's about 160 s, against the sign-off's guideline of 40 s.
 
-| figure | release 1.1 (layout of ef218ed) | release 1.2 (this head's layout) |
+| figure | release 1.1 (layout of ef218ed) | release 1.2: partition rows this head's layout (flow of 0566bb7); top rows the layout of 0d55a47, which this head no longer builds |
 |---|---|---|
-| partition power at the workload, TT (sign-off) | 38.17 mW, 26.17 mW without the SRAM estimates | 21.51 mW, 9.51 mW without them |
-| partition die, cells routed | 106.5 x 199.8 um, 59,556 | 100.9 x 199.8 um, 55,468 |
-| partition setup at SS, hold at FF (sign-off) | +22.8 ps, +12.7 ps | +11.3 ps, +10.4 ps |
-| partition clock insertion at SS, mean, spread | 291 ps, 39.2 ps at the tree | 407.2 ps, 60.7 ps (flow's final report) |
+| partition power at the workload, TT (sign-off) | 38.17 mW, 26.17 mW without the SRAM estimates | 21.52 mW, 9.52 mW without them |
+| partition die, cells routed | 106.5 x 199.8 um, 59,556 | 100.9 x 199.8 um, 55,034 |
+| partition setup at SS, hold at FF (sign-off) | +22.8 ps, +12.7 ps | +35.9 ps, +7.7 ps |
+| partition worst clock pin at SS, TT, FF (own check) | not measured | 82.8, 52.9, 39.0 ps against 85 ps |
+| partition clock insertion at SS, mean, spread | 291 ps, 39.2 ps at the tree | 386.3 ps, 61.0 ps (flow's final report) |
 | top die | 530.1 x 211.4 um (2.51:1) | 507.6 x 211.4 um (2.40:1), 107,311 um2 |
 | top's own cells routed, SLVT share | 26,473, 21.7% | 25,869, 20.4% (flow's final report) |
 | top core clock at SS, mean, spread | 48.4 ps spread at the tree | 779.9 ps, 103.8 ps (flow's final report) |
