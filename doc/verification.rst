@@ -378,6 +378,12 @@ access in the first cycle after each reset ends. The table names the top bench r
 each, all of them runs of ``design.json`` that the bench check runs. The partition's ``rst_n``
 follows ``rst_n`` and is tested with it.
 
+The bench holds ``rst_n`` high from time 0, so that its first reset starts with a falling edge.
+The reset synchronizers clear on that edge in simulation, while in silicon the clear is a level.
+With ``rst_n`` low from time 0, the AXI domain's synchronizer, whose clock stands still during
+the core reset, kept its random start state, and a random request was taken for a real one
+(the ``resets`` run with ``+verilator+rand+reset+2`` and seed 7, on the RTL as Yosys reads it).
+
 .. list-table::
    :header-rows: 1
    :widths: 16 21 21 21 21
