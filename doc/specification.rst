@@ -1305,8 +1305,8 @@ buffers and slower twins that made them miss.
    clock buffer of its own beside it, on the leaf net within 40 um that
    brings it nearest the mean, and moves only where that brings it nearer,
    as does an early one. A late one that no leaf brings nearer takes the
-   faster Vt twin of the clock buffers above it, from its leaf up to four
-   levels, which keeps every wire, since the leaves near the input registers
+   faster Vt twin of the clock buffers and gates above it, from its leaf up
+   to four levels, which keeps every wire, since the leaves near the input registers
    above G0 all come some 60 ps after the mean. On the layout of commit
    b5f443f the faster twins alone left ``u_can_rx_register/sampled[15]``
    65 ps late, and the sign-off read it 63.5 ps (TT) and 69.0 ps (FF) from
@@ -1324,7 +1324,15 @@ buffers and slower twins that made them miss.
 2. Hold is repaired at FF, then at SS, with the flow's 16 ps margin, first in
    the flow's constraints and then in the shift mode's, where the functional
    inputs count from scan_clk's mean arrival. Both may use the kit's hold
-   buffers (HB1xp67 to HB4xp67, LVT), which the flow otherwise leaves out.
+   buffers (HB1xp67 to HB4xp67, LVT and RVT), which the flow otherwise
+   leaves out. The RVT forms give the most delay a cell, which matters at
+   the west end of the spine: each AXI input needs 4 to 5 of these cells in
+   shift at FF, beside the pins. With the LVT forms alone the shift session
+   at FF put in 508 cells on the layout of commit 3a86395, the global router
+   of the route step sent nets from the west end over ``u_group0`` on M6,
+   and the detailed router left 105 violations there, shorts to the
+   partition's supply among them. With the RVT forms it put in 432, and the
+   route step ended with no violation.
    The shift sessions read the sequential Liberty without the clock gates'
    ``when`` condition on the clock arc, since the timer passes no edge
    through a gate whose enable is held by case analysis, and the divided
@@ -1344,7 +1352,7 @@ buffers and slower twins that made them miss.
    old wiring. The clock nets that no step changed keep their wires, since
    new buffers hang on leaf nets alone and a Vt twin keeps its wires. Routed again among the signals, a
    branch net across the SRAM row went round it, and its leaves came 160 ps
-   late.
+   late. The step stops if the detailed router leaves a violation.
 4. Cells on setup paths under 35 ps of slack, and drivers of pins over the
    slew limit, take their faster Vt twin. The twin has the same footprint
    and pins, so no wire moves. A swap that takes the hold slack through the
@@ -1357,6 +1365,19 @@ buffers and slower twins that made them miss.
    raises the endpoint's hold and leaves the cell's setup slack at least
    30 ps at SS, or 150 ps at FF. A last session at SS takes back every twin
    that leaves less than 30 ps of setup.
+6. The touchup steps mend what the final wires show. At SS, the drivers of
+   clock pins over 78 ps are sized up or their nets split, and data nets
+   over the slew limit are split, since the route step lays the sized clock
+   drivers' nets anew among the signals (two leaf buffers of the spine's
+   register tree read 85.5 ps at SS on the layout of commit 3a86395). Hold
+   misses at FF, in func and then in shift, take HB1xp67 cells at a 4 ps
+   margin, without the route step's allowances on the CAN, LIN and scan
+   inputs. Each ps of hold at FF costs about 2.5 ps of setup at SS, so a
+   last session at SS takes back every new hold cell that leaves less than
+   5 ps of setup, and its endpoint's miss stays. Only the changed nets are
+   routed again. The detailed router can stop at a pin of an untouched net
+   that a new cell leaves without an access point (DRT-1231), and that
+   net's wire then goes as well.
 
 Only new, moved and resized cells are legalized.
 

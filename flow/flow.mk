@@ -105,7 +105,8 @@ $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_rules,$(block))))
 # without constraints and reads the sign-off's constraints of its mode once
 # the wires are extracted.
 eco_steps := clock:slow hold:fast hold:slow shift_hold:fast shift_hold:slow route:slow swap:slow \
-  twin:fast shift_twin:fast twin:slow twin_check:slow
+  twin:fast shift_twin:fast twin:slow twin_check:slow touchup_clock:slow touchup_hold:fast touchup_shift:fast touchup_check:slow \
+  touchup_route:slow
 eco_files = $(late_config) constraints/chromite_gw_func.sdc constraints/chromite_gw_shift.sdc \
   flow/common/clock_taps.tcl $(addprefix flow/chromite_gw/,eco.tcl eco_clock.tcl clock_balance.tcl legalize.tcl)
 .PHONY: eco-chromite_gw
@@ -113,7 +114,7 @@ eco-chromite_gw: route-chromite_gw
 	$(call stage,chromite_gw,eco,$(FLOW_BUILD)/chromite_gw/stamps/route $(eco_files),\
 	  : > $(call results,chromite_gw)/5_4_eco_empty.sdc && \
 	  $(foreach item,$(eco_steps),\
-	    $(if $(filter route,$(word 1,$(subst :, ,$(item)))),,ECO_EXTRACT=1 ECO_STEP=$(word 1,$(subst :, ,$(item))) \
+	    $(if $(filter route touchup_route,$(word 1,$(subst :, ,$(item)))),,ECO_EXTRACT=1 ECO_STEP=$(word 1,$(subst :, ,$(item))) \
 	    $(call orfs,chromite_gw) run RUN_SCRIPT=$(CURDIR)/flow/chromite_gw/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_$(subst :,_,$(item))_extract CORNERS=$(word 2,$(subst :, ,$(item))) && ) \
 	    ECO_STEP=$(word 1,$(subst :, ,$(item))) \

@@ -9,7 +9,8 @@ if { [llength $::env(CORNERS)] != 1 } {
   utl::error FLW 960 "the ECO wants one corner a session, not $::env(CORNERS)"
 }
 set input [dict get {clock 5_3_fillcell.odb hold 5_4_eco.odb shift_hold 5_4_eco.odb route 5_4_eco.odb swap 5_4_eco_routed.odb
-  twin 5_4_eco_routed.odb shift_twin 5_4_eco_routed.odb twin_check 5_4_eco_routed.odb} $step]
+  twin 5_4_eco_routed.odb shift_twin 5_4_eco_routed.odb twin_check 5_4_eco_routed.odb touchup_clock 5_4_eco_routed.odb
+  touchup_hold 5_4_eco_touchup.odb touchup_shift 5_4_eco_touchup.odb touchup_check 5_4_eco_touchup.odb touchup_route 5_4_eco_touchup.odb} $step]
 set ::clock_tree_built 1
 
 # The kit's clock gates pass the clock only "when (ENA) + (!ENA * SE)", and
@@ -44,7 +45,7 @@ proc gate_passing_libraries { key } {
 # register nearest the mean clock arrival as the reference of every port
 # delay, so they are read only once the wires are extracted: read before, they
 # chose other registers and the ECO's slack differed from the sign-off's.
-if { $step in {shift_hold shift_twin} } {
+if { $step in {shift_hold shift_twin touchup_shift} } {
   gate_passing_libraries [string toupper $::env(CORNERS)]_LIB_FILES
   set constraints $::env(PROJECT)/constraints/chromite_gw_shift.sdc
 } else {
@@ -147,7 +148,7 @@ proc annotate_unrouted {} {
   return $count
 }
 
-if { $step != "route" } {
+if { $step ni {route touchup_route} } {
   read_spef $spef
   utl::info FLW 988 "[annotate_unrouted] nets without wires take estimated parasitics"
 }
@@ -231,8 +232,13 @@ set input_captures [port_captures {can_rx[*] lin_rx[*]}]
 if { [llength $input_captures] == 0 } {
   utl::error FLW 979 "no registers found behind the CAN and LIN inputs"
 }
-pin_hold_uncertainty 38.0 $input_captures
-utl::info FLW 980 "[llength $input_captures] registers behind the CAN and LIN inputs take 38 ps of hold uncertainty"
+# The touchup steps read the final wires, and these allowances for the
+# route step's loss go.
+set routed_wires [string match touchup* $step]
+if { !$routed_wires } {
+  pin_hold_uncertainty 38.0 $input_captures
+  utl::info FLW 980 "[llength $input_captures] registers behind the CAN and LIN inputs take 38 ps of hold uncertainty"
+}
 
 # The registers that take scan_in at the top (scan_in[0] to [3]; the other
 # inputs end at the partitions' pins) take 38 ps of hold uncertainty in the
@@ -285,7 +291,7 @@ proc rx_tree_registers {} {
 # three of them read -0.6 ps in the shift_twin session and -15.4 ps at FF
 # in the sign-off, so their capture registers take 38 ps of hold
 # uncertainty in the shift sessions, as the scan inputs' do.
-if { $step in {shift_hold shift_twin} } {
+if { $step in {shift_hold shift_twin touchup_shift} } {
   set rx_registers [rx_tree_registers]
   # the database escapes the brackets in names that the timer gives plain
   set rx_names [lmap inst $rx_registers { string map {\\ ""} [$inst getName] }]
@@ -462,6 +468,33 @@ proc record_input_setup {} {
   close $handle
 }
 
+proc hold_cells {} {
+  set names {}
+  foreach size {1 2 3 4} {
+    foreach vt {L R} {
+      lappend names HB${size}xp67_ASAP7_75t_$vt
+    }
+  }
+  return [get_lib_cells $names]
+}
+
+# a buffer's loads go back to its input net
+proc remove_buffer_inst { inst } {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  foreach bterm [$output_net getBTerms] {
+    $bterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
 proc trim_input_buffers { before margin hold_floor } {
   set handle [open [input_setup_file]]
   set lines [split [string trim [read $handle]] "\n"]
@@ -494,19 +527,7 @@ proc trim_input_buffers { before margin hold_floor } {
       if { $slow_delay <= $setup - $margin || $hold - $delay < $hold_floor } {
         continue
       }
-      set input_net [[$inst findITerm A] getNet]
-      set output_net [[$inst findITerm Y] getNet]
-      foreach iterm [$output_net getITerms] {
-        if { [$iterm getInst] != $inst } {
-          $iterm disconnect
-          $iterm connect $input_net
-        }
-      }
-      foreach bterm [$output_net getBTerms] {
-        $bterm connect $input_net
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output_net
+      remove_buffer_inst $inst
       set hold [expr {$hold - $delay}]
       set slow_delay [expr {$slow_delay - 2.5 * $delay}]
       incr removed
@@ -822,6 +843,85 @@ proc router_markers {} {
   return $count
 }
 
+# global and detailed routing of every net without a wire, with the router's
+# settings as the flow's own detailed routing step gives them
+proc route_changes { { rip_ups 0 } } {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 30 -allow_congestion
+  set arguments ""
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set arguments [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -verbose 1] $arguments]
+  set_propagated_clock [all_clocks]
+  # The router can stop at a pin of an untouched net that a new cell beside
+  # it leaves without an access point over the net's old wire (DRT-1231);
+  # that net's wire goes too, and the router starts again.
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route {*}$arguments } message]
+    set output [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    if { $attempt == 5 || ![regexp {Pin (\S+) does not have access point} $output -> name] } {
+      utl::error FLW 913 "detailed routing stopped: $message"
+    }
+    set iterm [[ord::get_db_block] findITerm $name]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] getWire] == "NULL" } {
+      utl::error FLW 912 "detailed routing stopped at $name, whose net has no wire to take off: $message"
+    }
+    utl::info FLW 911 "the wire of [[$iterm getNet] getName] goes, for $name"
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+  }
+  # Around the routed nets the router can stall on a few violations (a
+  # resized clock driver's net stayed at 10 shorts on M4 along the spine's
+  # north edge for 60 iterations), so every net that a violation names
+  # loses its wire and all are routed again together.
+  if { [router_markers] > 0 && $rip_ups > 0 } {
+    set handle [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+    close $handle
+    set count 0
+    foreach item $names {
+      set net [[ord::get_db_block] findNet [string range $item 4 end]]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    utl::info FLW 910 "$count nets that the violations name lose their wires"
+    route_changes [expr {$rip_ups - 1}]
+    return
+  }
+  if { [router_markers] > 0 } {
+    utl::error FLW 915 "the detailed router left violations in the $::step step"
+  }
+  if { [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
+    set rounds 0
+    while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+      repair_antennas
+      detailed_route {*}$arguments
+      incr rounds
+    }
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+  if { ![design_is_routed] } {
+    utl::error FLW 964 "the ECO left unrouted nets"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+}
+
 # route: every signal wire taken off and the top routed again on the changed
 # placement, since the detailed router stopped with a segmentation fault when
 # it was to route the changed nets around the old wiring. The clock nets that
@@ -854,41 +954,19 @@ if { $step == "route" } {
   legalize $before
   set handle [open $::env(RESULTS_DIR)/5_4_eco_twins.txt w]
   close $handle
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  pin_access
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 30 -allow_congestion
-  # the router's settings as the flow's own detailed routing step gives them
-  set arguments ""
-  append_env_var arguments dbProcessNode -db_process_node 1
-  append_env_var arguments OR_SEED -or_seed 1
-  append_env_var arguments OR_K -or_k 1
-  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  set arguments [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-    -verbose 1] $arguments]
-  set_propagated_clock [all_clocks]
-  detailed_route {*}$arguments
-  router_markers
-  if { [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
-    set rounds 0
-    while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-      repair_antennas
-      detailed_route {*}$arguments
-      incr rounds
+  route_changes
+} elseif { $step == "touchup_route" } {
+  # Only the nets that the touchup steps changed have no wire, and the
+  # detailed router keeps the routed nets while it routes them.
+  set count 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr count
     }
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-  if { ![design_is_routed] } {
-    utl::error FLW 964 "the ECO left unrouted nets"
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+  utl::info FLW 916 "$count nets to route"
+  remove_fillers
+  route_changes 2
 } elseif { $step == "swap" } {
   figures "after routing"
   vt_swaps 35.0 5.0
@@ -980,8 +1058,14 @@ if { $step == "route" } {
   } elseif { $step == "hold" || $step == "shift_hold" } {
     # The kit's hold buffers, which the flow otherwise leaves out, give a fix
     # in a cell or two: the divided clock's registers take scan_clk 300 ps
-    # after the mean arrival that the inputs count from in shift.
-    unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+    # after the mean arrival that the inputs count from in shift. Their RVT
+    # forms give the most delay a cell, and the AXI inputs' 4 to 5 cells
+    # each in shift crowd the spine's west end beside the pins: with the LVT
+    # forms alone the shift step at FF put in 508 cells on the layout of
+    # commit 3a86395, the global router sent nets from there over u_group0 on
+    # M6, and the detailed router left 105 violations, shorts to its supply
+    # among them.
+    unset_dont_use [hold_cells]
     report_checks -path_delay min -format full_clock_expanded -group_path_count 5 -endpoint_path_count 1 \
       > $::env(REPORTS_DIR)/5_4_eco_${step}_$::env(CORNERS).rpt
     # Most scan inputs stand 16 to 26 ps above the flow's margin, and a margin
@@ -998,11 +1082,60 @@ if { $step == "route" } {
       forwarded_clock_hold $::env(HOLD_SLACK_MARGIN)
     }
     figures "after the hold repair"
+  } elseif { $step == "touchup_clock" } {
+    # Clock pins over the bar and data pins over the slew limit on the
+    # final wires, ahead of the hold touchups, since a sized clock driver
+    # moves the arrivals below it. On the layout of commit 3a86395 two leaf
+    # buffers of the spine's register tree read up to 85.5 ps at SS once
+    # routed, since the route step lays the sized drivers' nets anew among
+    # the signals.
+    repair_clock_slew 78.0 2 0.5
+    annotate_unrouted
+    split_slow_nets
+    annotate_unrouted
+    figures "after the clock touchup"
+  } elseif { $step in {touchup_hold touchup_shift} } {
+    # Hold misses on the final wires take hold buffers at a 4 ps margin,
+    # since only the new cells' own nets are routed after this. The smallest
+    # cell keeps the overshoot small: the CAN and LIN inputs that miss shift
+    # hold at FF have 40 to 90 ps of setup at SS, and each ps at FF costs
+    # about 2.5 at SS.
+    unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}]
+    repair_timing -hold -hold_margin 4.0 -verbose
+    if { $step == "touchup_shift" } {
+      forwarded_clock_hold 4.0
+    }
+    set handle [open $::env(RESULTS_DIR)/5_4_eco_touchup_holds.txt [expr {$step == "touchup_hold" ? "w" : "a"}]]
+    foreach inst [$block getInsts] {
+      if { ![dict exists $before inst [$inst getName]] } {
+        puts $handle [$inst getName]
+      }
+    }
+    close $handle
+    figures "after the hold repair"
+  } elseif { $step == "touchup_check" } {
+    # A touchup hold buffer that leaves less than 5 ps of setup at SS goes
+    # again, and its endpoint's hold miss stays.
+    set handle [open $::env(RESULTS_DIR)/5_4_eco_touchup_holds.txt]
+    set names [split [string trim [read $handle]] "\n"]
+    close $handle
+    set removed 0
+    foreach name $names {
+      set inst [$block findInst $name]
+      if { $inst == "NULL" || ![string match HB* [[$inst getMaster] getName]] || [setup_through $inst] >= 5.0 } {
+        continue
+      }
+      remove_buffer_inst $inst
+      annotate_unrouted
+      incr removed
+    }
+    utl::info FLW 914 "$removed of [llength $names] touchup hold buffers taken back for setup"
+    figures "after the touchup"
   } else {
     utl::error FLW 959 "unknown ECO step $step"
   }
 
   legalize $before
   record_changes $before
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_db $::env(RESULTS_DIR)/[expr {[string match touchup* $step] ? "5_4_eco_touchup.odb" : "5_4_eco.odb"}]
 }

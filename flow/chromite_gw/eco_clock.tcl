@@ -140,7 +140,11 @@ proc own_buffer { name target { current "" } } {
 
 # A late port register takes the faster twin of the clock buffers above it,
 # from its leaf up, which keeps every wire. Its leaf's other registers come
-# earlier with it.
+# earlier with it. The walk passes a clock gate and takes its twin too: on
+# the layout of commit 3a86395 with the AXI inputs' hold buffers at RVT,
+# u_uplink_regs/address[8], a chain end behind its request gate, stayed at
+# 842.4 ps against the mean of 786.9 ps with its two buffers swapped, and
+# read 63.7 ps from the mean at SS in the sign-off against 62.05 ps.
 proc faster_clock_path { name target } {
   set block [ord::get_db_block]
   set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
@@ -150,7 +154,7 @@ proc faster_clock_path { name target } {
   for { set level 0 } { $level < 4 } { incr level } {
     set driver [[$net getFirstOutput] getInst]
     set master [[$driver getMaster] getName]
-    if { ![regexp {^(BUF.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt] } {
+    if { ![regexp {^((?:BUF|ICG).*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt] } {
       break
     }
     if { $vt != "SL" } {
@@ -160,7 +164,7 @@ proc faster_clock_path { name target } {
         break
       }
     }
-    set net [[$driver findITerm A] getNet]
+    set net [[$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
   }
   utl::info FLW 947 [format "%s from %.1f to %.1f ps, faster twins of %s" $name $before \
     [slow_arrival $name/CLK core_clk] [join $swapped ", "]]
