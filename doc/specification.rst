@@ -1306,7 +1306,9 @@ buffers and slower twins that made them miss.
    brings it nearest the mean, and moves only where that brings it nearer,
    as does an early one. A late one that no leaf brings nearer takes the
    faster Vt twin of the clock buffers and gates above it, from its leaf up
-   to four levels, which keeps every wire, since the leaves near the input registers
+   to four levels, which keeps every wire, and a gate passed on the way that
+   still leaves it over 30 ps late takes its clock from the input of the
+   buffer above it, since the leaves near the input registers
    above G0 all come some 60 ps after the mean. On the layout of commit
    b5f443f the faster twins alone left ``u_can_rx_register/sampled[15]``
    65 ps late, and the sign-off read it 63.5 ps (TT) and 69.0 ps (FF) from
@@ -1372,9 +1374,10 @@ buffers and slower twins that made them miss.
    register tree read 85.5 ps at SS on the layout of commit 3a86395). Hold
    misses at FF, in func and then in shift, take HB1xp67 cells at a 4 ps
    margin, without the route step's allowances on the CAN, LIN and scan
-   inputs. Each ps of hold at FF costs about 2.5 ps of setup at SS, so a
-   last session at SS takes back every new hold cell that leaves less than
-   5 ps of setup, and its endpoint's miss stays. Only the changed nets are
+   inputs and the chain steps from the RX tree. Each ps of hold at FF costs
+   about 2.5 ps of setup at SS, so a last session at SS takes back every new
+   hold cell that leaves less than 10 ps of setup, and its endpoint's miss
+   stays. Only the changed nets are
    routed again. The detailed router can stop at a pin of an untouched net
    that a new cell leaves without an access point (DRT-1231), and that
    net's wire then goes as well.

@@ -233,7 +233,8 @@ if { [llength $input_captures] == 0 } {
   utl::error FLW 979 "no registers found behind the CAN and LIN inputs"
 }
 # The touchup steps read the final wires, and these allowances for the
-# route step's loss go.
+# route step's loss go, as do those of the scan inputs and the chain steps
+# from the rx tree below.
 set routed_wires [string match touchup* $step]
 if { !$routed_wires } {
   pin_hold_uncertainty 38.0 $input_captures
@@ -291,7 +292,7 @@ proc rx_tree_registers {} {
 # three of them read -0.6 ps in the shift_twin session and -15.4 ps at FF
 # in the sign-off, so their capture registers take 38 ps of hold
 # uncertainty in the shift sessions, as the scan inputs' do.
-if { $step in {shift_hold shift_twin touchup_shift} } {
+if { $step in {shift_hold shift_twin} } {
   set rx_registers [rx_tree_registers]
   # the database escapes the brackets in names that the timer gives plain
   set rx_names [lmap inst $rx_registers { string map {\\ ""} [$inst getName] }]
@@ -1114,15 +1115,17 @@ if { $step == "route" } {
     close $handle
     figures "after the hold repair"
   } elseif { $step == "touchup_check" } {
-    # A touchup hold buffer that leaves less than 5 ps of setup at SS goes
-    # again, and its endpoint's hold miss stays.
+    # A touchup hold buffer that leaves less than 10 ps of setup at SS goes
+    # again, and its endpoint's hold miss stays. With a 5 ps bar one on a
+    # chain step from the rx tree read -3.5 ps against its one period bound
+    # in the sign-off, whose wires differ from the estimates of the new nets.
     set handle [open $::env(RESULTS_DIR)/5_4_eco_touchup_holds.txt]
     set names [split [string trim [read $handle]] "\n"]
     close $handle
     set removed 0
     foreach name $names {
       set inst [$block findInst $name]
-      if { $inst == "NULL" || ![string match HB* [[$inst getMaster] getName]] || [setup_through $inst] >= 5.0 } {
+      if { $inst == "NULL" || ![string match HB* [[$inst getMaster] getName]] || [setup_through $inst] >= 10.0 } {
         continue
       }
       remove_buffer_inst $inst

@@ -164,10 +164,35 @@ proc faster_clock_path { name target } {
         break
       }
     }
+    if { [string match ICG* $master] } {
+      set gate $driver
+    }
     set net [[$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
   }
   utl::info FLW 947 [format "%s from %.1f to %.1f ps, faster twins of %s" $name $before \
     [slow_arrival $name/CLK core_clk] [join $swapped ", "]]
+
+  # A gate still late takes its clock from the input of the buffer above it.
+  # With the twins alone u_uplink_regs/address[8] stood 41.8 ps after the
+  # mean at SS, and the sign-off read it 63.5 ps from the mean at FF.
+  if { ![info exists gate] || [slow_arrival $name/CLK core_clk] - $target <= 30.0 } {
+    return
+  }
+  set clock_pin [$gate findITerm CLK]
+  set old_net [$clock_pin getNet]
+  set above [[$old_net getFirstOutput] getInst]
+  if { ![string match BUF* [[$above getMaster] getName]] } {
+    return
+  }
+  set above_name [$above getName]
+  $clock_pin disconnect
+  $clock_pin connect [[$above findITerm A] getNet]
+  if { [llength [$old_net getITerms]] == 1 } {
+    odb::dbInst_destroy $above
+    odb::dbNet_destroy $old_net
+  }
+  utl::info FLW 946 [format "%s behind %s, whose clock now comes from above %s, at %.1f ps" $name \
+    [$gate getName] $above_name [slow_arrival $name/CLK core_clk]]
 }
 
 # Sign-off holds each port register within 62 ps of the mean arrival at all
