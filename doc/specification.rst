@@ -1376,8 +1376,9 @@ buffers and slower twins that made them miss.
    margin, without the route step's allowances on the CAN, LIN and scan
    inputs and the chain steps from the RX tree. Each ps of hold at FF costs
    about 2.5 ps of setup at SS, so a last session at SS takes back every new
-   hold cell that leaves less than 10 ps of setup, and its endpoint's miss
-   stays. Only the changed nets are
+   hold cell that leaves less than 20 ps of setup, and its endpoint's miss
+   stays. The bar allows for the new cells' nets, which that session reads
+   on estimates: a cell kept at 10.95 ps there read -4.3 ps once routed. Only the changed nets are
    routed again. The detailed router can stop at a pin of an untouched net
    that a new cell leaves without an access point (DRT-1231), and that
    net's wire then goes as well.

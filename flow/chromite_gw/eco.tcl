@@ -1115,17 +1115,19 @@ if { $step == "route" } {
     close $handle
     figures "after the hold repair"
   } elseif { $step == "touchup_check" } {
-    # A touchup hold buffer that leaves less than 10 ps of setup at SS goes
-    # again, and its endpoint's hold miss stays. With a 5 ps bar one on a
-    # chain step from the rx tree read -3.5 ps against its one period bound
-    # in the sign-off, whose wires differ from the estimates of the new nets.
+    # A touchup hold buffer that leaves less than 20 ps of setup at SS goes
+    # again, and its endpoint's hold miss stays. The new cells' nets count on
+    # estimates here: on the layout of commit 08583ec hold7243, on a chain
+    # step from the rx tree, read 10.95 ps of setup against its one period
+    # bound in this session and -4.3 ps routed, in the sign-off and in flat
+    # timing alike, where its endpoint kept 27.5 ps of shift hold at FF.
     set handle [open $::env(RESULTS_DIR)/5_4_eco_touchup_holds.txt]
     set names [split [string trim [read $handle]] "\n"]
     close $handle
     set removed 0
     foreach name $names {
       set inst [$block findInst $name]
-      if { $inst == "NULL" || ![string match HB* [[$inst getMaster] getName]] || [setup_through $inst] >= 10.0 } {
+      if { $inst == "NULL" || ![string match HB* [[$inst getMaster] getName]] || [setup_through $inst] >= 20.0 } {
         continue
       }
       remove_buffer_inst $inst
