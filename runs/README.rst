@@ -69,6 +69,9 @@ record                               level       stage     WNS (ps)      TNS (ps
 `release_1_2_lin_counts`_            chromite_gw sign-off  +30.5         0            -1.0      0, 0          3,630
 `bus_group_clock_port`_              bus_group   sign-off  +35.9         0            +7.7      0, 0          7,676
 `bus_group_clock_port`_              chromite_gw sign-off  +30.5         0            -5.6      0, 14 shorts  3,638
+`chromite_gw_west_end`_              chromite_gw ECO route +30.6         0            -18.1     70, 0         n/a
+`chromite_gw_west_end`_              chromite_gw sign-off  -4.3          -4.3         +1.4      44, 0         3,631
+`chromite_gw_west_end`_              chromite_gw sign-off  +28.5         0            +1.4      44, 0         3,631
 ==================================== =========== ========= ============= ============ ========= ============= ==========
 
 .. _bus_group_synth: bus_group_synth.rst
@@ -112,6 +115,7 @@ record                               level       stage     WNS (ps)      TNS (ps
 .. _release_1_2_ctrl_read: release_1_2_ctrl_read.rst
 .. _release_1_2_lin_counts: release_1_2_lin_counts.rst
 .. _bus_group_clock_port: bus_group_clock_port.rst
+.. _chromite_gw_west_end: chromite_gw_west_end.rst
 
 The two top runs with a failure used a provisional view of bus_group while
 the partition's RTL was incomplete. Their figures show the flow fault and

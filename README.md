@@ -10,8 +10,8 @@ Each partition holds four more SRAMs.
 
 ![routed top](runs/chromite_gw_release_1_2.png)
 
-The picture shows the routed top of release 1.2 as laid out before the LIN frame count mend
-(layout of commit e86cdc7, run record *Both levels after the CAN_CTRL read mend*): the four partitions from the west under the 9.45 um spine,
+The picture shows the routed top of release 1.2 as this head builds it (flow of commit 67d02c3,
+run record *The top's west end and the touchup steps*): the four partitions from the west under the 9.45 um spine,
 the four frame-buffer SRAMs in a row in the north-east, and the PMA in the south-east corner.
 Release 1.1's routed top is `runs/chromite_gw_release_1_1_eco.png`. The specification, the
 interface and the unit chapters are in `doc/`, starting at `doc/index.rst`.
@@ -35,34 +35,38 @@ the cycle after a write that sets restart returned bit 4 as 1, commit dd5d938), 
 commit c0c9028), each with a partition bench run that fails on the RTL before the mend.
 
 This head's layouts are built by its own files (`make abstract-bus_group`, `make gds-chromite_gw`
-at 8 threads, flow of commit 0566bb7, run record *The partition's clock port and SRAM gates*).
-The partition's clock port takes a BUFx8 beside its pin, and its tree's slew repair reads
-drivers' outputs as well as loads, so that every clock pin meets the constraints' 85 ps clock
-path limit at every corner:
+at 8 threads). The partition's layout is that of the flow of commit 0566bb7, whose inputs the
+later commits leave unchanged (run record *The partition's clock port and SRAM gates*). The top's
+is that of the flow of commit 67d02c3 (run record *The top's west end and the touchup steps*):
+its ECO's hold steps may use the RVT hold buffers, which keep the AXI inputs' shift hold cells
+from crowding the spine's west end into global routing over `u_group0`, and touchup steps after
+the twins mend the clock slew, data slew and hold that the final wires show.
 
 - `bus_group` is **signed off**: `signoff run signoff/bus_group.toml -j 6 --record` gives
   `SIGNOFF PASS bus_group`, 28 passed, with rtl proved, port skew 32.5 ps against 62.05 ps,
   setup +35.9 ps at SS, hold +7.7 ps at FF, mutants 28 of 30 and 19 of 20, coverage 93.4% of
-  lines and 91.7% of branches, 21.52 mW at the workload. The own check `make
-  clock-slew-bus_group` passes: worst clock pin 82.8 ps at SS, 52.9 ps at TT and 39.0 ps at FF
-  in both modes (on the flow of commit 0d55a47 it read 167.4, 121.8 and 100.7 ps at
-  `clkbuf_0_clk/A`, with 4, 3 and 1 pins over). The partition's scan shift, Vt share and
-  floorplan checks were not run on this layout.
-- `chromite_gw` is **not signed off**, and its layout from this head is worse than the one
-  before. `signoff run signoff/chromite_gw.toml -j 12 --record` gives `SIGNOFF FAIL
-  chromite_gw`, 20 passed, failed on routing and LVS (14 shorts to VDD and VSS on M6 at the west
-  edge near the scan clock's pin), DRC (4 M6 bends there), electrical (6 data pins up to 405 ps
-  against 320 ps), clocks (one register clock pin at 60.07 ps against 60 ps at TT) and slack
-  (func hold at FF -0.2 ps, shift hold at FF -5.6 ps at `can_rx[2]`), open on mutants, power
-  and ir. Setup at SS is +30.5 ps. The causes of the shorts were not found. Flat timing, `make
-  clock-slew-chromite_gw`, the top's other own checks and the hand-off were not run on this
-  layout.
-- Open: the top's misses above and the pending rows; the integration notes, which still give
-  release 1.1; `make signoff` from a clean checkout, not run on this head. The benches take
-  longer in Verilator, which runs each gated clock as a clock of its own: the partition's runs
-  about 47 s, the top's about 160 s, against the sign-off's guideline of 40 s.
+  lines and 91.7% of branches, 21.52 mW at the workload. Its own checks pass (`make
+  own-checks`): every clock pin within the constraints' 85 ps (82.8 ps at SS, 52.9 ps at TT,
+  39.0 ps at FF), scan shift through 4 chains of 8,290 flops, SLVT 14.0% of 55,034 cells, and
+  the floorplan at 56.4%.
+- `chromite_gw` is **not signed off**, open on its two tool rows alone: `signoff run
+  signoff/chromite_gw.toml -j 12 --record` gives `SIGNOFF OPEN chromite_gw`, 27 passed, open on
+  power and ir, the tool rows of `signoff/pending`, seen again on this layout. Setup is +28.5 ps
+  at SS, hold +9.4 ps at FF in func and +1.4 ps in shift (at `can_rx[2]`), and port skew
+  34.2 ps; routing, LVS, DRC, electrical and clocks pass, and the mutants check catches 26 of 30
+  and 19 of 20 in control logic, now that the bench's first reset has a falling edge. Its own
+  checks pass: every clock pin within 85 ps (76.2 ps at SS, 70.5 ps at TT, 69.9 ps at FF), flat
+  timing at SS and FF in both modes, scan shift through 20 chains of 36,979 flops, SLVT 20.5%,
+  the floorplan at 56.2%, IR drop (VDD 0.85%, VSS 1.93%, VDDA 0.27%), and the shift capture and
+  partition pin proofs. The layout of commit 3a86395 had failed on routing, LVS and DRC (14
+  shorts and 4 M6 bends over `u_group0`), electrical, clocks and hold.
+- Open: the top's two tool rows (power and ir, listed in `signoff/pending`); the integration
+  notes, which still give release 1.1; `make signoff` from a clean checkout and `make handoff`,
+  not run on this head. The benches take longer in Verilator, which runs each gated clock as a
+  clock of its own: the partition's runs about 47 s, the top's about 160 s, against the
+  sign-off's guideline of 40 s.
 
-| figure | release 1.1 (layout of ef218ed) | release 1.2: partition rows this head's layout (flow of 0566bb7); top rows the layout of 0d55a47, which this head no longer builds |
+| figure | release 1.1 (layout of ef218ed) | release 1.2: this head's layouts (partition: flow of 0566bb7; top: flow of 67d02c3) |
 |---|---|---|
 | partition power at the workload, TT (sign-off) | 38.17 mW, 26.17 mW without the SRAM estimates | 21.52 mW, 9.52 mW without them |
 | partition die, cells routed | 106.5 x 199.8 um, 59,556 | 100.9 x 199.8 um, 55,034 |
@@ -70,12 +74,13 @@ path limit at every corner:
 | partition worst clock pin at SS, TT, FF (own check) | not measured | 82.8, 52.9, 39.0 ps against 85 ps |
 | partition clock insertion at SS, mean, spread | 291 ps, 39.2 ps at the tree | 386.3 ps, 61.0 ps (flow's final report) |
 | top die | 530.1 x 211.4 um (2.51:1) | 507.6 x 211.4 um (2.40:1), 107,311 um2 |
-| top's own cells routed, SLVT share | 26,473, 21.7% | 25,869, 20.4% (flow's final report) |
-| top core clock at SS, mean, spread | 48.4 ps spread at the tree | 779.9 ps, 103.8 ps (flow's final report) |
-| top setup at SS, hold at FF in func and shift (sign-off) | +31.5 ps, +8.3 ps | +30.5 ps, +8.2 ps and -1.0 ps |
+| top's own cells routed, SLVT share | 26,473, 21.7% | 25,872, 20.5% (`make vt-share-chromite_gw`) |
+| top core clock at SS, mean, spread | 48.4 ps spread at the tree | 797.6 ps, 110.8 ps (flow's final report) |
+| top setup at SS, hold at FF in func and shift (sign-off) | +31.5 ps, +8.3 ps | +28.5 ps, +9.4 ps and +1.4 ps |
+| top worst clock pin at SS, TT, FF (own check) | not measured | 76.2, 70.5, 69.9 ps against 85 ps |
 | top's own power at the workload, TT, without SRAM estimates (own script) | 20.11 mW | 9.73 mW on the layout of e86cdc7, not run on this one |
-| flat setup at SS, hold at FF | +22.8 ps, +8.1 ps | +15.4 ps, +8.2 ps |
-| PMA TX setup at SS, RX hold at SS and FF (flat) | +164.9 ps, +31.7 and +23.8 ps | +141.7 ps, +19.5 and +14.2 ps |
+| flat setup at SS, hold at FF in func and shift | +22.8 ps, +8.1 ps | +29.9 ps, +7.7 and +9.4 ps |
+| PMA TX setup at SS, RX hold at SS and FF (flat) | +164.9 ps, +31.7 and +23.8 ps | +143.2 ps, +18.1 and +13.3 ps |
 
 Release 1.1 stays buildable from its commit: in a fresh clone, `git checkout 650cca4`, link
 `build/` to an empty folder and run `make signoff` (362 minutes at 8 threads in the run record
