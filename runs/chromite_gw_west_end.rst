@@ -145,5 +145,7 @@ cell area                          3,638 um2               3,631 um2
 wire length                        240,161 um              237,613 um
 ================================== ======================= =======================
 
-Not run on this layout: ``make signoff`` from a clean checkout, the hand-off and its two own
-checks (VDDA in the GDS, the hand-off Liberty against flat timing), and the top's power script.
+``make handoff`` wrote and read back all 31 views, and its two own checks passed (VDDA its own
+net in the GDS; the hand-off Liberty within 8 ps of flat timing). ``make power-chromite_gw``
+gave the top's own logic 9.78 mW at the workload at TT without the SRAM estimates, against the
+target of 16.09 mW. Not run on this layout: ``make signoff`` from a clean checkout.

@@ -60,9 +60,12 @@ the twins mend the clock slew, data slew and hold that the final wires show.
   the floorplan at 56.2%, IR drop (VDD 0.85%, VSS 1.93%, VDDA 0.27%), and the shift capture and
   partition pin proofs. The layout of commit 3a86395 had failed on routing, LVS and DRC (14
   shorts and 4 M6 bends over `u_group0`), electrical, clocks and hold.
+- `make handoff` wrote both levels' views, and all 31 read back; the hand-off's own checks
+  pass (VDDA its own net in the top's GDS, and the top's hand-off Liberty within 8 ps of flat
+  timing, worst difference 0.0 ps).
 - Open: the top's two tool rows (power and ir, listed in `signoff/pending`); the integration
-  notes, which still give release 1.1; `make signoff` from a clean checkout and `make handoff`,
-  not run on this head. The benches take longer in Verilator, which runs each gated clock as a
+  notes, which still give release 1.1; `make signoff` from a clean checkout, not run on this
+  head. The benches take longer in Verilator, which runs each gated clock as a
   clock of its own: the partition's runs about 47 s, the top's about 160 s, against the
   sign-off's guideline of 40 s.
 
@@ -78,7 +81,7 @@ the twins mend the clock slew, data slew and hold that the final wires show.
 | top core clock at SS, mean, spread | 48.4 ps spread at the tree | 797.6 ps, 110.8 ps (flow's final report) |
 | top setup at SS, hold at FF in func and shift (sign-off) | +31.5 ps, +8.3 ps | +28.5 ps, +9.4 ps and +1.4 ps |
 | top worst clock pin at SS, TT, FF (own check) | not measured | 76.2, 70.5, 69.9 ps against 85 ps |
-| top's own power at the workload, TT, without SRAM estimates (own script) | 20.11 mW | 9.73 mW on the layout of e86cdc7, not run on this one |
+| top's own power at the workload, TT, without SRAM estimates (own script) | 20.11 mW | 9.78 mW, 8.00 mW at light traffic (`make power-chromite_gw`) |
 | flat setup at SS, hold at FF in func and shift | +22.8 ps, +8.1 ps | +29.9 ps, +7.7 and +9.4 ps |
 | PMA TX setup at SS, RX hold at SS and FF (flat) | +164.9 ps, +31.7 and +23.8 ps | +143.2 ps, +18.1 and +13.3 ps |
 
