@@ -67,7 +67,9 @@ the twins mend the clock slew, data slew and hold that the final wires show.
   notes, which still give release 1.1; `make signoff` from a clean checkout, not run on this
   head. The benches take longer in Verilator, which runs each gated clock as a
   clock of its own: the partition's runs about 47 s, the top's about 160 s, against the
-  sign-off's guideline of 40 s.
+  sign-off's guideline of 40 s. With the top's mutants judged again, `.ci/run` on a clean
+  checkout of commit fac2f81 passed in about 27 minutes, against the 20 that CI aims at (the
+  top's mutants 1,617 s at 8 jobs).
 
 | figure | release 1.1 (layout of ef218ed) | release 1.2: this head's layouts (partition: flow of 0566bb7; top: flow of 67d02c3) |
 |---|---|---|
